@@ -1,0 +1,311 @@
+Interface specification
+=======================
+
+Chestnut-EBU pools embedding bags. A client sends lookups on the lookup port, each naming a row of the hot-row cache and a signed INT8 weight. A run of lookups closed by one with the last flag set forms a bag, and the unit returns the bag's weighted sum of rows as 64 INT32 elements in four 512-bit beats on the output port. The memory-side fetch block writes rows into the cache through the fill port, each row with a checksum, and every pooled result is checked against the weighted sum of the checksums. An APB port gives software the error log.
+
+This page gives everything that can be seen at the ports and registers. The bench and the reference model are written from it.
+
+Ports
+-----
+
+All data ports use valid/ready handshakes on ``clk``. A transfer takes place at a rising edge of ``clk`` where valid and ready are both high. Once valid is high it stays high, with its data unchanged, until the transfer. Ready may rise and fall at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 709 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 5 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``lk_valid``
+     - in
+     - 1
+     - ``clk``
+     - a lookup beat is offered
+   * - ``lk_ready``
+     - out
+     - 1
+     - ``clk``
+     - the unit takes the beat
+   * - ``lk_data``
+     - in
+     - 64
+     - ``clk``
+     - two lookup fields
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - a fill is offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - the unit takes the fill
+   * - ``fill_slot``
+     - in
+     - 10
+     - ``clk``
+     - cache slot to write
+   * - ``fill_data``
+     - in
+     - 512
+     - ``clk``
+     - the row, 64 signed INT8 elements
+   * - ``fill_checksum``
+     - in
+     - 32
+     - ``clk``
+     - the row's checksum
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - an output beat is offered
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - the dense engine takes the beat
+   * - ``out_data``
+     - out
+     - 512
+     - ``clk``
+     - 16 INT32 elements
+   * - ``out_tag``
+     - out
+     - 8
+     - ``clk``
+     - the bag's tag, on all four beats
+   * - ``out_beat``
+     - out
+     - 2
+     - ``clk``
+     - beat index, 0 to 3
+   * - ``out_error``
+     - out
+     - 1
+     - ``clk``
+     - the bag failed its check (beat 3 only)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - transfer done, error response
+   * - ``scan_en``
+     - in
+     - 1
+     - any
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - shift clock
+     - scan chains
+
+In functional operation ``scan_en`` and ``scan_mode`` are low. ``scan_out`` is low until the chains are stitched in the layout.
+
+Lookup beat
+-----------
+
+A beat carries up to two lookups. Lookup ``i`` (0 is the older) sits in ``lk_data[32*i +: 32]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[9:0]``
+     - slot
+     - cache slot. Bits ``[1:0]`` select the bank and bits ``[9:2]`` the row in the bank
+   * - ``[17:10]``
+     - weight
+     - signed INT8
+   * - ``[25:18]``
+     - tag
+     - the bag's tag, taken from its last lookup
+   * - ``[26]``
+     - last
+     - this lookup closes its bag
+   * - ``[27]``
+     - present
+     - the field holds a lookup
+   * - ``[31:28]``
+     - reserved
+     - written as zero, ignored
+
+Lookup 0 comes before lookup 1 in port order. A field whose present bit is low is ignored, and a beat with neither field present is taken and has no effect. Lookup 0 may close a bag and lookup 1 open the next. Any slot may appear any number of times in a bag, in one beat too.
+
+A bag may hold any number of rows. Sums wrap modulo 2^32, so results are exact for every bag of up to 131,072 rows (each product lies within -16,256 and 16,384), and the requirement's 256 rows are far inside that. The check holds modulo 2^32 for every length.
+
+Fill
+----
+
+A fill writes ``fill_data`` and ``fill_checksum`` into slot ``fill_slot``. Element ``j`` (0 to 63) of the row is ``fill_data[8*j +: 8]``, a signed INT8. The checksum is meant to be the two's-complement sum of the 64 elements modulo 2^32, but the unit does not check it when it is written, so a wrong checksum is stored as given and shows up as a failed check on every bag that reads the row. A fill writes the row and its checksum in the same cycle, so a lookup never reads new elements with an old checksum.
+
+Output
+------
+
+A pooled bag leaves in four beats, ``out_beat`` 0 to 3 in order, with nothing of another bag between them. Beat ``k`` carries elements ``16*k`` to ``16*k+15``, element ``16*k+j`` in ``out_data[32*j +: 32]``. Element ``d`` is
+
+``out[d] = sum over the bag's lookups of weight * element[d] of the lookup's row``
+
+in two's complement, modulo 2^32. ``out_tag`` holds the bag's tag on all four beats. Bags leave in the order of their last lookups.
+
+``out_error`` is low on beats 0 to 2. On beat 3 it is high exactly when
+
+``(sum over d of out[d]) != (sum over the bag's lookups of weight * checksum of the lookup's row)``
+
+modulo 2^32. The row contents and checksums are those that each lookup reads under the ordering rules below.
+
+Order of requests
+-----------------
+
+Lookups and fills take effect in port order, which is the order of their transfers. For requests that meet on one slot, one bank or one register the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A fill and a lookup of the same slot, the lookup taken at an earlier edge
+     - the lookup reads the old row. The fill waits until the lookup has read
+   * - A fill and a lookup of the same slot, the lookup taken at a later edge
+     - the lookup reads the new row. The lookup waits until the fill has written
+   * - A fill and a lookup of the same slot taken at the same edge
+     - the lookup reads the old row, as if it had come first
+   * - Two fills of the same slot
+     - they are written in port order, and the later one stays
+   * - A fill and reads of other slots of the same bank
+     - the order is free and cannot be seen. A fill takes its bank ahead of reads, but after two fill cycles in a row on a bank that the oldest bag waits for, that bag's read gets the next cycle and ``fill_ready`` is low for that cycle
+   * - Two lookups of one beat, or of one bag, on the same bank
+     - they are read in different cycles, in an order that is free and cannot be seen, because the sum does not depend on it
+   * - Lookups of different bags
+     - a bag's rows are never pooled into another bag. Bags close and leave in order
+   * - A failed check and an APB read of ``ERR_LOG``
+     - see Error log below
+   * - A failed check and a write of ``ERR_CLEAR`` in the same ``pclk`` cycle
+     - the clear acts first, so the failure stays in the log
+
+Latency and throughput
+----------------------
+
+The first beat of a bag is valid at most 16 ``clk`` cycles after the edge at which the bag's last lookup is taken. The limit holds while no two lookups of the same bag name the same bank in one cycle of issue, no fill is pending, ``out_ready`` is high and bags arrive no faster than one per four cycles, which is the output port's own rate. The unit pools up to two rows per cycle. On uniformly random slots, with bags of 20 to 80 rows and ``out_ready`` high, it sustains at least 1.7 rows per cycle.
+
+APB registers
+-------------
+
+APB transfers have no wait states: ``apb_pready`` is high in every access phase, except during an APB reset, when it is low. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flip-flops, so no path runs from an APB input to an APB output. Read data is taken at the edge that ends the setup phase, and a read with a side effect acts at that edge. A write acts at the edge that ends the access phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x4542_0100
+   * - 0x004
+     - ``PARAMS``
+     - read
+     - ``[7:0]`` elements pooled per cycle (``POOL_ELEMENTS``), ``[15:8]`` window entries, ``[19:16]`` result sets
+   * - 0x010
+     - ``ERR_LOG``
+     - read, clears
+     - ``[7:0]`` tag of the first failing bag, ``[23:8]`` failure count, ``[31]`` overflow. A read returns the log and empties it at the same edge
+   * - 0x014
+     - ``ERR_STATUS``
+     - read
+     - the same fields as ``ERR_LOG``, without clearing
+   * - 0x018
+     - ``ERR_CLEAR``
+     - write
+     - bit 0 set empties the log. Reads return 0
+
+An access to any other address, a write to a read-only register, a read of ``ERR_CLEAR`` or an address that is not a multiple of four gets ``apb_pslverr`` high and has no effect. Unused bits read as zero.
+
+Error log
+---------
+
+The log holds the tag of the first failing bag since it was last emptied, a count of failures that saturates at 65,535, and an overflow flag that is set when a failure arrives with the count already at 65,535. The log is empty when the count is zero, and the tag field then reads zero.
+
+Failures are counted first in the core domain. Each one enters the core's own log, whose count saturates the same way. A four-phase request and acknowledge handshake moves the core's log into the APB domain: the core copies its log into a snapshot register and empties its log, raises the request, and the APB side adds the snapshot to its log and acknowledges. The snapshot register has no reset and is written only while the request and the synchronized acknowledge are both low, so the APB side always reads a value that a real failure wrote. Adding keeps the APB log's first tag if it is not empty, adds the counts with saturation and ORs the overflow flags.
+
+A read of ``ERR_LOG`` and a move of new failures at the same ``pclk`` edge act in that order: the read returns the log as it was, and the moved failures stay in the emptied log. So software that collects the log only by reading ``ERR_LOG`` sees every failure exactly once. A failure becomes visible in ``ERR_STATUS`` within 16 ``clk`` cycles plus 10 ``pclk`` cycles of the edge at which its bag's beat 3 is first valid, when no reset intervenes. ``ERR_CLEAR`` discards what the log holds and is meant for start-up.
+
+Resets
+------
+
+Each reset is synchronized into its own clock domain, assertion and release alike, so every flip-flop and every port changes only at an edge of its clock. The unit's functional flip-flops have synchronous resets or none. ``scan_mode`` bypasses the synchronizers, and the resets then act as soon as the pins change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - While it lasts
+     - At its end
+   * - ``rst_n``
+     - 64 ``clk`` periods and 8 ``pclk`` periods, both clocks running
+     - ``lk_ready``, ``fill_ready`` and ``out_valid`` are low from the edge at which the reset takes effect. The APB side runs on and its log keeps its content
+     - the window, the fill skid, the pipeline, the result sets and the core's log are empty. The cache keeps its rows
+   * - ``presetn``
+     - 8 ``pclk`` periods, ``pclk`` running
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low from the edge at which the reset takes effect. The core pools on and keeps its failures in its own log
+     - the APB log is empty. Failures that the core holds are moved after the reset
+
+The reset takes effect in the core at the third ``clk`` edge after ``rst_n`` falls, or at the fourth when the fall comes too close to an edge to be seen at the first. It ends in the same way three or four edges after ``rst_n`` rises. The same holds for ``presetn`` and ``pclk``. A port takes no transfer at any edge after the one where its reset takes effect, up to and including the edge where the reset ends, and ready rises again one cycle after that at the earliest. A core reset discards every lookup and every bag that has not left completely, and it may cut a bag between beats. It discards each fill that has been taken but not yet written. A fill is written to all five macros of its bank at one edge, so each row is either entirely old or entirely new after the reset. Up to two fills in the fill skid and the one in the bank address stage may be lost this way. A fill taken at an edge before ``fill_ready`` falls is written unless it is among them.
+
+A core reset during a move of the log leaves the snapshot register as it was, so the APB side adds the real failure that it held, once. Failures of bags that the reset discards are not counted. An APB reset during a move empties the APB log. If the acknowledge had not yet reached the core, the snapshot is added again after the APB reset, into the emptied log, so it is counted once. The minimum low times are long enough for the handshake to return to idle in both cases.
+
+The cache contents are not reset and are unknown after power-up. A lookup of a slot that has never been filled returns unknown data and an unknown check result.

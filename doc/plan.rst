@@ -1,0 +1,209 @@
+Chestnut-EBU implementation plan
+================================
+
+Chestnut-EBU is the embedding-bag pooling unit of the recommendation inference accelerator, one instance per HBM channel group. It keeps a hot-row cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and accumulates the bag in INT32. Every row carries a checksum, and every pooled bag is checked against the weighted sum of its rows' checksums. The ports and registers are specified in the interface specification (interface.rst). This page is the specification of the implementation: its clocks, pipeline, units, floorplan and sizes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 709 ps (1.41 GHz) at SS, 0.63 V, 100 C
+     - everything but the APB registers
+   * - ``pclk``
+     - 5 ns
+     - APB registers and the APB half of the error log
+   * - both, mode ``shift``
+     - 10 ns
+     - scan shift
+
+The two functional clocks are asynchronous. Only the error-log handshake and the two resets cross between them, each through a two-stage synchronizer (``ebu_sync``). Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
+
+Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
+
+Pipeline
+--------
+
+Cycle 0 is the edge at which a bag's last lookup is taken into the lookup skid register. The select stage reads the window, and each later stage is one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Unit
+   * - L
+     - lookup skid register at the west edge
+     - ``ebu_lookup_in``
+   * - W, S
+     - window insert, one-cycle select of up to two rows of the oldest bag
+     - ``ebu_issue``
+   * - A
+     - bank address, read and write enables registered, fill data selected
+     - ``ebu_bank``
+   * - R
+     - SRAM read, lane controls registered beside it
+     - macros
+   * - X
+     - lane operands and Booth digits registered in each group
+     - ``ebu_group``
+   * - M1, M2
+     - partial products and compression, lane sum
+     - ``ebu_group``
+   * - ACC
+     - accumulate, and on the closing row write the bag into a result slot
+     - ``ebu_group``
+   * - C1 to C3
+     - group partial sums, their total in the east strip, compare
+     - ``ebu_group``, ``ebu_check``
+   * - O
+     - beats through the beat chain to the output register at the east edge
+     - ``ebu_out``
+
+The select loop is one cycle. Summation commutes, so a bag's rows may issue in any order, and the bag closes with the grant that issues its last remaining entry. Both lanes always pool the same bag.
+
+Result sets
+-----------
+
+Nothing after the select stage stalls, so a bag's closing grant must know that its result will have a place when it reaches the accumulate stage, whatever ``out_ready`` does later. Each group holds two result slots of 16 INT32 elements and one 512-bit register of the beat chain. The select stage keeps a credit count of free result slots, starting at two. A closing grant takes a credit, and a credit returns when a slot is copied into the beat chain. The beat chain shifts one group towards the east at each beat, into the output register at the east edge, so one bag's four beats leave from the chain while up to two more bags wait in the slots. With ``out_ready`` high a slot is freed about eight cycles after its closing grant, so two slots carry one bag per four cycles, the port's own rate. With ``out_ready`` low the credits run out and select stops closing bags, and no result is ever overwritten. The unit thus holds three result sets.
+
+Units and their connections
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``ebu``
+     - the top: units, the lane-control pipeline from select to the groups, port gating with the core reset
+   * - ``ebu_lookup_in``
+     - two-entry skid register behind the lookup port
+   * - ``ebu_issue``
+     - the window, the one-cycle select, bag closing, result credits, the lookups-ahead bound behind ``lk_ready``
+   * - ``ebu_fill_in``
+     - fill skid control (two entries), bank grant for fills, ordering of fills against lookups of the same slot
+   * - ``ebu_bank`` (x4)
+     - address, read and write enables of one bank, for its five macros
+   * - ``ebu_group`` (x4)
+     - group ``g``: macro ``g`` of every bank (elements ``16*g`` to ``16*g+15``), its slice of the fill skid data, its crossbar slice, both lanes' multipliers, 16 accumulators, two result slots, one register of the beat chain and its partial sum for the checker
+   * - ``ebu_checksum``
+     - the four 256x32 macros, the checksum slice of the fill skid, the crossbar for checksums and the weighted-checksum accumulator
+   * - ``ebu_check``
+     - adds the four groups' partial sums, compares with the weighted checksum modulo 2^32
+   * - ``ebu_out``
+     - result slot accounting, beat chain control, output register, tag and error of each bag, failure reports to the log
+   * - ``ebu_errlog``
+     - the core's error log, its snapshot and the request side of the handshake
+   * - ``ebu_apb``
+     - APB registers, the APB log and the acknowledge side of the handshake
+   * - ``ebu_sram_256x128``, ``ebu_sram_256x32``
+     - macro wrappers
+   * - ``ebu_clock_gate``, ``ebu_sync``, ``ebu_reset_sync``
+     - ICG, two-stage synchronizer, reset synchronizer
+
+The signals between the control units in the west strip and the datapath units are these. All are registered at their source, and ``rst`` is the synchronous core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Stage
+     - Meaning
+   * - ``bank_addr``
+     - 4 x 8
+     - A
+     - row address of each bank
+   * - ``bank_read``, ``bank_write``
+     - 4 x 1
+     - A
+     - the bank reads or writes at the edge that ends cycle A. At most one of them is high
+   * - ``fill_push``, ``fill_push_entry``
+     - 1, 1
+     - port
+     - a fill is taken at this edge into this skid entry. Each group and the checksum unit keep their own slice of the entry's data
+   * - ``fill_write_entry``
+     - 1
+     - A
+     - the skid entry whose data a bank write in cycle A stores
+   * - ``lane_valid``, ``lane_bank``, ``lane_weight``
+     - 2 x (1, 2, 8)
+     - R
+     - the row of each lane: valid, which bank's read data, weight
+   * - ``row_first``, ``row_close``
+     - 1, 1
+     - R
+     - the rows of this cycle are the first of their bag (replace the accumulators), or close it (write a result slot)
+   * - ``chain_load``, ``chain_shift``
+     - 1, 1
+     - O
+     - every group copies its oldest full slot into its chain register, or takes the chain register of the group to its west. ``chain_load`` wins
+   * - ``chain_in``, ``chain_out``
+     - 512
+     - O
+     - beat chain from group ``g+1`` to group ``g``, and from group 0 to the output register
+   * - ``result_written``
+     - 1
+     - ACC
+     - a bag entered a result slot (group 0's copy is used)
+   * - ``psum_sum``, ``psum_carry``, ``psum_valid``
+     - 32, 32, 1
+     - C1
+     - a group's 16 results of the last closed bag as a carry-save pair
+   * - ``wsum``, ``wsum_valid``
+     - 32, 1
+     - C1
+     - the bag's weighted checksum, at the same cycle as ``psum_valid``
+   * - ``check_valid``, ``check_error``
+     - 1, 1
+     - C3
+     - the check of the oldest checked bag
+   * - ``fail_valid``, ``fail_tag``
+     - 1, 8
+     - O
+     - a bag failed its check, for the core's log
+
+Window depth and latency
+------------------------
+
+A bag's last lookup can wait behind ``D`` older lookups of its own bag in the skid register and the window, so the first beat leaves ``1 + ceil(D / lanes) + P`` cycles after cycle 0, where ``P`` counts the stages from select to the first valid beat. ``lk_ready`` holds ``D`` within that bound. The RTL gives the depth and ``P`` as parameters, and the bench asserts the 16-cycle limit.
+
+Bank arbitration
+----------------
+
+Each cycle a pending fill takes its bank ahead of the oldest bag's reads, but after two fill cycles in a row on a bank that the oldest bag waits for, the read gets the next cycle and ``fill_ready`` is low for that cycle. Select never issues two rows to one bank, nor one to a bank that a fill holds in that cycle. Fills and lookups of the same slot follow port order: a fill waits while an older lookup of its slot is in the skid, the window or the address stage, and a younger lookup of that slot waits in the window until the fill has written. A lookup taken at the same edge as a fill of its slot counts as older.
+
+Floorplan
+---------
+
+The data enters on the west (lookups) and the north (fills) and leaves on the east, so the die is wider than tall. Each group is a column of four 256x128 macros, two stacked on each side of a vertical channel, the left pair mirrored (MY) and the right pair at R0, so that all macro pins face the channel. The group's crossbar slice, multipliers, accumulators, result slots and chain register sit in that channel. Only the bank addresses and the lane controls run west to east across the groups, and the beat chain and the partial sums run east from group to group. The west strip holds the lookup registers, the window and the bank control. The east strip holds the checksum macros, the checker and the output register. Fill pins sit on the north edge, group ``g``'s 128 data bits above group ``g``.
+
+.. code-block:: text
+
+    north: fill pins, group g's 128 data bits above group g
+    +----+-----------+-----------+-----------+-----------+----------+
+    |    | B0 |   | B1| B0 |   | B1| B0 |   | B1| B0 |   | B1| C0 C1|
+    | L  |    | G3|   |    | G2|   |    | G1|   |    | G0|   |      |
+    | W  |----+   +---+----+   +---+----+   +---+----+   +---+ check| east:
+    | S  | B2 |   | B3| B2 |   | B3| B2 |   | B3| B2 |   | B3| C2 C3| output
+    |    |    |   |   |    |   |   |    |   |   |    |   |   | out  |
+    +----+-----------+-----------+-----------+-----------+----------+
+    south: APB, scan, clocks and resets
+
+Signals route on M1 to M7, and M8 and M9 carry the power mesh, fed from the block's M9 pins. The outline is fixed from the synthesized area at RTL freeze (Sizes below).
+
+Sizes
+-----
+
+The macros take 23,876 um2 by their LEF sizes (16 x 16.72 x 84 um plus 4 x 8.36 x 42 um). The cell area, and with it the outline, is derived from the first synthesis in the run records.
+
+Vt plan
+-------
+
+Timing closes first with LVT and SLVT. A recovery pass on the routed database then swaps cells with slack to RVT, with the same footprints and no rerouting, until SLVT is at most 35% of cells and RVT at least 30%. The Vt report gives both points by count, by area and in typical-corner leakage, with SRAM figures marked as estimates.
