@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was read against the requirements before any RTL was written, in three passes (ordinary operation, limits and errors, budgets), and again in a second pass over resets, result storage and ordering. Every row below is a fault that a concrete case showed in the plan. The plan in plan.rst and interface.rst carries each fix. The last column names the bench run or flow report that covers the row. Its state is given in the run records and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A bag has rows r0 and r1 on bank 0 and the last-flagged row r2 on bank 1. Oldest-first select grants r0 and r2 together, and if r2 closed the bag, r1 would be pooled into the next bag or lost, with the checksum path losing the same row, so no error shows.
+     - A bag closes with the grant that issues its last remaining entry, whichever row that is.
+     - bench run ``corners`` (last row on a free bank behind a busy one), run ``workload`` against the model
+   * - R2
+     - high
+     - Back-to-back 21-row bags on rotating banks fill a 16-entry window, and a last lookup behind 15 rows leaves its first beat at cycle 17 or 18. The stage table also read the SRAM a cycle early.
+     - Eight window entries at two lanes, ``lk_ready`` bounds the lookups ahead of a last lookup, and the stage table counts the SRAM cycle.
+     - bench run ``latency`` asserts 16 cycles with a full window
+   * - R3
+     - high
+     - One 20-row bag and then idle. A result-register clock gate that opens only when a row arrives stops the beat shifts, and beats 1 to 3 repeat elements 0 to 15.
+     - The slots' and the beat chain's gates open on a load or a shift, the accumulators' on a row at the accumulate stage.
+     - bench run ``gates`` (bursts ending in one bag), on RTL and on netlists through the sign-off gate simulation
+   * - R4
+     - medium
+     - The oldest bag waits on bank 1 while fills go to bank 1 every cycle. Fill priority starves the read, and because only the oldest bag issues, all reads stop for the whole burst.
+     - After two fill cycles in a row on a bank that the oldest bag waits for, the read gets one cycle and ``fill_ready`` is low for it.
+     - bench run ``fillstream`` asserts forward progress
+   * - R5
+     - high
+     - Software reads the error log and then writes a clear. A failure that arrives between the two is erased unseen. A toggle clear also let an APB reset alone erase or keep the core's log depending on earlier clears.
+     - The core's log moves to the APB side by a four-phase handshake, each side reset in its own domain. ``ERR_LOG`` is read-to-clear, atomic with a merge at the same edge, so collecting by reads loses nothing.
+     - bench run ``errlog`` counts every failure exactly once, run ``resets`` resets each side alone during a move
+   * - R6
+     - high
+     - ``rst_n`` falls between edges while ``lk_ready`` and ``fill_ready`` stay high. The upstream retires its transfer at the next edge, where the skid is cleared, and a lost fill leaves an old row with a valid checksum.
+     - Ports are gated by the core reset. With the fix of S2 the gate is a flip-flop on ``clk``, so the cut is at a known edge and is timed.
+     - bench run ``resets`` asserts that no handshake completes while the logic behind it is in reset
+   * - R7
+     - high
+     - A fill of slot 0x005 and lookups of the same slot a few cycles around it read old or new data depending on bank traffic, so no model can be bit-exact.
+     - Lookups and fills of one slot take effect in port order, by a slot compare over the skid, the window and the address stage.
+     - bench run ``race`` at every relative cycle offset against the model
+   * - R8
+     - high
+     - Single-row bags every 5 cycles. With the result register busy six cycles a bag (two check cycles and four beats), bag k leaves at 10 + 6k and its latency passes 16 at bag 7.
+     - ``out_error`` is valid on beat 3, and the check runs while beats 0 to 2 leave, so a bag holds the beat chain for four cycles.
+     - bench run ``latency`` (short bags), run ``errlog`` (flag on beat 3 only)
+   * - R9
+     - medium
+     - One stage adding 64 INT32 elements, 48 of them up to 200 um away, needs about 890 ps at the slow corner.
+     - Each group reduces its 16 elements to a carry-save pair, 64 bits run east, and the checker reduces eight operands, adds and compares over further stages.
+     - placed timing at the slow corner, in the run records
+   * - R10
+     - medium
+     - One Booth recoder per lane and group drives each select line into 16 multipliers, 144 to 160 loads spread over 170 um.
+     - The digits are registered in four copies per lane and group, each serving four multipliers.
+     - placed timing and the fanout and slew checks at the slow corner
+   * - S1
+     - high
+     - Bags A and B of 8 rows. B's closing grant is issued in cycle 5 expecting A's beats to leave in four cycles. ``out_ready`` falls in cycle 9, and since nothing after select stalls, B's sum overwrites A's beats 1 to 3. Waiting instead until A has drained puts closing grants 11 cycles apart, and the third of three 8-row bags then misses the 16-cycle limit.
+     - Each group holds two result slots and one beat-chain register. A closing grant takes a credit of a free slot, and the credit returns when the slot is copied into the chain, so a result is never overwritten and two slots carry one bag per four cycles.
+     - bench run ``backpressure`` (``out_ready`` falling after closing grants), run ``latency``
+   * - S2
+     - high
+     - ``rst_n`` falls 300 ps before an edge. ``lk_ready`` drops through its gate with the raw reset, but the neighbour's path needs 461 ps, so its flip-flops disagree about the transfer. Inside, a reset synchronizer with asynchronous assertion releases its output into synchronous-reset logic at any time, and a bank's five write enables can resolve differently during a fill.
+     - Both resets are synchronized into their domains at assertion and at release with plain flip-flops. Ports and write enables change only at clock edges, and the minimum reset lengths include the synchronizer delay.
+     - bench run ``resets`` at the minimum lengths, and the timing of the reset paths in sign-off
+   * - S3
+     - high
+     - The core's log holds tag 0xA5 and its request is high. A core reset just before the APB side merges clears log and request, and the APB side merges a cleared or half-changed value, such as tag 0x00, which software then reads as the first failure.
+     - The core moves its log into a snapshot register that has no reset and is written only while the request and the synchronized acknowledge are both low. The minimum core reset outlasts the handshake's return to idle.
+     - bench run ``resets`` with a core reset in each cycle of a move
+   * - S4
+     - medium
+     - A fill of slot 5 and a lookup of slot 5 are taken at the same edge. The plan ordered only earlier and later lookups, so the row read depends on bank traffic, and both rows match their checksums, so the error flag cannot tell.
+     - A lookup taken at the same edge as a fill of its slot counts as older and reads the old row. The fill waits for it.
+     - bench run ``race`` (offset 0)
