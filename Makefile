@@ -1,0 +1,130 @@
+# Chestnut-EBU build: synthesis, layout stages and checks
+
+TOP = ebu
+THREADS = 8
+BUILD = build/$(TOP)
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+
+RTL ?= $(sort $(wildcard rtl/*.v))
+SDC_FUNC = constraints/ebu_func.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+
+# Kit views, read where the kit keeps them
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM)/lib/NLDM
+VTS = LVT SLVT RVT
+cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+SLOW_LIBS = $(call cell_libs,SS) $(MACRO_LIBS)
+TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS
+
+include tools/tools.mk
+
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+CHECKER = openroad -no_splash -exit
+
+.PHONY: all synth floorplan scan pdn place picture early check check-bad cts route eco gds signoff versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+scan: $(BUILD)/scan/$(TOP).odb
+pdn: $(BUILD)/pdn/$(TOP).odb
+place: $(BUILD)/place/$(TOP).def
+
+# A stamp holds the hash of a stage's inputs and settings, and is written
+# only when that hash changes: stages follow content, never dates alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A step with its own log and time
+define step
+	@mkdir -p $(LOGS) $(dir $@)
+	@echo "$(1) ..."
+	@start=$$(date +%s); ( $(2) ) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+endef
+
+# Synthesis
+$(STAMPS)/synth: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(TOP) $(THREADS) $(RTL) $(SLOW_LIBS) $(SYNTH_DONT_USE))
+
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
+	$(call step,synth,$(SYNTH_ENV) SYNTH_NETLIST=$@ $(SYNTHESIZE))
+
+# Layout stages, each from the database of the one before
+$(STAMPS)/floorplan: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/settings.tcl FORCE
+	$(call stamp,$(THREADS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(BUILD)/floorplan/$(TOP).odb: $(STAMPS)/floorplan
+	$(call step,floorplan,NETLIST=$(BUILD)/synth/$(TOP).v DB_OUT=$@ $(LAYOUT) flow/floorplan.tcl)
+
+$(STAMPS)/scan: $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl flow/settings.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(BUILD)/scan/$(TOP).odb: $(STAMPS)/scan
+	$(call step,scan,DB_IN=$(BUILD)/floorplan/$(TOP).odb DB_OUT=$@ $(LAYOUT) flow/scan.tcl)
+
+$(STAMPS)/pdn: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl flow/settings.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(BUILD)/pdn/$(TOP).odb: $(STAMPS)/pdn
+	$(call step,pdn,DB_IN=$(BUILD)/scan/$(TOP).odb DB_OUT=$@ $(LAYOUT) flow/pdn.tcl)
+
+$(STAMPS)/place: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(THREADS) $(SLOW_LIBS))
+
+$(BUILD)/place/$(TOP).def: $(STAMPS)/place
+	$(call step,place,DB_IN=$(BUILD)/pdn/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/place \
+		DB_OUT=$(BUILD)/place/$(TOP).odb DEF_OUT=$@ $(LAYOUT) flow/place.tcl)
+
+# Picture of the placed layout
+picture: $(BUILD)/place/$(TOP).png
+
+$(STAMPS)/picture: $(BUILD)/place/$(TOP).def flow/picture.tcl FORCE
+	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(BUILD)/place/$(TOP).png: $(STAMPS)/picture
+	$(call step,picture,DEF=$(BUILD)/place/$(TOP).def IMAGE=$@ $(VIEWER) flow/picture.tcl)
+
+# Constraints and taps of the placed layout against the specification's limits
+early: $(BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out build/$(TOP)-early
+
+# Floorplan and scan targets of the placed layout, and the check seen failing on a bad case
+check: $(BUILD)/place/$(TOP).def
+	DEF=$< SETTINGS=flow/settings.tcl $(CHECKER) scripts/check_floorplan.tcl
+
+check-bad:
+	@mkdir -p $(LOGS)
+	@if DEF=tests/cases/bad_floorplan.def SETTINGS=tests/cases/bad_settings.tcl \
+		$(CHECKER) scripts/check_floorplan.tcl > $(LOGS)/check_bad.log 2>&1; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep '^FAIL' $(LOGS)/check_bad.log
+	@for expected in 'aspect ratio' 'macros of banks' 'off their edge' 'rows within' 'cells within' \
+		'signal routing layers' 'signal pins on M1 to M7' ' scan flops'; do \
+		grep -q "^FAIL.*$$expected" $(LOGS)/check_bad.log || { echo "no failure on: $$expected"; exit 1; }; done
+	@echo "check_floorplan fails the bad floorplan as expected"
+
+# Later stages
+cts route eco gds signoff:
+	@echo "$@: this stage is not in the flow yet"; exit 1
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD) build/$(TOP)-early
+
+FORCE:

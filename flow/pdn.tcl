@@ -1,0 +1,43 @@
+# Power grid: rails, straps and the M8 and M9 mesh, and straps over the SRAMs
+
+source flow/settings.tcl
+
+read_db $::env(DB_IN)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells: rails on M1 and M2 joined by M5 straps to the mesh, whose
+# M9 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $pdn(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $pdn(rail_width) -followpins
+foreach layer {M5 M8 M9} {
+    set strap $pdn(strap_[string tolower $layer])
+    add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The stock cut pitch above M5 breaks the via spacing rules of V6 and V8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch)
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch)
+
+# SRAMs: M5 straps across the M4 supply pins, joined to the mesh above
+set halo $floorplan(macro_halo)
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE \
+    -halo [list $halo $halo $halo $halo] -grid_over_boundary
+set strap $pdn(macro_m5)
+add_pdn_stripe -grid sram -layer M5 -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $pdn(cut_pitch)
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $::env(DB_OUT)

@@ -1,0 +1,348 @@
+# Holds a placed layout and the flow settings to the floorplan and scan targets
+
+source $::env(SETTINGS)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+proc area_um2 {box} {
+    expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}
+}
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict [expr {$aspect >= 1.5 && $aspect <= 2.0}] [format "outline %.2f x %.2f um, aspect ratio %.3f (1.5 to 2.0)" \
+    [um [$die dx]] [um [$die dy]] $aspect]
+
+# Utilization: cells, taps and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + [area_um2 [$inst getBBox]]}]
+    } elseif {$type ni {CORE_SPACER CORE_ANTENNACELL} && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+        lappend cells $inst
+        set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / [area_um2 $core]}]
+set start $floorplan(utilization)
+set ceiling $floorplan(placed_utilization_limit)
+verdict [expr {$utilization >= $start - 0.005 && $utilization <= $ceiling}] \
+    [format "utilization %.1f%% (from the starting %.1f%% to %.1f%%)" [expr {100 * $utilization}] [expr {100 * $start}] [expr {100 * $ceiling}]]
+
+# Macros: all twenty, inside the core, R0 or MY with the pins toward the channel
+set found 0
+set turned {}
+set outside {}
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set bank ""
+    if {$master eq "fakeram_256x128" && [regexp {u_group(\d)[./]u_sram_bank(\d)[./]u_macro$} $name -> group bank]} {
+        incr found
+        lappend group_boxes($group) [$inst getBBox]
+    } elseif {$master eq "fakeram7_256x32" && [regexp {u_checksum[./]u_sram_bank(\d)[./]u_macro$} $name -> bank]} {
+        incr found
+    }
+    if {$bank eq ""} {
+        verdict 0 "macro $name ($master) is not one of the cache's SRAMs"
+        continue
+    }
+    set facing [expr {$bank % 2 == 0 ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $facing} {
+        lappend turned "$name [$inst getOrient]"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend outside $name
+    }
+}
+verdict [expr {$found == 20}] "$found of 20 SRAM macros found"
+verdict [expr {[llength $turned] == 0}] "macros of banks 0 and 2 at MY, of banks 1 and 3 at R0, all pins toward their channel [lrange $turned 0 3]"
+verdict [expr {[llength $outside] == 0}] "macros inside the core [lrange $outside 0 3]"
+
+# Keep-outs: no row and no cell within the halo of a macro
+set halo [expr {round($floorplan(macro_halo) * $dbu)}]
+set keepouts {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc overlaps {box keepout} {
+    lassign $keepout x0 y0 x1 y1
+    expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+set rows_in 0
+foreach row [$block getRows] {
+    foreach keepout $keepouts {
+        if {[overlaps [$row getBBox] $keepout]} {
+            incr rows_in
+            break
+        }
+    }
+}
+verdict [expr {$rows_in == 0}] "$rows_in rows within $floorplan(macro_halo) um of a macro"
+set cells_in {}
+foreach inst $cells {
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        if {[overlaps $box $keepout]} {
+            lappend cells_in [$inst getName]
+            break
+        }
+    }
+}
+verdict [expr {[llength $cells_in] == 0}] "[llength $cells_in] cells within $floorplan(macro_halo) um of a macro [lrange $cells_in 0 4]"
+
+# Pins: each interface on its edge, buses in bit order
+proc expected_edge {name} {
+    foreach {pattern edge} {lk_* west fill_* north out_* east apb_* south scan_* south clk south pclk south rst_n south presetn south} {
+        if {[string match $pattern $name]} {
+            return $edge
+        }
+    }
+    return ""
+}
+set misplaced {}
+set ports 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr ports
+    set want [expected_edge $name]
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        lappend misplaced "$name (no pin)"
+        continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    if {$want eq "" || $edge ne $want} {
+        lappend misplaced "$name ($edge)"
+    }
+    set layer [[$box getTechLayer] getName]
+    set pin_layer($name) $layer
+    set position($name) [expr {$edge in {west east} ? $y : $x}]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+        lappend bus_bits($bus) [list $bit $position($name)]
+    }
+}
+verdict [expr {$ports > 0 && [llength $misplaced] == 0}] \
+    "$ports signal pins, [llength $misplaced] off their edge [lrange $misplaced 0 7]"
+
+set out_of_order {}
+foreach bus [lsort [array names bus_bits]] {
+    set places [lmap pair [lsort -integer -index 0 $bus_bits($bus)] {lindex $pair 1}]
+    if {$places ne [lsort -real -increasing $places] && $places ne [lsort -real -decreasing $places]} {
+        lappend out_of_order $bus
+    }
+}
+verdict [expr {[llength $out_of_order] == 0}] "buses in bit order along their edge [lrange $out_of_order 0 7]"
+
+# Fill row slices above their group's column
+set astray 0
+for {set group 0} {$group < 4} {incr group} {
+    if {![info exists group_boxes($group)]} {
+        verdict 0 "group $group has no macros to hold its fill pins to"
+        continue
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $group_boxes($group) {$box xMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $group_boxes($group) {$box xMax}]]
+    for {set bit [expr {128 * $group}]} {$bit < 128 * $group + 128} {incr bit} {
+        set name "fill_data\[$bit\]"
+        if {![info exists position($name)] || $position($name) < $x0 || $position($name) > $x1} {
+            incr astray
+        }
+    }
+}
+verdict [expr {$astray == 0}] "$astray fill_data bits outside the column of their group"
+
+# Routing layers: signals on M1 to M7, power on M8 and M9
+proc layer_number {name} {
+    regexp {^M(\d+)$} $name -> number
+    return $number
+}
+foreach {kind range} [list signal $place(signal_layers) clock $place(clock_layers)] {
+    lassign [split $range -] low high
+    verdict [expr {[layer_number $low] >= 1 && [layer_number $high] <= 7}] "$kind routing layers $range within M1 to M7"
+}
+set high_pins [lsort -unique [lmap name [array names pin_layer] {expr {[layer_number $pin_layer($name)] > 7 ? $name : [continue]}}]]
+verdict [expr {[llength $high_pins] == 0}] "signal pins on M1 to M7 [lrange $high_pins 0 4]"
+
+set mesh {}
+set supply_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                lappend mesh [[$wire getTechLayer] getName]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend supply_pins [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+set mesh [lsort -unique $mesh]
+set supply_pins [lsort -unique $supply_pins]
+verdict [expr {"M8" in $mesh && "M9" in $mesh}] "power mesh on M8 and M9 (supply wires on [join $mesh {, }])"
+verdict [expr {$supply_pins eq "M9"}] "supply pins on M9 (found [join $supply_pins {, }])"
+
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        incr routed
+    }
+}
+if {$routed} {
+    verdict 0 "$routed signal nets are routed, and this check does not read routed wires yet"
+} else {
+    puts "NOTE no signal wires in this layout yet, so only the settings and pins are held to the layers"
+}
+
+# Scan chains
+set scan_flops {}
+set open_inputs 0
+foreach inst $cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
+        if {[[$inst findITerm SI] getNet] eq "NULL"} {
+            incr open_inputs
+        }
+    }
+}
+verdict [expr {[llength $scan_flops] > 0}] "[llength $scan_flops] scan flops"
+if {$open_inputs} {
+    verdict 0 "scan chains not stitched yet: $open_inputs of [llength $scan_flops] scan inputs are open"
+} else {
+    # Follow each chain from scan_in through buffers and flops to scan_out
+    proc clock_root {net} {
+        for {set depth 0} {$depth < 32} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                return [$bterm getName]
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                return ""
+            }
+            set input [$driver findITerm CLK]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm A]
+            }
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                return ""
+            }
+            set net [$input getNet]
+        }
+        return ""
+    }
+    proc next_loads {net} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        return $loads
+    }
+    set visited 0
+    set broken {}
+    set mixed {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set end [$block findBTerm "scan_out\[$chain\]"]
+        if {$port eq "NULL" || $end eq "NULL" || [$port getNet] eq "NULL"} {
+            lappend broken "$chain (ports)"
+            continue
+        }
+        set net [$port getNet]
+        set length 0
+        set steps 0
+        while {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] < 0 && $steps < 100000} {
+            incr steps
+            set next ""
+            foreach iterm [next_loads $net] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+                    incr length
+                    set root [clock_root [[$inst findITerm CLK] getNet]]
+                    if {($chain == 15) != ($root eq "pclk")} {
+                        lappend mixed "[$inst getName] ($root) on chain $chain"
+                    }
+                    set next [[$inst findITerm QN] getNet]
+                    break
+                } elseif {[llength [$inst getITerms]] <= 4 && ![string match SDFH* [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal]} {
+                            set next [$out getNet]
+                        }
+                    }
+                }
+            }
+            if {$next eq "" || $next eq "NULL"} {
+                break
+            }
+            set net $next
+        }
+        if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] < 0} {
+            lappend broken $chain
+        }
+        incr visited $length
+        puts "NOTE chain $chain: $length flops"
+    }
+    verdict [expr {[llength $broken] == 0}] "16 chains from scan_in to scan_out (broken: $broken)"
+    verdict [expr {$visited == [llength $scan_flops]}] "$visited of [llength $scan_flops] scan flops on a chain"
+    verdict [expr {[llength $mixed] == 0}] "pclk flops on chain 15 alone, clk flops on chains 0 to 14 [lrange $mixed 0 3]"
+}
+
+puts [expr {$failures ? "check_floorplan: $failures FAILED" : "check_floorplan: all passed"}]
+exit [expr {$failures ? 1 : 0}]
