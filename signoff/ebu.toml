@@ -27,3 +27,31 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched in the layout; the RTL ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_errlog.req_q"]
+reason = "request of the four-phase handshake that moves the core's error log to the APB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack_q"]
+reason = "acknowledge of the same handshake, back to the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_errlog.snap_tag_q", "u_errlog.snap_count_q", "u_errlog.snap_overflow_q"]
+reason = "the snapshot is written only while request and synchronized acknowledge are low, and the APB side adds it only under its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset enters its own domain through a three-flop synchronizer, assertion and release alike"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode selects the reset pins directly past the synchronizers; the tester holds both resets inactive while shifting"
