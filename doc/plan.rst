@@ -143,7 +143,7 @@ The signals between the control units in the west strip and the datapath units a
    * - ``chain_load``, ``chain_shift``
      - 1, 1
      - O
-     - every group copies its oldest full slot into its chain register, or takes the chain register of the group to its west. ``chain_load`` wins
+     - ``chain_shift`` clocks the chain registers at this edge (it follows ``out_ready``, so it drives only clock-gate enables). ``chain_load`` is a registered select: at the next clocked edge every group copies its oldest full slot into its chain register instead of taking the chain register of the group to its west
    * - ``chain_in``, ``chain_out``
      - 512
      - O
