@@ -306,7 +306,7 @@ Each reset is synchronized into its own clock domain, assertion and release alik
 
 The reset takes effect in the core at the third ``clk`` edge after ``rst_n`` falls, or at the fourth when the fall comes too close to an edge to be seen at the first. It ends in the same way three or four edges after ``rst_n`` rises. The same holds for ``presetn`` and ``pclk``. A port takes no transfer at any edge after the one where its reset takes effect, up to and including the edge where the reset ends, and ready rises again one cycle after that at the earliest. A core reset discards every lookup and every bag that has not left completely, and it may cut a bag between beats. It discards each fill that has been taken but not yet written. A fill is written to all five macros of its bank at one edge, so each row is either entirely old or entirely new after the reset. Up to two fills in the fill skid and the one in the bank address stage may be lost this way. A fill taken at an edge before ``fill_ready`` falls is written unless it is among them.
 
-A core reset never writes the snapshot register, so the APB side never adds a value that no failure wrote. The reset empties the core's log and drops the request, so failures that the core still holds are lost: those in its log, which can include bags that left completely up to one handshake round trip (about 70 ``clk`` cycles) before the reset, and a snapshot whose request the APB side has not yet seen. A snapshot whose request the APB side has seen is added once. Failures of bags that the reset discards are not counted.
+A core reset never writes the snapshot register, so the APB side never adds a value that no failure wrote. The reset empties the core's log and drops the request, so failures that the core still holds are lost: those in its log, which can include bags that left completely up to one handshake round trip (about 70 ``clk`` cycles) before the reset, and a snapshot whose request the APB side has not yet seen. A snapshot whose request the APB side has seen is added once. A bag's failure enters the core's log in the cycle in which its beat 3 is first valid, so a bag that the reset cuts before that cycle is never counted.
 
 An APB reset empties the APB log. A snapshot that was not yet added when the reset takes effect is added after the reset, into the emptied log, once. One added at or before that edge goes with the emptied log. During an APB reset the core keeps its failures, and they are moved after it. When both resets overlap, the rules of each apply. The minimum low times are long enough for the handshake to return to idle in every case. A read of ``ERR_LOG`` whose setup phase falls inside an APB reset empties the log at the first edge after the reset instead.
 
