@@ -58,19 +58,21 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "seconds": 20,
   "plusargs": [
-   "+test=workload",
-   "+test=latency",
-   "+test=one_bank",
-   "+test=backpressure",
-   "+test=race",
-   "+test=fill_stream",
-   "+test=errors",
-   "+test=apb",
-   "+test=resets",
-   "+test=gates",
-   "+test=saturation"
+   "+test=workload +seed=1",
+   "+test=latency +seed=1",
+   "+test=one_bank +seed=1",
+   "+test=backpressure +seed=1",
+   "+test=race +seed=1",
+   "+test=fill_stream +seed=1",
+   "+test=errors +seed=1",
+   "+test=apb +seed=1",
+   "+test=resets +seed=1",
+   "+test=resets +seed=2 +verilator+rand+reset+2",
+   "+test=gates +seed=1",
+   "+test=saturation +seed=1"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 // Self-test of the reference model on cases worked out by hand
 
 module ebu_model_selftest;
