@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before any RTL was written, in three passes (ordinary operation, limits and errors, budgets), and again in a second pass over resets, result storage and ordering. Every row below is a fault that a concrete case showed in the plan. The plan in plan.rst and interface.rst carries each fix. The last column names the bench run or flow report that covers the row. Its state is given in the run records and in the README.
+The plan was read against the requirements before any RTL was written, in three passes (ordinary operation, limits and errors, budgets), and again in a second pass over resets, result storage and ordering. Every row below is a fault that a concrete case showed in the plan. The plan in plan.rst and interface.rst carries each fix. The last column names the bench run or flow report that covers the row. All bench runs named here pass in sign-off's bench check since commit 531917b, and the layout rows are judged in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was read against the requirements before any RTL was written, in three 
      - high
      - A bag has rows r0 and r1 on bank 0 and the last-flagged row r2 on bank 1. Oldest-first select grants r0 and r2 together, and if r2 closed the bag, r1 would be pooled into the next bag or lost, with the checksum path losing the same row, so no error shows.
      - A bag closes with the grant that issues its last remaining entry, whichever row that is.
-     - bench run ``corners`` (last row on a free bank behind a busy one), run ``workload`` against the model
+     - bench runs ``one_bank`` (last row on a free bank behind rows on one bank) and ``workload`` against the model
    * - R2
      - high
      - Back-to-back 21-row bags on rotating banks fill a 16-entry window, and a last lookup behind 15 rows leaves its first beat at cycle 17 or 18. The stage table also read the SRAM a cycle early.
@@ -31,17 +31,17 @@ The plan was read against the requirements before any RTL was written, in three 
      - medium
      - The oldest bag waits on bank 1 while fills go to bank 1 every cycle. Fill priority starves the read, and because only the oldest bag issues, all reads stop for the whole burst.
      - After two fill cycles in a row on a bank that the oldest bag waits for, the read gets one cycle and ``fill_ready`` is low for it.
-     - bench run ``fillstream`` asserts forward progress
+     - bench run ``fill_stream`` asserts forward progress
    * - R5
      - high
      - Software reads the error log and then writes a clear. A failure that arrives between the two is erased unseen. A toggle clear also let an APB reset alone erase or keep the core's log depending on earlier clears.
      - The core's log moves to the APB side by a four-phase handshake, each side reset in its own domain. ``ERR_LOG`` is read-to-clear, atomic with a merge at the same edge, so collecting by reads loses nothing.
-     - bench run ``errlog`` counts every failure exactly once, run ``resets`` resets each side alone during a move
+     - bench run ``errors`` counts every failure exactly once, run ``resets`` resets each side alone during a move
    * - R6
      - high
      - ``rst_n`` falls between edges while ``lk_ready`` and ``fill_ready`` stay high. The upstream retires its transfer at the next edge, where the skid is cleared, and a lost fill leaves an old row with a valid checksum.
      - Ports are gated by the core reset. With the fix of S2 the gate is a flip-flop on ``clk``, so the cut is at a known edge and is timed.
-     - bench run ``resets`` asserts that no handshake completes while the logic behind it is in reset
+     - every bench run checks that no handshake completes while the logic behind it is in reset, and ``resets`` holds valid through each reset
    * - R7
      - high
      - A fill of slot 0x005 and lookups of the same slot a few cycles around it read old or new data depending on bank traffic, so no model can be bit-exact.
@@ -51,7 +51,7 @@ The plan was read against the requirements before any RTL was written, in three 
      - high
      - Single-row bags every 5 cycles. With the result register busy six cycles a bag (two check cycles and four beats), bag k leaves at 10 + 6k and its latency passes 16 at bag 7.
      - ``out_error`` is valid on beat 3, and the check runs while beats 0 to 2 leave, so a bag holds the beat chain for four cycles.
-     - bench run ``latency`` (short bags), run ``errlog`` (flag on beat 3 only)
+     - bench run ``latency`` (short bags), every run checks the flag on beat 3 only
    * - R9
      - medium
      - One stage adding 64 INT32 elements, 48 of them up to 200 um away, needs about 890 ps at the slow corner.
