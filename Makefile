@@ -19,17 +19,18 @@ cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 SLOW_LIBS = $(call cell_libs,SS) $(MACRO_LIBS)
+FAST_LIBS = $(call cell_libs,FF) $(MACRO_LIBS)
 TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32.lef
-export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS
+export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 
 include tools/tools.mk
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECKER = openroad -no_splash -exit
 
-.PHONY: all synth floorplan scan pdn place picture early check check-bad cts route eco gds signoff versions clean FORCE
+.PHONY: all synth floorplan scan pdn place picture early check check-bad cts route eco gds final-picture signoff ci-flow equiv check-route-bad versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -82,12 +83,31 @@ $(STAMPS)/pdn: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl flow/settings.tcl FORCE
 $(BUILD)/pdn/$(TOP).odb: $(STAMPS)/pdn
 	$(call step,pdn,DB_IN=$(BUILD)/scan/$(TOP).odb DB_OUT=$@ $(LAYOUT) flow/pdn.tcl)
 
-$(STAMPS)/place: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/place: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS))
 
 $(BUILD)/place/$(TOP).def: $(STAMPS)/place
 	$(call step,place,DB_IN=$(BUILD)/pdn/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/place \
 		DB_OUT=$(BUILD)/place/$(TOP).odb DEF_OUT=$@ $(LAYOUT) flow/place.tcl)
+
+cts: $(BUILD)/cts/$(TOP).odb
+
+$(STAMPS)/cts: $(BUILD)/place/$(TOP).def flow/cts.tcl flow/hold_repair.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(BUILD)/cts/$(TOP).odb: $(STAMPS)/cts
+	$(call step,cts,DB_IN=$(BUILD)/place/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/cts \
+		DB_OUT=$@ $(LAYOUT) flow/cts.tcl)
+
+route: $(BUILD)/route/$(TOP).def
+
+$(STAMPS)/route: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_repair.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(BUILD)/route/$(TOP).def: $(STAMPS)/route
+	$(call step,route,DB_IN=$(BUILD)/cts/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/route \
+		GRT_DB_OUT=$(BUILD)/route/$(TOP)_global.odb DB_OUT=$(BUILD)/route/$(TOP).odb \
+		NETLIST_OUT=$(BUILD)/route/$(TOP).v DEF_OUT=$@ $(LAYOUT) flow/route.tcl)
 
 # Picture of the placed layout
 picture: $(BUILD)/place/$(TOP).png
@@ -117,14 +137,69 @@ check-bad:
 		grep -q "^FAIL.*$$expected" $(LOGS)/check_bad.log || { echo "no failure on: $$expected"; exit 1; }; done
 	@echo "check_floorplan fails the bad floorplan as expected"
 
-# Later stages
-cts route eco gds signoff:
-	@echo "$@: this stage is not in the flow yet"; exit 1
+# ECO round on the routed database
+eco: $(BUILD)/eco/$(TOP).def
+
+$(STAMPS)/eco: $(BUILD)/route/$(TOP).def flow/eco.tcl flow/hold_repair.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(BUILD)/eco/$(TOP).def: $(STAMPS)/eco
+	$(call step,eco,DB_IN=$(BUILD)/route/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/eco \
+		DB_OUT=$(BUILD)/eco/$(TOP).odb NETLIST_OUT=$(BUILD)/eco/$(TOP).v DEF_OUT=$@ $(LAYOUT) flow/eco.tcl)
+
+# GDS: the final DEF with the kit's cell layouts; the SRAMs have none and stay black boxes
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(BUILD)/gds/$(TOP).gds
+
+$(STAMPS)/gds: $(BUILD)/eco/$(TOP).def flow/gds.py FORCE
+	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS))
+
+$(BUILD)/gds/$(TOP).gds: $(STAMPS)/gds
+	$(call step,gds,DEF=$(BUILD)/eco/$(TOP).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
+		klayout -zz -r flow/gds.py)
+
+# Picture of the final layout
+final-picture: $(BUILD)/eco/$(TOP).png
+
+$(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).def flow/picture.tcl
+	$(call step,final_picture,DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl)
+
+# Sign-off of the whole build, each run in its own folder
+SIGNOFF_OUT = build/$(TOP)-signoff
+signoff: gds final-picture
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+
+# CI: the flow at full size through detailed routing, held to its gates in
+# both modes, then the routed netlist proved equal to the RTL
+ROUTE_CHECK = DB=$(BUILD)/route/$(TOP).odb DRC_REPORT=$(BUILD)/route/route_drc.rpt PENDING=signoff/pending \
+	REPORTS=$(BUILD)/route $(LAYOUT) scripts/check_route.tcl
+
+ci-flow: $(BUILD)/route/$(TOP).def
+	$(call step,check_route_func,MODE=func SDC=constraints/ebu_func.sdc $(ROUTE_CHECK))
+	$(call step,check_route_shift,MODE=shift SDC=constraints/ebu_shift.sdc $(ROUTE_CHECK))
+	$(call step,check_floorplan,DEF=$< SETTINGS=flow/settings.tcl $(CHECKER) scripts/check_floorplan.tcl)
+	@grep -h '^FAIL\|^PENDING\|^NOTE' $(LOGS)/check_route_func.log $(LOGS)/check_route_shift.log || true
+
+equiv: $(BUILD)/route/$(TOP).v
+	$(call step,equiv,$(call EQUIVALENCE,$(realpath $<)))
+
+# The route check seen failing on a damaged copy of the routed layout
+check-route-bad: $(BUILD)/route/$(TOP).odb
+	@mkdir -p $(LOGS)
+	@if CASE=tests/cases/bad_route.tcl MODE=func SDC="constraints/ebu_func.sdc tests/cases/bad_route.sdc" \
+		DB=$< DRC_REPORT=tests/cases/bad_route_drc.rpt PENDING=/dev/null REPORTS=$(BUILD)/route \
+		$(LAYOUT) scripts/check_route.tcl > $(LOGS)/check_route_bad.log 2>&1; then \
+		echo "check_route passed a damaged layout"; exit 1; fi
+	@grep '^FAIL' $(LOGS)/check_route_bad.log
+	@for expected in 'match nothing' 'router violations' 'unrouted nets' 'illegal' 'unconnected supply' \
+		'unconstrained endpoints' 'setup slack'; do \
+		grep -q "^FAIL.*$$expected" $(LOGS)/check_route_bad.log || { echo "no failure on: $$expected"; exit 1; }; done
+	@echo "check_route fails the damaged layout as expected"
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) build/$(TOP)-early
+	rm -rf $(BUILD) build/$(TOP)-early $(SIGNOFF_OUT)
 
 FORCE:

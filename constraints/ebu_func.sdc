@@ -58,8 +58,10 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb -max 2500 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
-# Resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# Resets assert at any time and are bounded by their own maximum delay, which
+# ignores the tree, so they count from the clock ports and not from the mean
+# arrival.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 
 source constraints/ebu_crossings.sdc

@@ -99,15 +99,21 @@ puts [format "Group channel %.2f um" $channel]
 # Groups from west to east: 3, 2, 1, 0. Banks 0 and 2 are mirrored on the
 # west side of the channel and banks 1 and 3 stand on its east side, so that
 # every macro's pins face the channel.
-set column_bottom [expr {$margin + ($core_height - 2 * $row_macro_height) / 2}]
-set column_top [expr {$column_bottom + 2 * $row_macro_height}]
+# The two macros on each side of a channel stand apart by a small gap, because
+# the router can't reach the top pins of the lower one beside the upper one's
+# obstruction.
+set stack_gap $floorplan(stack_gap)
+set column_bottom [expr {$margin + ($core_height - 2 * $row_macro_height - $stack_gap) / 2}]
+set column_bottom [expr {round($column_bottom / $row_height) * $row_height}]
+set upper_bottom [expr {$column_bottom + $row_macro_height + $stack_gap}]
+set column_top [expr {$upper_bottom + $row_macro_height}]
 set x [expr {$margin + $floorplan(west_strip)}]
 foreach group {3 2 1 0} {
     set group_left($group) $x
     set east_x [expr {$x + $row_macro_width + $channel}]
-    place_macro -macro_name [$row_macro($group,0) getName] -location [list $x [expr {$column_bottom + $row_macro_height}]] -orientation MY
+    place_macro -macro_name [$row_macro($group,0) getName] -location [list $x $upper_bottom] -orientation MY
     place_macro -macro_name [$row_macro($group,2) getName] -location [list $x $column_bottom] -orientation MY
-    place_macro -macro_name [$row_macro($group,1) getName] -location [list $east_x [expr {$column_bottom + $row_macro_height}]] -orientation R0
+    place_macro -macro_name [$row_macro($group,1) getName] -location [list $east_x $upper_bottom] -orientation R0
     place_macro -macro_name [$row_macro($group,3) getName] -location [list $east_x $column_bottom] -orientation R0
     set group_right($group) [expr {$east_x + $row_macro_width}]
     set x [expr {$group_right($group) + $back_gap}]

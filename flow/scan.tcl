@@ -1,4 +1,4 @@
-# Scan flop swap: every plain flop becomes its scan twin
+# Scan flop swap, the reset synchronizers aside
 
 source flow/settings.tcl
 
@@ -17,8 +17,11 @@ foreach inst [$block getInsts] {
     if {![regexp {^(DFFHQNx\d)(_ASAP7_.*)$} [[$inst getMaster] getName] -> flop suffix]} {
         continue
     }
-    set scan_master [$db findMaster "[dict get $scan_swap $flop]$suffix"]
     set name [$inst getName]
+    if {[string match $scan(off_chain) $name]} {
+        continue
+    }
+    set scan_master [$db findMaster "[dict get $scan_swap $flop]$suffix"]
     set nets {}
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -35,7 +38,7 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flops"
 
-# Flops that keep no scan twin
+# Flops that stay off the chains
 set left {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -43,7 +46,7 @@ foreach inst [$block getInsts] {
         lappend left "[$inst getName] ($master)"
     }
 }
-puts "Flops without scan: [llength $left]"
+puts "Flops off the chains: [llength $left]"
 foreach name $left {
     puts "  $name"
 }

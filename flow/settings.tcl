@@ -12,6 +12,7 @@ set floorplan(aspect) 1.55
 set floorplan(die) {}
 set floorplan(core_margin) 2.16
 set floorplan(macro_halo) 2.0
+set floorplan(stack_gap) 1.08
 set floorplan(west_strip) 20.0
 set floorplan(east_strip) 18.0
 set floorplan(checksum_channel) 10.0
@@ -30,6 +31,14 @@ set scan_swap {
     DFFHQNx3 SDFHx3
 }
 
+# Scan chains: 15 on clk and the last on pclk. The reset synchronizers stay
+# plain flops off the chains, and a synchronizer's first stage is always
+# followed by its second.
+set scan(chains) 16
+set scan(off_chain) {u_reset_sync_*}
+set scan(first_stage) {*.u_sync_*.stage1*}
+set scan(second_stage) {*.u_sync_*.stage2*}
+
 # Power grid
 set pdn(rail_width) 0.018
 set pdn(strap_m5) {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
@@ -41,6 +50,29 @@ set pdn(cut_pitch) 0.114
 # Placement
 set place(density) 0.70
 set place(seed) 1
-set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7*}
+# The DC clock gates need up to 120 ps of enable setup at the slow corner,
+# which the enables from the output port can't give, so the plain ones serve.
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
+set place(port_buffer) BUFx3_ASAP7_75t_SL
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7
+
+# Clock tree and its repair, times in ps
+set cts(max_slew) 50
+set cts(max_skew) 25
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(macro_clock_pin) clk
+set cts(macro_lead_levels) 1
+set cts(setup_margin) 5
+set cts(hold_margin) 5
+set cts(hold_uncertainty) 10
+set cts(macro_hold_margin) 20
+
+# Routing: signals on M2 to M7, with M1 for pin access only
+set route(adjustments) {M2 0.4 M3-M7 0.15}
+set route(setup_margin) 0
+set route(bottom_layer) M2
+set route(top_layer) M7
+set route(end_iteration) 64
+set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

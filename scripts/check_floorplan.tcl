@@ -231,117 +231,168 @@ set supply_pins [lsort -unique $supply_pins]
 verdict [expr {"M8" in $mesh && "M9" in $mesh}] "power mesh on M8 and M9 (supply wires on [join $mesh {, }])"
 verdict [expr {$supply_pins eq "M9"}] "supply pins on M9 (found [join $supply_pins {, }])"
 
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        incr routed
-    }
-}
-if {$routed} {
-    verdict 0 "$routed signal nets are routed, and this check does not read routed wires yet"
+# Routed signal wires, read from the DEF's NETS section
+set handle [open $::env(DEF)]
+set text [read $handle]
+close $handle
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+if {$start < 0 || $end < 0} {
+    verdict 0 "no NETS section in $::env(DEF)"
 } else {
-    puts "NOTE no signal wires in this layout yet, so only the settings and pins are held to the layers"
+    set nets [string range $text $start $end]
+    set segments [regexp -all {(?:ROUTED|NEW) M\d} $nets]
+    set high [regexp -all {(?:ROUTED|NEW) M[89]\M} $nets]
+    if {$segments} {
+        verdict [expr {$high == 0}] "$high of $segments routed signal segments on M8 or M9"
+    } else {
+        puts "NOTE no signal wires in this layout yet, so only the settings and pins are held to the layers"
+    }
 }
 
 # Scan chains
 set scan_flops {}
+set plain_flops {}
 set open_inputs 0
 foreach inst $cells {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
         lappend scan_flops $inst
         if {[[$inst findITerm SI] getNet] eq "NULL"} {
             incr open_inputs
         }
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+        lappend plain_flops [$inst getName]
     }
 }
 verdict [expr {[llength $scan_flops] > 0}] "[llength $scan_flops] scan flops"
+set strays [lmap name $plain_flops {expr {[string match $scan(off_chain) $name] ? [continue] : $name}}]
+verdict [expr {[llength $strays] == 0}] "[llength $plain_flops] flops off the chains, all of them reset synchronizers [lrange $strays 0 3]"
+foreach name $plain_flops {
+    puts "NOTE off the chains: $name"
+}
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set input NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set input [$driver findITerm CLK]
+                if {$input eq "NULL"} {
+                    set input [$driver findITerm A]
+                }
+            }
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Scan inputs and scan outputs behind a net, through buffers and
+# inverters, with the inverters counted on the way
+proc chain_loads {net inverters} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName] $inverters]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+            lappend found [list flop $inst $inverters]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set step [expr {[regexp {^(INV|CKINV)} $master] ? 1 : 0}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[chain_loads [$out getNet] [expr {$inverters + $step}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 if {$open_inputs} {
     verdict 0 "scan chains not stitched yet: $open_inputs of [llength $scan_flops] scan inputs are open"
 } else {
-    # Follow each chain from scan_in through buffers and flops to scan_out
-    proc clock_root {net} {
-        for {set depth 0} {$depth < 32} {incr depth} {
-            foreach bterm [$net getBTerms] {
-                return [$bterm getName]
-            }
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq ""} {
-                return ""
-            }
-            set input [$driver findITerm CLK]
-            if {$input eq "NULL"} {
-                set input [$driver findITerm A]
-            }
-            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-                return ""
-            }
-            set net [$input getNet]
-        }
-        return ""
-    }
-    proc next_loads {net} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        return $loads
-    }
     set visited 0
     set broken {}
     set mixed {}
+    set lengths {}
+    set after_first_stage {}
     for {set chain 0} {$chain < 16} {incr chain} {
         set port [$block findBTerm "scan_in\[$chain\]"]
-        set end [$block findBTerm "scan_out\[$chain\]"]
-        if {$port eq "NULL" || $end eq "NULL" || [$port getNet] eq "NULL"} {
+        if {$port eq "NULL" || [$port getNet] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
             lappend broken "$chain (ports)"
             continue
         }
         set net [$port getNet]
         set length 0
-        set steps 0
-        while {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] < 0 && $steps < 100000} {
-            incr steps
-            set next ""
-            foreach iterm [next_loads $net] {
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
-                    incr length
-                    set root [clock_root [[$inst findITerm CLK] getNet]]
-                    if {($chain == 15) != ($root eq "pclk")} {
-                        lappend mixed "[$inst getName] ($root) on chain $chain"
-                    }
-                    set next [[$inst findITerm QN] getNet]
-                    break
-                } elseif {[llength [$inst getITerms]] <= 4 && ![string match SDFH* [[$inst getMaster] getName]]} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal]} {
-                            set next [$out getNet]
-                        }
-                    }
-                }
-            }
-            if {$next eq "" || $next eq "NULL"} {
+        set inverters 0
+        set previous ""
+        set ended 0
+        while {$length <= [llength $scan_flops]} {
+            set loads [chain_loads $net 0]
+            if {[llength [lsort -unique -index 1 $loads]] != 1} {
+                lappend broken "$chain ([lmap load $loads {lrange $load 0 1}] after $length flops)"
                 break
             }
-            set net $next
+            lassign [lindex $loads 0] kind target steps
+            incr inverters $steps
+            if {$kind eq "port"} {
+                set ended [expr {$target eq "scan_out\[$chain\]"}]
+                if {!$ended} {
+                    lappend broken "$chain (ends on $target)"
+                }
+                break
+            }
+            incr length
+            set name [$target getName]
+            if {$previous ne "" && [string match $scan(first_stage) $previous] && $name ne [string map {stage1 stage2} $previous]} {
+                lappend after_first_stage "$previous -> $name"
+            }
+            set root [clock_root [[$target findITerm CLK] getNet]]
+            if {($chain == 15) != ($root eq "pclk")} {
+                lappend mixed "$name ($root) on chain $chain"
+            }
+            set previous $name
+            set net [[$target findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                lappend broken "$chain (open QN at $name)"
+                break
+            }
         }
-        if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] < 0} {
-            lappend broken $chain
+        if {$ended && [string match $scan(first_stage) $previous]} {
+            lappend after_first_stage "$previous -> scan_out\[$chain\]"
         }
         incr visited $length
-        puts "NOTE chain $chain: $length flops"
+        if {$chain < 15} {
+            lappend lengths $length
+        }
+        puts "NOTE chain $chain: $length flops, each inverting, and $inverters inverters between them"
     }
-    verdict [expr {[llength $broken] == 0}] "16 chains from scan_in to scan_out (broken: $broken)"
+    verdict [expr {[llength $broken] == 0}] "16 chains from scan_in to scan_out (broken: [lrange $broken 0 5])"
     verdict [expr {$visited == [llength $scan_flops]}] "$visited of [llength $scan_flops] scan flops on a chain"
     verdict [expr {[llength $mixed] == 0}] "pclk flops on chain 15 alone, clk flops on chains 0 to 14 [lrange $mixed 0 3]"
+    verdict [expr {[llength $after_first_stage] == 0}] "a synchronizer's first stage feeds only its second stage [lrange $after_first_stage 0 3]"
+    if {[llength $lengths]} {
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest [tcl::mathfunc::max {*}$lengths]
+        verdict [expr {$longest - $shortest <= 2}] "clk chains balanced: $shortest to $longest flops"
+    }
 }
 
 puts [expr {$failures ? "check_floorplan: $failures FAILED" : "check_floorplan: all passed"}]

@@ -1,0 +1,73 @@
+# Global and detailed routing on M2 to M7, fill, and the views of the routed layout
+
+source flow/settings.tcl
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(DB_IN)
+set clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+set_dont_use $place(dont_use)
+set reports $::env(REPORTS)
+
+# Global route, with room kept on the lower layers for pin access
+foreach {layers share} $route(adjustments) {
+    set_global_routing_layer_adjustment $layers $share
+}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair on the global routes, then route the changed nets again
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/grt_before_repair.txt
+report_worst_slack -min -digits 1 >> $reports/grt_before_repair.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin)
+source flow/hold_repair.tcl
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/grt_wns.txt
+report_tns -digits 1 >> $reports/grt_wns.txt
+report_worst_slack -min -digits 1 >> $reports/grt_wns.txt
+report_tns -min -digits 1 >> $reports/grt_wns.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/grt_paths.txt
+write_db $::env(GRT_DB_OUT)
+
+# Detailed route
+detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
+    -output_drc $reports/route_drc.rpt -droute_end_iter $route(end_iteration)
+
+# Fill cells in every gap of the rows
+filler_placement $route(fillers)
+global_connect
+check_placement
+
+# Timing on extracted wires
+extract_parasitics -for_timing
+report_worst_slack -max -digits 1 > $reports/route_wns.txt
+report_tns -digits 1 >> $reports/route_wns.txt
+report_worst_slack -min -digits 1 >> $reports/route_wns.txt
+report_tns -min -digits 1 >> $reports/route_wns.txt
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/route_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.txt
+report_clock_skew -digits 1 > $reports/route_skew.txt
+report_wire_length -summary > $reports/route_wire.txt
+report_design_area > $reports/route_area.txt
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)
+write_verilog -remove_cells $route(physical_cells) $::env(NETLIST_OUT)
