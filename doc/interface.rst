@@ -149,7 +149,7 @@ All data ports use valid/ready handshakes on ``clk``. A transfer takes place at 
      - shift clock
      - scan chains
 
-In functional operation ``scan_en`` and ``scan_mode`` are low. ``scan_out`` is low until the chains are stitched in the layout.
+In functional operation ``scan_en`` and ``scan_mode`` are low. ``scan_out`` then carries the last flip-flop of each chain and has no functional meaning. The RTL ties it low, because the chains are stitched in the layout.
 
 Lookup beat
 -----------
