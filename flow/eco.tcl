@@ -29,8 +29,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 # the nets they touch lose their wires
 remove_fillers
 global_route -start_incremental
+# The scan enable reaches every flop and clock gate, and the repair skips a
+# net under case analysis, so the constant is lifted while it runs.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-repair_timing -setup -setup_margin $route(setup_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin $eco(setup_margin)
 source flow/hold_repair.tcl
 detailed_placement
 global_route -end_incremental

@@ -21,8 +21,10 @@ foreach layer {M5 M8 M9} {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stock cut pitch above M5 breaks the via spacing rules of V6 and V8
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch)
+# The stock cut pitch above M5 breaks the via spacing rules of V6 and V8.
+# A stack from M5 to M8 leaves M6 pads as tall as its via array, and M6 has a
+# maximum width of 0.64 um, so the array keeps to a few rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch) -max_rows $pdn(stack_rows)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch)
 
 # SRAMs: M5 straps across the M4 supply pins, joined to the mesh above
@@ -33,7 +35,7 @@ set strap $pdn(macro_m5)
 add_pdn_stripe -grid sram -layer M5 -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $pdn(cut_pitch)
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $pdn(cut_pitch) -max_rows $pdn(stack_rows)
 
 pdngen
 

@@ -29,7 +29,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/grt_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/grt_before_repair.txt
 global_route -start_incremental
+# The scan enable reaches every flop and clock gate, and the repair skips a
+# net under case analysis, so the constant is lifted while it runs.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $route(setup_margin)
 source flow/hold_repair.tcl
 detailed_placement

@@ -8,8 +8,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 # Floorplan
 set floorplan(utilization) 0.63
 set floorplan(aspect) 1.55
-# Die width and height, fixed at RTL freeze; until then derived from the netlist's area
-set floorplan(die) {}
+# Die width and height in um, fixed at RTL freeze from the frozen netlist's
+# area at 63% utilization and an aspect ratio of 1.55
+set floorplan(die) {300.726 195.480}
 set floorplan(core_margin) 2.16
 set floorplan(macro_halo) 2.0
 set floorplan(stack_gap) 1.08
@@ -46,6 +47,7 @@ set pdn(strap_m8) {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set pdn(strap_m9) {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set pdn(macro_m5) {width 0.12 spacing 0.072 pitch 2.4 offset 1.2}
 set pdn(cut_pitch) 0.114
+set pdn(stack_rows) 4
 
 # Placement
 set place(density) 0.70
@@ -76,3 +78,7 @@ set route(top_layer) M7
 set route(end_iteration) 64
 set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed database. The sign-off extraction gave the input ports up
+# to 1.4 ps less slack than the router's own, so the ECO repairs to a margin.
+set eco(setup_margin) 5
