@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/ebu/synth/ebu.v"
-def = "build/ebu/place/ebu.def"
+def = "build/ebu/eco/ebu.def"
+gds = "build/ebu/gds/ebu.gds"
 
 [[mode]]
 name = "func"
@@ -50,8 +51,13 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset enters its own domain through a three-flop synchronizer, assertion and release alike"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode selects the reset pins directly past the synchronizers; the tester holds both resets inactive while shifting"
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "ERR_CLEAR uses bit 0 only, and no other register is writable"
+
+[[allow]]
+what = "unread_input"
+names = ["lk_data[28]", "lk_data[29]", "lk_data[30]", "lk_data[31]", "lk_data[60]", "lk_data[61]", "lk_data[62]", "lk_data[63]"]
+reason = "reserved bits of both lookup fields, written as zero and ignored"
