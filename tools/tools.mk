@@ -27,3 +27,7 @@ EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 	grep -q 'wire \[15:0\] scan_out;' $(EQUIV_DIR)/in/net.v && \
 	{ cat tools/equiv.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; } > $(EQUIV_DIR)/job.yaml && \
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+# Four-state simulation of a self-checking top: files, then --top NAME
+SIMULATE = poppy sim
+SIMULATE_DEFINE = -D
