@@ -196,14 +196,44 @@ The data enters on the west (lookups) and the north (fills) and leaves on the ea
     +----+-----------+-----------+-----------+-----------+----------+
     south: APB, scan, clocks and resets
 
-Signals route on M1 to M7, and M8 and M9 carry the power mesh, fed from the block's M9 pins. The outline is fixed from the synthesized area at RTL freeze (Sizes below).
+Signals route on M1 to M7, and M8 and M9 carry the power mesh, fed from the block's M9 pins. The outline is fixed from the synthesized area at RTL freeze (Outline below).
 
 Sizes
 -----
 
-The macros take 23,876 um2 by their LEF sizes (16 x 16.72 x 84 um plus 4 x 8.36 x 42 um). The cell area, and with it the outline, is derived from the first synthesis in the run records.
+``POOL_ELEMENTS`` may be 64 (one lane) or 128 (two lanes). Only two lanes can sustain the 1.7 rows per cycle that the workload needs, and they also come nearest the planned 85,000 placed cells, so the design is built with 128. Synthesis of both sizes from the same RTL gave these counts (run records, synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``POOL_ELEMENTS``
+     - Synthesized cells
+     - Registers
+     - Cell and macro area (um2)
+   * - 64
+     - 49,418
+     - 15,277
+     - 31,835
+   * - 128
+     - 61,153
+     - 16,439
+     - 33,775
+
+At 128 the final layout holds about 77,000 logic cells and 9,058 tap and end cells besides the 20 macros. Placement adds port buffers, the repair's buffers and the scan flops' larger footprint to the synthesized count.
+
+The macros take 23,876 um2 by their LEF sizes (16 x 16.72 x 84 um plus 4 x 8.36 x 42 um).
+
+Outline
+-------
+
+The outline was derived once, at RTL freeze, from the frozen netlist, and is now fixed in the flow settings. The standard cells take 10,383.7 um2, the swap to scan flops adds 1,198.4 um2, the taps 264.1 um2 and the macros 23,876.2 um2, 35,722 um2 in all. At a starting utilization of 63% the core needs about 56,700 um2. With an aspect ratio of 1.55, which leaves the west and east strips their width beside four group columns, the core is 296.406 x 191.160 um (5,489 sites of 0.054 um by 708 rows of 0.27 um, 56,661 um2). A margin of 2.16 um on each side gives a die of 300.726 x 195.480 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-OR cell. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Vt plan
 -------
 
-Timing closes first with LVT and SLVT. A recovery pass on the routed database then swaps cells with slack to RVT, with the same footprints and no rerouting, until SLVT is at most 35% of cells and RVT at least 30%. The Vt report gives both points by count, by area and in typical-corner leakage, with SRAM figures marked as estimates.
+Synthesis and every repair may use the SLVT, LVT and RVT cells of the kit, and the final layout is held to at most 35% SLVT and at least 30% RVT, by count and by area, by the project's own Vt check. The first full pass landed at about 13% SLVT and 66% RVT of the logic cells by count, inside both bounds without a recovery pass, so none was run. A pass that swaps cells with slack to RVT, with the same footprints and no rerouting, stays available to lower leakage further.
