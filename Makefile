@@ -26,11 +26,12 @@ MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 
 include tools/tools.mk
+include checks.mk
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECKER = openroad -no_splash -exit
 
-.PHONY: all synth floorplan scan pdn place picture early check check-bad cts route eco gds final-picture signoff ci-flow equiv check-route-bad versions clean FORCE
+.PHONY: all model model-bad synth floorplan scan pdn place picture early check check-bad cts route eco gds final-picture doc-pictures signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -63,6 +64,21 @@ $(STAMPS)/synth: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	$(call step,synth,$(SYNTH_ENV) SYNTH_NETLIST=$@ $(SYNTHESIZE))
+
+# Reference model against cases worked out by hand, and the same self-test
+# seen failing on a wrong expectation
+MODEL_TEST = model/ebu_model.sv tests/cases/ebu_model_selftest.sv --top ebu_model_selftest
+
+model:
+	$(call step,model,$(SIMULATE) $(MODEL_TEST))
+	@grep -q '^MODEL PASS' $(LOGS)/model.log
+
+model-bad:
+	@mkdir -p $(LOGS)
+	@if $(SIMULATE) $(SIMULATE_DEFINE) BREAK_EXPECTED $(MODEL_TEST) > $(LOGS)/model_bad.log 2>&1; then \
+		echo "the model self-test passed a wrong expectation"; exit 1; fi
+	@grep -q 'MODEL FAIL deliberately wrong' $(LOGS)/model_bad.log
+	@echo "the model self-test fails on a wrong expectation as expected"
 
 # Layout stages, each from the database of the one before
 $(STAMPS)/floorplan: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/settings.tcl FORCE
@@ -158,33 +174,56 @@ $(BUILD)/gds/$(TOP).gds: $(STAMPS)/gds
 	$(call step,gds,DEF=$(BUILD)/eco/$(TOP).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
 		klayout -zz -r flow/gds.py)
 
+# The ECO stage writes its database and netlist with the DEF
+$(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).def ;
+
 # Picture of the final layout
 final-picture: $(BUILD)/eco/$(TOP).png
 
 $(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).def flow/picture.tcl
 	$(call step,final_picture,DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl)
 
-# Sign-off of the whole build, each run in its own folder
+# Small pictures of the placed and the final layout for the documents,
+# committed with this rule as their generator
+doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/eco/$(TOP).def flow/picture.tcl
+	@mkdir -p doc/images
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=doc/images/$(TOP)_placed.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
+	DEF=$(BUILD)/eco/$(TOP).def IMAGE=doc/images/$(TOP)_final.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
+
+# Sign-off of the whole build, each run in its own folder, and the
+# project's own checks of the final layout and netlist
 SIGNOFF_OUT = build/$(TOP)-signoff
 signoff: gds final-picture
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status
 
-# CI: the flow at full size through detailed routing, held to its gates in
-# both modes, then the routed netlist proved equal to the RTL
-ROUTE_CHECK = DB=$(BUILD)/route/$(TOP).odb DRC_REPORT=$(BUILD)/route/route_drc.rpt PENDING=signoff/pending \
-	REPORTS=$(BUILD)/route $(LAYOUT) scripts/check_route.tcl
+own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad
 
-ci-flow: $(BUILD)/route/$(TOP).def
+# The function checks of sign-off, the layout to its CI gates, equivalence,
+# constraints and taps of the placed layout, and the own checks on bad inputs
+ci:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
+	$(MAKE) eco
+	$(MAKE) own-checks equiv early
+	@echo "CI PASS"
+
+# CI gates on the final routed database, after the ECO round: the route
+# check in both modes and the floorplan check, then the final netlist proved
+# equal to the RTL
+ROUTE_CHECK = DB=$(BUILD)/eco/$(TOP).odb DRC_REPORT=$(BUILD)/eco/eco_drc.rpt PENDING=signoff/pending \
+	REPORTS=$(BUILD)/eco $(LAYOUT) scripts/check_route.tcl
+
+ci-flow: $(BUILD)/eco/$(TOP).def
 	$(call step,check_route_func,MODE=func SDC=constraints/ebu_func.sdc $(ROUTE_CHECK))
 	$(call step,check_route_shift,MODE=shift SDC=constraints/ebu_shift.sdc $(ROUTE_CHECK))
 	$(call step,check_floorplan,DEF=$< SETTINGS=flow/settings.tcl $(CHECKER) scripts/check_floorplan.tcl)
 	@grep -h '^FAIL\|^PENDING\|^NOTE' $(LOGS)/check_route_func.log $(LOGS)/check_route_shift.log || true
 
-equiv: $(BUILD)/route/$(TOP).v
+equiv: $(BUILD)/eco/$(TOP).v
 	$(call step,equiv,$(call EQUIVALENCE,$(realpath $<)))
 
 # The route check seen failing on a damaged copy of the routed layout
-check-route-bad: $(BUILD)/route/$(TOP).odb
+check-route-bad: $(BUILD)/eco/$(TOP).odb
 	@mkdir -p $(LOGS)
 	@if CASE=tests/cases/bad_route.tcl MODE=func SDC="constraints/ebu_func.sdc tests/cases/bad_route.sdc" \
 		DB=$< DRC_REPORT=tests/cases/bad_route_drc.rpt PENDING=/dev/null REPORTS=$(BUILD)/route \
@@ -200,6 +239,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) build/$(TOP)-early $(SIGNOFF_OUT)
+	rm -rf $(BUILD) build/$(TOP)-early build/$(TOP)-function $(SIGNOFF_OUT)
 
 FORCE:

@@ -141,6 +141,11 @@ module ebu_model_selftest;
     log.absorb(8'h77, 0, 0);
     expect_word("empty move", log.status(), 32'h0000_0366);
 
+    // A wrong expectation, to see the self-test fail
+`ifdef BREAK_EXPECTED
+    expect_word("deliberately wrong", log.status(), 32'h0000_0367);
+`endif
+
     if (failures != 0)
       $fatal(1, "MODEL FAIL: %0d checks", failures);
     $display("MODEL PASS");
