@@ -304,7 +304,7 @@ Each reset is synchronized into its own clock domain, assertion and release alik
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low from the edge at which the reset takes effect. The core pools on and keeps its failures in its own log
      - the APB log is empty. Failures that the core holds are moved after the reset
 
-The reset takes effect in the core at the third ``clk`` edge after ``rst_n`` falls, or at the fourth when the fall comes too close to an edge to be seen at the first. It ends in the same way three or four edges after ``rst_n`` rises. The same holds for ``presetn`` and ``pclk``. A port takes no transfer at any edge after the one where its reset takes effect, up to and including the edge where the reset ends, and ready rises again one cycle after that at the earliest. A core reset discards every lookup and every bag that has not left completely, and it may cut a bag between beats. It discards each fill that has been taken but not yet written. A fill is written to all five macros of its bank at one edge, so each row is either entirely old or entirely new after the reset. Up to two fills in the fill skid and the one in the bank address stage may be lost this way. A fill taken at an edge before ``fill_ready`` falls is written unless it is among them.
+The reset takes effect in the core at the third ``clk`` edge after ``rst_n`` falls, or at the fourth when the fall comes too close to an edge to be seen at the first. It ends in the same way three or four edges after ``rst_n`` rises. The same holds for ``presetn`` and ``pclk``. With ``scan_mode`` high, a reset takes effect at the first edge of its clock after its pin falls and ends at the last edge before the pin rises. The outputs that it holds low then fall as soon as the pin falls, between edges. A port takes no transfer at any edge after the one where its reset takes effect, up to and including the edge where the reset ends, and ready rises again one cycle after that at the earliest. A core reset discards every lookup and every bag that has not left completely, and it may cut a bag between beats. It discards each fill that has been taken but not yet written. A fill is written to all five macros of its bank at one edge, so each row is either entirely old or entirely new after the reset. Up to two fills in the fill skid and the one in the bank address stage may be lost this way. A fill taken at an edge before ``fill_ready`` falls is written unless it is among them.
 
 A core reset never writes the snapshot register, so the APB side never adds a value that no failure wrote. The reset empties the core's log and drops the request, so failures that the core still holds are lost: those in its log, which can include bags that left completely up to one handshake round trip (about 70 ``clk`` cycles) before the reset, and a snapshot whose request the APB side has not yet seen. A snapshot whose request the APB side has seen is added once. A bag's failure enters the core's log in the cycle in which its beat 3 is first valid, so a bag that the reset cuts before that cycle is never counted.
 
