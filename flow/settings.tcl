@@ -42,8 +42,10 @@ set scan(second_stage) {*.u_sync_*.stage2*}
 
 # Power grid
 set pdn(rail_width) 0.018
-set pdn(strap_m5) {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
-set pdn(strap_m8) {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
+# The group channels draw the most current per area, and at M5 straps every
+# 10.8 um and M8 straps every 21.6 um they saw a static drop of 62 mV (8.9%).
+set pdn(strap_m5) {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+set pdn(strap_m8) {width 1.6 spacing 1.0 pitch 10.8 offset 5.4}
 set pdn(strap_m9) {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set pdn(macro_m5) {width 0.12 spacing 0.072 pitch 2.4 offset 1.2}
 set pdn(cut_pitch) 0.114
