@@ -10,7 +10,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_ENV = TOP=$(TOP) THREADS=$(THREADS) SYNTH_REPORTS=$(BUILD)/synth \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC)
 
-TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqcheck --version
 
 # Equivalence of the routed netlist with the RTL. Scan is held off, and the
 # scan outputs, which the RTL ties low, leave both designs. eqcheck refuses
