@@ -201,7 +201,7 @@ own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix check-bad ch
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
 # constraints and taps of the placed layout, and the own checks on bad inputs
-ci:
+ci: versions
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
 	$(MAKE) eco
 	$(MAKE) own-checks equiv early
