@@ -21,12 +21,12 @@ The plan was read against the requirements before any RTL was written, in three 
      - high
      - Back-to-back 21-row bags on rotating banks fill a 16-entry window, and a last lookup behind 15 rows leaves its first beat at cycle 17 or 18. The stage table also read the SRAM a cycle early.
      - Eight window entries at two lanes, ``lk_ready`` bounds the lookups ahead of a last lookup, and the stage table counts the SRAM cycle.
-     - bench run ``latency`` asserts 16 cycles with a full window
+     - bench run ``latency`` asserts 16 cycles with a full window. The longest latency in the bench is 12 cycles (sign-off bench check, run records)
    * - R3
      - high
      - One 20-row bag and then idle. A result-register clock gate that opens only when a row arrives stops the beat shifts, and beats 1 to 3 repeat elements 0 to 15.
      - The slots' and the beat chain's gates open on a load or a shift, the accumulators' on a row at the accumulate stage.
-     - bench run ``gates`` (bursts ending in one bag), on RTL and on netlists through the sign-off gate simulation
+     - bench run ``gates`` (bursts ending in one bag), on the RTL and, in sign-off's gate simulation, on the synthesized and the final netlist, each from four start states (sign-off record)
    * - R4
      - medium
      - The oldest bag waits on bank 1 while fills go to bank 1 every cycle. Fill priority starves the read, and because only the oldest bag issues, all reads stop for the whole burst.
@@ -56,12 +56,12 @@ The plan was read against the requirements before any RTL was written, in three 
      - medium
      - One stage adding 64 INT32 elements, 48 of them up to 200 um away, needs about 890 ps at the slow corner.
      - Each group reduces its 16 elements to a carry-save pair, 64 bits run east, and the checker reduces eight operands, adds and compares over further stages.
-     - placed timing at the slow corner, in the run records
+     - timing at the slow corner: no checker path is among the 50 worst setup paths after the ECO round, the 50th of which has +9.0 ps (routing record)
    * - R10
      - medium
      - One Booth recoder per lane and group drives each select line into 16 multipliers, 144 to 160 loads spread over 170 um.
      - The digits are registered in four copies per lane and group, each serving four multipliers.
-     - placed timing and the fanout and slew checks at the slow corner
+     - timing at the slow corner: the worst digit-copy path has +6.4 ps after the ECO round (routing record), and sign-off's slew and capacitance checks pass at every corner (sign-off record)
    * - S1
      - high
      - Bags A and B of 8 rows. B's closing grant is issued in cycle 5 expecting A's beats to leave in four cycles. ``out_ready`` falls in cycle 9, and since nothing after select stalls, B's sum overwrites A's beats 1 to 3. Waiting instead until A has drained puts closing grants 11 cycles apart, and the third of three 8-row bags then misses the 16-cycle limit.

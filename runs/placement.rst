@@ -1,0 +1,57 @@
+Placement
+=========
+
+First placed database
+---------------------
+
+The first placement at full size (flow of commit 01828a8, RTL of commit 1203492 with the later APB and reset fixes) had 80,565 instances at 64% utilization, on a core of 297.16 x 191.70 um. At the slow corner in ``func``, with scan flops, clock gates, 5% derate and the uncertainties, WNS was -25.6 ps and TNS -81.8 ps, within the 35 ps (5% of 709 ps) that the trial netlist allowed.
+
+The worst paths and their causes were these:
+
+* Booth digit copies into the first carry-save row of the multipliers. Each copy drives four multipliers, and the path runs through a chain of FAx1 cells.
+* The core reset flip-flop to ``lk_ready``, through the scan_mode bypass, which synthesis had built as an OA222 with the raw reset pin on it.
+* ``lk_valid`` and ``fill_valid`` into the skid control, inside the 461 ps and 320 ps port budgets.
+* Group 0's partial sum into the checker, the longest run east.
+
+Frozen RTL
+----------
+
+After the reset bypass became one AO22 cell (commit 2b3899a), the reset path left the worst list and the design placed with positive slack (``make place``, commit 51b470c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - WNS (ps)
+     - TNS (ps)
+     - Area (um2)
+     - Utilization
+   * - first
+     - -25.6
+     - -81.8
+     - not kept
+     - 64%
+   * - frozen RTL
+     - +6.0
+     - 0
+     - 36,471
+     - 64%
+
+The worst paths now are all inside the multipliers: the carry-save pair of the first Booth row into the lane sum (+6.0 ps), and the Booth digit copies into the first row (+11.2 ps), then an accumulator into group 0's partial sum (+14.8 ps). These are the paths that findings R9 and R10 of the design review were about, and they met at placement.
+
+Denser power grid
+-----------------
+
+Halving the M5 and M8 strap pitches for IR drop (commit 9b6d6c6) moved the whole placement. The routed design closes after the ECO round at +4.6 ps (routing record), but the placed database now misses the trial bar: WNS -47.6 ps and TNS -674.5 ps. The worst path runs from the core reset flip-flop through the bypass cell and four levels of the reset tree, whose leaves are the thousands of synchronously reset flops, to the gate of ``lk_ready``, and leaves 227 ps for all of that under the 461 ps output budget:
+
+.. code-block:: text
+
+   u_reset_sync_core.reset_q$_DFF_P_/QN   42.7
+   u_reset_sync_core.u_bypass/Y (AO22)    81.2
+   rebuffer13095 ... rebuffer15328       180.8
+   _071439_/Y (NOR2, lk_ready gate)      214.9
+   lk_ready                              274.6   required 227.0   slack -47.6
+
+The multipliers' first carry-save row into the lane sum follows at -31.7 ps.
+
+We tried a copy of the third reset flip-flop, with its own bypass cell, that drives only the port gates (patch not committed). It took the reset path off the list and placed at -15.7 ps, but the clock tree stage then ended at -64.9 ps, and after routing and the ECO round the paths from ``out_ready`` into the clock-gate enables of the beat chain missed by up to 12.6 ps (TNS -182.3 ps), so the change was not kept and the RTL stays frozen. The reset-to-port path is listed as open in the README.

@@ -1,0 +1,79 @@
+Whole sign-off
+==============
+
+Each run is ``signoff run signoff/ebu.toml`` over both modes (``func``, ``shift``) and the three corners, on the final layout of the ECO stage and its GDS. The excerpts below are copied from the runs' reports.
+
+First run: FAIL
+---------------
+
+The first whole run (flow of commit 814ba18, sign-off 1.6d, 55 minutes) failed on eight checks. Every other check passed, among them routing (0 opens, 0 shorts, 0 rule violations), LVS, equivalence with the synthesized netlist and with the RTL, clocks (port skew 11.5 ps at most 35.5 ps, clock slew 38.4 ps at most 60 ps) and coverage (100% of lines, 99.4% of branches).
+
+.. code-block:: text
+
+   gatesim final/test=workload,seed=1  fail  BENCH FAIL ... scan_out bfff, low expected
+   power, ir  error  the workload test=workload,seed=1 fails on the final netlist
+   structure unread_input  fail  39 unread inputs not listed ...: apb_pwdata[10], ...
+   crossings reset/rst_n  fail  rst_n reaches u_checksum.u_clock_gate_skid0.u_icg.ENA,
+                                which is no flip-flop ... and 124 more
+   crossings other/rst_n  fail  rst_n, presetn: matches no crossing that an earlier entry has not taken
+   drc rule/M6.W.2  fail  165 of 'Max. vertical width of M6 : 640nm'
+   slack setup/func/SS  fail  -0.00142 ns, lk_data[41] to u_lookup_in.data[1][37]$_DFFE_PP_/D;
+                              13 of 35330 endpoints miss, by 0.01036 ns in all
+   electrical slew/func/SS  fail  62 pins over; worst u_group0.u_clock_gate_slot0.u_icg/SE 0.4664 ns (at most 0.32)
+   record  error  runs/signoff.csv has no row for ebu
+
+Causes and fixes:
+
+* The bench expected ``scan_out`` low, which holds only for the RTL. After stitching it carries each chain's last flip-flop, so every gate-level run failed on its first check, and the power and IR checks, which need the workload on the final netlist, could not run. The bench no longer checks ``scan_out`` in functional mode, and the specification says so.
+* ``apb_pwdata[31:1]`` and the reserved lookup bits are unread by specification, and are now listed with that reason.
+* Synthesis built the scan_mode bypass of the reset synchronizer as an OA222 with a consensus term, which kept ``rst_n`` on the path in functional mode. The bypass is now one AO22 cell (RTL change, commit 2b3899a). The shift-mode crossing entry matched nothing, since sign-off searches no crossings in a mode that only shifts, and was removed.
+* The M5 to M8 via arrays of the power grid left M6 pads and fill 1.54 um tall. The arrays keep to four rows now.
+* The setup miss and the slew on ``scan_en`` are in the routing record.
+
+Second run: FAIL on IR drop
+---------------------------
+
+The second whole run (commit 51b470c, sign-off 1.6d, 54 minutes, ``--record``) passed 27 checks and failed one. Crossings, structure, DRC (0 violations in the sampled windows), gate simulation (24 of 24 on the synthesized and the final netlist), power and slack all passed.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 8.887 % (at most 3), 62.2 mV at _082782_ (56.862, 86.13)
+           fail drop/VSS: 8.039 % (at most 3), 56.3 mV at hold23860 (157.275, 145.26)
+   SIGNOFF FAIL ebu (not signed off): 27 passed; failed: ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ``func``, slow corner
+     - +6.0 ps (``lk_data[33]`` to ``u_lookup_in.data[1][29]``)
+   * - hold slack, fast corner
+     - +7.0 ps
+   * - setup slack, ``shift``, slow corner
+     - +202.9 ps
+   * - clock slew at the typical corner
+     - 34.6 ps
+   * - port register skew
+     - 15.5 ps
+   * - power in the workload
+     - 172.4 mW
+   * - synthesized cells
+     - 61,133
+   * - placed logic cells
+     - 76,780
+   * - lines and branches covered
+     - 100% and 100%
+   * - mutants caught
+     - 29 of 30, and 17 of 20 in control logic
+
+The worst setup paths at the slow corner are the ``lk_data`` inputs into the lookup skid register, within their 461 ps budget, and then the multipliers' first carry-save row into the lane sum. The surviving mutant outside control logic was the reset bypass, which the bench did not drive. The bench now has a test-mode part in its ``resets`` run that catches it.
+
+The IR drop map (10 x 20 um bins) showed 35 to 62 mV in the three group channels at x = 40 to 60, 150 to 180 and 210 to 230 um, and 2 to 17 mV in the west strip. The rails in the channels reached an M5 strap only every 10.8 um and an M8 strap every 21.6 um, while the multipliers there draw the most current per area. Halving both pitches (M5 straps every 5.4 um, M8 straps every 10.8 um) brought the drop to 2.39% on VDD and 1.70% on VSS, in a run of the ``power`` and ``ir`` checks alone on a layout built with that grid. The placement moved with the grid, and that layout closed at +4.6 ps after the ECO round, with 0 router violations.
