@@ -31,7 +31,7 @@ include checks.mk
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECKER = openroad -no_splash -exit
 
-.PHONY: all model model-bad synth floorplan scan pdn place picture early check check-bad cts route eco gds final-picture doc-pictures signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
+.PHONY: all model model-bad synth floorplan scan pdn place picture early check check-bad cts route eco gds final-picture doc-pictures handoff signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -182,6 +182,20 @@ final-picture: $(BUILD)/eco/$(TOP).png
 
 $(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).def flow/picture.tcl
 	$(call step,final_picture,DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl)
+
+# Hand-off views of the final layout for chip integration. Each corner's
+# timing model is written in a run of its own, so that no view takes another
+# corner's delays.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_RUN = DB_IN=$(BUILD)/eco/$(TOP).odb SDC=$(SDC_FUNC) OUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
+
+handoff: $(BUILD)/eco/$(TOP).odb gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	$(call step,handoff_slow,CORNER=slow LIBS="$(SLOW_LIBS)" $(HANDOFF_RUN))
+	$(call step,handoff_typical,CORNER=typical LIBS="$(call cell_libs,TT) $(MACRO_LIBS)" $(HANDOFF_RUN))
+	$(call step,handoff_fast,CORNER=fast LIBS="$(FAST_LIBS)" $(HANDOFF_RUN))
+	cp $(BUILD)/gds/$(TOP).gds $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # Small pictures of the placed and the final layout for the documents,
 # committed with this rule as their generator
