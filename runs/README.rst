@@ -102,6 +102,30 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - 13,096 cells + 23,876 macros
+   * - placement, denser grid
+     - 9b6d6c6
+     - -47.6
+     - -674.5
+     -
+     -
+     -
+     - 36,425
+   * - ECO, denser grid
+     - 9b6d6c6
+     - +4.6
+     - 0
+     - +5.1
+     - 0 short, 19 over reserve
+     - 0
+     - 37,155
+   * - whole sign-off, PASS
+     - 9b6d6c6
+     - +1.5
+     - 0
+     - +5.2
+     -
+     - 0
+     - 13,015 cells + 23,876 macros
 
 Records:
 

@@ -77,3 +77,61 @@ The second whole run (commit 51b470c, sign-off 1.6d, 54 minutes, ``--record``) p
 The worst setup paths at the slow corner are the ``lk_data`` inputs into the lookup skid register, within their 461 ps budget, and then the multipliers' first carry-save row into the lane sum. The surviving mutant outside control logic was the reset bypass, which the bench did not drive. The bench now has a test-mode part in its ``resets`` run that catches it.
 
 The IR drop map (10 x 20 um bins) showed 35 to 62 mV in the three group channels at x = 40 to 60, 150 to 180 and 210 to 230 um, and 2 to 17 mV in the west strip. The rails in the channels reached an M5 strap only every 10.8 um and an M8 strap every 21.6 um, while the multipliers there draw the most current per area. Halving both pitches (M5 straps every 5.4 um, M8 straps every 10.8 um) brought the drop to 2.39% on VDD and 1.70% on VSS, in a run of the ``power`` and ``ir`` checks alone on a layout built with that grid. The placement moved with the grid, and that layout closed at +4.6 ps after the ECO round, with 0 router violations.
+
+Third run: PASS
+---------------
+
+The third whole run (layout of commit 9b6d6c6, bench of commit ea3ceb9, sign-off 1.6d, 55 minutes with CI running beside it, ``--record``) passed every check that applies.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+           (drop/VDD 2.39 %, at most 3; drop/VSS 1.70 %)
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ebu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - setup slack, ``func``, slow corner
+     - +6.0 ps
+     - +1.5 ps
+   * - setup slack, ``func``, typical corner
+     -
+     - +71.8 ps
+   * - hold slack, fast corner
+     - +7.0 ps
+     - +5.2 ps
+   * - setup slack, ``shift``, slow corner
+     - +202.9 ps
+     - +226.3 ps
+   * - static IR drop, VDD
+     - 8.9%
+     - 2.39%
+   * - power in the workload
+     - 172.4 mW
+     - 172.3 mW (2.7 mW leakage)
+   * - clock slew at the typical corner
+     - 34.6 ps
+     - 34.6 ps
+   * - port register skew
+     - 15.5 ps
+     - 13.7 ps
+   * - placed logic cells
+     - 76,780
+     - 75,789
+   * - mutants caught
+     - 29 of 30, 17 of 20 control
+     - 30 of 30, 17 of 20 control
+
+The setup margin at the slow corner is small. Sign-off's extraction gives the ``lk_data`` inputs 3 ps less than the layout tool's estimate after the ECO round (+4.6 ps), so the 5 ps margin of the ECO round is what keeps them positive. Sign-off's DRC runs on a sample of the die's windows, and the antenna check has no rules in the kit, so neither covers the whole layout. The SRAM macros are black boxes in DRC and LVS and have typical timing views only, so the paths through them are estimates.
