@@ -135,3 +135,8 @@ The third whole run (layout of commit 9b6d6c6, bench of commit ea3ceb9, sign-off
      - 30 of 30, 17 of 20 control
 
 The setup margin at the slow corner is small. Sign-off's extraction gives the ``lk_data`` inputs 3 ps less than the layout tool's estimate after the ECO round (+4.6 ps), so the 5 ps margin of the ECO round is what keeps them positive. Sign-off's DRC runs on a sample of the die's windows, and the antenna check has no rules in the kit, so neither covers the whole layout. The SRAM macros are black boxes in DRC and LVS and have typical timing views only, so the paths through them are estimates.
+
+From a clean checkout
+---------------------
+
+``make signoff`` then ran once in a fresh clone of commit ca06353, with its build folder empty: synthesis, every layout stage, GDS, the whole sign-off and the project's own checks, in 73 minutes. The layout came out byte-identical to the third run's (the ECO DEF compared equal), sign-off again gave SIGNOFF PASS (27 passed; the lock comparison had nothing to compare in that clone), it recorded the same 15 figures in ``runs/signoff.csv``, and every own check passed and failed its bad input as expected.

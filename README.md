@@ -8,7 +8,7 @@ The final layout (`make doc-pictures`). The lookups enter on the west, the fills
 
 ## Status
 
-**Signed off at the block level: SIGNOFF PASS.** The whole sign-off run (`signoff run signoff/ebu.toml`, both modes, three corners) passed every check that applies on the layout of commit 9b6d6c6 with the bench of commit ea3ceb9. The figures below come from that run unless a row names another.
+**Signed off at the block level: SIGNOFF PASS.** The whole sign-off run (`signoff run signoff/ebu.toml`, both modes, three corners) passed every check that applies on the layout of commit 9b6d6c6 with the bench of commit ea3ceb9. `make signoff` reproduced it from a clean checkout of commit ca06353, with a byte-identical layout and the same recorded figures. The figures below come from that run unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
