@@ -20,6 +20,7 @@
   "rtl/ebu_issue.v",
   "rtl/ebu_lookup_in.v",
   "rtl/ebu_out.v",
+  "rtl/ebu_reset_stage.v",
   "rtl/ebu_reset_sync.v",
   "rtl/ebu_sram_256x128.v",
   "rtl/ebu_sram_256x32.v",

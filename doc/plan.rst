@@ -22,7 +22,7 @@ Clocks and resets
      - 10 ns
      - scan shift
 
-The two functional clocks are asynchronous. Only the error-log handshake and the two resets cross between them, each through a two-stage synchronizer (``ebu_sync``). Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
+The two functional clocks are asynchronous. Only the error-log handshake and the two resets cross between them, each through a two-stage synchronizer (``ebu_sync``). Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. The gates of ``lk_ready``, ``fill_ready`` and ``out_valid`` take copies of the core's third flip-flop (``ebu_reset_stage``), one per port, so that they do not wait at the far end of the reset tree. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
 
 Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
 
@@ -104,8 +104,8 @@ Units and their connections
      - APB registers, the APB log and the acknowledge side of the handshake
    * - ``ebu_sram_256x128``, ``ebu_sram_256x32``
      - macro wrappers
-   * - ``ebu_clock_gate``, ``ebu_sync``, ``ebu_reset_sync``
-     - ICG, two-stage synchronizer, reset synchronizer
+   * - ``ebu_clock_gate``, ``ebu_sync``, ``ebu_reset_sync``, ``ebu_reset_stage``
+     - ICG, two-stage synchronizer, reset synchronizer, copy of its third stage for a port gate
 
 The signals between the control units in the west strip and the datapath units are these. All are registered at their source, and ``rst`` is the synchronous core reset.
 
@@ -231,7 +231,7 @@ The outline was derived once, at RTL freeze, from the frozen netlist, and is now
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-OR cell. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-OR cell. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed, for timing margin (run records, Placement, section Margin at the causes): port gates with reset flip-flops of their own, the lookup skid entries behind clock gates, and the beat chain's move decided a cycle ahead. None of them changes what the ports show.
 
 Vt plan
 -------

@@ -55,3 +55,36 @@ Halving the M5 and M8 strap pitches for IR drop (commit 9b6d6c6) moved the whole
 The multipliers' first carry-save row into the lane sum follows at -31.7 ps.
 
 We tried a copy of the third reset flip-flop, with its own bypass cell, that drives only the port gates (patch not committed). It took the reset path off the list and placed at -15.7 ps, but the clock tree stage then ended at -64.9 ps, and after routing and the ECO round the paths from ``out_ready`` into the clock-gate enables of the beat chain missed by up to 12.6 ps (TNS -182.3 ps), so the change was not kept and the RTL stays frozen. The reset-to-port path is listed as open in the README.
+
+Margin at the causes
+--------------------
+
+After the trial bar was lost, the run records named three structural paths, and each was fixed in the RTL rather than by repair settings. The behaviour at the ports and registers is unchanged, so the interface specification and the model stay as they were, and the bench, coverage, mutants and equivalence were run again on the new RTL (all passed).
+
+* The core reset flip-flop to the ``lk_ready`` gate (-47.6 ps placed). The three port gates now take copies of the synchronizer's third stage of their own (``ebu_reset_stage``, instances ``u_reset_sync_lookup``, ``_fill`` and ``_out``), each with its own bypass cell. Each copy drives one gate and is placed next to its port.
+* ``lk_data`` into the lookup skid register (+1.5 ps at sign-off). The path was the input buffer, two hold buffers and the AND-OR load mux of the entry. Each entry's data flops now sit behind a clock gate opened by the entry's own registered free flag, so the port data meets no logic before the flops.
+* ``out_ready`` into the clock-gate enables of the beat chain (-12.6 ps after the ECO round when the reset path alone was fixed). ``out_ready`` passed the beat control's AND-OR logic and then ran across the die to the four groups' gates, whose clock arrives about 160 ps before the mean arrival of the registers. Whether the next move of the chain waits for ``out_ready`` is now decided a cycle ahead and registered (``move_free``, ``move_held``, ``copy_stay`` in ``ebu_out``), so ``out_ready`` reaches the gates through one AND-OR cell.
+
+We first tried cloning the chain's clock gate into eight slices per group, hoping that the tree would put small gates lower in the tree. It did not. The gates stayed at the same level, the enable net had 36 loads instead of five, and the path missed by 59 ps after the clock tree and 3.9 ps after routing. That change was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slow corner, ``func``)
+     - Before (9b6d6c6)
+     - After
+   * - placement WNS / TNS (ps)
+     - -47.6 / -674.5
+     - +20.5 / 0
+   * - clock tree, after repair
+     - -37.5
+     - +1.1
+   * - detailed routing
+     - -2.6
+     - +9.5
+   * - ECO round, setup / hold
+     - +4.6 / +5.1
+     - +7.7 / +7.3
+
+The worst placed paths are now inside the multipliers (Booth digit copies and operands into the first carry-save row, +20.5 ps). From the clock tree on, the ``lk_data`` inputs are the worst endpoints again. At the slow corner the lookup registers get their clock about 43 ps before the mean arrival that the budget counts from, while at the fast corner they get it about 23 ps after it, so the same paths need hold buffers at the fast corner and lose setup at the slow one. The lookup branch of the tree is long wire behind a small leaf buffer, whose delay changes little between corners, whereas the gated branches that set the mean are mostly cells.
+
