@@ -167,20 +167,34 @@ $(BUILD)/eco/$(TOP).def: $(STAMPS)/eco
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(BUILD)/gds/$(TOP).gds
 
-$(STAMPS)/gds: $(BUILD)/eco/$(TOP).def flow/gds.py FORCE
+$(STAMPS)/gds: $(BUILD)/recover/$(TOP).def flow/gds.py FORCE
 	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS))
 
 $(BUILD)/gds/$(TOP).gds: $(STAMPS)/gds
-	$(call step,gds,DEF=$(BUILD)/eco/$(TOP).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
+	$(call step,gds,DEF=$(BUILD)/recover/$(TOP).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
 		klayout -zz -r flow/gds.py)
 
 # The ECO stage writes its database and netlist with the DEF
 $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).def ;
 
-# Picture of the final layout
-final-picture: $(BUILD)/eco/$(TOP).png
+# Vt recovery on the closed database of the ECO stage: cells with slack move
+# up in Vt class in place. The libraries are prerequisites, so that the stamp
+# follows their content.
+recover: $(BUILD)/recover/$(TOP).def
 
-$(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).def flow/picture.tcl
+$(STAMPS)/recover: $(BUILD)/eco/$(TOP).def flow/recover.tcl flow/settings.tcl $(SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) FORCE
+	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(BUILD)/recover/$(TOP).def: $(STAMPS)/recover
+	$(call step,recover,DB_IN=$(BUILD)/eco/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/recover \
+		DB_OUT=$(BUILD)/recover/$(TOP).odb NETLIST_OUT=$(BUILD)/recover/$(TOP).v DEF_OUT=$@ $(LAYOUT) flow/recover.tcl)
+
+$(BUILD)/recover/$(TOP).odb $(BUILD)/recover/$(TOP).v: $(BUILD)/recover/$(TOP).def ;
+
+# Picture of the final layout
+final-picture: $(BUILD)/recover/$(TOP).png
+
+$(BUILD)/recover/$(TOP).png: $(BUILD)/recover/$(TOP).def flow/picture.tcl
 	$(call step,final_picture,DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl)
 
 # Hand-off views of the final layout for chip integration. Each corner's
@@ -202,7 +216,7 @@ handoff: $(BUILD)/eco/$(TOP).odb gds flow/handoff.tcl
 doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/eco/$(TOP).def flow/picture.tcl
 	@mkdir -p doc/images
 	DEF=$(BUILD)/place/$(TOP).def IMAGE=doc/images/$(TOP)_placed.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
-	DEF=$(BUILD)/eco/$(TOP).def IMAGE=doc/images/$(TOP)_final.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
+	DEF=$(BUILD)/recover/$(TOP).def IMAGE=doc/images/$(TOP)_final.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
 
 # Sign-off of the whole build, each run in its own folder, and the
 # project's own checks of the final layout and netlist
@@ -211,33 +225,34 @@ signoff: gds final-picture
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
-own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad
+own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
 # constraints and taps of the placed layout, and the own checks on bad inputs
 ci: versions
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
-	$(MAKE) eco
+	$(MAKE) recover
 	$(MAKE) own-checks equiv early
 	@echo "CI PASS"
 
-# CI gates on the final routed database, after the ECO round: the route
-# check in both modes and the floorplan check, then the final netlist proved
-# equal to the RTL
-ROUTE_CHECK = DB=$(BUILD)/eco/$(TOP).odb DRC_REPORT=$(BUILD)/eco/eco_drc.rpt PENDING=signoff/pending \
-	REPORTS=$(BUILD)/eco $(LAYOUT) scripts/check_route.tcl
+# CI gates on the final routed database, after the ECO round and the Vt
+# recovery: the route check in both modes and the floorplan check, then the
+# final netlist proved equal to the RTL. The recovery changes no wire, so the
+# router's report of the ECO round still holds.
+ROUTE_CHECK = DB=$(BUILD)/recover/$(TOP).odb DRC_REPORT=$(BUILD)/eco/eco_drc.rpt PENDING=signoff/pending \
+	REPORTS=$(BUILD)/recover $(LAYOUT) scripts/check_route.tcl
 
-ci-flow: $(BUILD)/eco/$(TOP).def
+ci-flow: $(BUILD)/recover/$(TOP).def
 	$(call step,check_route_func,MODE=func SDC=constraints/ebu_func.sdc $(ROUTE_CHECK))
 	$(call step,check_route_shift,MODE=shift SDC=constraints/ebu_shift.sdc $(ROUTE_CHECK))
 	$(call step,check_floorplan,DEF=$< SETTINGS=flow/settings.tcl $(CHECKER) scripts/check_floorplan.tcl)
 	@grep -h '^FAIL\|^PENDING\|^NOTE' $(LOGS)/check_route_func.log $(LOGS)/check_route_shift.log || true
 
-equiv: $(BUILD)/eco/$(TOP).v
+equiv: $(BUILD)/recover/$(TOP).v
 	$(call step,equiv,$(call EQUIVALENCE,$(realpath $<)))
 
 # The route check seen failing on a damaged copy of the routed layout
-check-route-bad: $(BUILD)/eco/$(TOP).odb
+check-route-bad: $(BUILD)/recover/$(TOP).odb
 	@mkdir -p $(LOGS)
 	@if CASE=tests/cases/bad_route.tcl MODE=func SDC="constraints/ebu_func.sdc tests/cases/bad_route.sdc" \
 		DB=$< DRC_REPORT=tests/cases/bad_route_drc.rpt PENDING=/dev/null REPORTS=$(BUILD)/route \

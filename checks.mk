@@ -3,8 +3,8 @@
 include tools/sim.mk
 
 CHECKS = build/checks
-CHECK_NETLIST = $(BUILD)/eco/$(TOP).v
-CHECK_DEF = $(BUILD)/eco/$(TOP).def
+CHECK_NETLIST = $(BUILD)/recover/$(TOP).v
+CHECK_DEF = $(BUILD)/recover/$(TOP).def
 CHECK_RTL = $(RTL)
 CHECK_TIMEOUT = 300
 PYTHON3 = python3 -B
@@ -129,3 +129,30 @@ vt-mix-bad:
 	$(call expect_failure,vt-mix-bad,$(CHECKS)/vt_mix_bad.log, \
 		'^FAIL SLVT is 50.0% by count' '^FAIL RVT is 20.0% by count' '^FAIL SLVT is .* by area' '^FAIL RVT is .* by area', \
 		^FAIL (SLVT|RVT) is )
+
+# Vt report of the closed and the recovered point, committed in runs/ with
+# this rule as its generator. The labels name the commit and the run of each
+# point; pass them explicitly when the build is not of the checked-out commit.
+VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
+VT_REPORT_CLOSED_LABEL ?= commit $(VT_REPORT_COMMIT), make eco ($(BUILD)/eco)
+VT_REPORT_RECOVERED_LABEL ?= commit $(VT_REPORT_COMMIT), make recover ($(BUILD)/recover)
+VT_REPORT_RUN = $(PYTHON3) scripts/vt_report.py --lef $(CELL_LEFS) --liberty $(TYPICAL_LIBS) \
+	--macro-lef $(MACRO_LEFS) --macro-liberty $(MACRO_LIBS) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN)
+
+.PHONY: vt-report vt-report-bad
+
+vt-report: $(BUILD)/eco/$(TOP).def $(BUILD)/recover/$(TOP).def
+	$(VT_REPORT_RUN) --closed-def $(BUILD)/eco/$(TOP).def --closed-label '$(VT_REPORT_CLOSED_LABEL)' \
+		--recovered-def $(BUILD)/recover/$(TOP).def --recovered-label '$(VT_REPORT_RECOVERED_LABEL)' \
+		--out runs/vt_report.rst
+
+vt-report-bad:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/vt_report_bad.rst
+	@status=0; $(VT_REPORT_RUN) --closed-def tests/cases/vt_mix_bad.def --closed-label 'vt_mix bad case' \
+		--recovered-def tests/cases/vt_report_bad.def --recovered-label 'vt_report bad case' \
+		--out $(CHECKS)/vt_report_bad.rst > $(CHECKS)/vt_report_bad.log 2>&1 || status=1; \
+	test ! -e $(CHECKS)/vt_report_bad.rst || { echo "vt-report-bad: FAIL, a report was written"; exit 1; }; \
+	$(call expect_failure,vt-report-bad,$(CHECKS)/vt_report_bad.log, \
+		'^FAIL tests/cases/vt_report_bad.def: masters of no Vt class and no SRAM macro: BUFFER_OF_NO_KIT INVx1_ASAP7_75t_XL', \
+		^FAIL tests/cases/vt_report_bad.def: masters of no Vt class)

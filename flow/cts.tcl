@@ -70,6 +70,10 @@ report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
 
 # Setup, then hold at both corners
 repair_timing -setup -setup_margin $cts(setup_margin)
+# Hold from the input ports is left to the routed stages, where the port
+# registers' clock arrivals are final. Repaired here, the lookup inputs took a
+# hold buffer more than the routed tree needs, at 30 ps of slow-corner setup.
+set_false_path -hold -from [all_inputs]
 source flow/hold_repair.tcl
 detailed_placement
 check_placement

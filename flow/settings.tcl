@@ -81,6 +81,39 @@ set route(end_iteration) 64
 set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO on the routed database. The sign-off extraction gave the input ports up
-# to 1.4 ps less slack than the router's own, so the ECO repairs to a margin.
-set eco(setup_margin) 5
+# ECO on the routed database. Sign-off read the worst endpoints 3.1 ps below
+# the router's own slack, and the recovery stage spends what is left above
+# its guard band, so the ECO repairs to twice that difference and more.
+set eco(setup_margin) 10
+
+# Vt recovery on the routed database of the ECO stage, times in ps. Cells move
+# up in Vt class, SLVT to LVT to RVT, in place, where every path through them
+# keeps the guard band: setup at the slow corner, hold at the fast one.
+set recover(setup_guard) 10
+set recover(hold_guard) 5
+# Left alone besides clock network cells, taps, fillers and macros
+set recover(keep) {u_reset_sync_*}
+# Growth of a cell's delay when it moves up to the class, with the slower
+# slew it hands on: the slow libraries give 19% from SLVT to LVT and 27%
+# from LVT to RVT for the cell alone
+set recover(delay_growth) {LVT 0.25 RVT 0.35}
+# Share of a path's slack above the guard band that one round may spend, the
+# most cells swapped in one round, and the most rounds for each class
+set recover(budget_share) 0.35
+set recover(batch) 4000
+set recover(max_rounds) 40
+# Swaps of one cell to one class that the check may take back before the cell stays
+set recover(tries) 3
+# A path is charged with the swapped cells on it, on its nets, and those
+# driving its cells' inputs up to this many levels back, whose slew it takes on
+set recover(side_depth) 2
+# Slack lost to rounding that the checks forgive on endpoints already under
+# the guard band
+set recover(tolerance) 0.01
+# Vt mix limits of the specification, in percent of the logic cells
+set recover(slvt_max) 35
+set recover(rvt_min) 30
+# Held cells' worst paths named in the report, and the worst endpoints whose
+# paths are searched for them
+set recover(report_paths) 30
+set recover(report_endpoints) 2000

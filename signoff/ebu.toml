@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/ebu/synth/ebu.v"
-def = "build/ebu/eco/ebu.def"
+def = "build/ebu/recover/ebu.def"
 gds = "build/ebu/gds/ebu.gds"
 
 [[mode]]
