@@ -219,7 +219,9 @@ Sizes
      - 16,439
      - 33,775
 
-At 128 the final layout holds about 77,000 logic cells and 9,058 tap and end cells besides the 20 macros. Placement adds port buffers, the repair's buffers and the scan flops' larger footprint to the synthesized count.
+At 128 the final layout holds about 79,000 logic cells and 9,058 tap and end cells besides the 20 macros. Placement adds port buffers, the repair's buffers and the scan flops' larger footprint to the synthesized count.
+
+The size is judged against the requirement's estimate of about 85,000 placed cells by our own count of the final layout: logic cells plus taps, without fillers and macros, as the Vt report and the README give it. Sign-off's cell limit is a ceiling set at twice that estimate on purpose, because synthesis settings alone move the count by half, so passing it says little about the size.
 
 The macros take 23,876 um2 by their LEF sizes (16 x 16.72 x 84 um plus 4 x 8.36 x 42 um).
 
@@ -236,4 +238,6 @@ The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-
 Vt plan
 -------
 
-Synthesis and every repair may use the SLVT, LVT and RVT cells of the kit, and the final layout is held to at most 35% SLVT and at least 30% RVT, by count and by area, by the project's own Vt check. The first full pass landed at about 13% SLVT and 66% RVT of the logic cells by count, inside both bounds without a recovery pass, so none was run. A pass that swaps cells with slack to RVT, with the same footprints and no rerouting, stays available to lower leakage further.
+Synthesis and every closing stage (repair after placement, clock tree, routing and the ECO round) may use the SLVT, LVT and RVT cells of the kit, the multiplier trees included. The routed database of the ECO round is the closed point. A recovery stage (``make recover``) then swaps cells in place to a higher class, SLVT to LVT to RVT, wherever their paths keep the guard band, and the recovered database feeds the GDS, sign-off and the hand-off views. The specification's mix, at most 35% SLVT and at least 30% RVT, is counted over the logic cells, without taps and fillers, and the project's Vt check holds the recovered layout to it by count and by area. The Vt report in runs/ gives both points.
+
+The guard band comes from the difference between the router's slack and sign-off's on the worst endpoints. On the layout of commit 9b6d6c6 sign-off read the ``lk_data`` inputs 3.1 ps below the router's figure after the ECO round (+1.5 against +4.6 ps). The ECO round therefore repairs setup to 10 ps, and the recovery stage keeps every path at 10 ps or more at the slow corner and holds hold at 5 ps at the fast corner, the margin of the hold repairs. That leaves about 7 ps at sign-off, against our aim of 5 ps.
