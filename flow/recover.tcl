@@ -22,9 +22,13 @@ set reports $::env(REPORTS)
 
 # The constraints are read after extraction, as sign-off reads them, so that
 # the port budgets count from the mean arrival of the routed tree
+foreach {layer ohms} $route(cut_ohms) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -for_timing
 set clock_tree_built 1
 read_sdc $::env(SDC)
+set_max_transition $recover(max_slew) [current_design]
 
 set start_time [clock milliseconds]
 set setup_guard $recover(setup_guard)

@@ -58,6 +58,9 @@ global_connect
 check_placement
 
 # Timing on extracted wires
+foreach {layer ohms} $route(cut_ohms) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -for_timing
 report_worst_slack -max -digits 1 > $reports/route_wns.txt
 report_tns -digits 1 >> $reports/route_wns.txt

@@ -78,19 +78,27 @@ set route(setup_margin) 0
 set route(bottom_layer) M2
 set route(top_layer) M7
 set route(end_iteration) 64
+# Cut resistances in ohms for extraction, the platform's figures, which the
+# technology LEF lacks. Sign-off's extraction sets the same values.
+set route(cut_ohms) {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set route(fillers) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO on the routed database. Sign-off read the worst endpoints 3.1 ps below
-# the router's own slack, and the recovery stage spends what is left above
-# its guard band, so the ECO repairs to twice that difference and more.
-set eco(setup_margin) 10
+# ECO on the routed database. Sign-off's extraction reads the long-wire
+# paths up to 14.5 ps below the router's own slack (the output gate's enable
+# from out_ready, the result slots), so the ECO repairs to that difference
+# and 10 ps more.
+set eco(setup_margin) 25
 
 # Vt recovery on the routed database of the ECO stage, times in ps. Cells move
 # up in Vt class, SLVT to LVT to RVT, in place, where every path through them
 # keeps the guard band: setup at the slow corner, hold at the fast one.
-set recover(setup_guard) 10
+set recover(setup_guard) 25
 set recover(hold_guard) 5
+# Slew limit of the swaps' check in ps, 90% of the cells' own 320 ps. The
+# stage times func alone, and one pin reached 1% more slew in shift than in
+# func, over the cells' limit.
+set recover(max_slew) 288
 # Left alone besides clock network cells, taps, fillers and macros
 set recover(keep) {u_reset_sync_*}
 # Growth of a cell's delay when it moves up to the class, with the slower
