@@ -72,19 +72,26 @@ We first tried cloning the chain's clock gate into eight slices per group, hopin
 
    * - Stage (slow corner, ``func``)
      - Before (9b6d6c6)
-     - After
+     - RTL fixed (a7f42f0)
+     - Final flow (933cd93)
    * - placement WNS / TNS (ps)
      - -47.6 / -674.5
+     - +20.5 / 0
      - +20.5 / 0
    * - clock tree, after repair
      - -37.5
      - +1.1
+     - +6.2
    * - detailed routing
      - -2.6
      - +9.5
+     - +8.6
    * - ECO round, setup / hold
      - +4.6 / +5.1
      - +7.7 / +7.3
+     - +10.8 / +7.4
 
-The worst placed paths are now inside the multipliers (Booth digit copies and operands into the first carry-save row, +20.5 ps). From the clock tree on, the ``lk_data`` inputs are the worst endpoints again. At the slow corner the lookup registers get their clock about 43 ps before the mean arrival that the budget counts from, while at the fast corner they get it about 23 ps after it, so the same paths need hold buffers at the fast corner and lose setup at the slow one. The lookup branch of the tree is long wire behind a small leaf buffer, whose delay changes little between corners, whereas the gated branches that set the mean are mostly cells.
+Two flow changes followed the RTL fix. Hold repair at the clock tree no longer pads the input ports, since the port registers' arrivals are final only after routing, and the ECO round then ended at +10.0 ps instead of +7.7 ps (commit 2ad2548). The lookup inputs still get three hold buffers in the routed stages, and the ECO round repairs to 25 ps instead of 10 (commit 933cd93, see the Vt recovery record).
+
+The worst placed paths are now inside the multipliers (Booth digit copies and operands into the first carry-save row, +20.5 ps). From the clock tree on, the ``lk_data`` inputs are the worst endpoints again. At the slow corner the lookup registers get their clock about 43 ps before the mean arrival that the budget counts from, while at the fast corner they get it about 23 ps after it, so the same paths need hold buffers at the fast corner and lose setup at the slow one. The mean is set mostly by registers behind clock gates, whose latency grows more from the fast to the slow corner than that of the lookup registers. A tree built from BUFx8 and larger buffers only (tried on a copy, not kept) left the same 43 and 23 ps, so the small leaf buffer on the lookup branch is not the cause, and we have not found one that the tree settings reach. The lookup inputs therefore limit the setup slack.
 

@@ -1,7 +1,7 @@
 Vt recovery
 ===========
 
-Timing is closed first with every Vt class, and the recovery stage (``make recover``, ``flow/recover.tcl``) then moves cells up in class on the routed database of the ECO round, SLVT to LVT and then LVT to RVT. The masters of one function have the same footprint and pins in every class, so no cell moves and no wire changes, and the GDS is the only later stage that changes. The figures below come from ``make recover`` on the layout of commit 2ad2548, at 8 threads. The stage took 37 s.
+Timing is closed first with every Vt class, and the recovery stage (``make recover``, ``flow/recover.tcl``) then moves cells up in class on the routed database of the ECO round, SLVT to LVT and then LVT to RVT. The masters of one function have the same footprint and pins in every class, so no cell moves and no wire changes, and the GDS is the only later stage that changes. The figures below come from ``make recover`` on the layout of commit 933cd93, at 8 threads. The stage took 18 s of recovery in a run of about a minute. A first run at commit 2ad2548, with a guard band of 10 ps, is described under Guard bands.
 
 Swap rule
 ---------
@@ -13,19 +13,43 @@ The swaps go in rounds. Cells on one worst path share its slack, so each round g
 Guard bands
 -----------
 
-The setup guard band is 10 ps at the slow corner and the hold guard band 5 ps at the fast corner (``recover(setup_guard)`` and ``recover(hold_guard)`` in the settings). On the layout of commit 9b6d6c6 sign-off read the worst endpoints 3.1 ps below the router's own slack (+1.5 against +4.6 ps, both on the ``lk_data`` inputs), so a path left at 10 ps keeps about 7 ps at sign-off. The ECO round repairs to the same 10 ps. A higher Vt only slows data paths, so hold can only suffer through the drivers that see a different input capacitance. No swap was taken back for hold.
+The setup guard band is 25 ps at the slow corner and the hold guard band 5 ps at the fast corner (``recover(setup_guard)`` and ``recover(hold_guard)`` in the settings). The ECO round repairs setup to the same 25 ps. The swaps' slew check keeps 10% under the cells' 320 ps limit (``recover(max_slew)``).
+
+The first run used 10 ps, from the 3.1 ps by which sign-off had read the ``lk_data`` inputs below the router's own slack on the layout of commit 9b6d6c6. The whole sign-off of that recovered layout (commit aaa71a9) failed on two items. The router's slack is read from its own extraction, while sign-off extracts the DEF afresh, and on long wires the two differ by more than on the lookup inputs:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.004078 ns (at least 0), out_ready to u_out.u_output_gate.u_icg/ENA; 3 of 35343 endpoints miss
+   fail slew/func/SS: 1 pins over; worst rebuffer9639/Y 0.3232 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (slow corner, ``func``)
+     - Router (ps)
+     - Sign-off (ps)
+   * - ``u_out.u_output_gate.u_icg/ENA`` from ``out_ready``
+     - +10.4
+     - -4.1
+   * - ``u_group3.g_element[0].slot1[23]`` from ``lane_sum[8]``
+     - +10.8
+     - -1.3
+   * - ``lk_data`` into the lookup skid register
+     - +10.0
+     - +7 or more
+
+With sign-off's own SPEF read into the router's session the same two paths gave -3.2 and -1.9 ps, so the difference lies in the parasitics and not in the timer. The guard band therefore covers the largest difference seen, 14.5 ps, and 10 ps more. The slew miss was a buffer that the stage had moved to RVT, driving four SRAM inputs, at 1% over the limit. A timing-only sign-off run (``--only slack,electrical``) on a copy of the tree with the new settings gave +8.4 ps of setup and +7.1 ps of hold, with no slew miss.
 
 What stopped it
 ---------------
 
-The cells that stay low sit mostly on the accumulate and result-slot paths of the groups, from ``m2_first`` and the lane sums through the 32-bit adders into ``accumulator`` and ``slot0``/``slot1``, at 10 to 14 ps of slack with 15 to 25 low-Vt cells each. The 30 paths that hold the most cells are listed in ``build/ebu/recover/recover_stops.txt``, for example:
+The cells that stay low sit mostly on the multiply-accumulate paths of the groups, from the first carry-save row into ``lane_sum`` and from ``m2_first`` through the 32-bit adders into ``accumulator``, at 25 to 27 ps of slack with 15 to 25 low-Vt cells each. The 30 paths that hold the most cells are listed in ``build/ebu/recover/recover_stops.txt``, for example:
 
 .. code-block:: text
 
-   slack   SLVT    LVT  endpoint                                          startpoint
-   11.79      6     18  u_group3.g_element[15].accumulator[14]$_DFF_P_/D  u_group3.g_element[15].lane_sum[7]$_DFF_P_/QN
-   10.50     12     10  u_group3.g_element[9].slot0[15]$_DFF_P_/D         u_group3.m2_first[2]$_DFF_P_/QN
-   10.82     10     11  u_group0.g_element[10].accumulator[31]$_DFF_P_/D  u_group0.m2_first[2]$_DFF_P_/QN
+   slack   SLVT    LVT  endpoint                                           startpoint
+   26.11      3     20  u_group3.g_element[3].lane_sum[15]$_DFF_P_/D       u_group3.g_element[3].m1_carry[1]$_DFF_P_/QN
+   25.53     16      3  u_group2.g_element[3].accumulator[15]$_DFF_P_/D    u_group2.m2_first[0]$_DFF_P_/QN
 
 .. list-table::
    :header-rows: 1
@@ -34,22 +58,22 @@ The cells that stay low sit mostly on the accumulate and result-slot paths of th
      - SLVT
      - LVT
    * - no room: the path can't take the cell's added delay
-     - 880
-     - 5,663
+     - 1,315
+     - 6,148
    * - taken back three times for setup
-     - 53
-     - 839
+     - 75
+     - 957
    * - on a path already under the guard band
-     - 0
-     - 18
+     - 52
+     - 45
    * - taken back for slew
      - 0
-     - 4
+     - 6
    * - no setup path in ``func`` (scan-only paths)
      - 19
      - 4
 
-Another 4,703 SLVT and LVT cells sit on clock nets and were left alone.
+Another 4,711 SLVT and LVT cells sit on clock nets and were left alone.
 
 Before and after
 ----------------
@@ -63,20 +87,20 @@ Logic cells only, without the 9,058 taps and the fillers. Leakage is at the typi
      - Closed (ECO stage)
      - Recovered
    * - SLVT cells
-     - 16,809 (21.4%)
-     - 3,126 (4.0%)
+     - 16,818 (21.4%)
+     - 3,636 (4.6%)
    * - LVT cells
-     - 15,670 (19.9%)
-     - 9,061 (11.5%)
+     - 15,686 (20.0%)
+     - 9,700 (12.3%)
    * - RVT cells
-     - 46,134 (58.7%)
-     - 66,426 (84.5%)
+     - 46,109 (58.7%)
+     - 65,277 (83.0%)
    * - leakage of the logic cells, TT (uW)
-     - 357.7
-     - 126.6
+     - 357.9
+     - 135.7
    * - setup WNS, slow corner, router's own (ps)
-     - +10.0
-     - +10.0
+     - +10.8
+     - +10.85
    * - hold WNS, fast corner, router's own (ps)
      - +7.4
      - +7.3
@@ -84,7 +108,7 @@ Logic cells only, without the 9,058 taps and the fillers. Leakage is at the typi
      - 0
      - 0
 
-The swaps were 4,716 from SLVT to LVT, 8,967 from SLVT to RVT and 11,325 from LVT to RVT. The logic cells' leakage fell by 65%. The 20 SRAM macros add about 2,578 uW, an estimate from their typical-only models, so the total leakage fell by about 8%.
+The swaps were 4,847 from SLVT to LVT, 8,335 from SLVT to RVT and 10,833 from LVT to RVT. The logic cells' leakage fell by 62%. The 20 SRAM macros add about 2,578 uW, an estimate from their typical-only models, so the total leakage fell by about 8%. The worst router slack stays on the ``lk_data`` inputs, which neither the ECO round nor the recovery can raise to 25 ps.
 
 Not covered
 -----------
