@@ -197,23 +197,140 @@ final-picture: $(BUILD)/recover/$(TOP).png
 $(BUILD)/recover/$(TOP).png: $(BUILD)/recover/$(TOP).def flow/picture.tcl
 	$(call step,final_picture,DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl)
 
-# Hand-off views of the final layout for chip integration. Each corner's
-# timing model is written in a run of its own, so that no view takes another
-# corner's delays.
+# Hand-off views of the final layout for chip integration, all from one routed
+# database, into $(HANDOFF): the GDS, the LEF abstract, the netlist, the SPEF
+# and the Liberty model at each corner, the self-contained SDC of each mode at
+# each corner, the Vt report and a manifest. Each corner's model is written in
+# a session of its own, with that corner's libraries alone, so that no view
+# takes another corner's delays. The DEF beside the database holds the pins
+# that the read-back check compares the LEF with; the GDS stage must come from
+# the same layout. Switch HANDOFF_DB to take the views from another database.
+# The LEF and the models come before sign-off (make handoff-views); the SDC
+# takes its reference registers from sign-off's run, and the manifest its
+# verdict, so run make handoff after make signoff.
+HANDOFF_DB = $(BUILD)/recover/$(TOP).odb
+HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
+HANDOFF_GDS = $(BUILD)/gds/$(TOP).gds
 HANDOFF = $(BUILD)/handoff
-HANDOFF_RUN = DB_IN=$(BUILD)/eco/$(TOP).odb SDC=$(SDC_FUNC) OUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
+HANDOFF_CHECK = $(BUILD)/handoff_check
+VT_REPORT = runs/vt_report.rst
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+handoff_libs_slow = $(SLOW_LIBS)
+handoff_libs_typical = $(call cell_libs,TT) $(MACRO_LIBS)
+handoff_libs_fast = $(FAST_LIBS)
+handoff_signoff_slow = SS
+handoff_signoff_typical = TT
+handoff_signoff_fast = FF
+# Sign-off's record of the constraints of a mode and corner, whose reference
+# registers the hand-off SDC takes: $(call handoff_record,MODE_CORNER)
+handoff_record = $(SIGNOFF_OUT)/timing/$(firstword $(subst _, ,$(1)))/$(handoff_signoff_$(lastword $(subst _, ,$(1))))/effective.sdc
+HANDOFF_RUN = DB_IN=$(HANDOFF_DB) OUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
+HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF)/$(TOP)_$(view).sdc)
+# The committed views (views/, compared by sign-off's [[rebuilt]]) and all views
+HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF_MODELS)
+HANDOFF_FILES = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+	$(HANDOFF_MODELS) $(HANDOFF)/vt_report.rst
+HANDOFF_READ_BACK = $(PYTHON3) scripts/handoff_check.py --top $(TOP) --tech-lef $(TECH_LEF) \
+	--lefs $(CELL_LEFS) $(MACRO_LEFS) --libs-slow $(handoff_libs_slow) --libs-typical $(handoff_libs_typical) \
+	--libs-fast $(handoff_libs_fast) --supply-layer M9
 
-handoff: $(BUILD)/eco/$(TOP).odb gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	$(call step,handoff_slow,CORNER=slow LIBS="$(SLOW_LIBS)" $(HANDOFF_RUN))
-	$(call step,handoff_typical,CORNER=typical LIBS="$(call cell_libs,TT) $(MACRO_LIBS)" $(HANDOFF_RUN))
-	$(call step,handoff_fast,CORNER=fast LIBS="$(FAST_LIBS)" $(HANDOFF_RUN))
-	cp $(BUILD)/gds/$(TOP).gds $(HANDOFF)/
+.PHONY: handoff-views handoff-check handoff-check-bad views
+
+# The abstract and the netlist, which no corner changes
+$(STAMPS)/handoff_layout: $(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl FORCE
+	$(call stamp,$(TOP))
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(STAMPS)/handoff_layout
+	$(call step,handoff_layout,VIEW=layout $(HANDOFF_RUN))
+
+# The SDC of each mode at each corner from its committed files, with the
+# budgets' reference registers that sign-off picked in its session of
+# that mode and corner (its record, read after its run)
+$(addprefix $(STAMPS)/handoff_sdc_,$(HANDOFF_SDC_VIEWS)): $(STAMPS)/handoff_sdc_%: $(HANDOFF_DB) $(SDC_FILES) \
+		flow/handoff_sdc.tcl flow/settings.tcl FORCE
+	$(call stamp,$* $(handoff_libs_$(lastword $(subst _, ,$*))) \
+		$(if $(wildcard $(call handoff_record,$*)),$(shell sha256sum $(call handoff_record,$*))))
+
+$(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc_%
+	$(call step,handoff_sdc_$*,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+		LIBS="$(handoff_libs_$(lastword $(subst _, ,$*)))" SDC=constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc \
+		REFERENCE_SDC=$(call handoff_record,$*) SDC_OUT=$@ DB_IN=$(HANDOFF_DB) $(LAYOUT) flow/handoff_sdc.tcl)
+	@grep -h '^NOTE' $(LOGS)/handoff_sdc_$*.log || true
+
+# Each corner's model and SPEF in a session of its own, from the committed SDC
+# of the functional mode read without its driving cell
+$(addprefix $(STAMPS)/handoff_model_,$(HANDOFF_CORNERS)): $(STAMPS)/handoff_model_%: $(HANDOFF_DB) \
+		$(SDC_FILES) flow/handoff.tcl flow/settings.tcl FORCE
+	$(call stamp,$* $(handoff_libs_$*))
+
+$(HANDOFF_MODELS): $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_model_%
+	$(call step,handoff_model_$*,VIEW=model CORNER=$* LIBS="$(handoff_libs_$*)" SDC=$(SDC_FUNC) $(HANDOFF_RUN))
+
+$(HANDOFF_SPEFS): $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_%.lib ;
+
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/vt_report.rst: $(VT_REPORT)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The views that sign-off compares with the committed ones ([[rebuilt]]), so
+# they are built before its run
+handoff-views: $(HANDOFF_VIEWS)
+
+# The committed copies of the abstract and the models, after a change of the layout
+views: $(HANDOFF_VIEWS)
+	@mkdir -p views
+	cp $(HANDOFF_VIEWS) views/
+
+# Read-back of every view in fresh sessions
+$(HANDOFF_CHECK)/passed: $(HANDOFF_FILES) $(HANDOFF_DEF) scripts/handoff_check.py scripts/handoff_check.tcl scripts/handoff_pins.py
+	@rm -f $@
+	$(call step,handoff_check,$(HANDOFF_READ_BACK) --folder $(HANDOFF) --def $(HANDOFF_DEF) --work $(HANDOFF_CHECK)/good)
+	@grep -h '^HANDOFF CHECK' $(LOGS)/handoff_check.log
+	@touch $@
+
+handoff-check: $(HANDOFF_CHECK)/passed
+
+# The read-back seen failing on a damaged copy of the views: a pin moved in
+# the LEF, a port misspelt in the typical shift SDC, a pin dropped from the fast
+# model, a capacitance changed in the typical SPEF
+handoff-check-bad: $(HANDOFF_CHECK)/passed
+	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
+	$(PYTHON3) tests/cases/handoff_damage.py --folder $(HANDOFF) --top $(TOP) --out $(HANDOFF_CHECK)/bad/views
+	@if $(HANDOFF_READ_BACK) --folder $(HANDOFF_CHECK)/bad/views --def $(HANDOFF_DEF) --work $(HANDOFF_CHECK)/bad \
+		> $(HANDOFF_CHECK)/bad/check.log 2>&1; then cat $(HANDOFF_CHECK)/bad/check.log; \
+		echo "handoff-check-bad: FAIL, the read-back passed a damaged copy"; exit 1; fi
+	@grep '^FAIL\|^HANDOFF CHECK' $(HANDOFF_CHECK)/bad/check.log
+	@for expected in '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_shift_typical: while reading sdc' \
+		'^FAIL lib_fast: pins differ' '^FAIL models: ' '^FAIL spef: the corners' 'HANDOFF CHECK FAIL'; do \
+		grep -q "$$expected" $(HANDOFF_CHECK)/bad/check.log || { echo "handoff-check-bad: FAIL, no line $$expected"; exit 1; }; done
+	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E '^FAIL (lef: pin lk_data\[5\] |netlist_shift_typical: |lib_fast: |models: |spef: )'; then \
+		echo "handoff-check-bad: FAIL, other failures than the damage's"; exit 1; fi
+	@echo "handoff-check-bad: PASS, the read-back fails the damaged copy"
+
+# The manifest: each file with its sha256, the commit, and the verdict of the
+# sign-off run on this layout; it fails without a verdict, on a verdict of
+# another layout, and where a hand-off SDC's budgets are not sign-off's
+$(HANDOFF)/manifest.tsv: $(HANDOFF_CHECK)/passed FORCE
+	$(PYTHON3) scripts/handoff_manifest.py --folder $(HANDOFF) --files $(notdir $(HANDOFF_FILES)) \
+		--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --report $(SIGNOFF_OUT)/report.json \
+		--records $(foreach view,$(HANDOFF_SDC_VIEWS),$(TOP)_$(view).sdc=$(call handoff_record,$(view))) \
+		--netlist $(HANDOFF)/$(TOP).v --out $@
+
+handoff: $(HANDOFF)/manifest.tsv
+	@awk -F: '/^handoff/ { last[$$1] = $$0 } END { for (step in last) print last[step] }' $(LOGS)/times.txt | sort
 	@ls $(HANDOFF)
 
 # Small pictures of the placed and the final layout for the documents,
 # committed with this rule as their generator
-doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/eco/$(TOP).def flow/picture.tcl
+doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/recover/$(TOP).def flow/picture.tcl
 	@mkdir -p doc/images
 	DEF=$(BUILD)/place/$(TOP).def IMAGE=doc/images/$(TOP)_placed.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
 	DEF=$(BUILD)/recover/$(TOP).def IMAGE=doc/images/$(TOP)_final.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
@@ -221,9 +338,14 @@ doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/eco/$(TOP).def flow/picture.tcl
 # Sign-off of the whole build, each run in its own folder, and the
 # project's own checks of the final layout and netlist
 SIGNOFF_OUT = build/$(TOP)-signoff
-signoff: gds final-picture
-	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+# From release 1.0 on, sign-off runs with the release bars, so nothing may
+# be open, and compares its figures with runs/signoff.csv. The hand-off
+# views follow, with the verdict in their manifest.
+SIGNOFF_FLAGS = --release
+signoff: gds final-picture handoff-views
+	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff handoff-check-bad || status=1; exit $$status
 
 own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad
 

@@ -2,10 +2,24 @@ include = "signoff/ebu.limits.toml"
 design = "design.json"
 patience = 3
 
+# The recovered database is the one signed off; point = "eco" times the
+# closed point of the ECO round for the Vt report
+[vars]
+point = "recover"
+
 [files]
 synth = "build/ebu/synth/ebu.v"
-def = "build/ebu/recover/ebu.def"
+def = "build/ebu/$point/ebu.def"
 gds = "build/ebu/gds/ebu.gds"
+
+# Hand-off views committed in views/, built again before every sign-off run
+[[rebuilt]]
+committed = "views/ebu.lef"
+built = "build/ebu/handoff/ebu.lef"
+
+[[rebuilt]]
+committed = "views/ebu_*.lib"
+built = "build/ebu/handoff/ebu_*.lib"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+"""Read-back check of the hand-off views, each in a fresh session.
+
+Checks the folder that `make handoff` writes:
+- the LEF abstract against the DEF: every pin on its layer and rectangle, the
+  outline, the supply pins on the top layer, obstructions on every routing
+  layer (scripts/handoff_pins.py);
+- the same pins, with the same directions, in the LEF, the netlist and each
+  of the three Liberty models;
+- the Liberty models free of dates and paths, so that builds compare;
+- the three SPEF files with the same nets, each net's total capacitance within
+  0.01% and its resistance within 0.1% (ASAP7 has one set of extraction rules);
+- each mode's SDC self-contained (it sources nothing, names no file of the
+  machine) and with a comment on every exception;
+- in OpenROAD, one session each: the LEF and the three models link a
+  one-instance wrapper and time it at each corner; the netlist links on the
+  kit's libraries of each corner and reads the SDC of each mode at that
+  corner, with the corner's SPEF in func. Any warning or error while the
+  views read is a failure (the kit's own files are read outside that).
+
+Prints FAIL lines and ends with 'HANDOFF CHECK PASS' or 'HANDOFF CHECK FAIL'.
+"""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import handoff_pins  # noqa: E402
+
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
+EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
+              "set_clock_groups", "set_disable_timing", "create_generated_clock")
+MESSAGE = re.compile(r"\[(WARNING|ERROR|CRITICAL)\b|^(Warning|Error)\b", re.IGNORECASE)
+
+
+def netlist_ports(path, top):
+    """{bit name: direction} of the top module's ports, from its declarations."""
+    ports = {}
+    inside = False
+    with open(path) as netlist:
+        for line in netlist:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "module":
+                inside = words[1].split("(")[0] == top
+                continue
+            if not inside:
+                continue
+            if words[0] == "endmodule":
+                break
+            match = re.match(r"\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", line)
+            if match:
+                direction, msb, lsb, name = match.groups()
+                if msb is None:
+                    ports[name] = direction
+                else:
+                    low, high = sorted((int(msb), int(lsb)))
+                    for bit in range(low, high + 1):
+                        ports[f"{name}[{bit}]"] = direction
+            elif words[0] not in ("wire", "supply0", "supply1") and not words[0].startswith("//") and ports:
+                # The declarations are done once the first instance starts
+                if not line.lstrip().startswith(("input", "output", "inout")):
+                    break
+    return ports
+
+
+def liberty_pins(path):
+    """library name, cell names, {pin: direction}, and lines with a date or a path."""
+    text = open(path).read()
+    library = re.search(r"^library\s*\(\s*\"?([^\")]+)", text, re.M)
+    cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")]+)", text, re.M)
+    pins = {}
+    for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{(.*?)\bdirection\s*:\s*(\w+)", text, re.S):
+        pins[match.group(1)] = match.group(3)
+    unstable = [line.strip() for line in text.splitlines()
+                if re.match(r"\s*(date|revision)\s*:", line) or re.search(r"(^|[\s\"(])/(tmp|var|work|home|root|opt|usr)/", line)]
+    arcs = len(re.findall(r"\btiming\s*\(\s*\)", text))
+    return (library.group(1) if library else None), cells, pins, unstable, arcs
+
+
+def spef_nets(path):
+    """{net: (total capacitance, sum of resistances)} and the leading comment lines of a SPEF."""
+    nets = {}
+    comments = []
+    net = None
+    resistances = False
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("//") and not nets and net is None:
+                comments.append(line.rstrip())
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                net, capacitance, resistance, resistances = words[1], float(words[2]), 0.0, False
+            elif net is None:
+                continue
+            elif line.startswith("*RES"):
+                resistances = True
+            elif line.startswith("*END"):
+                nets[net] = (capacitance, resistance)
+                net = None
+            elif line.startswith("*"):
+                resistances = False
+            elif resistances:
+                words = line.split()
+                if len(words) == 4:
+                    resistance += float(words[3])
+    return nets, comments
+
+
+def spef_findings(paths, tolerances=(1e-4, 1e-3)):
+    """Findings where the corners' SPEF carry other parasitics, and a figure. A net's total capacitance
+    may differ by 0.01%, the sum of its resistances by 0.1%: where the extraction attaches a pin at
+    another node of the same wire, the sum of the pieces changes a little."""
+    findings = []
+    parsed = {corner: spef_nets(path) for corner, path in paths.items()}
+    for corner, (_, comments) in parsed.items():
+        if not any("one set of extraction rules" in line for line in comments):
+            findings.append(f"spef_{corner}: no comment that says why the corners' SPEF are alike")
+    reference, (base, _) = next(iter(parsed.items()))
+    figure = []
+    for corner, (nets, _) in parsed.items():
+        if corner == reference:
+            continue
+        if set(nets) != set(base):
+            findings.append(f"spef: the corners' SPEF differ: {len(set(nets) ^ set(base))} nets only in {reference} or {corner}")
+            continue
+        differ = 0
+        worst = [0.0, 0.0]
+        for net, values in base.items():
+            other = nets[net]
+            gaps = [abs(a - b) / max(abs(a), abs(b), 1e-30) for a, b in zip(values, other)]
+            if values != other:
+                differ += 1
+            worst = [max(w, g) for w, g in zip(worst, gaps)]
+            if any(g > t for g, t in zip(gaps, tolerances)) and len(findings) < 10:
+                findings.append(f"spef: the corners' SPEF differ on net {net}: {reference} C {values[0]:g} R {values[1]:g}, "
+                                f"{corner} C {other[0]:g} R {other[1]:g}")
+        figure.append(f"{corner} against {reference}: {differ} nets with another network, "
+                      f"capacitance at most {worst[0]:.1e} apart, resistance {worst[1]:.1e}")
+    return findings, f"spef: {len(base)} nets; " + "; ".join(figure)
+
+
+def sdc_findings(path):
+    findings = []
+    lines = open(path).read().splitlines()
+    for number, line in enumerate(lines, 1):
+        code = line.split("#", 1)[0]
+        if re.search(r"^\s*source\b", code):
+            findings.append(f"{path}:{number} sources a file: {line.strip()}")
+        if re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b", code):
+            findings.append(f"{path}:{number} calls sign-off's clock-arrival procedures: {line.strip()}")
+        if re.search(r"/opt/|/signoff/", code):
+            findings.append(f"{path}:{number} names a file of the machine: {line.strip()}")
+        if code.split() and code.split()[0] in EXCEPTIONS:
+            commented = False
+            for step in (-1, 1):
+                index = number - 1 + step
+                while 0 <= index < len(lines) and lines[index].strip():
+                    if lines[index].lstrip().startswith("#"):
+                        commented = True
+                        break
+                    index += step
+                if commented:
+                    break
+            if not commented:
+                findings.append(f"{path}:{number} an exception without a written reason: {line.strip()}")
+    return findings
+
+
+def write_wrapper(path, top, wrapper, ports):
+    buses = {}
+    for bit, direction in ports.items():
+        match = re.match(r"(.+)\[(\d+)\]$", bit)
+        name, index = (match.group(1), int(match.group(2))) if match else (bit, None)
+        entry = buses.setdefault(name, [direction, []])
+        if index is not None:
+            entry[1].append(index)
+    with open(path, "w") as out:
+        out.write(f"// One instance of {top} on its hand-off views, written by scripts/handoff_check.py\n")
+        out.write(f"module {wrapper} ({', '.join(buses)});\n")
+        for name, (direction, indices) in buses.items():
+            width = f"[{max(indices)}:{min(indices)}] " if indices else ""
+            out.write(f"  {direction} {width}{name};\n")
+        connections = ",\n    ".join(f".{name}({name})" for name in buses)
+        out.write(f"  {top} u_{top} (\n    {connections});\nendmodule\n")
+
+
+def run_session(name, tool, script, env, log):
+    started = time.time()
+    with open(log, "w") as out:
+        status = subprocess.run(tool + [script], env={**os.environ, **env}, stdout=out, stderr=subprocess.STDOUT).returncode
+    return name, status, log, time.time() - started
+
+
+def judge_session(name, status, log):
+    findings = []
+    figures = []
+    stage = None
+    done = False
+    for line in open(log, errors="replace"):
+        line = line.rstrip()
+        if line.startswith("CHECK BEGIN "):
+            stage = line.split()[2]
+        elif line.startswith("CHECK END "):
+            stage = None
+        elif line.startswith("CHECK DONE"):
+            done = True
+        elif line.startswith("FAIL "):
+            findings.append(f"{name}: {line[5:]}")
+        elif line.startswith("FIGURE "):
+            figures.append(f"{name}: {line[7:]}")
+        elif MESSAGE.search(line):
+            where = f"while reading {stage}" if stage else "in the session"
+            if stage or "ERROR" in line.upper():
+                findings.append(f"{name}: {where}: {line}")
+    if status != 0:
+        findings.append(f"{name}: the session exited with {status} (log {log})")
+    elif not done:
+        findings.append(f"{name}: the session did not finish (log {log})")
+    return findings, figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--folder", required=True, help="the hand-off folder")
+    parser.add_argument("--def", dest="def_file", required=True, help="the DEF of the database the views came from")
+    parser.add_argument("--top", default="ebu")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True, help="the kit's cell and macro LEFs")
+    for corner in CORNERS:
+        parser.add_argument(f"--libs-{corner}", nargs="+", required=True, help=f"the kit's {corner} cell and macro libraries")
+    parser.add_argument("--supply-layer", default="M9")
+    parser.add_argument("--obstruction-layers", nargs="+", default=[f"M{n}" for n in range(1, 10)])
+    parser.add_argument("--work", required=True, help="folder for the wrapper and the session logs")
+    parser.add_argument("--tool", default="openroad -no_splash -exit")
+    args = parser.parse_args()
+
+    top = args.top
+    folder = args.folder
+    os.makedirs(args.work, exist_ok=True)
+    view = {"lef": f"{top}.lef", "netlist": f"{top}.v", "gds": f"{top}.gds"}
+    for corner in CORNERS:
+        view[f"lib_{corner}"] = f"{top}_{corner}.lib"
+        view[f"spef_{corner}"] = f"{top}_{corner}.spef"
+    for mode in MODES:
+        for corner in CORNERS:
+            view[f"sdc_{mode}_{corner}"] = f"{top}_{mode}_{corner}.sdc"
+    path = {key: os.path.join(folder, name) for key, name in view.items()}
+    failures = []
+    missing = [name for key, name in view.items() if not os.path.isfile(path[key]) or os.path.getsize(path[key]) == 0]
+    for name in missing:
+        failures.append(f"no view {name} in {folder}")
+    if missing:
+        report(failures, [])
+        return 1
+
+    # Sessions first, since they take longest
+    wrapper_top = f"{top}_handoff_wrapper"
+    wrapper = os.path.join(args.work, f"{wrapper_top}.v")
+    ports = netlist_ports(path["netlist"], top)
+    write_wrapper(wrapper, top, wrapper_top, ports)
+    common = {"TECH_LEF": args.tech_lef, "TOP": top}
+    sessions = [
+        ("models", {**common, "PART": "models", "BLOCK_LEF": path["lef"], "WRAPPER": wrapper, "WRAPPER_TOP": wrapper_top,
+                    "MODELS": " ".join(path[f"lib_{corner}"] for corner in CORNERS)}),
+    ]
+    for mode in MODES:
+        for corner in CORNERS:
+            sessions.append((f"netlist_{mode}_{corner}", {
+                **common, "PART": "netlist", "LEFS": " ".join(args.lefs), "LIBS": " ".join(getattr(args, f"libs_{corner}")),
+                "NETLIST": path["netlist"], "SDC": path[f"sdc_{mode}_{corner}"],
+                "SPEF": path[f"spef_{corner}"] if mode == "func" else ""}))
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_check.tcl")
+    tool = args.tool.split()
+    with concurrent.futures.ThreadPoolExecutor(len(sessions)) as pool:
+        running = [pool.submit(run_session, name, tool, script, env, os.path.join(args.work, f"{name}.log"))
+                   for name, env in sessions]
+
+        figures = []
+        # The abstract's pins where the DEF has them
+        lef = handoff_pins.lef_abstract(path["lef"], top)[0]
+        pins_out = subprocess.run([sys.executable, "-B", os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_pins.py"),
+                                   "--lef", path["lef"], "--def", args.def_file, "--macro", top,
+                                   "--supply-layer", args.supply_layer, "--obstruction-layers", *args.obstruction_layers],
+                                  capture_output=True, text=True)
+        for line in pins_out.stdout.splitlines():
+            if line.startswith("FAIL "):
+                failures.append(f"lef: {line[5:]}")
+            elif not line.startswith("LEF PINS"):
+                figures.append(f"lef: {line}")
+        if pins_out.returncode != 0 and not any(f.startswith("lef: ") for f in failures):
+            failures.append(f"lef: scripts/handoff_pins.py failed: {pins_out.stderr.strip()[-300:]}")
+
+        # One set of pins in the LEF, the netlist and the models
+        direction = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+        lef_signals = {name: direction.get(pin["direction"], pin["direction"])
+                       for name, pin in lef.items() if pin["use"] not in ("POWER", "GROUND")}
+        if lef_signals != ports:
+            only_lef = sorted(set(lef_signals) - set(ports))[:5]
+            only_netlist = sorted(set(ports) - set(lef_signals))[:5]
+            turned = sorted(name for name in set(ports) & set(lef_signals) if ports[name] != lef_signals[name])[:5]
+            failures.append(f"pins: LEF and netlist differ: only in the LEF {only_lef}, only in the netlist {only_netlist}, "
+                            f"other direction {turned}")
+        for corner in CORNERS:
+            library, cells, pins, unstable, arcs = liberty_pins(path[f"lib_{corner}"])
+            figures.append(f"lib_{corner}: library {library}, cells {cells}, {len(pins)} pins, {arcs} timing groups")
+            if library != f"{top}_{corner}" or cells != [top]:
+                failures.append(f"lib_{corner}: library {library} with cells {cells}, not {top}_{corner} with {top}")
+            if pins != ports:
+                only_lib = sorted(set(pins) - set(ports))[:5]
+                only_netlist = sorted(set(ports) - set(pins))[:5]
+                turned = sorted(name for name in set(ports) & set(pins) if ports[name] != pins[name])[:5]
+                failures.append(f"lib_{corner}: pins differ from the netlist's: only in the model {only_lib}, "
+                                f"only in the netlist {only_netlist}, other direction {turned}")
+            for line in unstable[:3]:
+                failures.append(f"lib_{corner}: a line that would differ between builds: {line}")
+
+        # Three SPEF files with the same parasitics, net by net
+        spef_failures, spef_figure = spef_findings({corner: path[f"spef_{corner}"] for corner in CORNERS})
+        failures.extend(spef_failures)
+        figures.append(spef_figure)
+
+        # Self-contained SDC
+        for mode in MODES:
+            for corner in CORNERS:
+                failures.extend(f"sdc_{mode}_{corner}: {finding}" for finding in sdc_findings(path[f"sdc_{mode}_{corner}"]))
+
+        # GDS: a stream file
+        with open(path["gds"], "rb") as gds:
+            if gds.read(4) != b"\x00\x06\x00\x02":
+                failures.append(f"gds: {path['gds']} does not start as a GDSII stream")
+
+        for done in running:
+            name, status, log, seconds = done.result()
+            session_failures, session_figures = judge_session(name, status, log)
+            failures.extend(session_failures)
+            figures.extend(session_figures)
+            figures.append(f"{name}: {seconds:.0f} s, log {log}")
+    report(failures, figures)
+    return 1 if failures else 0
+
+
+def report(failures, figures):
+    for line in figures:
+        print(line)
+    for line in failures:
+        print(f"FAIL {line}")
+    print("HANDOFF CHECK PASS" if not failures else f"HANDOFF CHECK FAIL: {len(failures)} findings")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off folder: each file with its size and sha256, the
+commit, the database the views came from, and the verdict of the sign-off run.
+
+The verdict is the key "verdict" of the sign-off run's report.json, or else
+the last line of its log. Without a verdict the manifest is not written and
+the script fails, and so it does when the report names a GDS or DEF other than
+the ones handed off: its verdict would be of another layout. Each hand-off
+SDC's port budgets must also be those of sign-off's record of its mode and
+corner (scripts/handoff_budgets.py), or the script fails.
+"""
+
+import argparse
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import handoff_budgets  # noqa: E402
+import handoff_check  # noqa: E402
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*args):
+    return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def commit():
+    """'describe rev', each with -dirty where tracked files differ from HEAD."""
+    describe = git("describe", "--always", "--tags", "--dirty")
+    revision = git("rev-parse", "HEAD")
+    dirty = subprocess.run(["git", "diff", "--quiet", "HEAD", "--"]).returncode != 0
+    return describe, revision + ("-dirty" if dirty else "")
+
+
+def verdict(report, log):
+    """(verdict line, source, report's inputs) or (None, reason, {})."""
+    if report and os.path.isfile(report):
+        try:
+            data = json.load(open(report))
+        except ValueError as error:
+            return None, f"{report} is no JSON: {error}", {}
+        if data.get("verdict"):
+            name = data.get("name", "?")
+            line = f"{data['verdict']}"
+            if data.get("not_run"):
+                line += f" (not run: {', '.join(map(str, data['not_run']))})"
+            return line, f"{report} key verdict, run {name}, signoff {data.get('version', '?')}", data.get("inputs", {})
+    if log and os.path.isfile(log):
+        lines = [line.strip() for line in open(log, errors="replace") if line.strip()]
+        if lines:
+            return lines[-1], f"last line of {log}", {}
+    return None, f"no verdict in {report or '-'} nor {log or '-'}", {}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--files", nargs="+", required=True, help="the files of the folder to list")
+    parser.add_argument("--db", required=True, help="the routed database the views came from")
+    parser.add_argument("--def", dest="def_file", help="the DEF of that database")
+    parser.add_argument("--report", help="report.json of the sign-off run")
+    parser.add_argument("--log", help="the sign-off run's log, if it has no report")
+    parser.add_argument("--records", nargs="*", default=[],
+                        help="SDC=RECORD: a hand-off SDC of the folder and sign-off's effective.sdc of its mode and corner")
+    parser.add_argument("--netlist", help="the netlist, for the port names")
+    parser.add_argument("--top", default="ebu")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    line, source, inputs = verdict(args.report, args.log)
+    if line is None:
+        print(f"FAIL manifest: {source}")
+        return 1
+
+    rows = []
+    for name in args.files:
+        path = os.path.join(args.folder, name)
+        if not os.path.isfile(path):
+            print(f"FAIL manifest: no file {path}")
+            return 1
+        rows.append((name, os.path.getsize(path), sha256(path)))
+
+    # The verdict must be of this layout: the GDS and DEF that sign-off read
+    # are the ones handed off
+    handed = {"gds": [digest for name, _, digest in rows if name.endswith(".gds")]}
+    if args.def_file:
+        handed["def"] = [sha256(args.def_file)]
+    for kind, digests in handed.items():
+        read = {path: digest for path, digest in inputs.items() if path.endswith("." + kind)}
+        if read and digests and not set(digests) & set(read.values()):
+            print(f"FAIL manifest: sign-off read {', '.join(read)} with sha256 {', '.join(d[:12] for d in read.values())}, "
+                  f"not the handed-off {kind} ({', '.join(d[:12] for d in digests)}): its verdict is of another layout")
+            return 1
+
+    # The budgets of each hand-off SDC are sign-off's
+    budget_lines = []
+    if args.records:
+        ports = list(handoff_check.netlist_ports(args.netlist, args.top))
+        failed = False
+        for pair in args.records:
+            name, record = pair.split("=", 1)
+            if not os.path.isfile(record):
+                print(f"FAIL manifest: no record of sign-off's for {name} ({record}), so its budgets are unchecked")
+                failed = True
+                continue
+            findings, count = handoff_budgets.compare(os.path.join(args.folder, name), record, ports)
+            for finding in findings[:5]:
+                print(f"FAIL manifest: {name}: {finding}")
+            if findings:
+                print(f"FAIL manifest: {name}: {len(findings)} of {count} port budgets differ from sign-off's {record}")
+                failed = True
+            budget_lines.append(f"budgets\t{name}\t{count} port budgets, each as in {record}")
+        if failed:
+            return 1
+
+    describe, revision = commit()
+    with open(args.out + ".part", "w") as out:
+        out.write("# Hand-off of ebu for chip integration, written by scripts/handoff_manifest.py (make handoff)\n")
+        out.write(f"commit\t{describe}\t{revision}\n")
+        out.write(f"database\t{args.db}\t{sha256(args.db)}\n")
+        if args.def_file:
+            out.write(f"def\t{args.def_file}\t{handed['def'][0]}\n")
+        out.write(f"verdict\t{line}\t{source}\n")
+        for budget in budget_lines:
+            out.write(budget + "\n")
+        out.write("file\tbytes\tsha256\n")
+        for name, size, digest in rows:
+            out.write(f"{name}\t{size}\t{digest}\n")
+    os.replace(args.out + ".part", args.out)
+    print(f"manifest {args.out}: {len(rows)} files, commit {describe}, verdict {line}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

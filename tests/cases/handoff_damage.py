@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""A damaged copy of the hand-off folder, for `make handoff-check-bad`.
+
+Four faults, each of which the read-back must find:
+- the LEF: pin lk_data[5] moved 0.144 um (one M4 track pitch) in x;
+- the shift SDC of the typical corner: the port out_ready misspelt out_redy,
+  which matches nothing;
+- the fast Liberty model: the pin out_error dropped;
+- the typical SPEF: one capacitance changed, so it no longer equals the others.
+The other files are links to the good ones.
+"""
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--top", default="ebu")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    top = args.top
+    if os.path.exists(args.out):
+        shutil.rmtree(args.out)
+    os.makedirs(args.out)
+    damaged = {f"{top}.lef", f"{top}_shift_typical.sdc", f"{top}_fast.lib", f"{top}_typical.spef"}
+    for name in sorted(os.listdir(args.folder)):
+        if name not in damaged:
+            os.symlink(os.path.abspath(os.path.join(args.folder, name)), os.path.join(args.out, name))
+
+    def rewrite(name, change):
+        text = open(os.path.join(args.folder, name)).read()
+        new = change(text)
+        if new == text:
+            sys.exit(f"no damage done to {name}")
+        open(os.path.join(args.out, name), "w").write(new)
+
+    def move_pin(text):
+        # The first RECT of the pin, moved 0.144 um in x
+        def shift(match):
+            x1, y1, x2, y2 = (float(value) for value in match.group(2).split())
+            return f"{match.group(1)}{x1 + 0.144:g} {y1:g} {x2 + 0.144:g} {y2:g} ;"
+        block = re.compile(r"(  PIN lk_data\[5\]\n.*?RECT\s+)([-\d. ]+?)\s*;", re.S)
+        return block.sub(shift, text, count=1)
+
+    rewrite(f"{top}.lef", move_pin)
+    rewrite(f"{top}_shift_typical.sdc", lambda text: text.replace(" out_ready ", " out_redy ", 1))
+    rewrite(f"{top}_fast.lib", lambda text: re.sub(r'\n    pin\("out_error"\) \{.*?\n    \}', "", text, count=1, flags=re.S))
+
+    # The SPEF: the first total capacitance of a net, doubled
+    source = os.path.join(args.folder, f"{top}_typical.spef")
+    with open(source) as spef, open(os.path.join(args.out, f"{top}_typical.spef"), "w") as out:
+        done = False
+        for line in spef:
+            if not done and line.startswith("*D_NET "):
+                words = line.split()
+                words[2] = f"{float(words[2]) * 2:g}"
+                line = " ".join(words) + "\n"
+                done = True
+            out.write(line)
+    if not done:
+        sys.exit("no damage done to the SPEF")
+    print(f"damaged copy in {args.out}: {', '.join(sorted(damaged))} changed, the rest linked")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
