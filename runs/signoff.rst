@@ -140,3 +140,70 @@ From a clean checkout
 ---------------------
 
 ``make signoff`` then ran once in a fresh clone of commit ca06353, with its build folder empty: synthesis, every layout stage, GDS, the whole sign-off and the project's own checks, in 73 minutes. The layout came out byte-identical to the third run's (the ECO DEF compared equal), sign-off again gave SIGNOFF PASS (27 passed; the lock comparison had nothing to compare in that clone), it recorded the same 15 figures in ``runs/signoff.csv``, and every own check passed and failed its bad input as expected.
+
+Fourth run: recovered database, FAIL
+------------------------------------
+
+The first whole run on a recovered database (layout of commit aaa71a9, RTL of commit a7f42f0, recovery with a 10 ps guard band, ``--record``) failed on two items. Everything else passed.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst rebuffer9639/Y 0.3232 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.004078 ns (at least 0), out_ready to u_out.u_output_gate.u_icg/ENA; 3 of 35343 endpoints miss, by 0.006033 ns in all
+   SIGNOFF FAIL ebu (not signed off): 26 passed; failed: slack, electrical
+
+Sign-off read the output gate's enable and two result slots 12 to 14.5 ps below the router's own slack, because its own extraction of the DEF gives long wires more capacitance than the router's. The guard band of 10 ps had come from the ``lk_data`` inputs alone, where the two differ by 3 ps. The slew miss was a buffer that the recovery had moved to RVT. The ECO margin and the guard band went to 25 ps and the recovery's slew check to 90% of the limit (commit 933cd93). The Vt recovery record has the paths.
+
+Fifth run: recovered database, PASS
+-----------------------------------
+
+The fifth whole run (layout of commit 933cd93, ``--record``, 65 minutes) passed every check that applies. Its figures are those in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   SIGNOFF PASS ebu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run (9b6d6c6)
+     - Fifth run (933cd93)
+   * - setup slack, ``func``, slow / typical / fast corner
+     - +1.5 / +71.8 / +108.7 ps
+     - +8.4 / +76.3 / +109.2 ps
+   * - hold slack, fast / typical / slow corner
+     - +5.2 ps at the fast corner
+     - +7.1 / +10.6 / +17.9 ps
+   * - setup slack, ``shift``, slow corner
+     - +226.3 ps
+     - +78.6 ps
+   * - static IR drop, VDD / VSS
+     - 2.39% / 1.70%
+     - 2.56% / 1.74%
+   * - power in the workload
+     - 172.3 mW (2.7 mW leakage)
+     - 173.5 mW (2.7 mW leakage)
+   * - clock slew at the typical corner
+     - 34.6 ps
+     - 36.4 ps
+   * - port register skew
+     - 13.7 ps
+     - 11.5 ps
+   * - placed logic cells
+     - 75,789
+     - 78,613
+   * - mutants caught
+     - 30 of 30, 17 of 20 control
+     - 30 of 30, 18 of 20 control
+
+The slow-corner setup is limited by the ``lk_data`` inputs into the lookup skid register (+8.4 ps), which the placement record explains. The shift mode's slack fell because its worst path is the 709 ps bound between ``clk`` and ``pclk``, from ``u_errlog.snap_count_q`` to ``u_apb.log_overflow``, which the recovery slowed within its guard band. Sign-off's power figure counts the leakage of the SRAMs' Liberty views and the cells at the typical corner, so the recovery's 222 uW shows only in the third digit. Sign-off's DRC runs on a sample of the die's windows (124 of 620), the antenna check has no rules in the kit, and the SRAMs are black boxes in DRC and LVS with typical timing views only, so those parts are estimates or unchecked.
