@@ -108,6 +108,24 @@ Logic cells only, without the 9,058 taps and the fillers. Leakage is at the typi
      - 0
      - 0
 
+Sign-off's timing of both points (``signoff run signoff/ebu.toml -D point=eco --only slack,electrical`` for the closed point, and the whole sign-off for the recovered one) agrees. Both pass every slack and electrical item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, commit 933cd93
+     - Closed
+     - Recovered
+   * - setup, ``func``, slow / typical / fast (ps)
+     - +8.4 / +76.3 / +109.6
+     - +8.4 / +76.3 / +109.2
+   * - hold, ``func``, fast corner (ps)
+     - +7.1
+     - +7.1
+   * - setup, ``shift``, slow corner (ps)
+     - +131.2
+     - +78.6
+
 The swaps were 4,847 from SLVT to LVT, 8,335 from SLVT to RVT and 10,833 from LVT to RVT. The logic cells' leakage fell by 62%. The 20 SRAM macros add about 2,578 uW, an estimate from their typical-only models, so the total leakage fell by about 8%. The worst router slack stays on the ``lk_data`` inputs, which neither the ECO round nor the recovery can raise to 25 ps.
 
 Not covered

@@ -20,6 +20,7 @@ The final layout (`make doc-pictures`). The lookups enter on the west, the fills
 | Size | about 85,000 placed cells and 20 SRAM macros | 62,973 synthesized cells; 78,613 placed logic cells and 9,058 tap cells (87,671); 20 macros | whole sign-off, 933cd93 |
 | Outline | from 63% starting utilization, aspect 1.5 to 2, frozen at RTL freeze | die 300.726 x 195.480 um (58,786 um2), core 296.406 x 191.160 um, 66.2% placed | whole sign-off, 933cd93 |
 | Placed timing (trial bar) | WNS no worse than about -35 ps | +20.5 ps | `make place`, 933cd93 |
+| Closed point (ECO stage) at sign-off's timing | setup and hold met in both modes | setup +8.4 ps slow, +109.6 ps fast; hold +7.1 ps; `shift` setup +131.2 ps | `signoff run -D point=eco --only slack,electrical`, 933cd93 |
 | Vt mix, closed point | | SLVT 21.4%, LVT 20.0%, RVT 58.7% by count; 19.1%, 19.3%, 61.5% by area | `make vt-report`, ECO stage, 933cd93 |
 | Vt mix, recovered | SLVT at most 35%, RVT at least 30% | SLVT 4.6%, LVT 12.3%, RVT 83.0% by count; 7.6%, 13.3%, 79.1% by area | `make vt-report`, recovery stage, 933cd93 |
 | Leakage at the typical corner, logic cells | | 357.9 uW closed, 135.7 uW recovered; the SRAMs add about 2,578 uW (estimate) | `make vt-report`, 933cd93 |
