@@ -207,3 +207,27 @@ The fifth whole run (layout of commit 933cd93, ``--record``, 65 minutes) passed 
      - 30 of 30, 18 of 20 control
 
 The slow-corner setup is limited by the ``lk_data`` inputs into the lookup skid register (+8.4 ps), which the placement record explains. The shift mode's slack fell because its worst path is the 709 ps bound between ``clk`` and ``pclk``, from ``u_errlog.snap_count_q`` to ``u_apb.log_overflow``, which the recovery slowed within its guard band. Sign-off's power figure counts the leakage of the SRAMs' Liberty views and the cells at the typical corner, so the recovery's 222 uW shows only in the third digit. Sign-off's DRC runs on a sample of the die's windows (124 of 620), the antenna check has no rules in the kit, and the SRAMs are black boxes in DRC and LVS with typical timing views only, so those parts are estimates or unchecked.
+
+Release run
+-----------
+
+For release 1.0, ``make signoff`` ran once in a fresh clone of commit 979dac8 with its build folder empty and an empty HOME: synthesis, every layout stage, the Vt recovery, GDS, the LEF abstract and Liberty models, the whole sign-off with the release bars (``signoff run signoff/ebu.toml --release``, which fails on any open item and compares the figures with ``runs/signoff.csv``), the project's own checks and the remaining hand-off views with their read-back and manifest. It took 70 minutes and exited 0.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ebu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   HANDOFF CHECK PASS
+   handoff-check-bad: PASS, the read-back fails the damaged copy
+
+The recovered DEF came out byte-identical to the fifth run's, every recorded figure was within its tolerance (setup +8.4 ps, hold +7.1 ps, 173.5 mW, IR drop 2.56%), and the rebuilt check found the committed LEF and Liberty models equal to the ones just built. The lock comparison had nothing to compare in the clone, so that item was not applicable there. The manifest lists these files, and every one of them but the GDS has the same sha256 as in the build of the fifth run (the GDS header holds the time it was written):
+
+.. code-block:: text
+
+   ebu.gds  ebu.lef  ebu.v  ebu_slow.spef  ebu_typical.spef  ebu_fast.spef
+   ebu_func_slow.sdc  ebu_func_typical.sdc  ebu_func_fast.sdc
+   ebu_shift_slow.sdc  ebu_shift_typical.sdc  ebu_shift_fast.sdc
+   ebu_slow.lib  ebu_typical.lib  ebu_fast.lib  vt_report.rst
+   verdict  PASS  build/ebu-signoff/report.json key verdict, run ebu, signoff 1.6d

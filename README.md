@@ -8,7 +8,7 @@ The final layout (`make doc-pictures`). The lookups enter on the west, the fills
 
 ## Status
 
-**Release 1.0. Signed off at the block level: SIGNOFF PASS on the recovered database.** The whole sign-off run (`signoff run signoff/ebu.toml`, both modes, three corners, `--record`) passed every check that applies on the layout of commit 933cd93, after Vt recovery. `make signoff`, which now runs sign-off with the release bars (`--release`) and builds the hand-off views, ran once more from a clean checkout for the release (runs/signoff.rst, section Release run). The figures below come from the run of commit 933cd93 unless a row names another. The layout picture above is of that recovered database.
+**Release 1.0. Signed off at the block level: SIGNOFF PASS on the recovered database.** The whole sign-off run (`signoff run signoff/ebu.toml`, both modes, three corners, `--record`) passed every check that applies on the layout of commit 933cd93, after Vt recovery. `make signoff`, which now runs sign-off with the release bars (`--release`) and builds the hand-off views, ran once more from a clean checkout of commit 979dac8 for the release, in 70 minutes: the same layout, `SIGNOFF PASS ebu: 29 passed` with every recorded figure within tolerance and the committed views equal to the rebuilt ones, and all own checks and the hand-off read-back passed (runs/signoff.rst, section Release run). The commits after it change documents only. The figures below come from the run of commit 933cd93 unless a row names another. The layout picture above is of that recovered database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,6 +64,6 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It was last timed at commit 9b6d6c6, at 17 minutes from a clean checkout with an empty HOME; the recovery stage has since added about a minute, which was not timed in CI. It runs sign-off's function checks (`signoff run signoff/ebu.toml --only lock,design,bench,coverage,mutants`), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-test and the scan, reset, Vt mix and Vt report checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. It leaves out the GDS, the whole sign-off and the hand-off views, which `make signoff` runs.
+From a clean checkout of commit 7382c92, which differs from the release in this sentence only, with an empty environment and HOME, `.ci/run` passed in 17 minutes on this machine. It runs sign-off's function checks (`signoff run signoff/ebu.toml --only lock,design,bench,coverage,mutants`), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-test and the scan, reset, Vt mix and Vt report checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. It leaves out the GDS, the whole sign-off and the hand-off views, which `make signoff` runs.
 
 Other targets: `make synth`, `place`, `cts`, `route`, `eco`, `recover`, `gds` build up to a stage, each from the database of the one before, and a stage is redone only when the content of its inputs changes. `make vt-report` writes the Vt report of the closed and the recovered point into runs/. `make signoff` builds everything to GDS, builds the LEF abstract and the Liberty models that sign-off compares with the committed ones in views/, runs the whole sign-off with the release bars, the project's own checks, and then the remaining hand-off views into `build/ebu/handoff/`: the GDS, the netlist, SPEF at each corner, the self-contained SDC of each mode and corner, the Vt report, a read-back of every view in fresh sessions (and its bad case) and `manifest.tsv` with each file's sha256, the commit and the verdict line. `signoff run signoff/ebu.toml --record` renews runs/signoff.csv after a change that moves the figures.
