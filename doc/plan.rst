@@ -240,4 +240,12 @@ Vt plan
 
 Synthesis and every closing stage (repair after placement, clock tree, routing and the ECO round) may use the SLVT, LVT and RVT cells of the kit, the multiplier trees included. The routed database of the ECO round is the closed point. A recovery stage (``make recover``) then swaps cells in place to a higher class, SLVT to LVT to RVT, wherever their paths keep the guard band, and the recovered database feeds the GDS, sign-off and the hand-off views. The specification's mix, at most 35% SLVT and at least 30% RVT, is counted over the logic cells, without taps and fillers, and the project's Vt check holds the recovered layout to it by count and by area. The Vt report in runs/ gives both points.
 
-The guard band comes from the difference between the router's slack and sign-off's on the worst endpoints. On the layout of commit 9b6d6c6 sign-off read the ``lk_data`` inputs 3.1 ps below the router's figure after the ECO round (+1.5 against +4.6 ps). The ECO round therefore repairs setup to 10 ps, and the recovery stage keeps every path at 10 ps or more at the slow corner and holds hold at 5 ps at the fast corner, the margin of the hold repairs. That leaves about 7 ps at sign-off, against our aim of 5 ps.
+The guard band covers the difference between the router's slack and sign-off's. Sign-off extracts the DEF with its own rules, which give long wires more capacitance than the router's estimate, so it reads the paths with long wires lower. The largest difference was measured in sign-off's fourth run (run records, Sign-off, section Fourth run), on the recovered layout of commit aaa71a9: the output gate's enable from ``out_ready`` had +10.4 ps at the router and -4.1 ps at sign-off, 14.5 ps apart, and a result slot of group 3 lost 12.1 ps. With sign-off's SPEF read into the router's session the two figures agreed within 1.3 ps, so the difference lies in the parasitics, not in the timer.
+
+The guard band is that difference plus our aim for the sign-off margin:
+
+.. math::
+
+   g = \Delta_{\text{extraction}} + m_{\text{aim}} = 14.5 + 10 \approx 25 \text{ ps}
+
+The ECO round repairs setup to 25 ps at the slow corner, and the recovery stage keeps every path of the functional mode at 25 ps or more there. Hold keeps 5 ps at the fast corner in both stages, the margin of the hold repairs, because hold differs little between the two extractions (at the closed point of commit 933cd93 the router read +7.4 ps and sign-off +7.1 ps). A path with the full extraction difference then keeps about 10 ps at sign-off, and the paths without long wires keep more. The settings of the flow hold the two margins (``eco(setup_margin)`` and ``recover(setup_guard)``).
