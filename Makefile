@@ -31,7 +31,7 @@ include checks.mk
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECKER = openroad -no_splash -exit
 
-.PHONY: all model model-bad synth floorplan scan pdn place picture early check check-bad cts route eco gds final-picture doc-pictures handoff signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
+.PHONY: all model model-bad synth floorplan scan pdn place picture early check check-bad cts route eco gds gds-repeat final-picture doc-pictures handoff signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -173,6 +173,15 @@ $(STAMPS)/gds: $(BUILD)/recover/$(TOP).def flow/gds.py FORCE
 $(BUILD)/gds/$(TOP).gds: $(STAMPS)/gds
 	$(call step,gds,DEF=$(BUILD)/recover/$(TOP).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
 		klayout -zz -r flow/gds.py)
+
+# The GDS written a second time from the same DEF must match byte for byte,
+# so that chip integration can rebuild it against the manifest
+gds-repeat: $(BUILD)/gds/$(TOP).gds
+	@mkdir -p $(BUILD)/gds_repeat
+	$(call step,gds_repeat,DEF=$(BUILD)/recover/$(TOP).def GDS=$(BUILD)/gds_repeat/$(TOP).gds CELL_GDS="$(CELL_GDS)" \
+		BLACK_BOXES='fakeram.*' klayout -zz -r flow/gds.py)
+	@cmp $(BUILD)/gds/$(TOP).gds $(BUILD)/gds_repeat/$(TOP).gds || { echo "gds-repeat: FAIL, two GDS builds of one DEF differ"; exit 1; }
+	@echo "gds-repeat: PASS, $$(sha256sum < $(BUILD)/gds/$(TOP).gds | cut -c1-16) twice"
 
 # The ECO stage writes its database and netlist with the DEF
 $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).v: $(BUILD)/eco/$(TOP).def ;
@@ -347,7 +356,7 @@ signoff: gds final-picture handoff-views
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; exit $$status
 
-own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad
+own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
 # constraints and taps of the placed layout, and the own checks on bad inputs

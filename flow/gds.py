@@ -51,5 +51,8 @@ if missing:
     print("no layout for the cells " + " ".join(sorted(missing)), file=sys.stderr)
     sys.exit(1)
 
-layout.write(os.environ["GDS"])
+# No time stamps in the header, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], options)
 print(f"GDS: {merged} cells merged, top cell {top.name}, written to {os.environ['GDS']}")
