@@ -208,15 +208,18 @@ $(BUILD)/recover/$(TOP).png: $(BUILD)/recover/$(TOP).def flow/picture.tcl
 
 # Hand-off views of the final layout for chip integration, all from one routed
 # database, into $(HANDOFF): the GDS, the LEF abstract, the netlist, the SPEF
-# and the Liberty model at each corner, the self-contained SDC of each mode at
-# each corner, the Vt report and a manifest. Each corner's model is written in
-# a session of its own, with that corner's libraries alone, so that no view
-# takes another corner's delays. The DEF beside the database holds the pins
+# at each corner, the Liberty model and the self-contained SDC of each mode at
+# each corner, the Vt report and a manifest. Each model is written in a session
+# of its own, with that corner's libraries alone, so that no view takes
+# another corner's delays. The DEF beside the database holds the pins
 # that the read-back check compares the LEF with; the GDS stage must come from
 # the same layout. Switch HANDOFF_DB to take the views from another database.
 # The LEF and the models come before sign-off (make handoff-views); the SDC
 # takes its reference registers from sign-off's run, and the manifest its
 # verdict, so run make handoff after make signoff.
+# Where STAMPS points elsewhere, point HANDOFF_DB and HANDOFF_GDS at copies
+# too, because the database's own rule would otherwise find no stamps and
+# build every layout stage again into $(BUILD).
 HANDOFF_DB = $(BUILD)/recover/$(TOP).odb
 HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
 HANDOFF_GDS = $(BUILD)/gds/$(TOP).gds
@@ -235,9 +238,10 @@ handoff_signoff_fast = FF
 # registers the hand-off SDC takes: $(call handoff_record,MODE_CORNER)
 handoff_record = $(SIGNOFF_OUT)/timing/$(firstword $(subst _, ,$(1)))/$(handoff_signoff_$(lastword $(subst _, ,$(1))))/effective.sdc
 HANDOFF_RUN = DB_IN=$(HANDOFF_DB) OUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
-HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_MODE_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_MODELS = $(foreach view,$(HANDOFF_MODE_VIEWS),$(HANDOFF)/$(TOP)_$(view).lib)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC_VIEWS = $(HANDOFF_MODE_VIEWS)
 HANDOFF_SDCS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF)/$(TOP)_$(view).sdc)
 # The committed views (views/, compared by sign-off's [[rebuilt]]) and all views
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF_MODELS)
@@ -270,16 +274,18 @@ $(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc_%
 		REFERENCE_SDC=$(call handoff_record,$*) SDC_OUT=$@ DB_IN=$(HANDOFF_DB) $(LAYOUT) flow/handoff_sdc.tcl)
 	@grep -h '^NOTE' $(LOGS)/handoff_sdc_$*.log || true
 
-# Each corner's model and SPEF in a session of its own, from the committed SDC
-# of the functional mode read without its driving cell
-$(addprefix $(STAMPS)/handoff_model_,$(HANDOFF_CORNERS)): $(STAMPS)/handoff_model_%: $(HANDOFF_DB) \
+# Each mode's model at each corner in a session of its own, from the committed
+# SDC of that mode read without its driving cell. The functional session of a
+# corner also writes its SPEF.
+$(addprefix $(STAMPS)/handoff_model_,$(HANDOFF_MODE_VIEWS)): $(STAMPS)/handoff_model_%: $(HANDOFF_DB) \
 		$(SDC_FILES) flow/handoff.tcl flow/settings.tcl FORCE
-	$(call stamp,$* $(handoff_libs_$*))
+	$(call stamp,$* $(handoff_libs_$(lastword $(subst _, ,$*))))
 
 $(HANDOFF_MODELS): $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_model_%
-	$(call step,handoff_model_$*,VIEW=model CORNER=$* LIBS="$(handoff_libs_$*)" SDC=$(SDC_FUNC) $(HANDOFF_RUN))
+	$(call step,handoff_model_$*,VIEW=model MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+		LIBS="$(handoff_libs_$(lastword $(subst _, ,$*)))" SDC=constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc $(HANDOFF_RUN))
 
-$(HANDOFF_SPEFS): $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_%.lib ;
+$(HANDOFF_SPEFS): $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_func_%.lib ;
 
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(dir $@)
@@ -293,7 +299,7 @@ $(HANDOFF)/vt_report.rst: $(VT_REPORT)
 # they are built before its run
 handoff-views: $(HANDOFF_VIEWS)
 
-# The committed copies of the abstract and the models, after a change of the layout
+# The committed copies of the abstract and the six models, after a change of the layout
 views: $(HANDOFF_VIEWS)
 	@mkdir -p views
 	cp $(HANDOFF_VIEWS) views/
@@ -308,8 +314,10 @@ $(HANDOFF_CHECK)/passed: $(HANDOFF_FILES) $(HANDOFF_DEF) scripts/handoff_check.p
 handoff-check: $(HANDOFF_CHECK)/passed
 
 # The read-back seen failing on a damaged copy of the views: a pin moved in
-# the LEF, a port misspelt in the typical shift SDC, a pin dropped from the fast
-# model, a capacitance changed in the typical SPEF
+# the LEF, a port misspelt in the typical shift SDC, a pin dropped from the
+# fast functional model, the arcs of scan_out[3] dropped from the slow shift
+# model, the slow delays of scan_out[0] put into the fast shift model, and a
+# capacitance changed in the typical SPEF
 handoff-check-bad: $(HANDOFF_CHECK)/passed
 	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
 	$(PYTHON3) tests/cases/handoff_damage.py --folder $(HANDOFF) --top $(TOP) --out $(HANDOFF_CHECK)/bad/views
@@ -318,9 +326,12 @@ handoff-check-bad: $(HANDOFF_CHECK)/passed
 		echo "handoff-check-bad: FAIL, the read-back passed a damaged copy"; exit 1; fi
 	@grep '^FAIL\|^HANDOFF CHECK' $(HANDOFF_CHECK)/bad/check.log
 	@for expected in '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_shift_typical: while reading sdc' \
-		'^FAIL lib_fast: pins differ' '^FAIL models: ' '^FAIL spef: the corners' 'HANDOFF CHECK FAIL'; do \
+		'^FAIL lib_func_fast: pins differ' '^FAIL models_func: ' '^FAIL lib_shift_slow: scan_out\[3\] has no clock-to-output arc' \
+		'^FAIL lib_shift: scan_out\[0\] clock-to-output' '^FAIL models_shift: the fast model' '^FAIL spef: the corners' \
+		'HANDOFF CHECK FAIL'; do \
 		grep -q "$$expected" $(HANDOFF_CHECK)/bad/check.log || { echo "handoff-check-bad: FAIL, no line $$expected"; exit 1; }; done
-	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E '^FAIL (lef: pin lk_data\[5\] |netlist_shift_typical: |lib_fast: |models: |spef: )'; then \
+	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E \
+		'^FAIL (lef: pin lk_data\[5\] |netlist_shift_typical: |lib_func_fast: |models_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: )'; then \
 		echo "handoff-check-bad: FAIL, other failures than the damage's"; exit 1; fi
 	@echo "handoff-check-bad: PASS, the read-back fails the damaged copy"
 

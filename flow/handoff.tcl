@@ -1,4 +1,5 @@
-# Hand-off views of the final layout: the abstract and netlist, or one corner's model and SPEF
+# Hand-off views of the final layout: the abstract and netlist, or one mode's
+# model at one corner, with that corner's SPEF in the functional mode
 #
 # Each corner runs in a session of its own, with that corner's libraries
 # alone, so that no view takes another corner's delays, and the constraints
@@ -36,6 +37,10 @@ if {$view eq "layout"} {
     if {$corner ni {slow typical fast}} {
         error "CORNER is slow, typical or fast, not $corner"
     }
+    set mode $::env(MODE)
+    if {$mode ni {func shift}} {
+        error "MODE is func or shift, not $mode"
+    }
     foreach lib $::env(LIBS) {
         read_liberty $lib
     }
@@ -44,7 +49,9 @@ if {$view eq "layout"} {
     set_extraction_rules_file $platform/rcx_patterns.rules
     extract_parasitics -for_timing
 
-    # The constraints without the boundary's driving cell
+    # The mode's constraints without the boundary's driving cell. Pins that
+    # the mode holds by case analysis get no arc: scan_en and scan_mode in
+    # both modes, and in shift also rst_n and presetn.
     rename set_driving_cell set_driving_cell_unused
     set driving_cells 0
     proc set_driving_cell {args} { incr ::driving_cells }
@@ -59,8 +66,9 @@ if {$view eq "layout"} {
 
     # The model, with its comment fixed and no date, revision or path in it, so
     # that two builds from one database give the same file
-    write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib.part
-    set channel [open $out/${design}_$corner.lib.part]
+    set model $out/${design}_${mode}_$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model.part
+    set channel [open $model.part]
     set text [read $channel]
     close $channel
     set kept {}
@@ -68,7 +76,7 @@ if {$view eq "layout"} {
     foreach line [split $text \n] {
         if {[regexp {^\s*(date|revision)\s*:} $line] || [regexp {generated-by:} $line]} continue
         if {[regexp {^(\s*)comment\s*:} $line -> indent] && !$comment} {
-            set line "${indent}comment : \"$design at the $corner corner, by flow/handoff.tcl (make handoff-views) from the routed database\";"
+            set line "${indent}comment : \"$design in the $mode mode at the $corner corner, by flow/handoff.tcl (make handoff-views) from the routed database\";"
             set comment 1
         }
         if {[regexp {(^|[\s"(])/(tmp|var|work|home|root|opt|usr)/} $line]} {
@@ -76,28 +84,31 @@ if {$view eq "layout"} {
         }
         lappend kept $line
     }
-    set channel [open $out/${design}_$corner.lib.part w]
+    set channel [open $model.part w]
     puts -nonewline $channel [join $kept \n]
     close $channel
-    finish $out/${design}_$corner.lib
+    finish $model
 
-    # The SPEF, with a comment ahead of it. ASAP7 has one set of extraction
-    # rules, so the three corners' files carry the same parasitics; the
-    # extraction still attaches a few pins at another node of the same wire
-    # from one corner to the next, which moves no net's capacitance.
-    write_spef $out/${design}_$corner.spef.raw
-    set channel [open $out/${design}_$corner.spef.part w]
-    puts $channel "// $design at the $corner corner, by flow/handoff.tcl (make handoff) from the routed database."
-    puts $channel "// ASAP7 has one set of extraction rules ([file tail $platform]/rcx_patterns.rules), so the slow, typical and"
-    puts $channel "// fast SPEF of $design carry the same parasitics: a few nets attach a pin at another node of the"
-    puts $channel "// same wire, which moves no net's capacitance and its resistance by well under 0.1%."
-    puts $channel "// scripts/handoff_check.py compares them."
-    set raw [open $out/${design}_$corner.spef.raw]
-    fcopy $raw $channel
-    close $raw
-    close $channel
-    file delete $out/${design}_$corner.spef.raw
-    finish $out/${design}_$corner.spef
+    # The SPEF, with a comment ahead of it. The functional session alone
+    # writes it, since the parasitics do not depend on the mode. ASAP7 has one
+    # set of extraction rules, so the three corners' files carry the same
+    # parasitics; the extraction still attaches a few pins at another node of
+    # the same wire from one corner to the next, which moves no net's capacitance.
+    if {$mode eq "func"} {
+        write_spef $out/${design}_$corner.spef.raw
+        set channel [open $out/${design}_$corner.spef.part w]
+        puts $channel "// $design at the $corner corner, by flow/handoff.tcl (make handoff) from the routed database."
+        puts $channel "// ASAP7 has one set of extraction rules ([file tail $platform]/rcx_patterns.rules), so the slow, typical and"
+        puts $channel "// fast SPEF of $design carry the same parasitics: a few nets attach a pin at another node of the"
+        puts $channel "// same wire, which moves no net's capacitance and its resistance by well under 0.1%."
+        puts $channel "// scripts/handoff_check.py compares them."
+        set raw [open $out/${design}_$corner.spef.raw]
+        fcopy $raw $channel
+        close $raw
+        close $channel
+        file delete $out/${design}_$corner.spef.raw
+        finish $out/${design}_$corner.spef
+    }
 } else {
     error "VIEW is layout or model, not $view"
 }

@@ -6,17 +6,22 @@ Checks the folder that `make handoff` writes:
   outline, the supply pins on the top layer, obstructions on every routing
   layer (scripts/handoff_pins.py);
 - the same pins, with the same directions, in the LEF, the netlist and each
-  of the three Liberty models;
+  of the six Liberty models (func and shift, at three corners), each named
+  for its mode and corner;
 - the Liberty models free of dates and paths, so that builds compare;
+- in every model, setup and hold arcs of each scan input and a clock-to-output
+  arc of each scan output against a clock pin;
+- in each mode, every clock-to-output arc and clock tree latency faster at
+  fast than at typical, and at typical than at slow;
 - the three SPEF files with the same nets, each net's total capacitance within
   0.01% and its resistance within 0.1% (ASAP7 has one set of extraction rules);
 - each mode's SDC self-contained (it sources nothing, names no file of the
   machine) and with a comment on every exception;
-- in OpenROAD, one session each: the LEF and the three models link a
-  one-instance wrapper and time it at each corner; the netlist links on the
-  kit's libraries of each corner and reads the SDC of each mode at that
-  corner, with the corner's SPEF in func. Any warning or error while the
-  views read is a failure (the kit's own files are read outside that).
+- in OpenROAD, one session each: the LEF and each mode's three models link a
+  one-instance wrapper and time that mode's ports at each corner; the netlist
+  links on the kit's libraries of each corner and reads the SDC of each mode
+  at that corner, with the corner's SPEF in func. Any warning or error while
+  the views read is a failure (the kit's own files are read outside that).
 
 Prints FAIL lines and ends with 'HANDOFF CHECK PASS' or 'HANDOFF CHECK FAIL'.
 """
@@ -37,6 +42,12 @@ MODES = ("func", "shift")
 EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
               "set_clock_groups", "set_disable_timing", "create_generated_clock")
 MESSAGE = re.compile(r"\[(WARNING|ERROR|CRITICAL)\b|^(Warning|Error)\b", re.IGNORECASE)
+# What the models session of each mode times: the mode's clock periods, and
+# the inputs and outputs, among those with arcs against clk
+MODEL_TIMING = {
+    "func": {"clocks": "clk 709 pclk 5000", "inputs": r"lk_valid|lk_data\[\d+\]", "outputs": r"out_valid|out_data\[\d+\]"},
+    "shift": {"clocks": "clk 10000 pclk 10000", "inputs": r"scan_in\[\d+\]", "outputs": r"scan_out\[\d+\]"},
+}
 
 
 def netlist_ports(path, top):
@@ -71,18 +82,149 @@ def netlist_ports(path, top):
     return ports
 
 
-def liberty_pins(path):
-    """library name, cell names, {pin: direction}, and lines with a date or a path."""
-    text = open(path).read()
-    library = re.search(r"^library\s*\(\s*\"?([^\")]+)", text, re.M)
-    cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")]+)", text, re.M)
+def liberty_model(path):
+    """The library name, the cell names, the pins, the lines with a date or a path, and the number of
+    timing groups of a Liberty model. Each pin is {'direction', 'clock', 'arcs'}, and each arc
+    {'related', 'type', 'early', 'tables'}, with the first value of each of its tables."""
+    library = None
+    cells = []
     pins = {}
-    for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{(.*?)\bdirection\s*:\s*(\w+)", text, re.S):
-        pins[match.group(1)] = match.group(3)
-    unstable = [line.strip() for line in text.splitlines()
-                if re.match(r"\s*(date|revision)\s*:", line) or re.search(r"(^|[\s\"(])/(tmp|var|work|home|root|opt|usr)/", line)]
-    arcs = len(re.findall(r"\btiming\s*\(\s*\)", text))
-    return (library.group(1) if library else None), cells, pins, unstable, arcs
+    unstable = []
+    groups = 0
+    stack = []
+    pin = arc = None
+    for line in open(path):
+        text = line.strip()
+        if re.match(r"(date|revision)\s*:", text) or re.search(r"(^|[\s\"(])/(tmp|var|work|home|root|opt|usr)/", text):
+            unstable.append(text)
+        header = re.match(r"(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{$", text)
+        if header:
+            kind, name = header.groups()
+            stack.append(kind)
+            if kind == "library":
+                library = name
+            elif kind == "cell":
+                cells.append(name)
+            elif kind == "pin":
+                pin = pins[name] = {"direction": None, "clock": False, "arcs": []}
+            elif kind == "timing" and pin is not None:
+                arc = {"related": None, "type": "combinational", "early": False, "tables": {}}
+                groups += 1
+            continue
+        if text.startswith("}"):
+            kind = stack.pop() if stack else None
+            if kind == "timing" and arc is not None:
+                pin["arcs"].append(arc)
+                arc = None
+            elif kind == "pin":
+                pin = None
+            continue
+        attribute = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", text)
+        if arc is not None and stack and stack[-1] != "timing" and text.startswith("values("):
+            number = re.match(r"values\(\s*\"\s*([-+\d.eE]+)", text)
+            if number and stack[-1] not in arc["tables"]:
+                arc["tables"][stack[-1]] = float(number.group(1))
+        elif arc is not None and attribute:
+            key, value = attribute.groups()
+            if key == "related_pin":
+                arc["related"] = value
+            elif key == "timing_type":
+                arc["type"] = value
+            elif key == "sdf_cond":
+                # The writer puts early times in the groups with an sdf_cond
+                arc["early"] = True
+        elif pin is not None and attribute:
+            key, value = attribute.groups()
+            if key == "direction":
+                pin["direction"] = value
+            elif key == "clock":
+                pin["clock"] = value == "true"
+    if stack:
+        unstable.append(f"{len(stack)} groups left open at the end of the file")
+    return library, cells, pins, unstable, groups
+
+
+def scan_findings(pins, name):
+    """Findings where a scan port lacks its arcs, and a figure: each scan_in needs a setup and a hold
+    arc, and each scan_out a clock-to-output arc, against one clock pin of the model."""
+    findings = []
+    clocks = {pin for pin, values in pins.items() if values["clock"]}
+    counted = {}
+    for pin, values in sorted(pins.items()):
+        if not re.fullmatch(r"scan_(in|out)\[\d+\]", pin):
+            continue
+        arcs = [arc for arc in values["arcs"] if arc["related"] in clocks]
+        if pin.startswith("scan_in"):
+            setup = {arc["related"] for arc in arcs if arc["type"].startswith("setup_")}
+            hold = {arc["related"] for arc in arcs if arc["type"].startswith("hold_")}
+            if not setup & hold:
+                findings.append(f"{name}: {pin} has no setup and hold arc against one clock "
+                                f"(setup against {sorted(setup)}, hold against {sorted(hold)})")
+                continue
+            clock = sorted(setup & hold)[0]
+        else:
+            edges = {arc["related"] for arc in arcs if arc["type"] in ("rising_edge", "falling_edge")}
+            if not edges:
+                findings.append(f"{name}: {pin} has no clock-to-output arc")
+                continue
+            clock = sorted(edges)[0]
+        key = (pin.split("[")[0], clock)
+        counted[key] = counted.get(key, 0) + 1
+    figure = ", ".join(f"{count} {port} against {clock}" for (port, clock), count in sorted(counted.items()))
+    return findings, f"{name}: scan arcs: {figure or 'none'}"
+
+
+def latest(arcs, types):
+    """The latest first-entry delay of the late arcs of these types, or None."""
+    values = [value for arc in arcs if arc["type"] in types and not arc["early"]
+              for table, value in arc["tables"].items() if table in ("cell_rise", "cell_fall")]
+    return max(values) if values else None
+
+
+def corner_findings(models, mode):
+    """Findings where a mode's models do not slow down from fast to slow, and figures. Every
+    clock-to-output delay and clock tree latency must be lower at fast than at typical, and at
+    typical than at slow, so that no model carries another corner's delays."""
+    findings = []
+    delays = {}
+    for corner, pins in models.items():
+        for pin, values in pins.items():
+            if values["direction"] == "output":
+                delay = latest(values["arcs"], ("rising_edge", "falling_edge"))
+                kind = "clock-to-output"
+            elif values["clock"]:
+                delay = latest(values["arcs"], ("max_clock_tree_path",))
+                kind = "clock tree latency"
+            else:
+                continue
+            if delay is not None:
+                delays.setdefault((pin, kind), {})[corner] = delay
+    order = list(CORNERS)
+    for (pin, kind), by_corner in sorted(delays.items()):
+        # A pin missing from a model is the pin check's finding
+        if not all(pin in pins for pins in models.values()):
+            continue
+        if len(by_corner) != len(order):
+            findings.append(f"lib_{mode}: {pin} has a {kind} arc at {', '.join(c for c in order if c in by_corner)} only")
+            continue
+        for slower, faster in zip(order, order[1:]):
+            if not by_corner[faster] < by_corner[slower]:
+                findings.append(f"lib_{mode}: {pin} {kind} {by_corner[faster]:.1f} ps at {faster} "
+                                f"is not below {by_corner[slower]:.1f} ps at {slower}")
+    figures = []
+    groups = {"scan_out": r"scan_out\[\d+\]", "out_data": r"out_data\[\d+\]", "clk": r"clk"}
+    for label, pattern in groups.items():
+        ranges = []
+        for corner in order:
+            values = [by_corner[corner] for (pin, kind), by_corner in delays.items()
+                      if re.fullmatch(pattern, pin) and corner in by_corner]
+            if values:
+                spread = f"{min(values):.1f}" if len(values) == 1 else f"{min(values):.1f} to {max(values):.1f}"
+                ranges.append(f"{spread} ps at {corner}")
+        kind = "clock tree latency" if label == "clk" else "clock-to-output"
+        if ranges:
+            figures.append(f"lib_{mode}: {label} {kind} {', '.join(ranges)}")
+    return findings, figures
 
 
 def spef_nets(path):
@@ -240,6 +382,7 @@ def main():
     parser.add_argument("--obstruction-layers", nargs="+", default=[f"M{n}" for n in range(1, 10)])
     parser.add_argument("--work", required=True, help="folder for the wrapper and the session logs")
     parser.add_argument("--tool", default="openroad -no_splash -exit")
+    parser.add_argument("--jobs", type=int, default=8, help="sessions at once")
     args = parser.parse_args()
 
     top = args.top
@@ -247,10 +390,10 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     view = {"lef": f"{top}.lef", "netlist": f"{top}.v", "gds": f"{top}.gds"}
     for corner in CORNERS:
-        view[f"lib_{corner}"] = f"{top}_{corner}.lib"
         view[f"spef_{corner}"] = f"{top}_{corner}.spef"
     for mode in MODES:
         for corner in CORNERS:
+            view[f"lib_{mode}_{corner}"] = f"{top}_{mode}_{corner}.lib"
             view[f"sdc_{mode}_{corner}"] = f"{top}_{mode}_{corner}.sdc"
     path = {key: os.path.join(folder, name) for key, name in view.items()}
     failures = []
@@ -261,16 +404,33 @@ def main():
         report(failures, [])
         return 1
 
-    # Sessions first, since they take longest
+    # The models, read first, since the sessions time the ports that have arcs
+    models = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            models[mode, corner] = liberty_model(path[f"lib_{mode}_{corner}"])
+
+    # Sessions next, since they take longest
     wrapper_top = f"{top}_handoff_wrapper"
     wrapper = os.path.join(args.work, f"{wrapper_top}.v")
     ports = netlist_ports(path["netlist"], top)
     write_wrapper(wrapper, top, wrapper_top, ports)
     common = {"TECH_LEF": args.tech_lef, "TOP": top}
-    sessions = [
-        ("models", {**common, "PART": "models", "BLOCK_LEF": path["lef"], "WRAPPER": wrapper, "WRAPPER_TOP": wrapper_top,
-                    "MODELS": " ".join(path[f"lib_{corner}"] for corner in CORNERS)}),
-    ]
+    sessions = []
+    for mode in MODES:
+        timing = MODEL_TIMING[mode]
+        pins = models[mode, "slow"][2]
+        timed = {side: " ".join(pin for pin, values in pins.items() if re.fullmatch(timing[side], pin)
+                                and any(arc["related"] == "clk" for arc in values["arcs"]))
+                 for side in ("inputs", "outputs")}
+        if not timed["inputs"] or not timed["outputs"]:
+            failures.append(f"models_{mode}: the slow model has no {timing['inputs']} or no {timing['outputs']} "
+                            f"with arcs against clk to time")
+            continue
+        sessions.append((f"models_{mode}", {
+            **common, "PART": "models", "BLOCK_LEF": path["lef"], "WRAPPER": wrapper, "WRAPPER_TOP": wrapper_top,
+            "MODELS": " ".join(path[f"lib_{mode}_{corner}"] for corner in CORNERS), "CLOCKS": timing["clocks"],
+            "INPUTS": timed["inputs"], "OUTPUTS": timed["outputs"]}))
     for mode in MODES:
         for corner in CORNERS:
             sessions.append((f"netlist_{mode}_{corner}", {
@@ -279,7 +439,7 @@ def main():
                 "SPEF": path[f"spef_{corner}"] if mode == "func" else ""}))
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_check.tcl")
     tool = args.tool.split()
-    with concurrent.futures.ThreadPoolExecutor(len(sessions)) as pool:
+    with concurrent.futures.ThreadPoolExecutor(min(args.jobs, len(sessions))) as pool:
         running = [pool.submit(run_session, name, tool, script, env, os.path.join(args.work, f"{name}.log"))
                    for name, env in sessions]
 
@@ -308,19 +468,31 @@ def main():
             turned = sorted(name for name in set(ports) & set(lef_signals) if ports[name] != lef_signals[name])[:5]
             failures.append(f"pins: LEF and netlist differ: only in the LEF {only_lef}, only in the netlist {only_netlist}, "
                             f"other direction {turned}")
-        for corner in CORNERS:
-            library, cells, pins, unstable, arcs = liberty_pins(path[f"lib_{corner}"])
-            figures.append(f"lib_{corner}: library {library}, cells {cells}, {len(pins)} pins, {arcs} timing groups")
-            if library != f"{top}_{corner}" or cells != [top]:
-                failures.append(f"lib_{corner}: library {library} with cells {cells}, not {top}_{corner} with {top}")
-            if pins != ports:
-                only_lib = sorted(set(pins) - set(ports))[:5]
-                only_netlist = sorted(set(ports) - set(pins))[:5]
-                turned = sorted(name for name in set(ports) & set(pins) if ports[name] != pins[name])[:5]
-                failures.append(f"lib_{corner}: pins differ from the netlist's: only in the model {only_lib}, "
+        for (mode, corner), (library, cells, pins, unstable, arcs) in models.items():
+            name = f"lib_{mode}_{corner}"
+            figures.append(f"{name}: library {library}, cells {cells}, {len(pins)} pins, {arcs} timing groups")
+            if library != f"{top}_{mode}_{corner}" or cells != [top]:
+                failures.append(f"{name}: library {library} with cells {cells}, not {top}_{mode}_{corner} with {top}")
+            directions = {pin: values["direction"] for pin, values in pins.items()}
+            if directions != ports:
+                only_lib = sorted(set(directions) - set(ports))[:5]
+                only_netlist = sorted(set(ports) - set(directions))[:5]
+                turned = sorted(pin for pin in set(ports) & set(directions) if ports[pin] != directions[pin])[:5]
+                failures.append(f"{name}: pins differ from the netlist's: only in the model {only_lib}, "
                                 f"only in the netlist {only_netlist}, other direction {turned}")
             for line in unstable[:3]:
-                failures.append(f"lib_{corner}: a line that would differ between builds: {line}")
+                failures.append(f"{name}: a line that would differ between builds: {line}")
+            scan_failures, scan_figure = scan_findings(pins, name)
+            failures.extend(scan_failures)
+            figures.append(scan_figure)
+
+        # Each corner's own delays
+        for mode in MODES:
+            corner_failures, corner_figures = corner_findings({corner: models[mode, corner][2] for corner in CORNERS}, mode)
+            failures.extend(corner_failures[:10])
+            if len(corner_failures) > 10:
+                failures.append(f"lib_{mode}: {len(corner_failures) - 10} more pins out of corner order")
+            figures.extend(corner_figures)
 
         # Three SPEF files with the same parasitics, net by net
         spef_failures, spef_figure = spef_findings({corner: path[f"spef_{corner}"] for corner in CORNERS})

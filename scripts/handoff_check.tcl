@@ -1,9 +1,11 @@
 # One part of the read-back check of the hand-off views, in a fresh OpenROAD
 # session; scripts/handoff_check.py runs each part and judges its log.
 #
-# PART=models: the technology LEF and the block's abstract, the three Liberty
-#   models each at its corner, and a one-instance wrapper (WRAPPER, top
-#   WRAPPER_TOP) linked on them; then a path through the model at each corner.
+# PART=models: the technology LEF and the block's abstract, one mode's three
+#   Liberty models each at its corner, and a one-instance wrapper (WRAPPER, top
+#   WRAPPER_TOP) linked on them; then paths through the model at each corner,
+#   with the mode's clocks (CLOCKS, name and period) and its inputs and
+#   outputs on clk (INPUTS, OUTPUTS).
 # PART=netlist: the netlist (NETLIST) on the kit's cells and macros (LEFS,
 #   LIBS), linked; the mode's SDC (SDC) read; with SPEF, that SPEF read and
 #   its annotation counted.
@@ -53,25 +55,29 @@ if {$part eq "models"} {
     # Each corner's model times the block: clock to output and input to clock
     # exist, and the corners come in order
     begin timing
-    create_clock -name clk -period 709 [get_ports clk]
-    create_clock -name pclk -period 5000 [get_ports pclk]
-    set_input_delay 0 -clock clk [get_ports {lk_valid lk_data[*]}]
-    set_output_delay 0 -clock clk [get_ports {out_valid out_data[*]}]
+    foreach {clock period} $::env(CLOCKS) {
+        create_clock -name $clock -period $period [get_ports $clock]
+    }
+    set timed_inputs [get_ports $::env(INPUTS)]
+    set timed_outputs [get_ports $::env(OUTPUTS)]
+    set_input_delay 0 -clock clk $timed_inputs
+    set_output_delay 0 -clock clk $timed_outputs
     end timing
+    puts "FIGURE timed [llength $timed_inputs] inputs and [llength $timed_outputs] outputs on clk"
     set previous ""
     foreach corner $corners {
         # Each search frees the paths of the one before: read them at once
-        set paths [find_timing_paths -path_delay max -corner $corner -to [get_ports {out_valid out_data[*]}]]
+        set paths [find_timing_paths -path_delay max -corner $corner -to $timed_outputs]
         set arrival [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] data_arrival_time]] : ""}]
-        set inputs [find_timing_paths -path_delay max -corner $corner -from [get_ports {lk_valid lk_data[*]}]]
+        set inputs [find_timing_paths -path_delay max -corner $corner -from $timed_inputs]
         set slack [expr {[llength $inputs] ? [sta::time_sta_ui [[lindex $inputs 0] slack]] : ""}]
         if {$arrival eq "" || $slack eq ""} {
-            fail "the $corner model has no path from clk to out_data or from lk_data"
+            fail "the $corner model has no path from clk to the outputs or from the inputs"
             continue
         }
         puts [format "FIGURE %s: latest output arrival %.1f ps, input slack %.1f ps" $corner $arrival $slack]
         if {$previous ne "" && $arrival >= $previous} {
-            fail "the $corner model's output arrival $arrival ps is no earlier than the slower corner's $previous ps"
+            fail [format "the %s model's output arrival %.1f ps is no earlier than the slower corner's %.1f ps" $corner $arrival $previous]
         }
         set previous $arrival
     }

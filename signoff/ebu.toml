@@ -18,8 +18,12 @@ committed = "views/ebu.lef"
 built = "build/ebu/handoff/ebu.lef"
 
 [[rebuilt]]
-committed = "views/ebu_*.lib"
-built = "build/ebu/handoff/ebu_*.lib"
+committed = "views/ebu_func_*.lib"
+built = "build/ebu/handoff/ebu_func_*.lib"
+
+[[rebuilt]]
+committed = "views/ebu_shift_*.lib"
+built = "build/ebu/handoff/ebu_shift_*.lib"
 
 [[mode]]
 name = "func"

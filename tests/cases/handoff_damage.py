@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 """A damaged copy of the hand-off folder, for `make handoff-check-bad`.
 
-Four faults, each of which the read-back must find:
+Six faults, each of which the read-back must find:
 - the LEF: pin lk_data[5] moved 0.144 um (one M4 track pitch) in x;
 - the shift SDC of the typical corner: the port out_ready misspelt out_redy,
   which matches nothing;
-- the fast Liberty model: the pin out_error dropped;
+- the functional model of the fast corner: the pin out_error dropped;
+- the shift model of the slow corner: the arcs of scan_out[3] dropped, the pin
+  kept;
+- the shift model of the fast corner: the clock-to-output of scan_out[0]
+  raised to about the slow corner's, as a session with both corners loaded
+  can write it;
 - the typical SPEF: one capacitance changed, so it no longer equals the others.
 The other files are links to the good ones.
 """
@@ -27,7 +32,8 @@ def main():
     if os.path.exists(args.out):
         shutil.rmtree(args.out)
     os.makedirs(args.out)
-    damaged = {f"{top}.lef", f"{top}_shift_typical.sdc", f"{top}_fast.lib", f"{top}_typical.spef"}
+    damaged = {f"{top}.lef", f"{top}_shift_typical.sdc", f"{top}_func_fast.lib", f"{top}_shift_slow.lib",
+               f"{top}_shift_fast.lib", f"{top}_typical.spef"}
     for name in sorted(os.listdir(args.folder)):
         if name not in damaged:
             os.symlink(os.path.abspath(os.path.join(args.folder, name)), os.path.join(args.out, name))
@@ -49,7 +55,42 @@ def main():
 
     rewrite(f"{top}.lef", move_pin)
     rewrite(f"{top}_shift_typical.sdc", lambda text: text.replace(" out_ready ", " out_redy ", 1))
-    rewrite(f"{top}_fast.lib", lambda text: re.sub(r'\n    pin\("out_error"\) \{.*?\n    \}', "", text, count=1, flags=re.S))
+    rewrite(f"{top}_func_fast.lib", lambda text: re.sub(r'\n    pin\("out_error"\) \{.*?\n    \}', "", text, count=1, flags=re.S))
+
+    # The timing groups of a pin, from its first one to the pin's closing brace
+    def pin_arcs(text, pin):
+        block = re.search(r'\n    pin\("' + re.escape(pin) + r'"\) \{\n(.*?)\n    \}', text, re.S)
+        if not block:
+            sys.exit(f"no pin {pin} to damage")
+        start = block.group(1).find("      timing() {")
+        if start < 0:
+            sys.exit(f"pin {pin} has no timing group to damage")
+        return block.start(1) + start, block.end(1)
+
+    def drop_arcs(text):
+        start, end = pin_arcs(text, "scan_out[3]")
+        return text[:start].rstrip(" ").rstrip("\n") + text[end:]
+
+    rewrite(f"{top}_shift_slow.lib", drop_arcs)
+
+    # Every delay of the pin moves by the gap between the slow and the fast
+    # model's first entry, so that the first entries match
+    table = re.compile(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()(.*?)(\);)", re.S)
+    slow_shift = open(os.path.join(args.folder, f"{top}_shift_slow.lib")).read()
+
+    def first_delay(text):
+        start, end = pin_arcs(text, "scan_out[0]")
+        return float(re.search(r"[-\d.]+", table.search(text, start, end).group(2)).group(0))
+
+    def slow_delays(text):
+        gap = first_delay(slow_shift) - first_delay(text)
+        start, end = pin_arcs(text, "scan_out[0]")
+        raised = table.sub(lambda match: match.group(1) + re.sub(
+            r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + gap:.2f}", match.group(2)) + match.group(3),
+            text[start:end])
+        return text[:start] + raised + text[end:]
+
+    rewrite(f"{top}_shift_fast.lib", slow_delays)
 
     # The SPEF: the first total capacitance of a net, doubled
     source = os.path.join(args.folder, f"{top}_typical.spef")
