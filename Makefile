@@ -31,7 +31,7 @@ include checks.mk
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECKER = openroad -no_splash -exit
 
-.PHONY: all model model-bad synth floorplan scan pdn place picture early check check-bad cts route eco gds gds-repeat final-picture doc-pictures handoff signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
+.PHONY: all model model-bad synth floorplan scan pdn place picture early check check-bad cts route eco gds gds-repeat clock-arrivals final-picture doc-pictures handoff signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -199,6 +199,22 @@ $(BUILD)/recover/$(TOP).def: $(STAMPS)/recover
 		DB_OUT=$(BUILD)/recover/$(TOP).odb NETLIST_OUT=$(BUILD)/recover/$(TOP).v DEF_OUT=$@ $(LAYOUT) flow/recover.tcl)
 
 $(BUILD)/recover/$(TOP).odb $(BUILD)/recover/$(TOP).v: $(BUILD)/recover/$(TOP).def ;
+
+# Clock arrival of the lookup port registers against the mean, and the stages
+# of their clock path, at the slow and the fast corner, each in a session of
+# its own so that no corner takes another's delays
+CLOCK_ARRIVALS = $(foreach corner,slow fast,$(BUILD)/clock/arrivals_$(corner).txt)
+clock-arrivals: $(CLOCK_ARRIVALS)
+
+$(BUILD)/clock/arrivals_slow.txt: $(BUILD)/recover/$(TOP).def scripts/clock_arrivals.tcl
+	$(call step,clock_arrivals_slow,CORNER=slow LIBS="$(SLOW_LIBS)" DB_IN=$(BUILD)/recover/$(TOP).odb SDC=$(SDC_FUNC) \
+		$(LAYOUT) scripts/clock_arrivals.tcl)
+	@sed -n '/^corner/,$$p' $(LOGS)/clock_arrivals_slow.log > $@
+
+$(BUILD)/clock/arrivals_fast.txt: $(BUILD)/recover/$(TOP).def scripts/clock_arrivals.tcl
+	$(call step,clock_arrivals_fast,CORNER=fast LIBS="$(FAST_LIBS)" DB_IN=$(BUILD)/recover/$(TOP).odb SDC=$(SDC_FUNC) \
+		$(LAYOUT) scripts/clock_arrivals.tcl)
+	@sed -n '/^corner/,$$p' $(LOGS)/clock_arrivals_fast.log > $@
 
 # Picture of the final layout
 final-picture: $(BUILD)/recover/$(TOP).png

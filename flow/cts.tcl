@@ -57,10 +57,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Port budgets count from the mean arrival of the tree, so the constraints are read again
+# Port budgets count from the mean arrival of the tree, so the constraints
+# are read again once its wires are estimated
+estimate_parasitics -placement
 set clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
 
 set reports $::env(REPORTS)
 report_clock_latency -digits 1 > $reports/cts_latency.txt

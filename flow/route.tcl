@@ -24,8 +24,11 @@ foreach {layers share} $route(adjustments) {
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair on the global routes, then route the changed nets again
+# Repair on the global routes, then route the changed nets again. The
+# constraints are read again once the wires are estimated, so that the port
+# budgets count from the mean arrival that these wires give.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 report_worst_slack -max -digits 1 > $reports/grt_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/grt_before_repair.txt
 global_route -start_incremental
@@ -35,7 +38,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $route(setup_margin)
+# Hold from the input ports is left to the ECO round, which times the routed
+# tree on extracted wires. Repaired here on estimated wires, it left the
+# lookup inputs 10 to 15 ps of hold slack at the fast corner where 5 are
+# asked, and the slow corner's setup pays for each hold buffer.
+set_false_path -hold -from [all_inputs]
 source flow/hold_repair.tcl
+unset_path_exceptions -hold -from [all_inputs]
 detailed_placement
 global_route -end_incremental
 
@@ -62,6 +71,7 @@ foreach {layer ohms} $route(cut_ohms) {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 extract_parasitics -for_timing
+read_sdc $::env(SDC)
 report_worst_slack -max -digits 1 > $reports/route_wns.txt
 report_tns -digits 1 >> $reports/route_wns.txt
 report_worst_slack -min -digits 1 >> $reports/route_wns.txt
