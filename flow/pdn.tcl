@@ -28,9 +28,15 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch) -max_rows 
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch)
 
 # SRAMs: M5 straps across the M4 supply pins, joined to the mesh above
+# The core straps stop at this grid's halo. With the rows' full halo they
+# stopped short of the VDD rail of the first row above the upper macros,
+# which then had no via up over any macro column, so the halo is one row
+# shorter in y.
 set halo $floorplan(macro_halo)
+set row [lindex [[ord::get_db_block] getRows] 0]
+set halo_y [expr {$halo - [ord::dbu_to_microns [[$row getSite] getHeight]]}]
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE \
-    -halo [list $halo $halo $halo $halo] -grid_over_boundary
+    -halo [list $halo $halo_y $halo $halo_y] -grid_over_boundary
 set strap $pdn(macro_m5)
 add_pdn_stripe -grid sram -layer M5 -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
