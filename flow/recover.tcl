@@ -55,6 +55,15 @@ proc master_in {master vt} {
 proc elapsed {} {
     return [format %.1f [expr {([clock milliseconds] - $::start_time) / 1000.0}]]
 }
+# The database's name of a timer instance, since the timer drops the escapes
+# of the brackets in names such as g_element\[9\]
+proc instance_key {inst} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} {
+        return [get_full_name $inst]
+    }
+    return [$db_inst getName]
+}
 proc is_physical {master} {
     return [regexp {^(TAPCELL|FILLER|DECAP)} $master]
 }
@@ -159,15 +168,55 @@ proc write_figures {path title figures} {
     close $out
 }
 
-# The cells the stage may swap: no clock network cell (a cell with a pin on a
-# clock net, which takes in the registers, whose clock pins load the tree),
-# no tap, filler or macro, none of recover(keep), nothing dont_touch, and only
-# cells whose master exists in the next class
+# The cells the stage may swap: no clock tree cell, no tap, filler or macro,
+# none of recover(keep), nothing dont_touch, and only cells whose master
+# exists in the next class. Registers are swapped and timed like other cells.
+# The clock buffers, inverters and gates (every cell that drives a clock net)
+# stay, because the tree's skew and insertion delay were balanced with them.
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [$net getName] 1
 }
-set left_alone {clock 0 keep 0 dont_touch 0 no_master 0}
+
+# Clock tree cells, and the registers of each clock net (its sinks that
+# drive no clock net)
+set register_clock {}
+set clock_loads {}
+set tree_cells {}
+foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set tree_cells [[$iterm getInst] getName] 1
+        }
+    }
+}
+foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && ![dict exists $tree_cells $name] && ![[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend register_clock $name [$net getName]
+            dict lappend clock_loads [$net getName] $name
+        }
+    }
+}
+
+# The port budgets count from the clock arrival at one register pin for each
+# clock, the pin of each output's worst path. The registers on that pin's
+# clock net stay, because their clock pin load moves every port's budget.
+set reference_nets {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -to [all_outputs] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[catch {get_property $path_end endpoint_clock_pin} pin] || $pin eq "" || $pin eq "NULL"} {
+        continue
+    }
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst ne "" && [dict exists $register_clock [instance_key $inst]]} {
+        foreach net [dict get $register_clock [instance_key $inst]] {
+            dict set reference_nets $net 1
+        }
+    }
+}
+set left_alone {clock_tree 0 reference 0 keep 0 dont_touch 0 no_master 0}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -180,29 +229,37 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    set on_clock 0
+    if {[dict exists $tree_cells $name]} {
+        dict incr left_alone clock_tree
+        continue
+    }
+    set clock_pins {}
     set outputs {}
     set inputs {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
+        set pin "$name/[[$iterm getMTerm] getName]"
         if {[dict exists $clock_nets [$net getName]]} {
-            set on_clock 1
-            break
-        }
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[$iterm isOutputSignal]} {
-            lappend outputs "$name/[[$iterm getMTerm] getName]"
+            lappend clock_pins $pin
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs $pin
         } elseif {[$iterm isInputSignal]} {
-            lappend inputs "$name/[[$iterm getMTerm] getName]"
+            lappend inputs $pin
         }
     }
-    if {$on_clock} {
-        dict incr left_alone clock
+    set beside_reference 0
+    if {[dict exists $register_clock $name]} {
+        foreach net [dict get $register_clock $name] {
+            if {[dict exists $reference_nets $net]} {
+                set beside_reference 1
+            }
+        }
+    }
+    if {$beside_reference} {
+        dict incr left_alone reference
         continue
     }
     set kept 0
@@ -225,11 +282,13 @@ foreach inst [$block getInsts] {
         continue
     }
     dict set cells $name [dict create original $master_name master $master_name \
-        outputs [get_pins $outputs] inputs [get_pins $inputs]]
+        outputs [get_pins $outputs] inputs [get_pins $inputs] clock [get_pins -quiet $clock_pins]]
 }
 
 # Worst setup slack through a cell, over its outputs, and its own delay on
-# that path: the output's arrival less that of the input with the worst slack
+# that path: the output's arrival less that of the input with the worst slack.
+# A register's setup check at its data inputs counts too, and its own delay
+# runs from its clock pin.
 proc cell_timing {name} {
     set slack ""
     set out_arrival ""
@@ -249,6 +308,13 @@ proc cell_timing {name} {
             set in_arrival [finite [get_property $pin arrival_max]]
         }
     }
+    set clock [dict get $::cells $name clock]
+    if {$clock ne ""} {
+        if {$in_slack ne "" && ($slack eq "" || $in_slack < $slack)} {
+            set slack $in_slack
+        }
+        set in_arrival [finite [get_property [lindex $clock 0] arrival_max]]
+    }
     set delay 1.0
     if {$out_arrival ne "" && $in_arrival ne ""} {
         set delay [expr {max(1.0, $out_arrival - $in_arrival)}]
@@ -264,9 +330,10 @@ proc swap {name master} {
 }
 
 # Cells swapped in this round that a path touches, nearest first: on the
-# path; else on its nets or driving its cells' inputs; and so on up to
-# recover(side_depth) levels back, since a cell's output slew is the worst
-# over all its inputs
+# path; else on its nets, driving its cells' inputs, or registers on the
+# clock net of its launch or capture register, whose clock pin load moves
+# the clock edge; and so on up to recover(side_depth) levels back, since a
+# cell's output slew is the worst over all its inputs
 proc drivers_of {inst} {
     set found {}
     foreach input [get_pins -quiet -of_objects $inst -filter "direction==input"] {
@@ -283,15 +350,36 @@ proc drivers_of {inst} {
     }
     return $found
 }
+proc clock_mates {path_end} {
+    set pins [list [get_property $path_end startpoint]]
+    if {![catch {get_property $path_end endpoint_clock_pin} pin] && $pin ne "" && $pin ne "NULL"} {
+        lappend pins $pin
+    }
+    set names {}
+    foreach pin $pins {
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst eq ""} {
+            continue
+        }
+        set name [instance_key $inst]
+        if {[dict exists $::register_clock $name]} {
+            foreach net [dict get $::register_clock $name] {
+                lappend names {*}[dict get $::clock_loads $net]
+            }
+        }
+    }
+    return $names
+}
 proc touching {path_end batch} {
     set seen {}
     set level {}
     set loads {}
+    set mates [clock_mates $path_end]
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         set inst [get_cells -quiet -of_objects $pin]
-        if {$inst ne "" && ![dict exists $seen [get_full_name $inst]]} {
-            dict set seen [get_full_name $inst] 1
+        if {$inst ne "" && ![dict exists $seen [instance_key $inst]]} {
+            dict set seen [instance_key $inst] 1
             lappend level $inst
         }
         set net [get_nets -quiet -of_objects $pin]
@@ -307,9 +395,16 @@ proc touching {path_end batch} {
     for {set depth 0} {$depth <= $::recover(side_depth)} {incr depth} {
         set names {}
         foreach inst $level {
-            set name [get_full_name $inst]
+            set name [instance_key $inst]
             if {[dict exists $batch $name]} {
                 lappend names $name
+            }
+        }
+        if {$depth == 1} {
+            foreach name $mates {
+                if {[dict exists $batch $name]} {
+                    lappend names $name
+                }
             }
         }
         if {$names ne {}} {
@@ -321,7 +416,7 @@ proc touching {path_end batch} {
         }
         set next {}
         foreach inst $wider {
-            set name [get_full_name $inst]
+            set name [instance_key $inst]
             if {![dict exists $seen $name]} {
                 dict set seen $name 1
                 lappend next $inst
@@ -403,10 +498,10 @@ proc check_round {batch} {
                     if {$inst eq ""} {
                         continue
                     }
-                    lappend suspects [get_full_name $inst]
+                    lappend suspects [instance_key $inst]
                     if {[get_property $other direction] eq "output"} {
                         foreach driver [drivers_of $inst] {
-                            lappend suspects [get_full_name $driver]
+                            lappend suspects [instance_key $driver]
                         }
                     }
                 }
@@ -537,6 +632,9 @@ dict for {name info} $cells {
     set to [vt_of [dict get $info master]]
     if {$from ne $to} {
         dict incr moves "$from->$to"
+        if {[dict get $info clock] ne ""} {
+            dict incr moves "register $from->$to"
+        }
     }
     if {$to ne "RVT"} {
         set reason "no room"
@@ -549,13 +647,17 @@ dict for {name info} $cells {
 set out [open $reports/recover_swaps.txt w]
 puts $out "Vt recovery swaps, cell for cell against the database read in"
 puts $out "setup guard band $setup_guard ps at the slow corner, hold guard band $hold_guard ps at the fast corner"
-puts $out "cells by class move:"
+puts $out "cells by class move (registers among them in the second column):"
 foreach move {SLVT->LVT SLVT->RVT LVT->RVT} {
     set count 0
+    set registers 0
     if {[dict exists $moves $move]} {
         set count [dict get $moves $move]
     }
-    puts $out [format "  %-10s %7d" $move $count]
+    if {[dict exists $moves "register $move"]} {
+        set registers [dict get $moves "register $move"]
+    }
+    puts $out [format "  %-10s %7d %7d" $move $count $registers]
 }
 puts $out "swaps made in each step (a cell may take both):"
 dict for {step count} $swaps {
@@ -565,8 +667,9 @@ puts $out "swaps taken back by the check, by step and rule:"
 foreach key [lsort [dict keys $undone_by]] {
     puts $out [format "  %-20s %7d" $key [dict get $undone_by $key]]
 }
-puts $out "SLVT and LVT cells left alone: [dict get $left_alone clock] on clock nets (clock buffers, clock gates,\
-    registers), [dict get $left_alone keep] of recover(keep), [dict get $left_alone dont_touch] dont_touch,\
+puts $out "SLVT and LVT cells left alone: [dict get $left_alone clock_tree] driving clock nets (clock buffers, inverters\
+    and gates), [dict get $left_alone reference] registers beside the ports' clock reference pins\
+    ([dict size $reference_nets] clock nets), [dict get $left_alone keep] of recover(keep), [dict get $left_alone dont_touch] dont_touch,\
     [dict get $left_alone no_master] without a master in a higher class"
 puts $out "swappable cells still at SLVT or LVT, by why they stay (for LVT, why they did not go on to RVT):"
 foreach key [lsort [dict keys $held]] {
@@ -625,7 +728,7 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
         if {$inst eq ""} {
             continue
         }
-        set name [get_full_name $inst]
+        set name [instance_key $inst]
         if {[dict exists $cells $name] && ![dict exists $counted $name]} {
             set vt [vt_of [dict get $cells $name master]]
             if {$vt ne "RVT"} {
@@ -675,6 +778,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # The verdict: setup and hold no worse than the guard bands allow, endpoint for
 # endpoint; no new slew, capacitance or fanout violation; the Vt mix within limits
 set failures {}
+set offenders {}
 foreach {min_max corner guard base rule} [list max slow $setup_guard $base_setup setup min fast $hold_guard $base_hold hold] {
     set worse 0
     set worst ""
@@ -682,6 +786,8 @@ foreach {min_max corner guard base rule} [list max slow $setup_guard $base_setup
         if {[dict exists $base $endpoint] && $slack >= [dict get $base $endpoint] - $tolerance} {
             continue
         }
+        set read_in [expr {[dict exists $base $endpoint] ? [format %.2f [dict get $base $endpoint]] : "-"}]
+        lappend offenders [format "  %-5s %8s %8.2f  %s" $rule $read_in $slack $endpoint]
         incr worse
         if {$worst eq "" || $slack < [lindex $worst 1]} {
             set worst [list $endpoint $slack]
@@ -723,6 +829,10 @@ set out [open $reports/recover_check.txt w]
 foreach failure $failures {
     puts $out "FAIL $failure"
     puts "FAIL $failure"
+}
+if {$offenders ne {}} {
+    puts $out "endpoints under the guard band: rule, slack read in and after (ps), endpoint"
+    puts $out [join $offenders "\n"]
 }
 if {$failures eq {}} {
     puts $out [format "PASS setup WNS %.2f ps, hold WNS %.2f ps, no new limit violations, SLVT %.1f%%, RVT %.1f%% of logic cells" \
