@@ -397,7 +397,7 @@ ci: versions
 # recovery: the route check in both modes and the floorplan check, then the
 # final netlist proved equal to the RTL. The recovery changes no wire, so the
 # router's report of the ECO round still holds.
-ROUTE_CHECK = DB=$(BUILD)/recover/$(TOP).odb DRC_REPORT=$(BUILD)/eco/eco_drc.rpt PENDING=signoff/pending \
+ROUTE_CHECK = DB=$(BUILD)/recover/$(TOP).odb DRC_REPORT=$(BUILD)/eco/eco_drc.rpt PENDING=tb/pending \
 	REPORTS=$(BUILD)/recover $(LAYOUT) scripts/check_route.tcl
 
 ci-flow: $(BUILD)/recover/$(TOP).def

@@ -33,7 +33,7 @@ The final layout (`make doc-pictures`). The lookups enter on the west, the fills
 | Mutants | 85% of all, 70% of control | 100% and 90% | whole sign-off, 933cd93 |
 | Scan chains | 16, balanced, each in one clock domain | 15 chains of 1,091 or 1,092 flops on `clk`, one on `pclk`; each shifts exactly | `make scan-shift`, 933cd93 |
 
-The Vt report is [runs/vt_report.rst](runs/vt_report.rst). Run records with the worst paths, before-and-after tables and what went unchecked are in [runs/](runs/README.rst). Nothing is listed in [signoff/pending](signoff/pending).
+The Vt report is [runs/vt_report.rst](runs/vt_report.rst). Run records with the worst paths, before-and-after tables and what went unchecked are in [runs/](runs/README.rst). Nothing is listed in [tb/pending](tb/pending), the list of open items.
 
 What is closed: the RTL (frozen at commit 2b3899a, with the timing change of commit a7f42f0 that leaves the ports' behaviour as it was); the reference model and the testbench; the constraints of both modes; the flow from synthesis through floorplan, scan, power grid, placement, clock tree, routing, the ECO round, Vt recovery and GDS, which builds every result from this repository; the equivalence of the final netlist with the RTL; the scan, reset and Vt checks of our own; the whole sign-off; the hand-off views with their read-back and manifest; the integration notes.
 
