@@ -2,9 +2,9 @@
 
 Chestnut-EBU is an embedding-bag pooling unit. It keeps a cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and sums the bag in INT32, and checks every pooled bag against the weighted sum of its rows' checksums. Results leave as four 512-bit beats. It runs at 1.41 GHz (709 ps) on ASAP7, with an APB port at 200 MHz for its error log. This repository holds one block, `ebu`, from RTL to GDS, as it is handed to chip integration.
 
-![Final layout of ebu: four cache groups of four 256x128 macros, the checksum macros on the east edge](doc/images/ebu_final.png)
+![Placement of ebu by unit: the lookup and window strip on the west, the channels of groups 3 to 0 between their bank macros, the checksum macros with the checker and output on the east](doc/images/ebu_units.png)
 
-The final layout (`make doc-pictures`). The lookups enter on the west, the fills on the north and the beats leave on the east.
+The final placement, coloured by unit and drawn without wires (`make doc-pictures`). The lookups enter on the west, the fills on the north and the beats leave on the east. Cells that synthesis and the flow named flatly take the unit of the cells they drive. The routed layout is pictured in the run records (routing).
 
 ## Status
 
