@@ -356,7 +356,7 @@ handoff-check-bad: $(HANDOFF_CHECK)/passed
 # another layout, and where a hand-off SDC's budgets are not sign-off's
 $(HANDOFF)/manifest.tsv: $(HANDOFF_CHECK)/passed FORCE
 	$(PYTHON3) scripts/handoff_manifest.py --folder $(HANDOFF) --files $(notdir $(HANDOFF_FILES)) \
-		--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --report $(SIGNOFF_OUT)/report.json \
+		--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --report $(SIGNOFF_OUT)/report.json --log $(SIGNOFF_LOG) \
 		--records $(foreach view,$(HANDOFF_SDC_VIEWS),$(TOP)_$(view).sdc=$(call handoff_record,$(view))) \
 		--netlist $(HANDOFF)/$(TOP).v --out $@
 
@@ -378,12 +378,15 @@ doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/recover/$(TOP).def flow/picture
 # Sign-off of the whole build, each run in its own folder, and the
 # project's own checks of the final layout and netlist
 SIGNOFF_OUT = build/$(TOP)-signoff
+# The run's printed report, beside its folder, which every run empties
+SIGNOFF_LOG = build/$(TOP)-signoff.log
 # From release 1.0 on, sign-off runs with the release bars, so nothing may
 # be open, and compares its figures with runs/signoff.csv. The hand-off
 # views follow, with the verdict in their manifest.
 SIGNOFF_FLAGS = --release
 signoff: gds final-picture handoff-views
-	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	cat $(SIGNOFF_LOG); \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; exit $$status
 

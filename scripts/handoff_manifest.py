@@ -2,8 +2,9 @@
 """Manifest of the hand-off folder: each file with its size and sha256, the
 commit, the database the views came from, and the verdict of the sign-off run.
 
-The verdict is the key "verdict" of the sign-off run's report.json, or else
-the last line of its log. Without a verdict the manifest is not written and
+The verdict is the last line of the sign-off run's log, which must name the
+same verdict as the key "verdict" of its report.json; without a log it is that
+key alone. Without a verdict the manifest is not written and
 the script fails, and so it does when the report names a GDS or DEF other than
 the ones handed off: its verdict would be of another layout. Each hand-off
 SDC's port budgets must also be those of sign-off's record of its mode and
@@ -44,6 +45,11 @@ def commit():
 
 def verdict(report, log):
     """(verdict line, source, report's inputs) or (None, reason, {})."""
+    last = None
+    if log and os.path.isfile(log):
+        lines = [line.strip() for line in open(log, errors="replace") if line.strip()]
+        if lines and lines[-1].startswith("SIGNOFF "):
+            last = lines[-1]
     if report and os.path.isfile(report):
         try:
             data = json.load(open(report))
@@ -51,14 +57,19 @@ def verdict(report, log):
             return None, f"{report} is no JSON: {error}", {}
         if data.get("verdict"):
             name = data.get("name", "?")
+            source = f"{report}, run {name}, signoff {data.get('version', '?')}"
+            # The whole verdict line from the run's log, where it names the
+            # same verdict as the report
+            if last is not None:
+                if last.split()[1] != data["verdict"]:
+                    return None, f"the log's verdict line '{last}' is not the report's {data['verdict']}", {}
+                return last, source + f", line from {log}", data.get("inputs", {})
             line = f"{data['verdict']}"
             if data.get("not_run"):
                 line += f" (not run: {', '.join(map(str, data['not_run']))})"
-            return line, f"{report} key verdict, run {name}, signoff {data.get('version', '?')}", data.get("inputs", {})
-    if log and os.path.isfile(log):
-        lines = [line.strip() for line in open(log, errors="replace") if line.strip()]
-        if lines:
-            return lines[-1], f"last line of {log}", {}
+            return line, source + ", key verdict", data.get("inputs", {})
+    if last is not None:
+        return last, f"last line of {log}", {}
     return None, f"no verdict in {report or '-'} nor {log or '-'}", {}
 
 
@@ -69,7 +80,7 @@ def main():
     parser.add_argument("--db", required=True, help="the routed database the views came from")
     parser.add_argument("--def", dest="def_file", help="the DEF of that database")
     parser.add_argument("--report", help="report.json of the sign-off run")
-    parser.add_argument("--log", help="the sign-off run's log, if it has no report")
+    parser.add_argument("--log", help="the sign-off run's log, whose last line is the whole verdict")
     parser.add_argument("--records", nargs="*", default=[],
                         help="SDC=RECORD: a hand-off SDC of the folder and sign-off's effective.sdc of its mode and corner")
     parser.add_argument("--netlist", help="the netlist, for the port names")
