@@ -26,6 +26,8 @@ The two functional clocks are asynchronous. Only the error-log handshake and the
 
 Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
 
+The port budgets count from the mean clock arrival of the registers, taken at one reference register near the mean. A port register shares little of its clock path with that register, often only the root, and the budget's reference gets no reconvergence credit, so the 5% derate and the timer's own split between early and late slews act on nearly all of the 300 ps of insertion delay at the slow corner and 180 ps at the fast one. Setup at a port then compares the port register's early arrival with the reference's late one, and hold the reverse. For the lookup registers, whose midway arrival lies within 3 ps of the mean, this costs about 47 ps of setup at the slow corner and 29 ps of hold at the fast corner (run records, Clock tree). The lookup inputs therefore carry hold buffers, and these are added only in the ECO round, on extracted wires and the final tree, so that they give no more than the 5 ps hold margin.
+
 Pipeline
 --------
 
@@ -238,7 +240,7 @@ The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-
 Vt plan
 -------
 
-Synthesis and every closing stage (repair after placement, clock tree, routing and the ECO round) may use the SLVT, LVT and RVT cells of the kit, the multiplier trees included. The routed database of the ECO round is the closed point. A recovery stage (``make recover``) then swaps cells in place to a higher class, SLVT to LVT to RVT, wherever their paths keep the guard band, and the recovered database feeds the GDS, sign-off and the hand-off views. The specification's mix, at most 35% SLVT and at least 30% RVT, is counted over the logic cells, without taps and fillers, and the project's Vt check holds the recovered layout to it by count and by area. The Vt report in runs/ gives both points.
+Synthesis and every closing stage (repair after placement, clock tree, routing and the ECO round) may use the SLVT, LVT and RVT cells of the kit, the multiplier trees included. The routed database of the ECO round is the closed point. A recovery stage (``make recover``) then swaps cells in place to a higher class, SLVT to LVT to RVT, wherever their paths keep the guard band, and the recovered database feeds the GDS, sign-off and the hand-off views. The specification's mix, at most 35% SLVT and at least 30% RVT, is counted over the logic cells, without taps and fillers, and the project's Vt check holds the recovered layout to it by count and by area. The Vt report in runs/ gives both points. Registers are swapped and timed like the other cells. The clock buffers and clock gates keep the class that the tree was built with, because the tree's balance rests on their delays.
 
 The guard band covers the difference between the router's slack and sign-off's. Sign-off extracts the DEF with its own rules, which give long wires more capacitance than the router's estimate, so it reads the paths with long wires lower. The largest difference was measured in sign-off's fourth run (run records, Sign-off, section Fourth run), on the recovered layout of commit aaa71a9: the output gate's enable from ``out_ready`` had +10.4 ps at the router and -4.1 ps at sign-off, 14.5 ps apart, and a result slot of group 3 lost 12.1 ps. With sign-off's SPEF read into the router's session the two figures agreed within 1.3 ps, so the difference lies in the parasitics, not in the timer.
 

@@ -232,4 +232,4 @@ Not covered
 
 The stage times ``func`` only. The shift mode has a 10 ns period, and its one binding path is the 709 ps bound between ``clk`` and ``pclk``, which ``func`` times as well. Sign-off times both modes on the recovered database.
 
-The figures of the stage with registers come from runs at 4 threads on copies of the closed database, read by the slack and electrical checks of sign-off alone. ``make recover`` at 8 threads, the whole sign-off and the Vt report have not yet been run on the new stage. The router's recovery was not seen to keep any change, so what it takes as a footprint match rests on the equal counts with and without the option, and the widths and places of the cells in the steps it took back were not read.
+The figures of the stage with registers in the table come from runs at 4 threads on copies of the closed database, read by the slack and electrical checks of sign-off alone. ``make recover`` at 8 threads then ran on the closed database of commit 18997f5, which also carries the routing and power grid changes of release 1.0.1: 2.3% SLVT, 16.1% LVT and 81.5% RVT by count, 77.6 uW of typical leakage against 291.1 uW at its closed point (Vt report), and the router's setup WNS +24.9 ps and hold WNS +5.8 ps. The sixth whole sign-off run passed on it, with setup +19.3 ps at the slow corner and hold +5.0 ps at the fast corner (whole sign-off record). The router's recovery was not seen to keep any change, so what it takes as a footprint match rests on the equal counts with and without the option, and the widths and places of the cells in the steps it took back were not read.

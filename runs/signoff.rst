@@ -231,3 +231,61 @@ The recovered DEF came out byte-identical to the fifth run's, every recorded fig
    ebu_shift_slow.sdc  ebu_shift_typical.sdc  ebu_shift_fast.sdc
    ebu_slow.lib  ebu_typical.lib  ebu_fast.lib  vt_report.rst
    verdict  PASS  build/ebu-signoff/report.json key verdict, run ebu, signoff 1.6d
+
+Sixth run: layout of release 1.0.1, PASS
+----------------------------------------
+
+The layout changed in three ways after release 1.0: the routing stage counts its port budgets from its estimated wires and leaves input hold to the ECO round (clock tree record), the core straps reach the VDD rail above the upper SRAMs (power grid record), and the Vt recovery swaps registers too (Vt recovery record). The sixth whole run, on the recovered layout of commit 18997f5 with ``--record``, took 27 minutes and passed every check that applies. Its figures renewed ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+           setup/func/SS   0.019335 ns (at least 0), out_ready to u_group3.read_slot$_SDFFE_PP0P_/D
+           hold/func/FF    0.004972 ns (at least 0), lk_data[0] to u_lookup_in.data[0][0]$_DFF_P_/D
+   PASS  ir           2 of 2 items passed
+           drop/VDD  1.9061 % (at most 3), 13.3 mV at clkbuf_0__018652_ (157.356, 101.79)
+           drop/VSS  2.0063 % (at most 3), 14 mV at clkbuf_leaf_17_clk (157.356, 150.12)
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run (933cd93)
+     - Sixth run (18997f5)
+   * - setup slack, ``func``, slow / typical / fast corner
+     - +8.4 / +76.3 / +109.2 ps
+     - +19.3 / +81.4 / +112.4 ps
+   * - hold slack, fast / typical / slow corner
+     - +7.1 / +10.6 / +17.9 ps
+     - +5.0 / +13.8 / +29.1 ps
+   * - setup slack, ``shift``, slow corner
+     - +78.6 ps
+     - +73.8 ps
+   * - static IR drop, VDD / VSS
+     - 2.56% / 1.74%
+     - 1.91% / 2.01%
+   * - power in the workload
+     - 173.5 mW
+     - 174.2 mW (2.6 mW leakage)
+   * - clock slew at the typical corner
+     - 36.4 ps
+     - 38.8 ps
+   * - port register skew, slow corner
+     - 11.5 ps
+     - 23.2 ps (limit 35.5)
+   * - logic cells (Vt report)
+     - 78,613
+     - 79,418
+   * - mutants caught
+     - 30 of 30, 18 of 20 control
+     - 30 of 30, 18 of 20 control
+
+The slow-corner setup is now limited by ``out_ready`` into group 3's result slot select and by the multiply stages of groups 2 and 3 (+19.3 to +21.8 ps). The lookup inputs are no longer among the 15 worst setup paths that sign-off reports. Hold is limited by the lookup inputs at +5.0 ps, since their hold buffers are now sized on extracted wires to the repair's 5 ps margin. The port register skew rose, still within the specification's 5% of the period. DRC again ran on 124 of the 620 windows, the antenna check has no rules in the kit, and the SRAMs are black boxes in DRC and LVS with typical timing views only.
+
+The routed layout of this run (``make doc-pictures``):
+
+.. image:: ../doc/images/ebu_final.png
+   :width: 720
+   :alt: Routed layout of ebu, with the wires on M1 to M4
