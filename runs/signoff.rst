@@ -289,3 +289,22 @@ The routed layout of this run (``make doc-pictures``):
 .. image:: ../doc/images/ebu_final.png
    :width: 720
    :alt: Routed layout of ebu, with the wires on M1 to M4
+
+Release run of 1.0.1
+--------------------
+
+For release 1.0.1, ``make signoff`` ran once in a fresh clone of commit b16533e, with its build folder empty and an empty HOME. It took 37 minutes and exited 0.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+   gds-repeat: PASS, 6ef75103230097d4 twice
+   HANDOFF CHECK PASS
+   manifest build/ebu/handoff/manifest.tsv: 19 files, commit b16533e, verdict SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+   handoff-check-bad: PASS, the read-back fails the damaged copy
+
+The clone sat beside the locked files, so the lock item compared the limits, the RTL, the bench and the model with them. The recovered DEF and the GDS came out byte-identical to those of the sixth run, so every recorded figure was within its tolerance, and the rebuilt check found the committed LEF and six Liberty models equal to the ones just built. Every own check passed on its input and failed on its bad input. Of the 19 hand-off files, all but the manifest (which names its commit) and the Vt report (renewed at commit b16533e) had the same sha256 as in the build of the sixth run, the GDS included.
