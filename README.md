@@ -77,6 +77,6 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-From a clean checkout of commit 7382c92, which differs from the release in this sentence only, with an empty environment and HOME, `.ci/run` passed in 17 minutes on this machine. It runs sign-off's function checks (`signoff run signoff/ebu.toml --only lock,design,bench,coverage,mutants`), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-test and the scan, reset, Vt mix and Vt report checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. It leaves out the GDS, the whole sign-off and the hand-off views, which `make signoff` runs.
+From a clean checkout of commit c1645e8, the release commit, which differs from this one in this sentence only, with an empty HOME and a bare environment, `.ci/run` passed in 11 minutes on this machine. It runs sign-off's function checks (`signoff run signoff/ebu.toml --only lock,design,bench,coverage,mutants`), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-test and the scan, reset, Vt mix and Vt report checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. It leaves out the GDS, the whole sign-off and the hand-off views, which `make signoff` runs.
 
 Other targets: `make synth`, `place`, `cts`, `route`, `eco`, `recover`, `gds` build up to a stage, each from the database of the one before, and a stage is redone only when the content of its inputs changes. `make vt-report` writes the Vt report of the closed and the recovered point into runs/. `make clock-arrivals` measures the clock arrival of the lookup registers against the mean at the slow and the fast corner, and `make gds-repeat` writes the GDS a second time and compares the bytes. `make signoff` builds everything to GDS, builds the LEF abstract and the Liberty models that sign-off compares with the committed ones in views/, runs the whole sign-off with the release bars, the project's own checks, and then the remaining hand-off views into `build/ebu/handoff/`: the GDS, the netlist, SPEF at each corner, the self-contained SDC of each mode and corner, the Vt report, a read-back of every view in fresh sessions (and its bad case) and `manifest.tsv` with each file's sha256, the commit and the verdict line. `signoff run signoff/ebu.toml --record` renews runs/signoff.csv after a change that moves the figures.
