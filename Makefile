@@ -5,6 +5,9 @@ THREADS = 8
 BUILD = build/$(TOP)
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
+# The final database, DEF and netlist, which the GDS, the hand-off views and
+# the own checks take; the ECO of release 1.1 points it at its own stage
+FINAL = $(BUILD)/recover/$(TOP)
 
 RTL ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC = constraints/ebu_func.sdc
@@ -27,6 +30,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 
 include tools/tools.mk
 include checks.mk
+include eco.mk
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECKER = openroad -no_splash -exit
@@ -167,18 +171,18 @@ $(BUILD)/eco/$(TOP).def: $(STAMPS)/eco
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(BUILD)/gds/$(TOP).gds
 
-$(STAMPS)/gds: $(BUILD)/recover/$(TOP).def flow/gds.py FORCE
+$(STAMPS)/gds: $(FINAL).def flow/gds.py FORCE
 	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS))
 
 $(BUILD)/gds/$(TOP).gds: $(STAMPS)/gds
-	$(call step,gds,DEF=$(BUILD)/recover/$(TOP).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
+	$(call step,gds,DEF=$(FINAL).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
 		klayout -zz -r flow/gds.py)
 
 # The GDS written a second time from the same DEF must match byte for byte,
 # so that chip integration can rebuild it against the manifest
 gds-repeat: $(BUILD)/gds/$(TOP).gds
 	@mkdir -p $(BUILD)/gds_repeat
-	$(call step,gds_repeat,DEF=$(BUILD)/recover/$(TOP).def GDS=$(BUILD)/gds_repeat/$(TOP).gds CELL_GDS="$(CELL_GDS)" \
+	$(call step,gds_repeat,DEF=$(FINAL).def GDS=$(BUILD)/gds_repeat/$(TOP).gds CELL_GDS="$(CELL_GDS)" \
 		BLACK_BOXES='fakeram.*' klayout -zz -r flow/gds.py)
 	@cmp $(BUILD)/gds/$(TOP).gds $(BUILD)/gds_repeat/$(TOP).gds || { echo "gds-repeat: FAIL, two GDS builds of one DEF differ"; exit 1; }
 	@echo "gds-repeat: PASS, $$(sha256sum < $(BUILD)/gds/$(TOP).gds | cut -c1-16) twice"
@@ -217,9 +221,9 @@ $(BUILD)/clock/arrivals_fast.txt: $(BUILD)/recover/$(TOP).def scripts/clock_arri
 	@sed -n '/^corner/,$$p' $(LOGS)/clock_arrivals_fast.log > $@
 
 # Picture of the final layout
-final-picture: $(BUILD)/recover/$(TOP).png
+final-picture: $(FINAL).png
 
-$(BUILD)/recover/$(TOP).png: $(BUILD)/recover/$(TOP).def flow/picture.tcl
+$(FINAL).png: $(FINAL).def flow/picture.tcl
 	$(call step,final_picture,DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl)
 
 # Hand-off views of the final layout for chip integration, all from one routed
@@ -236,7 +240,7 @@ $(BUILD)/recover/$(TOP).png: $(BUILD)/recover/$(TOP).def flow/picture.tcl
 # Where STAMPS points elsewhere, point HANDOFF_DB and HANDOFF_GDS at copies
 # too, because the database's own rule would otherwise find no stamps and
 # build every layout stage again into $(BUILD).
-HANDOFF_DB = $(BUILD)/recover/$(TOP).odb
+HANDOFF_DB = $(FINAL).odb
 HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
 HANDOFF_GDS = $(BUILD)/gds/$(TOP).gds
 HANDOFF = $(BUILD)/handoff

@@ -3,8 +3,8 @@
 include tools/sim.mk
 
 CHECKS = build/checks
-CHECK_NETLIST = $(BUILD)/recover/$(TOP).v
-CHECK_DEF = $(BUILD)/recover/$(TOP).def
+CHECK_NETLIST = $(FINAL).v
+CHECK_DEF = $(FINAL).def
 CHECK_RTL = $(RTL)
 CHECK_TIMEOUT = 300
 PYTHON3 = python3 -B

@@ -203,7 +203,7 @@ in two's complement, modulo 2^32. ``out_tag`` holds the bag's tag on all four be
 
 ``(sum over d of out[d]) != (sum over the bag's lookups of weight * checksum of the lookup's row)``
 
-modulo 2^32. The row contents and checksums are those that each lookup reads under the ordering rules below.
+modulo 2^32, and ``CHECK_ENABLE`` was 1 for the bag (see Check enable below). The row contents and checksums are those that each lookup reads under the ordering rules below.
 
 Order of requests
 -----------------
@@ -259,6 +259,10 @@ APB transfers have no wait states: ``apb_pready`` is high in every access phase,
      - ``PARAMS``
      - read
      - ``[7:0]`` elements pooled per cycle (``POOL_ELEMENTS``), ``[15:8]`` window entries, ``[19:16]`` result sets
+   * - 0x008
+     - ``CTRL``
+     - read, write
+     - ``[0]`` ``CHECK_ENABLE``, 1 after an APB reset. Bits 31 to 1 read as zero and ignore writes
    * - 0x010
      - ``ERR_LOG``
      - read, clears
@@ -272,7 +276,7 @@ APB transfers have no wait states: ``apb_pready`` is high in every access phase,
      - write
      - bit 0 set empties the log. Reads return 0
 
-An access to any other address, a write to a read-only register, a read of ``ERR_CLEAR`` or an address that is not a multiple of four gets ``apb_pslverr`` high and has no effect. Unused bits read as zero.
+An access to any other address, a write to a read-only register, a read of ``ERR_CLEAR`` or an address that is not a multiple of four gets ``apb_pslverr`` high and has no effect. Unused bits read as zero. ``CTRL`` came with release 1.1, and in release 1.0.1 an access to 0x008 gets ``apb_pslverr``.
 
 Error log
 ---------
@@ -282,6 +286,29 @@ The log holds the tag of the first failing bag since it was last emptied, a coun
 Failures are counted first in the core domain. Each one enters the core's own log, whose count saturates the same way. A four-phase request and acknowledge handshake moves the core's log into the APB domain: the core copies its log into a snapshot register and empties its log, raises the request, and the APB side adds the snapshot to its log and acknowledges. The snapshot register has no reset and is written only while the request and the synchronized acknowledge are both low, so the APB side always reads a value that a real failure wrote. Adding keeps the APB log's first tag if it is not empty, adds the counts with saturation and ORs the overflow flags.
 
 A read of ``ERR_LOG`` and a move of new failures at the same ``pclk`` edge act in that order: the read returns the log as it was, and the moved failures stay in the emptied log. So software that collects the log only by reading ``ERR_LOG`` sees every failure exactly once. A failure becomes visible in ``ERR_STATUS`` within 16 ``clk`` cycles plus 10 ``pclk`` cycles of the edge at which its bag's beat 3 is first valid, when no reset intervenes. ``ERR_CLEAR`` discards what the log holds and is meant for start-up.
+
+Check enable
+------------
+
+Software clears ``CHECK_ENABLE`` for tables whose checksums are not kept, while the pooled results still flow. While the bit is 0 no bag is flagged: ``out_error`` is low on all four beats of every bag, no failure enters the core's log and the pooled data are the same as with the bit at 1.
+
+The bit is a quasi-static control. The core takes a copy through a two-stage ``clk`` synchronizer, and each bag uses the copy at the ``clk`` edge at which its check is decided. That edge comes at least 12 cycles after the edge at which the bag's last lookup is taken, and at least one cycle before the edge at which its beat 3 is first valid. For a write of ``CTRL`` that acts at ``pclk`` edge ``W``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check decided at
+     - Flag of the bag
+   * - an edge up to ``W``
+     - the old value
+   * - an edge within 3 ``clk`` periods after ``W``
+     - either value
+   * - an edge more than 3 ``clk`` periods after ``W``
+     - the new value
+
+At the ports this means that a bag whose beat 3 is first valid up to ``W`` takes the old value and a bag whose last lookup is taken after ``W`` takes the new one. Bags in between may take either. Only beat 3 carries the flag, so the four beats of one bag never disagree.
+
+Software that changes the bit while bags are in flight must accept either value for the bags in that window. To be sure of the new value for a given bag, software writes ``CTRL`` before it sends the bag's last lookup.
 
 Resets
 ------
@@ -298,16 +325,18 @@ Each reset is synchronized into its own clock domain, assertion and release alik
    * - ``rst_n``
      - 64 ``clk`` periods and 8 ``pclk`` periods, both clocks running
      - ``lk_ready``, ``fill_ready`` and ``out_valid`` are low from the edge at which the reset takes effect. The APB side runs on and its log keeps its content
-     - the window, the fill skid, the pipeline, the result sets and the core's log are empty. The cache keeps its rows
+     - the window, the fill skid, the pipeline, the result sets and the core's log are empty. The cache keeps its rows, and the core's copy of ``CHECK_ENABLE`` still follows ``CTRL``
    * - ``presetn``
      - 8 ``pclk`` periods, ``pclk`` running
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low from the edge at which the reset takes effect. The core pools on and keeps its failures in its own log
-     - the APB log is empty. Failures that the core holds are moved after the reset
+     - the APB log is empty and ``CHECK_ENABLE`` is 1. Failures that the core holds are moved after the reset
 
 The reset takes effect in the core at the third ``clk`` edge after ``rst_n`` falls, or at the fourth when the fall comes too close to an edge to be seen at the first. It ends in the same way three or four edges after ``rst_n`` rises. The same holds for ``presetn`` and ``pclk``. With ``scan_mode`` high, a reset takes effect at the first edge of its clock after its pin falls and ends at the last edge before the pin rises. The outputs that it holds low then fall as soon as the pin falls, between edges. A port takes no transfer at any edge after the one where its reset takes effect, up to and including the edge where the reset ends, and ready rises again one cycle after that at the earliest. A core reset discards every lookup and every bag that has not left completely, and it may cut a bag between beats. It discards each fill that has been taken but not yet written. A fill is written to all five macros of its bank at one edge, so each row is either entirely old or entirely new after the reset. Up to two fills in the fill skid and the one in the bank address stage may be lost this way. A fill taken at an edge before ``fill_ready`` falls is written unless it is among them.
 
 A core reset never writes the snapshot register, so the APB side never adds a value that no failure wrote. The reset empties the core's log and drops the request, so failures that the core still holds are lost: those in its log, which can include bags that left completely up to one handshake round trip (about 70 ``clk`` cycles) before the reset, and a snapshot whose request the APB side has not yet seen. A snapshot whose request the APB side has seen is added once. A bag's failure enters the core's log in the cycle in which its beat 3 is first valid, so a bag that the reset cuts before that cycle is never counted.
 
 An APB reset empties the APB log. A snapshot that was not yet added when the reset takes effect is added after the reset, into the emptied log, once. One added at or before that edge goes with the emptied log. During an APB reset the core keeps its failures, and they are moved after it. When both resets overlap, the rules of each apply. The minimum low times are long enough for the handshake to return to idle in every case. A read of ``ERR_LOG`` whose setup phase falls inside an APB reset empties the log at the first edge after the reset instead.
+
+The core's copy of ``CHECK_ENABLE`` has no reset. A core reset alone leaves it alone, so with the bit at 0 the first bags after the reset are not flagged either. An APB reset sets ``CTRL`` to 1 at the edge at which it takes effect, and the core's copy follows within 3 ``clk`` periods of that edge, so bags decided after that are checked again, during the APB reset too. ``CTRL`` can be read and written in the first access after either reset ends. After power-up the copy is unknown until 3 ``clk`` periods after the APB reset takes effect, so the APB reset must take effect before the core reset ends.
 
 The cache contents are not reset and are unknown after power-up. A lookup of a slot that has never been filled returns unknown data and an unknown check result.
