@@ -30,8 +30,10 @@ ECO_SYNTH = $(ECO_BUILD)/synth/$(TOP).v
 
 .PHONY: eco-synth
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_SYNTH): $(ECO_SOURCE)/sources.sha256 FORCE
 	$(MAKE) synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+endif
 
 eco-synth: $(ECO_SYNTH)
 
@@ -40,7 +42,7 @@ ECO_START = build/$(TOP)/recover/$(TOP)
 ECO_FINAL = $(ECO_BUILD)/ctrl/$(TOP)
 ECO_STAMPS = $(ECO_BUILD)/stamps
 
-.PHONY: eco-ctrl eco-gds eco-views eco-handoff eco-checks eco-equiv
+.PHONY: eco-ctrl eco-gds eco-views eco-handoff release-views eco-checks eco-ci eco-signoff
 
 $(ECO_STAMPS)/ctrl: private STAMPS = $(ECO_STAMPS)
 $(ECO_STAMPS)/ctrl: $(ECO_START).def flow/eco_ctrl.tcl flow/settings.tcl $(SDC_FILES) FORCE
@@ -61,3 +63,36 @@ ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) FINAL=$(ECO_FINAL) CHECKS=build/checks_eco
 
 eco-gds: $(ECO_FINAL).def
 	$(ECO_MAKE) gds final-picture
+
+# Hand-off views of release 1.1, from the ECO's database and its sign-off run
+ECO_SIGNOFF_OUT = build/$(ECO)-signoff
+ECO_SIGNOFF_LOG = build/$(ECO)-signoff.log
+ECO_HANDOFF_MAKE = $(ECO_MAKE) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_LOG=$(ECO_SIGNOFF_LOG)
+
+eco-views: eco-gds
+	$(ECO_HANDOFF_MAKE) handoff-views
+
+eco-handoff: eco-views
+	$(ECO_HANDOFF_MAKE) handoff
+
+# The committed views (views/) follow the latest release
+release-views: eco-views
+	$(ECO_HANDOFF_MAKE) views
+
+# CI gates of release 1.1: the route check in both modes and the floorplan
+# check, the netlist proved equal to the patched RTL, the chains shifted, the
+# reset check and the Vt mix, and sign-off's early checks of its layout
+eco-ci: $(ECO_FINAL).def $(ECO_SOURCE)/sources.sha256
+	$(ECO_MAKE) ROUTE_DRC=$(ECO_BUILD)/ctrl/ctrl_drc.rpt ci-flow scan-shift reset-x vt-mix
+	$(ECO_MAKE) RTL="$(ECO_RTL)" equiv
+	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(ECO_FINAL).def --out build/$(ECO)-early
+
+# The own checks of release 1.1: the CI gates and the GDS written twice. The
+# checks seen failing on bad inputs run on release 1.0.1.
+eco-checks: eco-gds eco-ci
+	$(ECO_MAKE) gds-repeat
+
+# Sign-off of release 1.1 into its own folder
+eco-signoff: eco-gds eco-views $(ECO_SYNTH)
+	status=0; signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 || status=1; \
+	cat $(ECO_SIGNOFF_LOG); exit $$status

@@ -52,18 +52,20 @@ proc location {inst} {
 }
 
 # The copy of a net nearest to a point: the net itself or one that a chain
-# of buffers drives from it
+# of buffers drives from it. A port's own net is never taken, since every
+# port that switches meets a buffer first.
 proc nearest_copy {net x y} {
-    set best $net
+    set best ""
     set best_distance 1e18
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue current]
+        set port [expr {[llength [$current getBTerms]] > 0}]
         foreach iterm [$current getITerms] {
             set cell [$iterm getInst]
             lassign [location $cell] cell_x cell_y
             set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-            if {[$iterm isInputSignal] && $distance < $best_distance} {
+            if {!$port && [$iterm isInputSignal] && $distance < $best_distance} {
                 set best $current
                 set best_distance $distance
             }
@@ -74,6 +76,9 @@ proc nearest_copy {net x y} {
                 }
             }
         }
+    }
+    if {$best eq ""} {
+        error "no buffered copy of [$net getName]"
     }
     return $best
 }

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Vt report of two layout points: the closed point of the ECO stage and the
-point after Vt recovery.
+"""Vt report of the layout points: the closed point of the ECO stage, the
+point after Vt recovery and, where given, a functional ECO on that point.
 
 For each point and each Vt class it counts the logic cells and their area and
 sums their leakage at the typical corner (TT), shares included; the SRAM
@@ -272,9 +272,9 @@ def report(points, arguments):
         macros = figures["sram"]["leakage"]
         rows.append([name, number(cells, 2), f"{number(macros, 1)} (estimate)", f"{number(cells + macros, 1)}"])
     lines += list_table(["Point", "Logic cells (uW)", "SRAM macros (uW)", "Total (uW)"], rows)
-    if len(points) == 2:
-        (first, _, _, before), (second, _, _, after) = points
-        lines += ["", "Change", "------", "", f"From {first} to {second}, logic cells only.", ""]
+    for (first, _, _, before), (second, _, _, after) in zip(points, points[1:]):
+        lines += ["", f"Change to {second}", "-" * len(f"Change to {second}"), "",
+                  f"From {first} to {second}, logic cells only.", ""]
         rows = []
         for vt in VTS + ("all",):
             pick = VTS if vt == "all" else (vt,)
@@ -297,6 +297,8 @@ def main():
     parser.add_argument("--closed-label", required=True, help="commit and run of the closed point")
     parser.add_argument("--recovered-def", required=True, help="DEF of the point after Vt recovery")
     parser.add_argument("--recovered-label", required=True, help="commit and run of the recovered point")
+    parser.add_argument("--eco-def", help="DEF of a functional ECO on the recovered point")
+    parser.add_argument("--eco-label", help="commit and run of the ECO point")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical (TT) cell Liberty files")
     parser.add_argument("--macro-lef", nargs="+", required=True, help="SRAM macro LEFs")
@@ -306,7 +308,9 @@ def main():
     parser.add_argument("--out", default="runs/vt_report.rst")
     arguments = parser.parse_args()
 
-    for label in (arguments.closed_label, arguments.recovered_label):
+    if (arguments.eco_def is None) != (arguments.eco_label is None):
+        raise InputError("an ECO point needs both its DEF and its label")
+    for label in (arguments.closed_label, arguments.recovered_label, arguments.eco_label or "ECO"):
         if not label.strip():
             raise InputError("empty label: name the commit and run of each point")
     areas = read_lefs(arguments.lef + arguments.macro_lef)
@@ -330,8 +334,11 @@ def main():
 
     failures = []
     points = []
-    for name, path, label in (("closed", arguments.closed_def, arguments.closed_label),
-                              ("recovered", arguments.recovered_def, arguments.recovered_label)):
+    chosen = [("closed", arguments.closed_def, arguments.closed_label),
+              ("recovered", arguments.recovered_def, arguments.recovered_label)]
+    if arguments.eco_def:
+        chosen.append(("release 1.1", arguments.eco_def, arguments.eco_label))
+    for name, path, label in chosen:
         points.append((name, label.strip(), path, point_figures(path, areas, leakage, macros, failures)))
     for failure in failures:
         print(f"FAIL {failure}")

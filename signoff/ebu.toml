@@ -12,18 +12,8 @@ synth = "build/ebu/synth/ebu.v"
 def = "build/ebu/$point/ebu.def"
 gds = "build/ebu/gds/ebu.gds"
 
-# Hand-off views committed in views/, built again before every sign-off run
-[[rebuilt]]
-committed = "views/ebu.lef"
-built = "build/ebu/handoff/ebu.lef"
-
-[[rebuilt]]
-committed = "views/ebu_func_*.lib"
-built = "build/ebu/handoff/ebu_func_*.lib"
-
-[[rebuilt]]
-committed = "views/ebu_shift_*.lib"
-built = "build/ebu/handoff/ebu_shift_*.lib"
+# The committed views in views/ are those of release 1.1, so they are
+# compared with its build in signoff/ebu_eco.toml
 
 [[mode]]
 name = "func"

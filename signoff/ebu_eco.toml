@@ -10,6 +10,19 @@ synth = "build/ebu_eco/synth/ebu.v"
 def = "build/ebu_eco/ctrl/ebu.def"
 gds = "build/ebu_eco/gds/ebu.gds"
 
+# Hand-off views of release 1.1 committed in views/, built again before every sign-off run
+[[rebuilt]]
+committed = "views/ebu.lef"
+built = "build/ebu_eco/handoff/ebu.lef"
+
+[[rebuilt]]
+committed = "views/ebu_func_*.lib"
+built = "build/ebu_eco/handoff/ebu_func_*.lib"
+
+[[rebuilt]]
+committed = "views/ebu_shift_*.lib"
+built = "build/ebu_eco/handoff/ebu_shift_*.lib"
+
 [frozen]
 start = "build/ebu/recover/ebu.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
