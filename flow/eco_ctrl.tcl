@@ -578,6 +578,18 @@ foreach corner {slow fast} {
         -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $reports/ctrl_paths_${corner}_hold.txt
 }
 set_case_analysis 0 [get_ports scan_en]
+set outputs {}
+foreach cell $added {
+    if {![string match SDFH* [[$cell getMaster] getName]]} {
+        lappend outputs "[$cell getName]/Y"
+    }
+}
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -through [get_pins $outputs] -group_path_count 20 \
+        -endpoint_path_count 1 -format end -digits 1 > $reports/ctrl_through_${corner}_setup.txt
+    report_checks -path_delay min -corner $corner -through [get_pins $outputs] -group_path_count 20 \
+        -endpoint_path_count 1 -format end -digits 1 > $reports/ctrl_through_${corner}_hold.txt
+}
 
 # Record of the change
 set record [open $reports/ctrl_record.txt w]
