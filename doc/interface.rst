@@ -337,6 +337,6 @@ A core reset never writes the snapshot register, so the APB side never adds a va
 
 An APB reset empties the APB log. A snapshot that was not yet added when the reset takes effect is added after the reset, into the emptied log, once. One added at or before that edge goes with the emptied log. During an APB reset the core keeps its failures, and they are moved after it. When both resets overlap, the rules of each apply. The minimum low times are long enough for the handshake to return to idle in every case. A read of ``ERR_LOG`` whose setup phase falls inside an APB reset empties the log at the first edge after the reset instead.
 
-The core's copy of ``CHECK_ENABLE`` has no reset. A core reset alone leaves it alone, so with the bit at 0 the first bags after the reset are not flagged either. An APB reset sets ``CTRL`` to 1 at the edge at which it takes effect, and the core's copy follows within 3 ``clk`` periods of that edge, so bags decided after that are checked again, during the APB reset too. ``CTRL`` can be read and written in the first access after either reset ends. After power-up the copy is unknown until 3 ``clk`` periods after the APB reset takes effect, so the APB reset must take effect before the core reset ends.
+The core's copy of ``CHECK_ENABLE`` has no reset. A core reset alone leaves it alone, so with the bit at 0 the first bags after the reset are not flagged either. An APB reset sets ``CTRL`` to 1 at the first ``pclk`` edge after the one at which it takes effect, because the register resets synchronously. With ``scan_mode`` high it does so at the edge at which the reset takes effect. The core's copy follows within 3 ``clk`` periods of the edge that sets ``CTRL``, so bags decided after that are checked again, during the APB reset too. ``CTRL`` can be read and written in the first access after either reset ends. After power-up the copy is unknown until 3 ``clk`` periods after the APB reset sets ``CTRL``, so that must happen before the core reset ends.
 
 The cache contents are not reset and are unknown after power-up. A lookup of a slot that has never been filled returns unknown data and an unknown check result.
