@@ -45,13 +45,18 @@ ECO_STAMPS = $(ECO_BUILD)/stamps
 .PHONY: eco-ctrl eco-gds eco-views eco-handoff release-views eco-checks eco-ci eco-signoff
 
 $(ECO_STAMPS)/ctrl: private STAMPS = $(ECO_STAMPS)
-$(ECO_STAMPS)/ctrl: $(ECO_START).def flow/eco_ctrl.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(ECO_STAMPS)/ctrl: $(ECO_START).def flow/eco_ctrl.tcl flow/eco_ctrl_timing.tcl flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
 
+# The stage times func itself, with the scan enable free for hold into the
+# scan inputs, and shift in a session of its own
 $(ECO_FINAL).def: private LOGS = $(ECO_BUILD)/logs
 $(ECO_FINAL).def: $(ECO_STAMPS)/ctrl
 	$(call step,eco_ctrl,DB_IN=$(ECO_START).odb SDC=$(SDC_FUNC) REPORTS=$(ECO_BUILD)/ctrl \
-		DB_OUT=$(ECO_FINAL).odb NETLIST_OUT=$(ECO_FINAL).v DEF_OUT=$@ $(LAYOUT) flow/eco_ctrl.tcl)
+		DB_OUT=$(ECO_FINAL).odb NETLIST_OUT=$(ECO_FINAL).v DEF_OUT=$@.new $(LAYOUT) flow/eco_ctrl.tcl)
+	$(call step,eco_ctrl_shift,DB_IN=$(ECO_FINAL).odb MODE=shift SDC=constraints/ebu_shift.sdc REPORTS=$(ECO_BUILD)/ctrl \
+		$(LAYOUT) flow/eco_ctrl_timing.tcl)
+	mv $@.new $@
 
 $(ECO_FINAL).odb $(ECO_FINAL).v: $(ECO_FINAL).def ;
 
