@@ -22,7 +22,7 @@ Clocks and resets
      - 10 ns
      - scan shift
 
-The two functional clocks are asynchronous. Only the error-log handshake and the two resets cross between them, each through a two-stage synchronizer (``ebu_sync``). Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. The gates of ``lk_ready``, ``fill_ready`` and ``out_valid`` take copies of the core's third flip-flop (``ebu_reset_stage``), one per port, so that they do not wait at the far end of the reset tree. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
+The two functional clocks are asynchronous. Only the error-log handshake and the two resets cross between them, each through a two-stage synchronizer (``ebu_sync``). Release 1.1 adds a fourth crossing, ``CHECK_ENABLE`` of the APB register ``CTRL``, a quasi-static control that the checker takes through an ``ebu_sync`` of its own. Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. The gates of ``lk_ready``, ``fill_ready`` and ``out_valid`` take copies of the core's third flip-flop (``ebu_reset_stage``), one per port, so that they do not wait at the far end of the reset tree. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
 
 Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
 

@@ -308,3 +308,20 @@ For release 1.0.1, ``make signoff`` ran once in a fresh clone of commit b16533e,
    handoff-check-bad: PASS, the read-back fails the damaged copy
 
 The clone sat beside the locked files, so the lock item compared the limits, the RTL, the bench and the model with them. The recovered DEF and the GDS came out byte-identical to those of the sixth run, so every recorded figure was within its tolerance, and the rebuilt check found the committed LEF and six Liberty models equal to the ones just built. Every own check passed on its input and failed on its bad input. Of the 19 hand-off files, all but the manifest (which names its commit) and the Vt report (renewed at commit b16533e) had the same sha256 as in the build of the sixth run, the GDS included.
+
+Seventh run: release 1.1, PASS
+------------------------------
+
+Release 1.1 has its own configuration, ``signoff/ebu_eco.toml``, which includes the same locked limits, describes the patched copy of the RTL and bench, compares the layout with the recovered DEF of release 1.0.1 in a ``[frozen]`` table, and holds the goals of at most 100 added cells and none moved. Its whole run (ECO layout of commit 4aad7fd, ``--record``, 24 minutes) passed every check that applies, and its figures went into ``runs/signoff.csv`` under the name ``ebu_eco``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  rebuilt      7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        4 of 4 items passed
+   figures: cells_added=20 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=49
+   setup_slack_ns=0.020508 hold_slack_ns=0.00473 power_mw=174.16
+   SIGNOFF PASS ebu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The ECO record (eco_ctrl.rst) compares it with the sixth run. ``signoff/ebu.toml`` still signs off release 1.0.1 unchanged, except that the committed views are now compared by the release 1.1 configuration.
