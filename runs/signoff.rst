@@ -325,3 +325,20 @@ Release 1.1 has its own configuration, ``signoff/ebu_eco.toml``, which includes 
    SIGNOFF PASS ebu_eco: 30 passed; not applicable: antenna, levels, faults, record
 
 The ECO record (eco_ctrl.rst) compares it with the sixth run. ``signoff/ebu.toml`` still signs off release 1.0.1 unchanged, except that the committed views are now compared by the release 1.1 configuration.
+
+Release run of 1.1
+------------------
+
+For release 1.1, ``make signoff`` ran once in a fresh clone of commit c95269d, with its build folder empty and an empty HOME. It rebuilt release 1.0.1 from synthesis to GDS, applied the patches to a copy, synthesised it, ran the ECO and its GDS, and signed off both releases with the release bars. It took 75 minutes and exited 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebu_eco: 31 passed; not applicable: antenna, levels, faults
+   gds-repeat: PASS, 6ef75103230097d4 twice
+   gds-repeat: PASS, 73c34282272b2e1a twice
+   HANDOFF CHECK PASS
+   handoff-check-bad: PASS, the read-back fails the damaged copy
+   HANDOFF CHECK PASS
+
+The clone sat beside the locked files, so both lock items compared the limits, the RTL, the bench and the model with them. The recovered DEF of release 1.0.1, the ECO's DEF and both GDS files came out byte-identical to those of the main build, so every recorded figure of both configurations was within its tolerance (record 17 of 17 each), and the rebuilt check of release 1.1 found the committed LEF and six Liberty models equal to the ones just built. Every own check passed on both releases, and each check with a bad input failed it. The hand-off of release 1.1 carries the verdict of its own run, and its LEF, netlist, Liberty models and SPEF have the same sha256 as those of the main build.
