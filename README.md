@@ -8,7 +8,7 @@ The final placement, coloured by unit and drawn without wires (`make doc-picture
 
 ## Status
 
-**Release 1.1. Signed off at the block level: SIGNOFF PASS on the ECO of release 1.1 and on the recovered database of release 1.0.1.** Release 1.1 adds the APB register `CTRL` (0x008), whose bit `CHECK_ENABLE` turns the checksum check off, by a functional ECO on the recovered layout of release 1.0.1: 20 cells added, none moved or removed, 49 nets routed again, no pin changed (runs/eco_ctrl.rst). The whole sign-off of its own configuration (`signoff run signoff/ebu_eco.toml`, both modes, three corners, `--record`) passed on the ECO's layout of commit 4aad7fd with `SIGNOFF PASS ebu_eco: 30 passed; not applicable: antenna, levels, faults, record`. `make signoff`, which rebuilds both releases from a clean checkout and signs off each with the release bars (`--release`), ran from a clean checkout of commit c95269d with an empty build folder, in 75 minutes: the same layouts byte for byte, `SIGNOFF PASS ebu: 29 passed` and `SIGNOFF PASS ebu_eco: 31 passed` with the lock compared and every recorded figure within tolerance, and all own checks, both GDS repeats and both hand-off read-backs passed (runs/signoff.rst, section Release run of 1.1). The commits after it change documents only. The figures below come from those runs, release 1.1 unless a row says otherwise, and the picture above is of release 1.0.1's placement, which the ECO left as it was.
+**Release 1.1 (commit 70c7a07, the release commit; the commits after it change this line only). Signed off at the block level: SIGNOFF PASS on the ECO of release 1.1 and on the recovered database of release 1.0.1.** Release 1.1 adds the APB register `CTRL` (0x008), whose bit `CHECK_ENABLE` turns the checksum check off, by a functional ECO on the recovered layout of release 1.0.1: 20 cells added, none moved or removed, 49 nets routed again, no pin changed (runs/eco_ctrl.rst). The whole sign-off of its own configuration (`signoff run signoff/ebu_eco.toml`, both modes, three corners, `--record`) passed on the ECO's layout of commit 4aad7fd with `SIGNOFF PASS ebu_eco: 30 passed; not applicable: antenna, levels, faults, record`. `make signoff`, which rebuilds both releases from a clean checkout and signs off each with the release bars (`--release`), ran from a clean checkout of commit c95269d with an empty build folder, in 75 minutes: the same layouts byte for byte, `SIGNOFF PASS ebu: 29 passed` and `SIGNOFF PASS ebu_eco: 31 passed` with the lock compared and every recorded figure within tolerance, and all own checks, both GDS repeats and both hand-off read-backs passed (runs/signoff.rst, section Release run of 1.1). The commits after it change documents only. The figures below come from those runs, release 1.1 unless a row says otherwise, and the picture above is of release 1.0.1's placement, which the ECO left as it was.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
