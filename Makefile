@@ -6,7 +6,7 @@ BUILD = build/$(TOP)
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 # The final database, DEF and netlist, which the GDS, the hand-off views and
-# the own checks take; the ECO of release 1.1 points it at its own stage
+# the own checks take
 FINAL = $(BUILD)/recover/$(TOP)
 
 RTL ?= $(sort $(wildcard rtl/*.v))
@@ -29,7 +29,6 @@ MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 
 include tools/tools.mk
-include eco.mk
 include checks.mk
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
@@ -379,8 +378,8 @@ doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/recover/$(TOP).def flow/picture
 	DEF=$(BUILD)/recover/$(TOP).def IMAGE=doc/images/$(TOP)_units.png IMAGE_WIDTH=720 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/unit_picture.tcl
 
-# Sign-off of release 1.0.1 and of the ECO of release 1.1, each run in its
-# own folder, and the project's own checks of each final layout and netlist
+# Sign-off, the project's own checks of the final layout and netlist, and the
+# hand-off views
 SIGNOFF_OUT = build/$(TOP)-signoff
 # The run's printed report, beside its folder, which every run empties
 SIGNOFF_LOG = build/$(TOP)-signoff.log
@@ -388,15 +387,11 @@ SIGNOFF_LOG = build/$(TOP)-signoff.log
 # be open, and compares its figures with runs/signoff.csv. The hand-off
 # views follow, with the verdict in their manifest.
 SIGNOFF_FLAGS = --release
-signoff: gds final-picture handoff-views eco-gds eco-views $(ECO_SYNTH)
+signoff: gds final-picture handoff-views
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	cat $(SIGNOFF_LOG); \
-	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 || status=1; \
-	cat $(ECO_SIGNOFF_LOG); \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) handoff handoff-check-bad || status=1; \
-	$(MAKE) eco-handoff || status=1; exit $$status
+	$(MAKE) handoff handoff-check-bad || status=1; exit $$status
 
 own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad
 
@@ -404,11 +399,8 @@ own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix gds-repeat c
 # constraints and taps of the placed layout, and the own checks on bad inputs
 ci: versions
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
-	$(MAKE) eco-source
-	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(ECO)-function
 	$(MAKE) recover
 	$(MAKE) own-checks equiv early
-	$(MAKE) eco-ci
 	@echo "CI PASS"
 
 # CI gates on the final routed database, after the ECO round and the Vt
@@ -445,7 +437,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) build/$(TOP)-early build/$(TOP)-function $(SIGNOFF_OUT) $(ECO_BUILD) build/$(ECO)-early \
-		build/$(ECO)-function $(ECO_SIGNOFF_OUT)
+	rm -rf $(BUILD) build/$(TOP)-early build/$(TOP)-function $(SIGNOFF_OUT)
 
 FORCE:

@@ -136,16 +136,14 @@ vt-mix-bad:
 VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 VT_REPORT_CLOSED_LABEL ?= commit $(VT_REPORT_COMMIT), make eco ($(BUILD)/eco)
 VT_REPORT_RECOVERED_LABEL ?= commit $(VT_REPORT_COMMIT), make recover ($(BUILD)/recover)
-VT_REPORT_ECO_LABEL ?= commit $(VT_REPORT_COMMIT), make eco-ctrl ($(ECO_BUILD)/ctrl)
 VT_REPORT_RUN = $(PYTHON3) scripts/vt_report.py --lef $(CELL_LEFS) --liberty $(TYPICAL_LIBS) \
 	--macro-lef $(MACRO_LEFS) --macro-liberty $(MACRO_LIBS) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN)
 
 .PHONY: vt-report vt-report-bad
 
-vt-report: $(BUILD)/eco/$(TOP).def $(BUILD)/recover/$(TOP).def $(ECO_FINAL).def
+vt-report: $(BUILD)/eco/$(TOP).def $(BUILD)/recover/$(TOP).def
 	$(VT_REPORT_RUN) --closed-def $(BUILD)/eco/$(TOP).def --closed-label '$(VT_REPORT_CLOSED_LABEL)' \
-		--recovered-def $(BUILD)/recover/$(TOP).def --recovered-label '$(VT_REPORT_RECOVERED_LABEL)' \
-		--eco-def $(ECO_FINAL).def --eco-label '$(VT_REPORT_ECO_LABEL)' --out runs/vt_report.rst
+		--recovered-def $(BUILD)/recover/$(TOP).def --recovered-label '$(VT_REPORT_RECOVERED_LABEL)' --out runs/vt_report.rst
 
 vt-report-bad:
 	@mkdir -p $(CHECKS)
