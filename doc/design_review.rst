@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before any RTL was written, in three passes (ordinary operation, limits and errors, budgets), and again in a second pass over resets, result storage and ordering. Every row below is a fault that a concrete case showed in the plan. The plan in plan.rst and interface.rst carries each fix. The last column names the bench run or flow report that covers the row. All bench runs named here pass in sign-off's bench check since commit 531917b, and the layout rows are judged in the run records.
+The plan was read against the requirements before any RTL was written, in three passes (ordinary operation, limits and errors, budgets), and again in a second pass over resets, result storage and ordering. Every row below is a fault that a concrete case showed in the plan. The Chestnut-EBU implementation plan and the Interface specification carry each fix. The last column names the bench run or flow report that covers the row. All bench runs named here pass in sign-off's bench check since commit 531917b, and the layout rows are judged in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Interface specification
 =======================
 
-Chestnut-EBU pools embedding bags. A client sends lookups on the lookup port, each naming a row of the hot-row cache and a signed INT8 weight. A run of lookups closed by one with the last flag set forms a bag, and the unit returns the bag's weighted sum of rows as 64 INT32 elements in four 512-bit beats on the output port. The memory-side fetch block writes rows into the cache through the fill port, each row with a checksum, and every pooled result is checked against the weighted sum of the checksums. An APB port gives software the error log.
+Chestnut-EBU pools embedding bags. A client sends lookups on the lookup port, each naming a row of the hot-row cache and a signed INT8 weight. A run of lookups closed by one with the last flag set forms a bag, and the unit returns the bag's weighted sum of rows as 64 INT32 elements in four 512-bit beats on the output port. The memory-side fetch block writes rows into the cache through the fill port, each row with a checksum, and every pooled result is checked against the weighted sum of the checksums. An APB port gives software the error log and a control register that can turn the check off.
 
 This page gives everything that can be seen at the ports and registers. The bench and the reference model are written from it.
 
@@ -276,7 +276,7 @@ APB transfers have no wait states: ``apb_pready`` is high in every access phase,
      - write
      - bit 0 set empties the log. Reads return 0
 
-An access to any other address, a write to a read-only register, a read of ``ERR_CLEAR`` or an address that is not a multiple of four gets ``apb_pslverr`` high and has no effect. Unused bits read as zero. ``CTRL`` came with release 1.1, and in release 1.0.1 an access to 0x008 gets ``apb_pslverr``.
+An access to any other address, a write to a read-only register, a read of ``ERR_CLEAR`` or an address that is not a multiple of four gets ``apb_pslverr`` high and has no effect. Unused bits read as zero.
 
 Error log
 ---------

@@ -1,7 +1,7 @@
 Chestnut-EBU implementation plan
 ================================
 
-Chestnut-EBU is the embedding-bag pooling unit of the recommendation inference accelerator, one instance per HBM channel group. It keeps a hot-row cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and accumulates the bag in INT32. Every row carries a checksum, and every pooled bag is checked against the weighted sum of its rows' checksums. The ports and registers are specified in the interface specification (interface.rst). This page is the specification of the implementation: its clocks, pipeline, units, floorplan and sizes.
+Chestnut-EBU is the embedding-bag pooling unit of the recommendation inference accelerator, one instance per HBM channel group. It keeps a hot-row cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and accumulates the bag in INT32. Every row carries a checksum, and every pooled bag is checked against the weighted sum of its rows' checksums. The ports and registers are specified in the Interface specification. This page is the specification of the implementation: its clocks, pipeline, units, floorplan and sizes.
 
 Clocks and resets
 -----------------
@@ -22,7 +22,7 @@ Clocks and resets
      - 10 ns
      - scan shift
 
-The two functional clocks are asynchronous. Only the error-log handshake and the two resets cross between them, each through a two-stage synchronizer (``ebu_sync``). Release 1.1 adds a fourth crossing, ``CHECK_ENABLE`` of the APB register ``CTRL``, a quasi-static control that the checker takes through an ``ebu_sync`` of its own. Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. The gates of ``lk_ready``, ``fill_ready`` and ``out_valid`` take copies of the core's third flip-flop (``ebu_reset_stage``), one per port, so that they do not wait at the far end of the reset tree. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
+The two functional clocks are asynchronous. Only the error-log handshake, the two resets and ``CHECK_ENABLE`` of the APB register ``CTRL`` cross between them, each through a two-stage synchronizer (``ebu_sync``). ``CHECK_ENABLE`` is a quasi-static control that the checker takes through an ``ebu_sync`` of its own. Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. The gates of ``lk_ready``, ``fill_ready`` and ``out_valid`` take copies of the core's third flip-flop (``ebu_reset_stage``), one per port, so that they do not wait at the far end of the reset tree. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
 
 Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
 
@@ -97,13 +97,13 @@ Units and their connections
    * - ``ebu_checksum``
      - the four 256x32 macros, the checksum slice of the fill skid, the crossbar for checksums and the weighted-checksum accumulator
    * - ``ebu_check``
-     - adds the four groups' partial sums, compares with the weighted checksum modulo 2^32
+     - adds the four groups' partial sums, compares with the weighted checksum modulo 2^32, and gates the result with the synchronized ``CHECK_ENABLE``
    * - ``ebu_out``
      - result slot accounting, beat chain control, output register, tag and error of each bag, failure reports to the log
    * - ``ebu_errlog``
      - the core's error log, its snapshot and the request side of the handshake
    * - ``ebu_apb``
-     - APB registers, the APB log and the acknowledge side of the handshake
+     - APB registers with ``CTRL``, the APB log and the acknowledge side of the handshake
    * - ``ebu_sram_256x128``, ``ebu_sram_256x32``
      - macro wrappers
    * - ``ebu_clock_gate``, ``ebu_sync``, ``ebu_reset_sync``, ``ebu_reset_stage``

@@ -115,6 +115,43 @@ module ebu_model_selftest;
     expect_word("bag after reset rows", bag.rows, 1);
     expect_word("bag after reset element 0", bag.element[0], 32'hFFFF_FFE0);
 
+    // CHECK_ENABLE at 0: 3 * 2 + (d - 32) per element, sum 352 against a weighted checksum of 355
+    expect_word("CHECK_ENABLE after reset", model.check_enable, 1);
+    model.check_enable = 0;
+    model.lookup(lookup_field(10'h004, 8'd3, 8'h60, 0));
+    model.lookup(lookup_field(10'h003, 8'd1, 8'h61, 1));
+    bag = model.closed.pop_front();
+    if (bag.error)
+      log.fail(bag.tag);
+    expect_word("unchecked bag mismatch", bag.mismatch, 1);
+    expect_word("unchecked bag error", bag.error, 0);
+    expect_word("unchecked bag log", log.status(), 32'h0);
+    expect_word("unchecked bag tag", bag.tag, 32'h61);
+    expect_word("unchecked bag element 0", bag.element[0], 32'hFFFF_FFE6);
+    expect_word("unchecked bag element 63", bag.element[63], 32'd37);
+    expect_word("unchecked bag sum", bag.element_sum(), 32'd352);
+    expect_word("unchecked bag checksum", bag.weighted_checksum, 32'd355);
+
+    // A core reset leaves the bit at 0
+    model.core_reset();
+    model.lookup(lookup_field(10'h004, 8'd1, 8'h62, 1));
+    bag = model.closed.pop_front();
+    expect_word("unchecked bag after core reset mismatch", bag.mismatch, 1);
+    expect_word("unchecked bag after core reset error", bag.error, 0);
+
+    // Set again before the last lookup, the bit applies to the bag
+    model.lookup(lookup_field(10'h004, 8'd3, 8'h63, 0));
+    model.check_enable = 1;
+    model.lookup(lookup_field(10'h003, 8'd1, 8'h64, 1));
+    bag = model.closed.pop_front();
+    if (bag.error)
+      log.fail(bag.tag);
+    expect_word("checked bag error", bag.error, 1);
+    expect_word("checked bag log", log.status(), 32'h0000_0164);
+    expect_word("checked bag element 0", bag.element[0], 32'hFFFF_FFE6);
+    expect_word("checked bag element 63", bag.element[63], 32'd37);
+    log.empty();
+
     // Error log: first tag and count, read clears, tag reads zero when empty
     expect_word("empty log", log.status(), 32'h0);
     log.fail(8'h11);

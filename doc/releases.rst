@@ -1,0 +1,100 @@
+Release history
+===============
+
+Every release of ``ebu`` is the whole block at full size, from RTL to GDS and the hand-off views, and is named by its release commit. That commit records the release run, in which ``make signoff`` rebuilt the block from a clean checkout with an empty build folder and signed it off with the release bars (``--release``). The checkout of the release run differs from the release commit in documents only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Release commit
+     - Whole sign-off run
+     - Release run
+   * - 1.0
+     - b8a3a46
+     - fifth run, recovered layout of commit 933cd93
+     - checkout of commit 979dac8, 70 minutes
+   * - 1.0.1
+     - c1645e8
+     - sixth run, recovered layout of commit 18997f5
+     - checkout of commit b16533e, 37 minutes
+   * - 1.1
+     - 70c7a07
+     - seventh run, layout of commit 4aad7fd
+     - checkout of commit c95269d, 75 minutes
+
+The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
+
+Release 1.0
+-----------
+
+The first release, with release commit b8a3a46, holds the RTL frozen at commit 2b3899a with the timing change of commit a7f42f0, which leaves the ports' behaviour as it was, the reference model and the testbench, the constraints of both modes, and the flow from synthesis through floorplan, scan, power grid, placement, clock tree, routing, the ECO round, Vt recovery and GDS. The final netlist is proven equal to the RTL, and the scan, reset and Vt checks of our own, the hand-off views with their read-back and manifest, and the integration notes came with it.
+
+The fifth whole sign-off run passed every check that applies on the recovered layout of commit 933cd93 (``--record``, 65 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run rebuilt the same recovered DEF byte for byte, found every recorded figure within its tolerance and the committed LEF and Liberty models equal to the rebuilt ones, and passed the own checks and the hand-off read-back with its bad case. The lock comparison had nothing to compare in that clone.
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Release 1.0.1
+-------------
+
+Release 1.0.1, with release commit c1645e8, kept the RTL, model and bench of release 1.0 and changed the flow, the hand-off and the documents. Each change has its record in the run records:
+
+* The plan derives the 25 ps guard band once, from the 14.5 ps by which sign-off's extraction read a long-wire path below the router.
+* The router's own power recovery was tried and kept no change, so the Vt recovery keeps its own swap engine, which now swaps and times the registers too (Vt recovery record).
+* The clock of the lookup registers was measured. Midway between early and late it lies within 1 ps of the mean at both corners, and the 47 ps that setup lost at the slow corner is the derate on the clock path that they do not share with the reference register. The routing stage now counts its port budgets from its estimated wires and leaves input hold to the ECO round. This took the lookup inputs from 136 hold buffers to 99 and the slow-corner setup from +8.4 to +19.3 ps (clock tree record).
+* The core straps reach the ``VDD`` rail above the upper SRAMs, which had lost two thirds of its vias, and the ``VDD`` drop fell from 2.56% to 1.91% (power grid record).
+* The GDS is written without time stamps, and ``make gds-repeat`` checks that a second build gives the same bytes.
+* The hand-off carries Liberty models of the scan shift mode at the three corners, and the manifest carries sign-off's whole verdict line.
+* The README opens with the placement coloured by unit.
+
+The sixth whole sign-off run passed every check that applies on the recovered layout of commit 18997f5 (``--record``, 27 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+In the release run the lock item compared the limits, the RTL, the bench and the model with the locked ones. The recovered DEF and the GDS came out byte for byte equal to those of the sixth run, the GDS repeat passed, and every own check passed on its input and failed on its bad input.
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1
+-----------
+
+Release 1.1, with release commit 70c7a07, added the APB register ``CTRL`` at 0x008, whose bit ``CHECK_ENABLE`` turns the checksum check off (Interface specification, section Check enable). In release 1.0.1 an access to 0x008 gets ``apb_pslverr``. The bit is 1 after an APB reset, so software written for release 1.0.1 sees the same results.
+
+The register was made by a functional ECO on the recovered layout of release 1.0.1, and the sources of release 1.0.1 stayed as they were. The RTL, model and bench changes were patches in ``eco/``, which make applied to a copy. ``make eco-ctrl`` placed the 20 new cells in runs of fillers of their width, so no cell moved and none was removed, and routed only the 49 changed nets. No pin, outline, pin position, layer or supply changed, and the LEF abstract differed only in the obstruction shapes of the new cells and their wires. The new flops went onto chains of their own clock. ``CTRL`` followed ``u_apb.pready_q`` in chain 15, the two synchronizer flops followed ``u_check.mismatch`` in chain 6, and ``u_group1.skid_entry0[46]`` moved from chain 6 to chain 4 to keep the chains balanced. The run record of the ECO gives the new gates, the paths through them and the chain lengths (run records, Functional ECO of release 1.1).
+
+The bench gained tests of both settings with failing bags, of changes in mid-traffic, of each reset alone with the bit at 0 and of a ``CTRL`` access in the first cycle after each reset. Their first version found that the specification set ``CTRL`` one ``pclk`` edge too early after an APB reset, and the specification was corrected. The committed views in ``views/`` became those of release 1.1, and the Vt report gained a third point for it.
+
+Its own sign-off configuration (``signoff/ebu_eco.toml``) held the ECO to the same limits, compared its layout with that of release 1.0.1 in a ``[frozen]`` table, and held it to at most 100 added cells and none moved. The seventh whole sign-off run passed every check that applies on the ECO's layout of commit 4aad7fd (``--record``, 24 minutes):
+
+.. code-block:: text
+
+   figures: cells_added=20 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=49
+   SIGNOFF PASS ebu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The release run rebuilt release 1.0.1 and then the ECO, and signed off both. Both layouts and both GDS files came out byte for byte equal to those of the main build, every recorded figure was within its tolerance, and every own check passed on both releases and failed on its bad input.
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebu_eco: 31 passed; not applicable: antenna, levels, faults
+
+These points stayed open in release 1.1. The functional patch was written by hand as a change of the old next states, because no tool derives one, and it rests on the equivalence proofs and the bench. The 104 fillers that gave way to the new cells are named in the ECO's own record and not in the ``[frozen]`` table, because sign-off's placement comparison passes over fillers and fails an entry that matches no change. The model's self-test had no case for ``CTRL``, and the checks seen failing on bad inputs ran on release 1.0.1, not again on the ECO.
+
+Rebuilding a release
+--------------------
+
+An earlier release is rebuilt from a clean checkout of its release commit with an empty build folder, by ``make signoff``. This runs synthesis, every layout stage, the GDS, the whole sign-off with the release bars, the own checks and the hand-off views, whose manifest carries the verdict line. Each release run above was such a rebuild, made from the checkout named in the table. The views are written to ``build/ebu/handoff/``.
+
+At release 1.1, ``make signoff`` first rebuilds release 1.0.1 and then its ECO. It applies the patches in ``eco/`` to a copy in ``build/ebu_eco/src`` (the ``patch`` program must be installed), synthesizes the copy, runs the ECO on the recovered database of release 1.0.1 and signs off both. The views of release 1.1 are then written to ``build/ebu_eco/handoff/``, beside those of release 1.0.1 in ``build/ebu/handoff/``.
