@@ -34,7 +34,7 @@ include checks.mk
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 CHECKER = openroad -no_splash -exit
 
-.PHONY: all model model-bad synth floorplan scan pdn place picture early check check-bad cts route eco gds gds-repeat clock-arrivals final-picture doc-pictures handoff signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
+.PHONY: all model model-bad synth floorplan scan pdn spares place picture early check check-bad cts route eco gds gds-repeat clock-arrivals final-picture doc-pictures handoff signoff own-checks ci ci-flow equiv check-route-bad versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture
@@ -102,11 +102,30 @@ $(STAMPS)/pdn: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl flow/settings.tcl FORCE
 $(BUILD)/pdn/$(TOP).odb: $(STAMPS)/pdn
 	$(call step,pdn,DB_IN=$(BUILD)/scan/$(TOP).odb DB_OUT=$@ $(LAYOUT) flow/pdn.tcl)
 
-$(STAMPS)/place: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/global_place: $(BUILD)/pdn/$(TOP).odb flow/global_place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(THREADS) $(SLOW_LIBS))
+
+$(BUILD)/global_place/$(TOP).odb: $(STAMPS)/global_place
+	$(call step,global_place,DB_IN=$(BUILD)/pdn/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/global_place \
+		DB_OUT=$@ $(LAYOUT) flow/global_place.tcl)
+
+# Spare islands on the global placement, with their record
+spares: $(BUILD)/spares/$(TOP).odb
+
+$(STAMPS)/spares: $(BUILD)/global_place/$(TOP).odb flow/spares.tcl flow/settings.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(BUILD)/spares/$(TOP).odb: $(STAMPS)/spares
+	$(call step,spares,DB_IN=$(BUILD)/global_place/$(TOP).odb SPARES_OUT=$(BUILD)/spares/spares.tsv \
+		ISLANDS_OUT=$(BUILD)/spares/islands.tsv DB_OUT=$@ $(LAYOUT) flow/spares.tcl)
+
+$(BUILD)/spares/spares.tsv $(BUILD)/spares/islands.tsv: $(BUILD)/spares/$(TOP).odb ;
+
+$(STAMPS)/place: $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS))
 
 $(BUILD)/place/$(TOP).def: $(STAMPS)/place
-	$(call step,place,DB_IN=$(BUILD)/pdn/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/place \
+	$(call step,place,DB_IN=$(BUILD)/spares/$(TOP).odb SDC=$(SDC_FUNC) REPORTS=$(BUILD)/place \
 		DB_OUT=$(BUILD)/place/$(TOP).odb DEF_OUT=$@ $(LAYOUT) flow/place.tcl)
 
 cts: $(BUILD)/cts/$(TOP).odb
@@ -265,7 +284,7 @@ HANDOFF_SDCS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF)/$(TOP)_$(view).sdc
 # The committed views (views/, compared by sign-off's [[rebuilt]]) and all views
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF_MODELS)
 HANDOFF_FILES = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
-	$(HANDOFF_MODELS) $(HANDOFF)/vt_report.rst
+	$(HANDOFF_MODELS) $(HANDOFF)/vt_report.rst $(HANDOFF)/spares.tsv
 HANDOFF_READ_BACK = $(PYTHON3) scripts/handoff_check.py --top $(TOP) --tech-lef $(TECH_LEF) \
 	--lefs $(CELL_LEFS) $(MACRO_LEFS) --libs-slow $(handoff_libs_slow) --libs-typical $(handoff_libs_typical) \
 	--libs-fast $(handoff_libs_fast) --supply-layer M9
@@ -311,6 +330,11 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 	cp $< $@
 
 $(HANDOFF)/vt_report.rst: $(VT_REPORT)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The table of spare islands, generated from the final layout
+$(HANDOFF)/spares.tsv: $(SPARE_TABLE)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -393,7 +417,7 @@ signoff: gds final-picture handoff-views
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff handoff-check-bad || status=1; exit $$status
 
-own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad
+own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix spare-check gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
 # constraints and taps of the placed layout, and the own checks on bad inputs

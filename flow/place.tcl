@@ -1,4 +1,4 @@
-# Placement with timing repair
+# Placement repair and legalization, after the global placement and the spare cells
 
 source flow/settings.tcl
 
@@ -10,22 +10,6 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set_dont_use $place(dont_use)
-
-# Every switching port gets its own buffer
-buffer_ports -inputs -outputs
-
-global_placement -timing_driven -density $place(density) -random_seed $place(seed)
-
-# Scan chains by location, and a buffer at each scan input, which the port
-# buffering skipped for having no load or a constant
-source flow/scan_stitch.tcl
-set scan_inputs {scan_en scan_mode}
-for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-    lappend scan_inputs "scan_in\[$chain\]"
-}
-foreach port $scan_inputs {
-    insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $place(port_buffer)
-}
 
 # Slew, load and fanout. The scan enable reaches every flop, and the repair
 # leaves a net under case analysis alone, so the constant is lifted while it runs.

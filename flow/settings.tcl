@@ -51,6 +51,37 @@ set pdn(macro_m5) {width 0.12 spacing 0.072 pitch 2.4 offset 1.2}
 set pdn(cut_pitch) 0.114
 set pdn(stack_rows) 4
 
+# Spare cells, in islands placed after global placement and fixed from then
+# on. One island holds the cells below, all RVT, and a tie-low cell that
+# ties every input of the island, flop clocks included.
+set spares(prefix) spare
+set spares(island) {
+    SDFHx1_ASAP7_75t_R 2
+    NAND2x1_ASAP7_75t_R 1
+    NOR2x1_ASAP7_75t_R 1
+    AND2x2_ASAP7_75t_R 1
+    OR2x2_ASAP7_75t_R 1
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R 1
+    BUFx2_ASAP7_75t_R 1
+    INVx1_ASAP7_75t_R 1
+    TIEHIx1_ASAP7_75t_R 1
+}
+set spares(tie) TIELOx1_ASAP7_75t_R
+set spares(rows) 3
+# Every logic cell must have every cell of an island within this Manhattan
+# distance in um. The cover is planned on 1 um bins of the placeable area,
+# so a cell's centre may lie up to the margin from its bin's.
+set spares(reach) 25.0
+set spares(margin) 1.0
+# Islands first beside the units that hold most of the control logic, then
+# wherever the cover needs one
+set spares(units) {u_apb u_errlog u_check u_issue}
+# Candidate centres on this grid in um, and at least this far from a macro's halo
+set spares(grid) 2.0
+set spares(clearance) 1.5
+
 # Placement
 set place(density) 0.70
 set place(seed) 1
@@ -99,8 +130,11 @@ set recover(hold_guard) 5
 # stage times func alone, and one pin reached 1% more slew in shift than in
 # func, over the cells' limit.
 set recover(max_slew) 288
-# Left alone besides clock network cells, taps, fillers and macros
-set recover(keep) {u_reset_sync_*}
+# Left alone besides clock network cells, taps, fillers and macros: the
+# reset synchronizers, the spares, and the output port buffers. The placer
+# put the buffer of out_valid 110 um from its pin, and at LVT its slew there
+# was over the check's limit.
+set recover(keep) {u_reset_sync_* spare_* output*}
 # Growth of a cell's delay when it moves up to the class, with the slower
 # slew it hands on: the slow libraries give 19% from SLVT to LVT and 27%
 # from LVT to RVT for the cell alone
