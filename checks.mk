@@ -1,4 +1,4 @@
-# Project checks beside sign-off: scan shift, control outputs after reset, Vt mix
+# Project checks beside sign-off: scan shift, control outputs after reset, Vt mix, spare cells
 
 include tools/sim.mk
 
@@ -137,13 +137,14 @@ VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 VT_REPORT_CLOSED_LABEL ?= commit $(VT_REPORT_COMMIT), make eco ($(BUILD)/eco)
 VT_REPORT_RECOVERED_LABEL ?= commit $(VT_REPORT_COMMIT), make recover ($(BUILD)/recover)
 VT_REPORT_RUN = $(PYTHON3) scripts/vt_report.py --lef $(CELL_LEFS) --liberty $(TYPICAL_LIBS) \
-	--macro-lef $(MACRO_LEFS) --macro-liberty $(MACRO_LIBS) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN)
+	--macro-lef $(MACRO_LEFS) --macro-liberty $(MACRO_LIBS) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN) \
+	--spares 'spare_*'
 
 .PHONY: vt-report vt-report-bad
 
 vt-report: $(BUILD)/eco/$(TOP).def $(BUILD)/recover/$(TOP).def
 	$(VT_REPORT_RUN) --closed-def $(BUILD)/eco/$(TOP).def --closed-label '$(VT_REPORT_CLOSED_LABEL)' \
-		--recovered-def $(BUILD)/recover/$(TOP).def --recovered-label '$(VT_REPORT_RECOVERED_LABEL)' --out runs/vt_report.rst
+		--recovered-def $(BUILD)/recover/$(TOP).def --recovered-label '$(VT_REPORT_RECOVERED_LABEL)' --out $(VT_REPORT)
 
 vt-report-bad:
 	@mkdir -p $(CHECKS)
@@ -155,3 +156,48 @@ vt-report-bad:
 	$(call expect_failure,vt-report-bad,$(CHECKS)/vt_report_bad.log, \
 		'^FAIL tests/cases/vt_report_bad.def: masters of no Vt class and no SRAM macro: BUFFER_OF_NO_KIT INVx1_ASAP7_75t_XL', \
 		^FAIL tests/cases/vt_report_bad.def: masters of no Vt class)
+
+# Spare islands held to their record: on the placed and the final layout,
+# and seen failing on two damaged copies of the placed one
+SPARE_RECORD = $(BUILD)/spares/spares.tsv
+SPARE_PLACED_DEF = $(BUILD)/place/$(TOP).def
+SPARE_CHECK = SETTINGS=flow/settings.tcl SPARES=$(SPARE_RECORD) $(CHECKER) scripts/check_spares.tcl
+SPARE_FLOATED = spare_05_sdfhx1_1/SI
+
+.PHONY: spare-check spare-check-bad spare-table
+
+spare-check:
+	@mkdir -p $(CHECKS)/spares
+	@status=0; for def in $(SPARE_PLACED_DEF) $(CHECK_DEF); do \
+		echo "$$def:"; DEF=$$def $(SPARE_CHECK) || status=1; done > $(CHECKS)/spares/check.log 2>&1; \
+	[ $$(grep -c '^SPARE CHECK PASS' $(CHECKS)/spares/check.log) -eq 2 ] || status=1; \
+	$(call verdict,spare-check,$(CHECKS)/spares/check.log,^SPARE CHECK PASS)
+
+# Island 05 removed, and one spare flop's scan input taken off its tie net.
+# Cells that only island 05 reached may fail the reach as well.
+spare-check-bad:
+	@rm -rf $(CHECKS)/spares_bad && mkdir -p $(CHECKS)/spares_bad
+	@$(PYTHON3) tests/cases/spare_damage.py --def $(SPARE_PLACED_DEF) --drop-island 05 \
+		--out $(CHECKS)/spares_bad/drop_island.def || { echo "spare-check-bad: FAIL, no bad DEF"; exit 1; }
+	@$(PYTHON3) tests/cases/spare_damage.py --def $(SPARE_PLACED_DEF) --float-input $(SPARE_FLOATED) \
+		--out $(CHECKS)/spares_bad/float_input.def || { echo "spare-check-bad: FAIL, no bad DEF"; exit 1; }
+	@status=0; DEF=$(CHECKS)/spares_bad/drop_island.def $(SPARE_CHECK) > $(CHECKS)/spares_bad/drop_island.log 2>&1 || status=1; \
+	$(call expect_failure,spare-check-bad/drop-island,$(CHECKS)/spares_bad/drop_island.log, \
+		'^FAIL layout: [0-9]* of [0-9]* spares of the record present spare_05_' \
+		'^FAIL layout: [0-9]* of [0-9]* islands whole 05 (0 of [0-9]* cells)$$' 'SPARE CHECK FAIL', \
+		^FAIL (layout: [0-9]+ of [0-9]+ (spares of the record present spare_05_|islands whole 05 )|reach: ))
+	@status=0; DEF=$(CHECKS)/spares_bad/float_input.def $(SPARE_CHECK) > $(CHECKS)/spares_bad/float_input.log 2>&1 || status=1; \
+	$(call expect_failure,spare-check-bad/float-input,$(CHECKS)/spares_bad/float_input.log, \
+		'^FAIL tied: .* $(SPARE_FLOATED) (no net)$$' 'SPARE CHECK FAIL: 1 failed', \
+		^FAIL tied: .* $(SPARE_FLOATED) \(no net\)$$)
+
+# Table of the final layout's islands, generated with scripts/spare_table.tcl
+SPARE_TABLE_DEF = $(FINAL).def
+SPARE_TABLE = $(BUILD)/spares/spare_table.tsv
+
+$(SPARE_TABLE): $(SPARE_TABLE_DEF) scripts/spare_table.tcl flow/settings.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	DEF=$(SPARE_TABLE_DEF) SETTINGS=flow/settings.tcl TABLE=$@ $(CHECKER) scripts/spare_table.tcl
+
+spare-table: $(SPARE_TABLE)

@@ -250,13 +250,29 @@ if {$start < 0 || $end < 0} {
     }
 }
 
-# Scan chains
+# Scan chains. Spare flops stay off them, their scan inputs on a tie cell's net.
+proc on_tie_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
 set open_inputs 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match spare_* [$inst getName]] && [on_tie_net [$inst findITerm SI]]} {
+        lappend spare_flops $inst
+    } elseif {[string match SDFH* $master]} {
         lappend scan_flops $inst
         if {[[$inst findITerm SI] getNet] eq "NULL"} {
             incr open_inputs
@@ -271,6 +287,7 @@ verdict [expr {[llength $strays] == 0}] "[llength $plain_flops] flops off the ch
 foreach name $plain_flops {
     puts "NOTE off the chains: $name"
 }
+puts "NOTE [llength $spare_flops] spare flops off the chains, their scan inputs on tie nets"
 
 proc clock_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {

@@ -2,6 +2,7 @@
 """Trace the scan chains of a gate netlist from scan_in to scan_out."""
 
 import argparse
+import fnmatch
 import sys
 
 from netlist import Netlist
@@ -19,6 +20,14 @@ def pass_kind(master):
 
 def is_scan_flop(master):
     return master.startswith("SDF")
+
+
+def is_spare_flop(netlist, name):
+    """A spare flop stays off the chains, its scan input on a tie cell's net."""
+    if not fnmatch.fnmatchcase(name, "spare_*"):
+        return False
+    driver = netlist.driver.get(netlist.pin(name, "SI"))
+    return driver is not None and netlist.master(driver[0]).startswith("TIE")
 
 
 def clock_source(netlist, net, cache):
@@ -166,6 +175,8 @@ def main():
 
     netlist = Netlist(arguments.netlist, arguments.lef)
     scan_flops = {name for name, (master, _) in netlist.instances.items() if is_scan_flop(master)}
+    spare_flops = {name for name in scan_flops if is_spare_flop(netlist, name)}
+    scan_flops -= spare_flops
     cache = {}
     failures = []
     rows = []
@@ -189,6 +200,7 @@ def main():
         inverts = "?" if parity is None else ("yes" if parity else "no")
         print(f"{chain:>5}  {clock or '?':<6} {length:>6}  {inverts}")
     print(f"scan flops: {len(scan_flops)}, on chains: {len(covered & scan_flops)}")
+    print(f"{len(spare_flops)} spare flops off the chains, their scan inputs on tie nets")
     for failure in failures:
         print(f"FAIL {failure}")
 

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Vt report of the layout points: the closed point of the ECO stage, the
-point after Vt recovery and, where given, a functional ECO on that point.
+"""Vt report of the layout points: the closed point of the ECO stage and the
+point after Vt recovery.
 
 For each point and each Vt class it counts the logic cells and their area and
 sums their leakage at the typical corner (TT), shares included; the SRAM
 macros come on a line of their own, their leakage marked as an estimate, and
-tap and filler cells are counted apart. It writes a reStructuredText file.
+tap and filler cells are counted apart. Spare cells are logic cells and count
+in the mix, and they are also shown alone. It writes a reStructuredText file.
 
 It fails, with a line that starts with FAIL and a nonzero exit, on a missing
 or unparsable input, on a master it cannot classify, and on a cell without a
@@ -13,6 +14,7 @@ leakage figure. The output is written only when nothing failed.
 """
 
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -121,12 +123,30 @@ def lef_macros(paths):
     return blocks
 
 
-def point_figures(def_path, areas, leakage, macros, failures):
+def spare_components(path, pattern):
+    """Count of each master among the components whose name matches a pattern."""
+    counts = {}
+    inside = False
+    with open(path) as source:
+        for line in source:
+            if not inside:
+                inside = re.match(r"\s*COMPONENTS\s+\d+\s*;", line) is not None
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+            if match and fnmatch.fnmatchcase(match.group(1), pattern):
+                counts[match.group(2)] = counts.get(match.group(2), 0) + 1
+    return counts
+
+
+def point_figures(def_path, spare_pattern, areas, leakage, macros, failures):
     """Counts, areas and leakage of one point, by kind and Vt class."""
     if not os.path.isfile(def_path):
         raise InputError(f"no DEF {def_path}")
     try:
         counts = def_components(def_path)
+        spare_counts = spare_components(def_path, spare_pattern)
     except (OSError, UnicodeDecodeError, ValueError) as error:
         raise InputError(f"cannot read DEF {def_path}: {error}") from error
     logic = {vt: {"cells": 0, "area": 0.0, "leakage": 0.0} for vt in VTS}
@@ -164,13 +184,26 @@ def point_figures(def_path, areas, leakage, macros, failures):
         row["cells"] += count
         row["area"] += count * areas[master]
         row["leakage"] += count * leakage[master]
+    spares = {vt: {"cells": 0, "area": 0.0, "leakage": 0.0} for vt in VTS}
+    for master, count in sorted(spare_counts.items()):
+        # A master without a Vt class, a size or a leakage figure has failed above
+        vt = vt_of(master)
+        if vt is None or master not in areas or master not in leakage:
+            continue
+        if PHYSICAL.match(master) or TAP.match(master):
+            failures.append(f"{def_path}: spare cells on {master}, which is no logic cell")
+            continue
+        row = spares[vt]
+        row["cells"] += count
+        row["area"] += count * areas[master]
+        row["leakage"] += count * leakage[master]
     if unknown:
         failures.append(f"{def_path}: masters of no Vt class and no SRAM macro: {' '.join(sorted(unknown))}")
     if no_area:
         failures.append(f"{def_path}: masters without a LEF size: {' '.join(sorted(no_area))}")
     if no_leakage:
         failures.append(f"{def_path}: cells without a typical leakage figure: {' '.join(sorted(no_leakage))}")
-    return {"logic": logic, "physical": physical, "sram": sram}
+    return {"logic": logic, "physical": physical, "sram": sram, "spares": spares}
 
 
 def number(value, digits=0):
@@ -243,7 +276,22 @@ def report(points, arguments):
                      f"at least {arguments.rvt_min:g}", "yes" if inside else "**no**"])
     lines += list_table(["Point", "SLVT (% of logic cells)", "Limit", "RVT (% of logic cells)", "Limit",
                          "Within"], rows)
-    lines += ["", "SRAM macros", "-----------", "",
+    lines += ["", "Spare cells", "-----------", "",
+              f"The spare cells (instances named ``{arguments.spares}``) are held for later metal-only changes."
+              " They are logic cells and are counted in the mix above, and each point's spares are shown alone"
+              " here.", ""]
+    for name, _, _, figures in points:
+        spares = figures["spares"]
+        cells = sum(row["cells"] for row in spares.values())
+        logic = sum(row["cells"] for row in figures["logic"].values())
+        lines += [f"Point {name}: {number(cells)} spare cells, {share(cells, logic):.2f}% of the logic cells.", ""]
+        rows = [[vt, number(spares[vt]["cells"]), number(spares[vt]["area"], 2), number(spares[vt]["leakage"], 3)]
+                for vt in VTS]
+        rows.append(["all", number(cells), number(sum(row["area"] for row in spares.values()), 2),
+                     number(sum(row["leakage"] for row in spares.values()), 3)])
+        lines += list_table(["Vt", "Cells", "Area (um2)", "Leakage TT (uW)"], rows)
+        lines.append("")
+    lines += ["SRAM macros", "-----------", "",
               "The macros' models are typical-only abstracts: their leakage is the model's single figure, an"
               " estimate, and has no Vt class.", ""]
     rows = []
@@ -297,8 +345,7 @@ def main():
     parser.add_argument("--closed-label", required=True, help="commit and run of the closed point")
     parser.add_argument("--recovered-def", required=True, help="DEF of the point after Vt recovery")
     parser.add_argument("--recovered-label", required=True, help="commit and run of the recovered point")
-    parser.add_argument("--eco-def", help="DEF of a functional ECO on the recovered point")
-    parser.add_argument("--eco-label", help="commit and run of the ECO point")
+    parser.add_argument("--spares", required=True, help="pattern of the spare cells' instance names")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical (TT) cell Liberty files")
     parser.add_argument("--macro-lef", nargs="+", required=True, help="SRAM macro LEFs")
@@ -308,9 +355,7 @@ def main():
     parser.add_argument("--out", default="runs/vt_report.rst")
     arguments = parser.parse_args()
 
-    if (arguments.eco_def is None) != (arguments.eco_label is None):
-        raise InputError("an ECO point needs both its DEF and its label")
-    for label in (arguments.closed_label, arguments.recovered_label, arguments.eco_label or "ECO"):
+    for label in (arguments.closed_label, arguments.recovered_label):
         if not label.strip():
             raise InputError("empty label: name the commit and run of each point")
     areas = read_lefs(arguments.lef + arguments.macro_lef)
@@ -336,10 +381,9 @@ def main():
     points = []
     chosen = [("closed", arguments.closed_def, arguments.closed_label),
               ("recovered", arguments.recovered_def, arguments.recovered_label)]
-    if arguments.eco_def:
-        chosen.append(("release 1.1", arguments.eco_def, arguments.eco_label))
     for name, path, label in chosen:
-        points.append((name, label.strip(), path, point_figures(path, areas, leakage, macros, failures)))
+        points.append((name, label.strip(), path,
+                       point_figures(path, arguments.spares, areas, leakage, macros, failures)))
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -357,6 +401,7 @@ def main():
         power = sum(row["leakage"] for row in logic.values())
         print(f"{name}: {cells} logic cells, SLVT {share(logic['SLVT']['cells'], cells):.1f}%,"
               f" RVT {share(logic['RVT']['cells'], cells):.1f}%, {power:.2f} uW typical leakage;"
+              f" {sum(row['cells'] for row in figures['spares'].values())} of them spares;"
               f" {figures['sram']['cells']} SRAM macros, {figures['sram']['leakage']:.1f} uW (estimate)")
     print(f"wrote {arguments.out}")
     return 0
