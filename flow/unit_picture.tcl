@@ -1,4 +1,4 @@
-# Picture of the placement with the standard cells coloured by unit
+# Picture of the placement with the standard cells coloured by unit and the spare islands marked
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -34,6 +34,11 @@ foreach inst [$block getInsts] {
     }
     if {[$master isBlock]} {
         lappend macros $inst
+    }
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> island]} {
+        set box [$inst getBBox]
+        lappend island_points($island) [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        continue
     }
     lappend cells $inst
     foreach {unit group colour text pattern} $units {
@@ -126,6 +131,22 @@ foreach macro $macros {
     }
 }
 
+# Spare islands, a mark at the centre of each
+if {![array size island_points]} {
+    error "no spare islands in $::env(DEF)"
+}
+foreach island [array names island_points] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $island_points($island) {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set points [expr {[llength $island_points($island)] / 2}]
+    add_label -position [list [expr {$sum_x / $points / $dbu}] [expr {$sum_y / $points / $dbu}]] -color #ffffff -size 10 "\u25c6"
+}
+puts "spare islands marked: [array size island_points]"
+
 # Legend below the die, two rows of four
 set die [$block getDieArea]
 set left [expr {[$die xMin] / double($dbu)}]
@@ -145,6 +166,10 @@ foreach {unit group colour text pattern} $units {
     add_label -position [list [expr {$x + 16 * $pixel}] $y] -anchor "left center" -color #ffffff -size 9 $text
     incr entry
 }
+set x [expr {$left + (8 + 180 * ($entry % 4)) * $pixel}]
+set y [expr {$bottom - (16 + 18 * ($entry / 4)) * $pixel}]
+add_label -position [list $x $y] -anchor "left center" -color #ffffff -size 12 "\u25c6"
+add_label -position [list [expr {$x + 16 * $pixel}] $y] -anchor "left center" -color #ffffff -size 9 "Spare island"
 
 # Cells and macros without wires
 set options {}
