@@ -251,3 +251,51 @@ The guard band is that difference plus our aim for the sign-off margin:
    g = \Delta_{\text{extraction}} + m_{\text{aim}} = 14.5 + 10 \approx 25 \text{ ps}
 
 The ECO round repairs setup to 25 ps at the slow corner, and the recovery stage keeps every path of the functional mode at 25 ps or more there. Hold keeps 5 ps at the fast corner in both stages, the margin of the hold repairs, because hold differs little between the two extractions (at the closed point of commit 933cd93 the router read +7.4 ps and sign-off +7.1 ps). A path with the full extraction difference then keeps about 10 ps at sign-off, and the paths without long wires keep more. The settings of the flow hold the two margins (``eco(setup_margin)`` and ``recover(setup_guard)``).
+
+Spare cells
+-----------
+
+The layout carries islands of spare cells, so that a later fix can be made in the metal and via layers alone. Every logic cell has a whole island within 25 um (Manhattan distance, from the cell's centre to the centre of every cell of the island).
+
+The mix of an island follows the functional ECO of release 1.1, the change that added ``CTRL``. It took three scan flip-flops (one on ``pclk``) and 17 gates, most of them the address decode of ``0x008`` and a few AND and OR terms on existing registers. Written again in two-input cells, the same logic is about 23 gates: about 12 for the decode, two for the error response, two for the read data, six for the register's write and reset, and one for the checker's gate. One island therefore holds these cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Why
+   * - ``SDFHx1``
+     - 2
+     - the scan flip-flop that 82% of the design's registers use. The kit's scan flip-flops have no reset pin, and every register of the design takes its synchronous reset as a gate in front, so a spare register with reset is an ``SDFHx1`` with the island's ``AND2`` or ``NOR2``
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - decodes and general logic
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - enables, resets and terms added to an existing next state, as in release 1.1
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a 2:1 select or a term with one level fewer
+   * - ``XOR2x1``
+     - 1
+     - parity and compare bits, and a select written as ``q ^ (enable & (d ^ q))``
+   * - ``BUFx2``, ``INVx1``
+     - 1 each
+     - polarity and a longer wire
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for a changed input
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the island at 0
+
+So an island has 13 cells. The tie-low cell drives the island's net ``spare_NN_lo``, on which every input of the other 12 lies, the flip-flops' clock, data, scan enable and scan input included, so the flip-flops never switch. Every output is left open, the tie-high cell's too. Spare names are ``spare_NN_KIND_K`` (for example ``spare_07_nand2x1_0``) and the tie cell is ``spare_NN_tie``.
+
+The islands' number and places come from the floorplan and the global placement. An island of 13 cells takes three rows and about 2.1 um of each, so its cells lie within about 1.6 um of its centre. With 1 um more for a cell's place inside its bin, every bin of 1 um outside the macros' halos must have an island centre within 22.4 um. The spare stage (``make spares``, ``flow/spares.tcl``) first puts one island beside the centre of each of the units that hold most of the control logic, ``u_apb``, ``u_errlog``, ``u_check`` and ``u_issue``, at the candidate nearest the centre of the unit's cells on the global placement. It then covers the remaining bins: among candidate centres on a 2 um grid, at least 1.5 um clear of a macro's halo, it takes the one that reaches the most bins still uncovered, until none is left. In a group channel, whose cells lie within about 8 um of its middle, an island reaches about 14 um up and down the channel, so the islands of one channel stand about 22 to 28 um apart, in two staggered columns. The strips and the bands above and below the macros take the rest. Covering the whole placeable area rather than only the placed cells matters, because repair later puts cells where global placement left none: a first cover of the placed cells alone left two buffers on the lookup inputs 36 and 40 um from an island (run records, Spare cells).
+
+On the layout of release 1.2 this gives 80 islands, 1,040 cells, about 1.3% of the logic cells. Every logic cell has two whole islands (four flip-flops and 18 gates) within 40 um, and the median cell has four. Beside the APB registers, islands 00, 01 and 72 lie within 15 um of each other, so the APB part of a change like release 1.1's (a flip-flop on ``pclk`` and about 22 gates) finds 6 flip-flops and 27 gates there, and the checker's part (two flip-flops and a gate) finds island 02 beside ``u_check``.
+
+The stage places the islands after the scan chains are stitched, in rows around their centres, clear of the taps, and marks every spare fixed and dont_touch and the tie nets dont_touch. Repair, legalization, the clock tree, the ECO round and the Vt recovery then leave them as they are (the recovery lists ``spare_*`` among the cells that it keeps), so the same cells stand in the same places from placement to GDS. The spare flip-flops are on no scan chain and on no clock, so the scan and floorplan checks count them apart.
+
+All spares are RVT. They are counted in the Vt mix like any logic cell, and the Vt report also shows them apart. At 1,040 cells of about 79,600 they add about 1.3 points to the RVT share and 0.14 uW of leakage at the typical corner.
