@@ -244,13 +244,19 @@ Synthesis and every closing stage (repair after placement, clock tree, routing a
 
 The guard band covers the difference between the router's slack and sign-off's. Sign-off extracts the DEF with its own rules, which give long wires more capacitance than the router's estimate, so it reads the paths with long wires lower. The largest difference was measured in sign-off's fourth run (run records, Sign-off, section Fourth run), on the recovered layout of commit aaa71a9: the output gate's enable from ``out_ready`` had +10.4 ps at the router and -4.1 ps at sign-off, 14.5 ps apart, and a result slot of group 3 lost 12.1 ps. With sign-off's SPEF read into the router's session the two figures agreed within 1.3 ps, so the difference lies in the parasitics, not in the timer.
 
-The guard band is that difference plus our aim for the sign-off margin:
+The guard band is that difference plus our aim for the sign-off margin. Release 1.0 aimed at 10 ps:
 
 .. math::
 
    g = \Delta_{\text{extraction}} + m_{\text{aim}} = 14.5 + 10 \approx 25 \text{ ps}
 
-The ECO round repairs setup to 25 ps at the slow corner, and the recovery stage keeps every path of the functional mode at 25 ps or more there. Hold keeps 5 ps at the fast corner in both stages, the margin of the hold repairs, because hold differs little between the two extractions (at the closed point of commit 933cd93 the router read +7.4 ps and sign-off +7.1 ps). A path with the full extraction difference then keeps about 10 ps at sign-off, and the paths without long wires keep more. The settings of the flow hold the two margins (``eco(setup_margin)`` and ``recover(setup_guard)``).
+In release 1.2 the recovery brought many paths to exactly 25 ps at the router, and sign-off then read group 3's accumulate path (``lane_sum`` into ``accumulator`` and ``slot0``) at +9.9 ps, 15.1 ps lower, against +20.5 ps in release 1.1 (run records, Sign-off, section Release 1.2). The recovery's setup guard is now that difference plus the margin that release 1.1 had at sign-off:
+
+.. math::
+
+   g_{\text{recovery}} = 15.1 + 20 \approx 35 \text{ ps}
+
+The ECO round still repairs setup to 25 ps at the slow corner. There only the lookup inputs end below 30 ps, and their paths have short wires, so sign-off reads them close to the router. Hold keeps 5 ps at the fast corner in both stages, the margin of the hold repairs, because hold differs little between the two extractions (at the closed point of commit 933cd93 the router read +7.4 ps and sign-off +7.1 ps). The settings of the flow hold the margins (``eco(setup_margin)`` and ``recover(setup_guard)``).
 
 Spare cells
 -----------

@@ -124,7 +124,9 @@ set eco(setup_margin) 25
 # Vt recovery on the routed database of the ECO stage, times in ps. Cells move
 # up in Vt class, SLVT to LVT to RVT, in place, where every path through them
 # keeps the guard band: setup at the slow corner, hold at the fast one.
-set recover(setup_guard) 25
+# Sign-off read group 3's accumulate path 15.1 ps below the router, so the
+# setup guard is that difference and 20 ps more.
+set recover(setup_guard) 35
 set recover(hold_guard) 5
 # Slew limit of the swaps' check in ps, 90% of the cells' own 320 ps. The
 # stage times func alone, and one pin reached 1% more slew in shift than in
