@@ -22,6 +22,10 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - 70c7a07
      - seventh run, layout of commit 4aad7fd
      - checkout of commit c95269d, 75 minutes
+   * - 1.2
+     - named below after its release run
+     - eighth run, recovered layout of commit 919827c
+     - below
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -91,6 +95,24 @@ The release run rebuilt release 1.0.1 and then the ECO, and signed off both. Bot
    SIGNOFF PASS ebu_eco: 31 passed; not applicable: antenna, levels, faults
 
 These points stayed open in release 1.1. The functional patch was written by hand as a change of the old next states, because no tool derives one, and it rests on the equivalence proofs and the bench. The 104 fillers that gave way to the new cells are named in the ECO's own record and not in the ``[frozen]`` table, because sign-off's placement comparison passes over fillers and fails an entry that matches no change. The model's self-test had no case for ``CTRL``, and the checks seen failing on bad inputs ran on release 1.0.1, not again on the ECO.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new spin of the whole block, as before the next tapeout of its chip. ``CTRL`` is now part of the RTL, the model and the bench, which are byte for byte the patched copy of release 1.1, and no other line of them changed. ``eco/``, the ECO stage of release 1.1 and its sign-off configuration left the build, so ``make signoff`` and CI sign off and check one design again. The model's self-test gained a ``CTRL`` case.
+
+The layout gained 80 islands of spare cells for later metal-only changes, 1,040 cells in all (Implementation plan, section Spare cells). A new stage inserts them after global placement, which became a stage of its own, and they keep their places to the GDS. The spare check holds the placed and the final layout to the stage's record and to the 25 um reach, and the spare table goes into the hand-off. The run record of the spares compares the layout with and without them (run records, Spare cells).
+
+The spin went from synthesis of the merged RTL to GDS with the outline, pin map, floorplan and flow of release 1.1. Two settings changed on the way. The Vt recovery keeps the output port buffers, because the buffer of ``out_valid`` stood 110 um from its pin and broke the recovery's own slew check at LVT. Its setup guard rose from 25 to 35 ps, because sign-off read group 3's accumulate path 15.1 ps below the router, at +9.9 ps (Implementation plan, section Vt plan).
+
+The eighth whole sign-off run passed every check that applies on the recovered layout of commit 919827c (``--record``, 35 minutes). The spares needed no entry in the configuration:
+
+.. code-block:: text
+
+   setup_slack_ns=0.022293 hold_slack_ns=0.007506 power_mw=172.59
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Against release 1.1, setup at the slow corner rose from +20.5 to +22.3 ps and hold at the fast corner from +4.7 to +7.5 ps. The run records compare the other figures (Whole sign-off, section Eighth run). Releases 1.0.1 and 1.1 remain buildable from their release commits, c1645e8 and 70c7a07, as described below.
 
 Rebuilding a release
 --------------------

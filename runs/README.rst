@@ -311,6 +311,14 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - 37,558
+   * - whole sign-off, release 1.2, PASS
+     - 919827c
+     - +22.3
+     - 0
+     - +7.5
+     -
+     - 0
+     - 13,418 cells + 23,876 macros
 
 Records:
 

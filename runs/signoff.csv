@@ -1,19 +1,19 @@
 name,figure,value
 ebu,bench_latency_max_cycles,12
 ebu,bench_sustained_rows_per_cycle,1.955
-ebu,cell_area_um2,13454.7
+ebu,cell_area_um2,13417.8
 ebu,core_area_um2,56661
 ebu,die_area_um2,58785.9
-ebu,excepted_endpoints,122
+ebu,excepted_endpoints,126
 ebu,exceptions,12
-ebu,hold_slack_ns,0.004972
+ebu,hold_slack_ns,0.007506
 ebu,max_delays_ns,0.709
 ebu,period_ns,0.709
-ebu,power_mw,174.157
-ebu,setup_slack_ns,0.019335
-ebu,synth_cells,62973
-ebu,timed_endpoints,71831
-ebu,wire_length_um,892599
+ebu,power_mw,172.593
+ebu,setup_slack_ns,0.022293
+ebu,synth_cells,62991
+ebu,timed_endpoints,71843
+ebu,wire_length_um,879931
 ebu_eco,bench_latency_max_cycles,12
 ebu_eco,bench_sustained_rows_per_cycle,1.955
 ebu_eco,cell_area_um2,13457.6

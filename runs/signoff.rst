@@ -342,3 +342,59 @@ For release 1.1, ``make signoff`` ran once in a fresh clone of commit c95269d, w
    HANDOFF CHECK PASS
 
 The clone sat beside the locked files, so both lock items compared the limits, the RTL, the bench and the model with them. The recovered DEF of release 1.0.1, the ECO's DEF and both GDS files came out byte-identical to those of the main build, so every recorded figure of both configurations was within its tolerance (record 17 of 17 each), and the rebuilt check of release 1.1 found the committed LEF and six Liberty models equal to the ones just built. Every own check passed on both releases, and each check with a bad input failed it. The hand-off of release 1.1 carries the verdict of its own run, and its LEF, netlist, Liberty models and SPEF have the same sha256 as those of the main build.
+
+Eighth run: release 1.2, PASS
+-----------------------------
+
+Release 1.2 is signed off by ``signoff/ebu.toml`` again, one configuration for one design, with ``CTRL`` in the RTL and the 80 spare islands in the layout. The first look at its layout (``signoff run --only slack,electrical,clocks``, flow of commit 919827c with the recovery's setup guard still at 25 ps) passed, but read the slow corner's setup at +9.9 ps, on group 3's accumulate path (``u_group3.g_element[1].lane_sum[14]`` into ``accumulator[29]`` and ``slot0[29]``), which the recovery had left at exactly 25.0 ps in the router. That is 10.6 ps below release 1.1 and 15.1 ps below the router, more than the 14.5 ps that the guard band allowed for. The guard became 35 ps (Implementation plan, section Vt plan), and the whole run (recovered layout of commit 919827c, ``--record``, 35 minutes) then passed every check that applies:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   setup_slack_ns=0.022293 hold_slack_ns=0.007506 power_mw=172.59
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The spares needed no entry in the configuration. Structure passed with 80 tie-low cells driving 2,080 inputs and 1,040 open outputs, equivalence and the RTL comparison passed with 160 extra flip-flops whose clock is a constant, and LVS, power and IR drop passed with the islands in.
+
+.. list-table:: Release 1.1 (seventh run) against release 1.2 (eighth run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup, ``func``, slow / typical / fast (ps)
+     - +20.5 / +80.7 / +112.1
+     - +22.3 / +79.1 / +106.6
+   * - Hold, ``func``, fast / slow (ps)
+     - +4.7 / +29.1
+     - +7.5 / +24.3
+   * - Setup and hold, ``shift`` (ps)
+     - +73.8, +4.7
+     - +50.2, +7.5
+   * - Port register skew (ps)
+     - 23.2
+     - 24.0
+   * - Clock slew, typical (ps)
+     - 38.8
+     - 33.8
+   * - IR drop, ``VDD`` / ``VSS``
+     - 1.91% / 2.01%
+     - 1.95% / 1.71%
+   * - Power in the workload (mW)
+     - 174.2
+     - 172.6
+   * - Placed logic cells
+     - 79,438
+     - 79,571, of them 1,040 spares
+   * - Cell area (um2)
+     - 13,458
+     - 13,418
+
+The worst setup paths at the slow corner are now the lookup inputs (``lk_data[5]`` into the skid register, +22.3 ps, and ``lk_valid`` into ``write_index``, +24.5 ps), and the worst hold path at the fast corner is inside group 3's lane sums (+7.5 ps). The worst ``shift`` setup path (+50.2 ps) is the error log's snapshot into the APB count, which both clocks at 10 ns time as a path of one clock. DRC again ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only. The same two control mutants survive as in release 1.0.1 (Verification, section What is not covered).
