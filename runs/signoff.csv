@@ -14,18 +14,3 @@ ebu,setup_slack_ns,0.022293
 ebu,synth_cells,62991
 ebu,timed_endpoints,71843
 ebu,wire_length_um,879931
-ebu_eco,bench_latency_max_cycles,12
-ebu_eco,bench_sustained_rows_per_cycle,1.955
-ebu_eco,cell_area_um2,13457.6
-ebu_eco,core_area_um2,56661
-ebu_eco,die_area_um2,58785.9
-ebu_eco,excepted_endpoints,126
-ebu_eco,exceptions,12
-ebu_eco,hold_slack_ns,0.00473
-ebu_eco,max_delays_ns,0.709
-ebu_eco,period_ns,0.709
-ebu_eco,power_mw,174.163
-ebu_eco,setup_slack_ns,0.020508
-ebu_eco,synth_cells,62991
-ebu_eco,timed_endpoints,71843
-ebu_eco,wire_length_um,893201
