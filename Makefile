@@ -359,8 +359,9 @@ handoff-check: $(HANDOFF_CHECK)/passed
 # The read-back seen failing on a damaged copy of the views: a pin moved in
 # the LEF, a port misspelt in the typical shift SDC, a pin dropped from the
 # fast functional model, the arcs of scan_out[3] dropped from the slow shift
-# model, the slow delays of scan_out[0] put into the fast shift model, and a
-# capacitance changed in the typical SPEF
+# model, the slow delays of scan_out[0] put into the fast shift model, a
+# capacitance changed in the typical SPEF, and a register of the netlist
+# clocked from a spare island's tie net
 handoff-check-bad: $(HANDOFF_CHECK)/passed
 	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
 	$(PYTHON3) tests/cases/handoff_damage.py --folder $(HANDOFF) --top $(TOP) --out $(HANDOFF_CHECK)/bad/views
@@ -371,10 +372,10 @@ handoff-check-bad: $(HANDOFF_CHECK)/passed
 	@for expected in '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_shift_typical: while reading sdc' \
 		'^FAIL lib_func_fast: pins differ' '^FAIL models_func: ' '^FAIL lib_shift_slow: scan_out\[3\] has no clock-to-output arc' \
 		'^FAIL lib_shift: scan_out\[0\] clock-to-output' '^FAIL models_shift: the fast model' '^FAIL spef: the corners' \
-		'HANDOFF CHECK FAIL'; do \
+		'^FAIL netlist_func_slow: check_setup on ebu_func_slow.sdc: 1 register pins without a clock' 'HANDOFF CHECK FAIL'; do \
 		grep -q "$$expected" $(HANDOFF_CHECK)/bad/check.log || { echo "handoff-check-bad: FAIL, no line $$expected"; exit 1; }; done
 	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E \
-		'^FAIL (lef: pin lk_data\[5\] |netlist_shift_typical: |lib_func_fast: |models_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: )'; then \
+		'^FAIL (lef: pin lk_data\[5\] |netlist_shift_typical: |lib_func_fast: |models_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: |netlist_(func|shift)_(slow|typical|fast): check_setup on ebu_(func|shift)_(slow|typical|fast).sdc: 1 register pins without a clock|netlist_func_(slow|typical|fast): (while reading spef: .*u_out.out_valid.* not connected to net|[0-9]+ loaded nets without parasitics in ebu_(slow|typical|fast).spef: spare_05_tie/L ))'; then \
 		echo "handoff-check-bad: FAIL, other failures than the damage's"; exit 1; fi
 	@echo "handoff-check-bad: PASS, the read-back fails the damaged copy"
 

@@ -107,11 +107,37 @@ if {$part eq "models"} {
     # functional paths untimed, as the committed SDC does.)
     begin constraints
     with_output_to_variable text {
-        check_setup -verbose -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
+        check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
+    }
+    # The spare flops' clock pins are on their island's tie-low net, so they
+    # are the only registers that may lack a clock
+    with_output_to_variable unclocked_text {
+        check_setup -verbose -no_clock
     }
     end constraints
     if {[string trim $text] ne ""} {
         fail "check_setup on [file tail $::env(SDC)]: [string range [string map {\n { / }} [string trim $text]] 0 400]"
+    }
+    set spare_clocks 0
+    set unclocked {}
+    foreach line [split $unclocked_text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning:*" $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+        if {[regexp {^spare_[0-9]+_sdfhx1_[0-9]+/CLK$} $name] && [llength $net] && [regexp {^spare_[0-9]+_lo$} [get_full_name $net]]} {
+            incr spare_clocks
+        } else {
+            lappend unclocked $name
+        }
+    }
+    if {[llength $unclocked]} {
+        fail "check_setup on [file tail $::env(SDC)]: [llength $unclocked] register pins without a clock, for example [lrange $unclocked 0 3]"
+    }
+    if {$spare_clocks} {
+        puts "FIGURE [file tail $::env(SDC)]: $spare_clocks spare flop clock pins on their tie nets, without a clock"
     }
 
     if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {

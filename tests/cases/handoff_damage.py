@@ -11,7 +11,9 @@ Six faults, each of which the read-back must find:
 - the shift model of the fast corner: the clock-to-output of scan_out[0]
   raised to about the slow corner's, as a session with both corners loaded
   can write it;
-- the typical SPEF: one capacitance changed, so it no longer equals the others.
+- the typical SPEF: one capacitance changed, so it no longer equals the others;
+- the netlist: the clock pin of u_out.out_valid moved onto the tie-low net of
+  spare island 05, so a functional register has no clock.
 The other files are links to the good ones.
 """
 
@@ -32,7 +34,7 @@ def main():
     if os.path.exists(args.out):
         shutil.rmtree(args.out)
     os.makedirs(args.out)
-    damaged = {f"{top}.lef", f"{top}_shift_typical.sdc", f"{top}_func_fast.lib", f"{top}_shift_slow.lib",
+    damaged = {f"{top}.v", f"{top}.lef", f"{top}_shift_typical.sdc", f"{top}_func_fast.lib", f"{top}_shift_slow.lib",
                f"{top}_shift_fast.lib", f"{top}_typical.spef"}
     for name in sorted(os.listdir(args.folder)):
         if name not in damaged:
@@ -105,6 +107,10 @@ def main():
             out.write(line)
     if not done:
         sys.exit("no damage done to the SPEF")
+
+    # The netlist: a functional register clocked from a spare tie net
+    rewrite(f"{top}.v", lambda text: re.sub(
+        r"(\\u_out\.out_valid\$_SDFF_PP0_\s+\(\.CLK\()[^)]+\)", r"\1spare_05_lo)", text, count=1))
     print(f"damaged copy in {args.out}: {', '.join(sorted(damaged))} changed, the rest linked")
     return 0
 
