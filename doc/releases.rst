@@ -23,9 +23,9 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - seventh run, layout of commit 4aad7fd
      - checkout of commit c95269d, 75 minutes
    * - 1.2
-     - named below after its release run
+     - the commit that records its release run, named in the README
      - eighth run, recovered layout of commit 919827c
-     - below
+     - checkout of commit 381a6c9, 42 minutes
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -112,11 +112,19 @@ The eighth whole sign-off run passed every check that applies on the recovered l
    setup_slack_ns=0.022293 hold_slack_ns=0.007506 power_mw=172.59
    SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Against release 1.1, setup at the slow corner rose from +20.5 to +22.3 ps and hold at the fast corner from +4.7 to +7.5 ps. The run records compare the other figures (Whole sign-off, section Eighth run). Releases 1.0.1 and 1.1 remain buildable from their release commits, c1645e8 and 70c7a07, as described below.
+Against release 1.1, setup at the slow corner rose from +20.5 to +22.3 ps and hold at the fast corner from +4.7 to +7.5 ps. The run records compare the other figures (Whole sign-off, section Eighth run). The release run, ``make signoff`` in a clean clone of commit 381a6c9, rebuilt the same DEF and GDS byte for byte and signed them off with the release bars and the lock compared. The own checks and the hand-off read-back passed, and each failed on its bad input:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Releases 1.0.1 and 1.1 remain buildable from their release commits, c1645e8 and 70c7a07, as described below.
 
 Rebuilding a release
 --------------------
 
 An earlier release is rebuilt from a clean checkout of its release commit with an empty build folder, by ``make signoff``. This runs synthesis, every layout stage, the GDS, the whole sign-off with the release bars, the own checks and the hand-off views, whose manifest carries the verdict line. Each release run above was such a rebuild, made from the checkout named in the table. The views are written to ``build/ebu/handoff/``.
+
+Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold release 1.2's RTL, model and bench. In such a checkout a rebuild of release 1.0.1 or 1.1 fails that one item by design, and the rest of the run is judged as before. No earlier release was rebuilt during release 1.2.
 
 At release 1.1, ``make signoff`` first rebuilds release 1.0.1 and then its ECO. It applies the patches in ``eco/`` to a copy in ``build/ebu_eco/src`` (the ``patch`` program must be installed), synthesizes the copy, runs the ECO on the recovered database of release 1.0.1 and signs off both. The views of release 1.1 are then written to ``build/ebu_eco/handoff/``, beside those of release 1.0.1 in ``build/ebu/handoff/``.

@@ -398,3 +398,17 @@ The spares needed no entry in the configuration. Structure passed with 80 tie-lo
      - 13,418
 
 The worst setup paths at the slow corner are now the lookup inputs (``lk_data[5]`` into the skid register, +22.3 ps, and ``lk_valid`` into ``write_index``, +24.5 ps), and the worst hold path at the fast corner is inside group 3's lane sums (+7.5 ps). The worst ``shift`` setup path (+50.2 ps) is the error log's snapshot into the APB count, which both clocks at 10 ns time as a path of one clock. DRC again ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only. The same two control mutants survive as in release 1.0.1 (Verification, section What is not covered).
+
+Release run of 1.2
+------------------
+
+``make signoff`` ran in a clean clone of commit 381a6c9, with an empty build folder and HOME and a bare environment, and exited 0 in 42 minutes. It rebuilt the block from synthesis through the spare stage to GDS, and the recovered DEF and the GDS came out byte for byte equal to those of the main build (GDS ``cf94ae50c1fe6f71``). Sign-off ran with the release bars, compared the lock and the committed views, and found every recorded figure within its tolerance:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      7 of 7 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks then passed, the spare check on the placed and the final layout among them, the GDS repeat gave the same bytes twice, and every check failed on its bad input (spare-check-bad on the deleted island and on the floating input). The hand-off views were built into ``build/ebu/handoff/`` with ``spares.tsv``, read back in fresh sessions (``HANDOFF CHECK PASS``, and its damaged copy failed), and ``manifest.tsv`` lists 20 files with the commit and the verdict line above.

@@ -8,7 +8,7 @@ The final placement of release 1.2, coloured by unit, with its 80 spare islands 
 
 ## Status
 
-**Release 1.2: signed off at the block level (SIGNOFF PASS), release commit named in [doc/releases.rst](doc/releases.rst) once its release run has passed.** Release 1.2 is an all-layer spin with the `CTRL` register of release 1.1 in the RTL and 80 islands of spare cells for later metal-only changes. The whole sign-off (`signoff run signoff/ebu.toml`, both modes, three corners, `--record`) passed on the recovered layout of commit 919827c with `SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record` (run records, Whole sign-off, Eighth run). The figures below come from that run and from the own checks on the same layout; the later commits change documents and checks only.
+**Release 1.2 is signed off at the block level (SIGNOFF PASS); its release commit is the one titled "Release 1.2", and the commits after it change this README only.** Release 1.2 is an all-layer spin with the `CTRL` register of release 1.1 in the RTL and 80 islands of spare cells for later metal-only changes. The whole sign-off (`signoff run signoff/ebu.toml`, both modes, three corners, `--record`) passed on the recovered layout of commit 919827c with `SIGNOFF PASS ebu: 29 passed`. `make signoff` then ran from a clean checkout of commit 381a6c9 with an empty build folder, in 42 minutes: the same layout byte for byte, `SIGNOFF PASS ebu: 30 passed` with the release bars, the lock compared and every recorded figure within tolerance, and all own checks, the GDS repeat and the hand-off read-back passed (runs/signoff.rst, sections Eighth run and Release run of 1.2). The figures below come from those runs and from the own checks on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,4 +58,6 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's function checks (`--only lock,design,bench,coverage,mutants`), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-test and the scan, reset, Vt and spare checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off with the release bars, the own checks, and the hand-off views into `build/ebu/handoff/` with their read-back and manifest. Stages run one at a time with `make synth`, `global_place`, `spares`, `place`, `cts`, `route`, `eco`, `recover` and `gds`, each redone only when the content of its inputs changes.
+It runs sign-off's function checks (`--only lock,design,bench,coverage,mutants`), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-test and the scan, reset, Vt and spare checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off with the release bars, the own checks, and the hand-off views into `build/ebu/handoff/` with their read-back and manifest. Stages run one at a time with `make synth`, `spares`, `place`, `cts`, `route`, `eco`, `recover` and `gds`, each from the database of the one before and redone only when the content of its inputs changes.
+
+Releases 1.0.1 and 1.1 are rebuilt from their release commits, c1645e8 and 70c7a07: a clean checkout of the commit with an empty `build/`, then `make signoff` ([doc/releases.rst](doc/releases.rst), section Rebuilding a release).
