@@ -23,7 +23,7 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - seventh run, layout of commit 4aad7fd
      - checkout of commit c95269d, 75 minutes
    * - 1.2
-     - the commit that records its release run, named in the README
+     - 800d6dc
      - eighth run, recovered layout of commit 919827c
      - checkout of commit 381a6c9, 42 minutes
 

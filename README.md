@@ -8,7 +8,7 @@ The final placement of release 1.2, coloured by unit, with its 80 spare islands 
 
 ## Status
 
-**Release 1.2 is signed off at the block level (SIGNOFF PASS); its release commit is the one titled "Release 1.2", and the commits after it change this README only.** Release 1.2 is an all-layer spin with the `CTRL` register of release 1.1 in the RTL and 80 islands of spare cells for later metal-only changes. The whole sign-off (`signoff run signoff/ebu.toml`, both modes, three corners, `--record`) passed on the recovered layout of commit 919827c with `SIGNOFF PASS ebu: 29 passed`. `make signoff` then ran from a clean checkout of commit 381a6c9 with an empty build folder, in 42 minutes: the same layout byte for byte, `SIGNOFF PASS ebu: 30 passed` with the release bars, the lock compared and every recorded figure within tolerance, and all own checks, the GDS repeat and the hand-off read-back passed (runs/signoff.rst, sections Eighth run and Release run of 1.2). The figures below come from those runs and from the own checks on the same layout.
+**Release 1.2 is signed off at the block level (SIGNOFF PASS); its release commit is 800d6dc, and the commits after it change documents only.** Release 1.2 is an all-layer spin with the `CTRL` register of release 1.1 in the RTL and 80 islands of spare cells for later metal-only changes. The whole sign-off (`signoff run signoff/ebu.toml`, both modes, three corners, `--record`) passed on the recovered layout of commit 919827c with `SIGNOFF PASS ebu: 29 passed`. `make signoff` then ran from a clean checkout of commit 381a6c9 with an empty build folder, in 42 minutes: the same layout byte for byte, `SIGNOFF PASS ebu: 30 passed` with the release bars, the lock compared and every recorded figure within tolerance, and all own checks, the GDS repeat and the hand-off read-back passed (runs/signoff.rst, sections Eighth run and Release run of 1.2). The figures below come from those runs and from the own checks on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
