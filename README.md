@@ -12,7 +12,7 @@ The final placement of release 1.2, coloured by unit, with its 80 spare islands 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, `func` | 709 ps (1.41 GHz); release 1.1 less 5 ps at most | setup +22.3 ps at the slow corner, +79.1 ps typical, +106.6 ps fast; hold +7.5 ps at the fast corner (release 1.1: +20.5, +4.7) | sign-off, 919827c |
+| Clock `clk`, `func` | 709 ps (1.41 GHz); slack at most 5 ps below release 1.1's | setup +22.3 ps at the slow corner, +79.1 ps typical, +106.6 ps fast; hold +7.5 ps at the fast corner (release 1.1: +20.5, +4.7) | sign-off, 919827c |
 | Clock `pclk` | 5 ns | met | sign-off, 919827c |
 | Scan shift (`shift` mode) | 10 ns | setup +50.2 ps, hold +7.5 ps | sign-off, 919827c |
 | Sustained throughput | at least 1.7 rows per cycle | 1.955 | bench, workload run |
