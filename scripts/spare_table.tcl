@@ -40,9 +40,27 @@ proc um {value} {
     format %.3f [expr {$value / (2.0 * $::dbu)}]
 }
 
-# Spares by island, and logic cells with their unit
+# Unit of a cell by its name: the first level of the hierarchy, the top's
+# own registers, or the clock tree
+proc unit_in_name {name} {
+    if {[string first . $name] > 0} {
+        return [lindex [split $name .] 0]
+    }
+    if {[regexp {^(address|lane|row)_} $name]} {
+        return top
+    }
+    if {[string match clkbuf_* $name]} {
+        return clock
+    }
+    return ""
+}
+
+# Spares by island, the cells that take part in the unit walk, and the
+# logic cells that the table counts
 set islands [dict create]
-set logic {}
+set cells {}
+set named {}
+set logic_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -50,14 +68,75 @@ foreach inst [$block getInsts] {
         dict lappend islands $island $inst
         continue
     }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+    }
+    lappend cells $inst
+    set unit [unit_in_name $name]
+    if {$unit ne ""} {
+        set unit_of([$inst getId]) $unit
+        lappend named $inst
+    }
     if {[$master isBlock] || ![string match CORE* [$master getType]] ||
         [$inst getPlacementStatus] in {NONE UNPLACED} ||
         [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] ||
         [string match DECAP* [$master getName]]} {
         continue
     }
-    set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
-    lappend logic [list $unit {*}[centre $inst]]
+    lappend logic_insts $inst
+}
+
+# Walk the nets from the pins of one direction to the cells without a unit
+# on their other end, nearest first, and give those cells the same unit.
+# This is the rule of the unit picture, so the table and the picture agree.
+proc spread {queue direction} {
+    upvar unit_of unit_of
+    array set seen {}
+    while {[llength $queue] > 0} {
+        set next {}
+        foreach inst $queue {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm getIoType] ne $direction || [info exists seen([$net getId])]} {
+                    continue
+                }
+                set seen([$net getId]) 1
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[$other getIoType] ne $direction && ![info exists unit_of([$cell getId])]} {
+                        set unit_of([$cell getId]) $unit_of([$inst getId])
+                        lappend next $cell
+                    }
+                }
+            }
+        }
+        set queue $next
+    }
+}
+
+# Flat names of synthesis and repair take the unit of the cells they drive,
+# and failing that, of their driver. A cell that reaches no named cell
+# either way stays under top.
+spread $named INPUT
+set known {}
+foreach inst $cells {
+    if {[info exists unit_of([$inst getId])]} {
+        lappend known $inst
+    }
+}
+spread $known OUTPUT
+set logic {}
+set walked 0
+set unattributed 0
+foreach inst $logic_insts {
+    set id [$inst getId]
+    if {![info exists unit_of($id)]} {
+        set unit_of($id) top
+        incr unattributed
+    } elseif {[unit_in_name [$inst getName]] eq ""} {
+        incr walked
+    }
+    lappend logic [list $unit_of($id) {*}[centre $inst]]
 }
 if {[dict size $islands] == 0} {
     give_up "no ${prefix}_NN_* instances in $::env(DEF)"
@@ -156,7 +235,9 @@ proc tree_cells {port} {
 
 set clocks {clk pclk}
 foreach clock $clocks {
-    set tree($clock) [lmap inst [lsort -unique [tree_cells $clock]] {list [$inst getName] {*}[centre $inst]}]
+    set tree($clock) [lmap name [lsort -unique [lmap inst [tree_cells $clock] {$inst getName}]] {
+        list $name {*}[centre [$block findInst $name]]
+    }]
     if {![llength $tree($clock)]} {
         lappend failures "no cell of the $clock tree: port $clock drives no buffer, inverter or clock gate"
     }
@@ -205,3 +286,4 @@ foreach row $rows {
 }
 close $handle
 puts "spare table: [llength $rows] islands, [llength $tree(clk)] clk and [llength $tree(pclk)] pclk tree cells, written to $::env(TABLE)"
+puts "units: [llength $logic] logic cells, [expr {[llength $logic] - $walked - $unattributed}] by name, $walked by the cells they drive or their driver, $unattributed under top with no named cell reached"
