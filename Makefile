@@ -29,6 +29,7 @@ MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 
 include tools/tools.mk
+include eco.mk
 include checks.mk
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
@@ -238,6 +239,24 @@ $(BUILD)/clock/arrivals_fast.txt: $(BUILD)/recover/$(TOP).def scripts/clock_arri
 		$(LAYOUT) scripts/clock_arrivals.tcl)
 	@sed -n '/^corner/,$$p' $(LOGS)/clock_arrivals_fast.log > $@
 
+# Slew at every SRAM input of the final layout at each corner, each in a
+# session of its own. The macros' tables end at 227 ps, which some pins pass,
+# so a layout that follows another is held to be no slower at any pin than
+# the tables in SRAM_SLEW_COMPARE.
+SRAM_SLEW_CORNERS = slow typical fast
+SRAM_SLEW = $(foreach corner,$(SRAM_SLEW_CORNERS),$(BUILD)/sram_slew/sram_slew_$(corner).tsv)
+SRAM_SLEW_COMPARE =
+
+.PHONY: sram-slew
+
+$(SRAM_SLEW): $(BUILD)/sram_slew/sram_slew_%.tsv: $(FINAL).def scripts/sram_slew.tcl
+	$(call step,sram_slew_$*,CORNER=$* LIBS="$(handoff_libs_$*)" DB_IN=$(FINAL).odb SDC=$(SDC_FUNC) TABLE=$@.new \
+		COMPARE=$(if $(SRAM_SLEW_COMPARE),$(SRAM_SLEW_COMPARE)/sram_slew_$*.tsv) $(LAYOUT) scripts/sram_slew.tcl)
+	@grep -h '^SRAM SLEW' $(LOGS)/sram_slew_$*.log
+	@mv $@.new $@
+
+sram-slew: $(SRAM_SLEW)
+
 # Picture of the final layout
 final-picture: $(FINAL).png
 
@@ -412,20 +431,27 @@ SIGNOFF_LOG = build/$(TOP)-signoff.log
 # be open, and compares its figures with runs/signoff.csv. The hand-off
 # views follow, with the verdict in their manifest.
 SIGNOFF_FLAGS = --release
-signoff: gds final-picture handoff-views
+signoff: gds final-picture handoff-views eco-gds eco-views $(ECO_SYNTH)
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	cat $(SIGNOFF_LOG); \
+	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 || status=1; \
+	cat $(ECO_SIGNOFF_LOG); \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff handoff-check-bad || status=1; exit $$status
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) handoff handoff-check-bad || status=1; \
+	$(MAKE) eco-handoff || status=1; exit $$status
 
-own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix spare-check gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
+own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix spare-check sram-slew gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
 # constraints and taps of the placed layout, and the own checks on bad inputs
 ci: versions
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
+	$(MAKE) eco-source
+	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(ECO)-function
 	$(MAKE) recover
 	$(MAKE) own-checks equiv early
+	$(MAKE) eco-ci
 	@echo "CI PASS"
 
 # CI gates on the final routed database, after the ECO round and the Vt
@@ -442,7 +468,9 @@ ci-flow: $(FINAL).def
 	$(call step,check_floorplan,DEF=$< SETTINGS=flow/settings.tcl $(CHECKER) scripts/check_floorplan.tcl)
 	@grep -h '^FAIL\|^PENDING\|^NOTE' $(LOGS)/check_route_func.log $(LOGS)/check_route_shift.log || true
 
-equiv: $(FINAL).v
+EQUIV_NETLIST = $(FINAL).v
+
+equiv: $(EQUIV_NETLIST)
 	$(call step,equiv,$(call EQUIVALENCE,$(realpath $<)))
 
 # The route check seen failing on a damaged copy of the routed layout
@@ -462,6 +490,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) build/$(TOP)-early build/$(TOP)-function $(SIGNOFF_OUT)
+	rm -rf $(BUILD) build/$(TOP)-early build/$(TOP)-function $(SIGNOFF_OUT) $(ECO_BUILD) build/$(ECO)-early \
+		build/$(ECO)-function $(ECO_SIGNOFF_OUT)
 
 FORCE:

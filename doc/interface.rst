@@ -233,6 +233,8 @@ Lookups and fills take effect in port order, which is the order of their transfe
      - see Error log below
    * - A failed check and a write of ``ERR_CLEAR`` in the same ``pclk`` cycle
      - the clear acts first, so the failure stays in the log
+   * - A bag that fails its check while ``FORCE_MISMATCH`` applies to it
+     - it is one failure: ``out_error`` on beat 3 and one count, as for either cause alone
 
 Latency and throughput
 ----------------------
@@ -262,7 +264,7 @@ APB transfers have no wait states: ``apb_pready`` is high in every access phase,
    * - 0x008
      - ``CTRL``
      - read, write
-     - ``[0]`` ``CHECK_ENABLE``, 1 after an APB reset. Bits 31 to 1 read as zero and ignore writes
+     - ``[0]`` ``CHECK_ENABLE``, 1 after an APB reset. ``[1]`` ``FORCE_MISMATCH``, 0 after an APB reset (from release 1.2.1). Bits 31 to 2 read as zero and ignore writes
    * - 0x010
      - ``ERR_LOG``
      - read, clears
@@ -310,6 +312,15 @@ At the ports this means that a bag whose beat 3 is first valid up to ``W`` takes
 
 Software that changes the bit while bags are in flight must accept either value for the bags in that window. To be sure of the new value for a given bag, software writes ``CTRL`` before it sends the bag's last lookup.
 
+Forced mismatch
+---------------
+
+From release 1.2.1, ``FORCE_MISMATCH`` lets software test its error path in the field. While the core's copy of ``FORCE_MISMATCH`` is 1 and its copy of ``CHECK_ENABLE`` is 1, every bag is treated as a checksum mismatch. ``out_error`` is high on beat 3, the bag's tag enters the error log and its failure is counted exactly as for a real mismatch, and the pooled data are unchanged. The count saturates and the overflow flag is set by the same rules, and a forced failure and a write of ``ERR_CLEAR`` in the same ``pclk`` cycle act as in the table above. With ``CHECK_ENABLE`` at 0 the bit has no effect. A typical test writes ``CTRL`` with 3, sends a few bags, reads ``ERR_LOG`` and writes ``CTRL`` with 1 again.
+
+The core takes its copy through a two-stage ``clk`` synchronizer of its own, of the same scheme as ``CHECK_ENABLE``. Each bag uses both copies at the edge at which its check is decided, so the window table of Check enable holds for ``FORCE_MISMATCH`` too, with its limit of 3 ``clk`` periods after ``W``. The two copies are synchronized separately, so a bag decided inside the window of a write that changes both bits can take the new value of one and the old value of the other. Its flag is then that of the values it took. Only beat 3 carries the flag, so the four beats of one bag never disagree.
+
+An APB reset clears ``FORCE_MISMATCH`` at the first ``pclk`` edge after the one at which it takes effect, at the edge at which ``CTRL`` sets ``CHECK_ENABLE``, and with ``scan_mode`` high at the edge at which the reset takes effect. The core's copy follows within 3 ``clk`` periods, so bags decided after that are not forced, during the APB reset too. The core's copy has no reset, so a core reset alone leaves it alone and the first bags after that reset are forced if the bit is 1. After power-up the copy is unknown until 3 ``clk`` periods after the APB reset clears ``CTRL``.
+
 Resets
 ------
 
@@ -325,11 +336,11 @@ Each reset is synchronized into its own clock domain, assertion and release alik
    * - ``rst_n``
      - 64 ``clk`` periods and 8 ``pclk`` periods, both clocks running
      - ``lk_ready``, ``fill_ready`` and ``out_valid`` are low from the edge at which the reset takes effect. The APB side runs on and its log keeps its content
-     - the window, the fill skid, the pipeline, the result sets and the core's log are empty. The cache keeps its rows, and the core's copy of ``CHECK_ENABLE`` still follows ``CTRL``
+     - the window, the fill skid, the pipeline, the result sets and the core's log are empty. The cache keeps its rows, and the core's copies of ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` still follow ``CTRL``
    * - ``presetn``
      - 8 ``pclk`` periods, ``pclk`` running
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low from the edge at which the reset takes effect. The core pools on and keeps its failures in its own log
-     - the APB log is empty and ``CHECK_ENABLE`` is 1. Failures that the core holds are moved after the reset
+     - the APB log is empty, ``CHECK_ENABLE`` is 1 and ``FORCE_MISMATCH`` is 0. Failures that the core holds are moved after the reset
 
 The reset takes effect in the core at the third ``clk`` edge after ``rst_n`` falls, or at the fourth when the fall comes too close to an edge to be seen at the first. It ends in the same way three or four edges after ``rst_n`` rises. The same holds for ``presetn`` and ``pclk``. With ``scan_mode`` high, a reset takes effect at the first edge of its clock after its pin falls and ends at the last edge before the pin rises. The outputs that it holds low then fall as soon as the pin falls, between edges. A port takes no transfer at any edge after the one where its reset takes effect, up to and including the edge where the reset ends, and ready rises again one cycle after that at the earliest. A core reset discards every lookup and every bag that has not left completely, and it may cut a bag between beats. It discards each fill that has been taken but not yet written. A fill is written to all five macros of its bank at one edge, so each row is either entirely old or entirely new after the reset. Up to two fills in the fill skid and the one in the bank address stage may be lost this way. A fill taken at an edge before ``fill_ready`` falls is written unless it is among them.
 

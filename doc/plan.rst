@@ -305,3 +305,45 @@ On the layout of release 1.2 this gives 80 islands, 1,040 cells, about 1.3% of t
 The stage places the islands after the scan chains are stitched, in rows around their centres, clear of the taps, and marks every spare fixed and dont_touch and the tie nets dont_touch. Repair, legalization, the clock tree, the ECO round and the Vt recovery then leave them as they are (the recovery lists ``spare_*`` among the cells that it keeps), so the same cells stand in the same places from placement to GDS. The spare flip-flops are on no scan chain and on no clock, so the scan and floorplan checks count them apart.
 
 All spares are RVT. They are counted in the Vt mix like any logic cell, and the Vt report also shows them apart. At 1,040 cells of about 79,600 they add about 1.3 points to the RVT share and 0.14 uW of leakage at the typical corner.
+
+Metal-only ECO of release 1.2.1
+-------------------------------
+
+Release 1.2.1 adds ``FORCE_MISMATCH`` to ``CTRL`` (Interface specification, Forced mismatch) in the metal and via layers alone, on the recovered layout of release 1.2. The RTL, model and bench changes are patches in ``eco/`` that make applies to a copy, and the layout change is ``flow/eco_force.tcl`` (``make eco-force``). No cell is added, removed, moved or resized, fillers and taps included.
+
+The logic is three flip-flops and ten gates, written for the island's cells. The register has only ``QN``, so its next state is built on the inverted value::
+
+   write_n = NAND(write access, address is CTRL)
+   load_n  = OAI21(write_n, pwdata[1], apb running)      1 when reset or when a write loads 0
+   next    = AOI21(write_n, force_n, load_n)              clears in reset, loads on a write, else holds
+
+Read data bit 1 gains ``force & read select``, where the read select is the NOR of two existing nets (the NAND of read and APB running, and the inverted CTRL address) and an OR joins the old next state of ``prdata_q[1]``, which is zero at ``0x008``. An inverter gives ``force`` for the read term and the synchronizer. The synchronizer is two flip-flops with an inverter between them, as for ``CHECK_ENABLE``. At the checker, the compare result reaches the error registers of ``u_out`` as its inverse through an OR gate with the inverted ``CHECK_ENABLE`` copy, so an AND of the inverted result and the inverted ``FORCE_MISMATCH`` copy in front of that OR gate gives ``(mismatch | force) & enable``. ``apb_pwdata[1]``, unread until now, has no input buffer, and straight from the pin through two gates it missed hold by 1.5 ps at the fast corner on a first run, so the island's buffer takes it first.
+
+The stage finds the spares by query. For each part it takes the island nearest to the centroid of the cells of the start whose nets the part joins that still has every cell it needs, and it finds those nets from the registers of release 1.2 where it can (``prdata_q[1]``, the ``CHECK_ENABLE`` synchronizer) and by their names in the recovered database, checked by their drivers, for the flat APB decode. On release 1.2 it takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Island
+     - Spares
+     - Why
+   * - register, next state, read data, buffer and inverter
+     - 01 (the island beside ``u_errlog``, 12.8 um from the centroid)
+     - ``SDFHx1``, ``NAND2``, ``OAI21``, ``AOI21``, ``NOR2``, ``AND2``, ``OR2``, ``INV``, ``BUF``
+     - the APB decode and ``prdata_q`` lie 2 to 21 um from its cells, and the port pin of ``apb_pwdata[1]`` 27 um
+   * - synchronizer and the gate on the compare result
+     - 72 (a cover island at the south edge)
+     - two ``SDFHx1``, ``INV``, ``AND2``
+     - the OR gate that the compare result reaches lies 12.7 um away, beside the error registers of ``u_out``
+
+Each flip-flop joins a scan chain of its own clock and takes the clock leaf and scan enable of the flip-flop after it in the chain. The register goes into the ``pclk`` chain (63 to 64 flip-flops) after ``prdata_q[7]``, on ``clknet_leaf_1_pclk``, 2.4 um from its leaf buffer. The synchronizer's two stages go together, first stage first, into the nearest link of one of the shortest ``clk`` chains, chain 2 (1,091 to 1,093, the length of the longest chain) after ``snap_count_q[9]``, on ``clknet_leaf_49_clk``, 9 um from its leaf buffer.
+
+The change must touch 29 nets: the 13 that it makes, the two islands' tie nets, the seven existing nets that the new gates read or that lose a load (the write access, the CTRL address and its inverse, the APB running net, the read block, the old next state of ``prdata_q[1]`` and the inverted compare result), ``apb_pwdata[1]``, the two clock leaves, the two scan links that the new flip-flops split and their two scan enables. We allow a margin of 6 nets, a fifth, for neighbours that the router may rip up to clear a violation, so the ECO's goal is at most 35 rerouted nets.
+
+The checker's island 02, placed beside the centroid of ``u_check``'s cells in the group channel, was not the nearest one for this change, because the compare result is gated after its register, beside ``u_out`` at the south edge, some 100 um from ``u_check``'s registers. In the next spin the islands meant for a unit go beside the cells that a change of the unit most likely joins, the loads of its output registers, found from the global placement, rather than at the centroid of all its cells: for ``u_check`` at the error registers of ``u_out``, and for ``u_issue`` beside its grant and window registers' loads at the bank address stage.
+
+SRAM input slew in the next spin
+--------------------------------
+
+The fakeram models are characterized up to 227 ps of input transition, and the router sets no slew limit on the macro pins, because the models carry only a default limit that the timer does not apply to their inputs. On release 1.2 at the slow corner 218 SRAM input pins are above 227 ps, the worst ``addr_in[3]`` of bank 3 at 455 ps: one ``BUFx5`` drives all five bank-3 macros over 320 um of wire, 62 of its 87 fF, and the Vt recovery's swap of that buffer from SLVT to LVT added 14 ps. The next spin sets a design slew limit of 200 ps while ``repair_design`` runs in the placement, routing and ECO stages, as the recovery sets its own limit, and holds the recovered layout to 227 ps at every SRAM pin at the slow corner. A trial on placement estimates added 1,145 buffers on 903 nets (0.2% of the area) and brought every macro input to 117 ps or less. It was not routed or timed.

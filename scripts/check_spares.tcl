@@ -76,6 +76,33 @@ if {[dict size $record] == 0} {
 }
 verdict 1 "record $::env(SPARES): [dict size $record] spares in [dict size $record_islands] islands"
 
+# Spares that a metal-only ECO has taken, by the first column of its record.
+# They leave the tied and unloaded checks and must be wired in instead, and
+# their islands no longer count as whole.
+set used [dict create]
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+    if {![file isfile $::env(USED)]} {
+        give_up "no file $::env(USED)"
+    }
+    set handle [open $::env(USED)]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex [split [lindex $lines 0] \t] 0] ne "instance"} {
+        give_up "used spares $::env(USED) has no header line"
+    }
+    foreach line [lrange $lines 1 end] {
+        set name [lindex [split $line \t] 0]
+        if {![dict exists $record $name]} {
+            give_up "used spares $::env(USED) names $name, which is not in the record"
+        }
+        dict set used $name [lindex [dict get $record $name] 0]
+    }
+    if {[dict size $used] == 0} {
+        give_up "used spares $::env(USED) names no spare"
+    }
+    verdict 1 "used: [dict size $used] spares of islands [lsort -unique [dict values $used]] taken by the ECO"
+}
+
 # The mix of one island, as sorted master and count pairs
 set mix [dict create]
 dict for {master count} $spares(island) {
@@ -191,6 +218,8 @@ verdict [expr {[llength $loose] == 0}] "layout: every spare FIXED [examples $loo
 
 # Islands of the layout, with the mix and each cell's centre
 set short {}
+set partial {}
+set partial_islands [dict create]
 set islands [dict create]
 dict for {island names} $record_islands {
     set masters {}
@@ -203,7 +232,10 @@ dict for {island names} $record_islands {
             lappend centres [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
         }
     }
-    if {[mix_of $masters] ne $mix} {
+    if {[llength [lmap name $names {expr {[dict exists $used $name] ? $name : [continue]}}]]} {
+        lappend partial $island
+        dict set partial_islands $island $centres
+    } elseif {[mix_of $masters] ne $mix} {
         if {[llength $masters] == [llength $names]} {
             lappend short "$island (masters off the mix)"
         } else {
@@ -214,6 +246,9 @@ dict for {island names} $record_islands {
     }
 }
 verdict [expr {[llength $short] == 0}] "layout: [dict size $islands] of [dict size $record_islands] islands whole [examples $short]"
+if {[llength $partial]} {
+    puts "NOTE layout: islands [join $partial {, }] are no longer whole, by the ECO's record"
+}
 
 # Tie nets. Each island's tie cell drives its own net and nothing else does.
 # An island with none of its cells in the layout is reported above alone.
@@ -255,7 +290,7 @@ dict for {island names} $record_islands {
             if {$inst ne $tie} {
                 lappend tie_faults "[$net getName] (also driven by $pin)"
             }
-        } elseif {[$inst getName] ni $names} {
+        } elseif {[$inst getName] ni $names || [dict exists $used [$inst getName]]} {
             lappend stray_loads "[$net getName] ($pin)"
         }
     }
@@ -263,12 +298,48 @@ dict for {island names} $record_islands {
 }
 verdict [expr {[llength $tie_faults] == 0}] "tie nets: each of the $present islands present has its own, driven by its tie cell alone [examples $tie_faults]"
 
+# Used spares: every input off the tie nets and on a driven net, and the
+# output driving a load
+set wired {}
+set unwired {}
+dict for {name island} $used {
+    if {![dict exists $layout_spares $name]} {
+        continue
+    }
+    set inst [dict get $layout_spares $name]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set pin "$name/[$mterm getName]"
+        if {$net eq "NULL"} {
+            lappend unwired "$pin (no net)"
+        } elseif {[$mterm getIoType] eq "INPUT"} {
+            if {[regexp "^${prefix}_\\d+_lo\$" [$net getName]]} {
+                lappend unwired "$pin (on its tie net [$net getName])"
+            } elseif {![llength [$net getBTerms]] &&
+                ![llength [lmap other [$net getITerms] {expr {[[$other getMTerm] getIoType] eq "OUTPUT" ? $other : [continue]}}]]} {
+                lappend unwired "$pin (net [$net getName] has no driver)"
+            }
+        } elseif {![llength [$net getBTerms]] && [llength [$net getITerms]] < 2} {
+            lappend unwired "$pin (net [$net getName] has no load)"
+        }
+    }
+    lappend wired $name
+}
+if {[dict size $used]} {
+    verdict [expr {[llength $unwired] == 0 && [llength $wired] == [dict size $used]}] \
+        "used: [llength $wired] of [dict size $used] used spares present, every pin off the tie nets, driven and loaded [examples $unwired]"
+}
+
 # Tied inputs and open outputs, clock pins included
 set inputs 0
 set untied {}
 set driving {}
 dict for {name entry} $record {
-    if {![dict exists $layout_spares $name]} {
+    if {![dict exists $layout_spares $name] || [dict exists $used $name]} {
         continue
     }
     set inst [dict get $layout_spares $name]
@@ -303,11 +374,14 @@ verdict [expr {[llength $unloaded_faults] == 0}] "unloaded: no spare output driv
 # lies in the 3 by 3 bins around it.
 set reach [expr {round(2 * $spares(reach) * $dbu)}]
 set bins [dict create]
-dict for {island centres} $islands {
+dict for {island centres} [dict merge $islands $partial_islands] {
     set sums [lmap point $centres {expr {[lindex $point 0] + [lindex $point 1]}}]
     set differences [lmap point $centres {expr {[lindex $point 0] - [lindex $point 1]}}]
     set extremes($island) [list [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
         [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    if {[dict exists $partial_islands $island]} {
+        continue
+    }
     lassign [lindex $centres 0] x y
     dict lappend bins "[expr {$x / $reach}],[expr {$y / $reach}]" $island
 }
@@ -324,6 +398,7 @@ if {[llength $logic] == 0 || [dict size $islands] == 0} {
 } else {
     set worst_distance -1.0
     set beyond {}
+    set lost {}
     foreach cell $logic {
         lassign $cell name x y
         set bx [expr {$x / $reach}]
@@ -353,7 +428,13 @@ if {[llength $logic] == 0 || [dict size $islands] == 0} {
                     set best_distance $distance
                 }
             }
-            lappend beyond [format "%s at %.3f um from island %s" $name [expr {$best_distance / (2.0 * $dbu)}] $best]
+            set text [format "%s at %.3f um from island %s" $name [expr {$best_distance / (2.0 * $dbu)}] $best]
+            set before [tcl::mathfunc::min {*}[lmap island [dict keys $partial_islands] {farthest $island $x $y}] 1e18]
+            if {$before <= $reach} {
+                lappend lost $text
+            } else {
+                lappend beyond $text
+            }
         }
         if {$best_distance > $worst_distance} {
             set worst_distance $best_distance
@@ -361,9 +442,15 @@ if {[llength $logic] == 0 || [dict size $islands] == 0} {
             set worst_island $best
         }
     }
-    verdict [expr {[llength $beyond] == 0}] [format "reach: %d of %d logic cells with a whole island within %.1f um, of %d islands %s" \
-        [expr {[llength $logic] - [llength $beyond]}] [llength $logic] $spares(reach) [dict size $islands] [examples $beyond]]
+    set also [expr {[dict size $used] ? ", [llength $lost] more only with the ECO's" : ""}]
+    verdict [expr {[llength $beyond] == 0}] [format "reach: %d of %d logic cells with a whole island within %.1f um, of %d islands%s %s" \
+        [expr {[llength $logic] - [llength $beyond] - [llength $lost]}] [llength $logic] $spares(reach) [dict size $islands] \
+        $also [examples $beyond]]
     puts [format "NOTE reach: worst cell %s, %.3f um from island %s" $worst [expr {$worst_distance / (2.0 * $dbu)}] $worst_island]
+    # Cells that only an island of the ECO reached are listed, not failed
+    foreach text $lost {
+        puts "NOTE reach: lost by the ECO's islands, $text"
+    }
 }
 
 puts [expr {$failures ? "SPARE CHECK FAIL: $failures failed" : "SPARE CHECK PASS"}]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Vt report of the layout points: the closed point of the ECO stage and the
-point after Vt recovery.
+"""Vt report of the layout points: the closed point of the ECO stage, the
+point after Vt recovery and, where one is given, a metal-only ECO on that point.
 
 For each point and each Vt class it counts the logic cells and their area and
 sums their leakage at the typical corner (TT), shares included; the SRAM
@@ -279,7 +279,7 @@ def report(points, arguments):
     lines += ["", "Spare cells", "-----------", "",
               f"The spare cells (instances named ``{arguments.spares}``) are held for later metal-only changes."
               " They are logic cells and are counted in the mix above, and each point's spares are shown alone"
-              " here.", ""]
+              " here, those that a metal-only ECO wired in among them.", ""]
     for name, _, _, figures in points:
         spares = figures["spares"]
         cells = sum(row["cells"] for row in spares.values())
@@ -345,6 +345,8 @@ def main():
     parser.add_argument("--closed-label", required=True, help="commit and run of the closed point")
     parser.add_argument("--recovered-def", required=True, help="DEF of the point after Vt recovery")
     parser.add_argument("--recovered-label", required=True, help="commit and run of the recovered point")
+    parser.add_argument("--eco-def", help="DEF of a metal-only ECO on the recovered point")
+    parser.add_argument("--eco-label", help="release, commit and run of that ECO")
     parser.add_argument("--spares", required=True, help="pattern of the spare cells' instance names")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical (TT) cell Liberty files")
@@ -355,7 +357,9 @@ def main():
     parser.add_argument("--out", default="runs/vt_report.rst")
     arguments = parser.parse_args()
 
-    for label in (arguments.closed_label, arguments.recovered_label):
+    if bool(arguments.eco_def) != bool(arguments.eco_label):
+        raise InputError("an ECO point needs both --eco-def and --eco-label")
+    for label in (arguments.closed_label, arguments.recovered_label) + ((arguments.eco_label,) if arguments.eco_def else ()):
         if not label.strip():
             raise InputError("empty label: name the commit and run of each point")
     areas = read_lefs(arguments.lef + arguments.macro_lef)
@@ -381,6 +385,8 @@ def main():
     points = []
     chosen = [("closed", arguments.closed_def, arguments.closed_label),
               ("recovered", arguments.recovered_def, arguments.recovered_label)]
+    if arguments.eco_def:
+        chosen.append(("metal ECO", arguments.eco_def, arguments.eco_label))
     for name, path, label in chosen:
         points.append((name, label.strip(), path,
                        point_figures(path, arguments.spares, areas, leakage, macros, failures)))

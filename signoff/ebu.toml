@@ -12,18 +12,9 @@ synth = "build/ebu/synth/ebu.v"
 def = "build/ebu/$point/ebu.def"
 gds = "build/ebu/gds/ebu.gds"
 
-# Hand-off views committed in views/, built again before every sign-off run
-[[rebuilt]]
-committed = "views/ebu.lef"
-built = "build/ebu/handoff/ebu.lef"
-
-[[rebuilt]]
-committed = "views/ebu_func_*.lib"
-built = "build/ebu/handoff/ebu_func_*.lib"
-
-[[rebuilt]]
-committed = "views/ebu_shift_*.lib"
-built = "build/ebu/handoff/ebu_shift_*.lib"
+# The committed hand-off views in views/ are release 1.2.1's, so the ECO's
+# configuration compares them. Release 1.2's views are built and read back
+# by make signoff, and the release commit of 1.2 holds them.
 
 [[mode]]
 name = "func"
