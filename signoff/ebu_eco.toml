@@ -50,7 +50,7 @@ max = 0
 # The plan's count of nets that the change must touch, plus its margin
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 35
 
 [[mode]]
 name = "func"
