@@ -107,6 +107,29 @@ $(ECO_EQUIV_NETLIST): $(ECO_FINAL).v $(ECO_USED) $(ECO_SYNTH) scripts/eco_names.
 eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SOURCE)/sources.sha256
 	$(ECO_MAKE) RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_EQUIV_NETLIST) equiv
 
+# The ECO's GDS against release 1.2's, layer by layer: only M1 to M7 and the
+# vias V1 to V6 between them may differ. The report is kept beside the GDS.
+# It is seen failing on a copy of release 1.2's GDS with one logic cell moved.
+GDS_LAYERS = THREADS=4 klayout -zz -r scripts/gds_layers.py
+BASE_GDS = build/$(TOP)/gds/$(TOP).gds
+
+eco-layers: eco-gds
+	@mkdir -p $(ECO_LOGS)
+	GDS_BEFORE=$(BASE_GDS) GDS_AFTER=$(ECO_BUILD)/gds/$(TOP).gds TABLE=$(ECO_BUILD)/gds/layers.txt \
+		$(GDS_LAYERS) > $(ECO_LOGS)/gds_layers.log 2>&1 || { cat $(ECO_LOGS)/gds_layers.log; exit 1; }
+	@cat $(ECO_BUILD)/gds/layers.txt
+
+eco-layers-bad: gds
+	@rm -rf $(ECO_BUILD)/gds_bad && mkdir -p $(ECO_BUILD)/gds_bad
+	GDS=$(BASE_GDS) OUT=$(ECO_BUILD)/gds_bad/moved_cell.gds klayout -zz -r tests/cases/gds_move_cell.py
+	@status=0; GDS_BEFORE=$(BASE_GDS) GDS_AFTER=$(ECO_BUILD)/gds_bad/moved_cell.gds TABLE=$(ECO_BUILD)/gds_bad/layers.txt \
+		$(GDS_LAYERS) > $(ECO_BUILD)/gds_bad/check.log 2>&1 || status=$$?; \
+	cat $(ECO_BUILD)/gds_bad/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL Active 11/0' $(ECO_BUILD)/gds_bad/check.log || \
+		! grep -q '^GDS LAYERS FAIL' $(ECO_BUILD)/gds_bad/check.log; then \
+		echo "eco-layers-bad: FAIL, the comparison did not fail the moved cell on its base layers"; exit 1; fi; \
+	echo "eco-layers-bad: PASS, the comparison fails the moved cell"
+
 # Slew at the SRAM inputs, which the ECO must not make worse at any pin
 eco-sram-slew: sram-slew $(ECO_FINAL).def
 	$(ECO_MAKE) SRAM_SLEW_COMPARE=$(BUILD)/sram_slew sram-slew
