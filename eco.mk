@@ -9,7 +9,7 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_ORIGINALS = $(RTL) $(sort $(wildcard tb/*)) model/ebu_model.sv
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-model
 
 # Patched copy, made again from scratch whenever the originals or a patch change
 $(ECO_SOURCE)/sources.sha256: $(ECO_ORIGINALS) $(ECO_PATCHES) FORCE
@@ -34,6 +34,14 @@ $(ECO_SYNTH): $(ECO_SOURCE)/sources.sha256 FORCE
 endif
 
 eco-synth: $(ECO_SYNTH)
+
+# The patched model against the self-test's cases, FORCE_MISMATCH's among them
+ECO_MODEL_TEST = $(ECO_SOURCE)/model/ebu_model.sv tests/cases/ebu_model_selftest.sv --top ebu_model_selftest
+
+eco-model: $(ECO_SOURCE)/sources.sha256
+	@mkdir -p $(ECO_LOGS)
+	$(SIMULATE) $(SIMULATE_DEFINE) FORCE_MISMATCH $(ECO_MODEL_TEST) > $(ECO_LOGS)/model.log 2>&1 || { cat $(ECO_LOGS)/model.log; exit 1; }
+	@grep '^MODEL PASS' $(ECO_LOGS)/model.log
 
 # The ECO stage on the recovered database of release 1.2: spares found by
 # query and wired in, the changed nets routed again, both modes timed
@@ -91,7 +99,7 @@ release-views: eco-views
 # release 1.2's, and sign-off's early checks of its layout
 eco-ci: $(ECO_FINAL).def $(ECO_SOURCE)/sources.sha256
 	$(ECO_MAKE) ROUTE_DRC=$(ECO_BUILD)/force/force_drc.rpt ci-flow scan-shift reset-x vt-mix spare-check
-	$(MAKE) eco-equiv eco-sram-slew
+	$(MAKE) eco-model eco-equiv eco-sram-slew
 	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(ECO_FINAL).def --out build/$(ECO)-early
 
 # The ECO's netlist against the patched RTL. The spare flip-flops keep their

@@ -315,7 +315,7 @@ Software that changes the bit while bags are in flight must accept either value 
 Forced mismatch
 ---------------
 
-From release 1.2.1, ``FORCE_MISMATCH`` lets software test its error path in the field. While the core's copy of ``FORCE_MISMATCH`` is 1 and its copy of ``CHECK_ENABLE`` is 1, every bag is treated as a checksum mismatch. ``out_error`` is high on beat 3, the bag's tag enters the error log and its failure is counted exactly as for a real mismatch, and the pooled data are unchanged. The count saturates and the overflow flag is set by the same rules, and a forced failure and a write of ``ERR_CLEAR`` in the same ``pclk`` cycle act as in the table above. With ``CHECK_ENABLE`` at 0 the bit has no effect. A typical test writes ``CTRL`` with 3, sends a few bags, reads ``ERR_LOG`` and writes ``CTRL`` with 1 again.
+From release 1.2.1, ``FORCE_MISMATCH`` lets software test its error path in the field. While the core's copy of ``FORCE_MISMATCH`` is 1 and its copy of ``CHECK_ENABLE`` is 1, every bag is treated as a checksum mismatch. ``out_error`` is high on beat 3, the bag's tag enters the error log and its failure is counted exactly as for a real mismatch, and the pooled data are unchanged. The count saturates and the overflow flag is set by the same rules. A forced failure meets a write of ``ERR_CLEAR`` when its move reaches the APB log at the edge at which the clear acts, and as for any failure the clear acts first, so the failure stays in the log. With ``CHECK_ENABLE`` at 0 the bit has no effect. A typical test writes ``CTRL`` with 3, sends a few bags, reads ``ERR_LOG`` and writes ``CTRL`` with 1 again.
 
 The core takes its copy through a two-stage ``clk`` synchronizer of its own, of the same scheme as ``CHECK_ENABLE``. Each bag uses both copies at the edge at which its check is decided, so the window table of Check enable holds for ``FORCE_MISMATCH`` too, with its limit of 3 ``clk`` periods after ``W``. The two copies are synchronized separately, so a bag decided inside the window of a write that changes both bits can take the new value of one and the old value of the other. Its flag is then that of the values it took. Only beat 3 carries the flag, so the four beats of one bag never disagree.
 

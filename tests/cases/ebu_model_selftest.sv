@@ -152,6 +152,28 @@ module ebu_model_selftest;
     expect_word("checked bag element 63", bag.element[63], 32'd37);
     log.empty();
 
+`ifdef FORCE_MISMATCH
+    // FORCE_MISMATCH of release 1.2.1: a good bag fails while it is 1, unless CHECK_ENABLE is 0
+    expect_word("FORCE_MISMATCH after reset", model.force_mismatch, 0);
+    model.force_mismatch = 1;
+    model.lookup(lookup_field(10'h003, 8'd1, 8'h65, 1));
+    bag = model.closed.pop_front();
+    expect_word("forced bag mismatch", bag.mismatch, 0);
+    expect_word("forced bag error", bag.error, 1);
+    expect_word("forced bag element 0", bag.element[0], 32'hFFFF_FFE0);
+    model.lookup(lookup_field(10'h004, 8'd3, 8'h66, 0));
+    model.lookup(lookup_field(10'h003, 8'd1, 8'h67, 1));
+    bag = model.closed.pop_front();
+    expect_word("forced failing bag mismatch", bag.mismatch, 1);
+    expect_word("forced failing bag error", bag.error, 1);
+    model.check_enable = 0;
+    model.lookup(lookup_field(10'h003, 8'd1, 8'h68, 1));
+    bag = model.closed.pop_front();
+    expect_word("forced bag without CHECK_ENABLE error", bag.error, 0);
+    model.check_enable = 1;
+    model.force_mismatch = 0;
+`endif
+
     // Error log: first tag and count, read clears, tag reads zero when empty
     expect_word("empty log", log.status(), 32'h0);
     log.fail(8'h11);
