@@ -97,8 +97,8 @@ reason = "CHECK_ENABLE of CTRL, a quasi-static control that the core takes throu
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.force_mismatch_q"]
-reason = "FORCE_MISMATCH of CTRL, quasi-static like CHECK_ENABLE, through a two-flop synchronizer of its own made of spare flip-flops"
+from = ["spare_01_sdfhx1_0"]
+reason = "FORCE_MISMATCH of CTRL, quasi-static like CHECK_ENABLE, through a two-flop synchronizer of its own; the layout keeps the spare names, so the register u_apb.force_mismatch_q is the spare flip-flop spare_01_sdfhx1_0 and its synchronizer spare_72_sdfhx1_0 and spare_72_sdfhx1_1 (the ECO's record of used spares)"
 
 [[crossing]]
 scheme = "reset"
