@@ -26,6 +26,10 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - 800d6dc
      - eighth run, recovered layout of commit 919827c
      - checkout of commit 381a6c9, 42 minutes
+   * - 1.2.1
+     - the commit titled Release 1.2.1
+     - ninth run, ECO layout of commit e32776c
+     - checkout of commit f3a9c02, 91 minutes
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -120,6 +124,34 @@ Against release 1.1, setup at the slow corner rose from +20.5 to +22.3 ps and ho
 
 Releases 1.0.1 and 1.1 remain buildable from their release commits, c1645e8 and 70c7a07, as described below.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1, whose release commit is titled Release 1.2.1, adds bit 1 of ``CTRL``, ``FORCE_MISMATCH``, which makes every checked bag fail so that software can test its error path in the field (Interface specification, section Forced mismatch). It was made in the metal and via layers alone, from 13 spare cells of islands 01 and 72, on the recovered layout of release 1.2, so it also tried the spare plan on a real change (run records, Metal-only ECO of release 1.2.1).
+
+The sources of release 1.2 stay as they are, and ``make`` still rebuilds its database. The RTL, model and bench changes are patches in ``eco/``, which make applies to a copy in ``build/ebu_eco/src``, and ``make eco-force`` runs the ECO on release 1.2's recovered database. Its configuration, ``signoff/ebu_eco.toml``, includes the same locked limits, compares the layout with release 1.2's in a ``[frozen]`` table that keeps ports, pins, pin order, outline, placement and base layers, and holds it to no cell added, removed, moved or resized and at most 35 rerouted nets. ``make eco-layers`` compares the GDS with release 1.2's layer by layer and allows only M1 to M7 and V1 to V6 to differ. The committed views in ``views/`` are now those of release 1.2.1, which that configuration compares, and the Vt report gains the ECO's point.
+
+The ninth whole sign-off run passed every check that applies on the ECO's layout of commit e32776c, with the configuration of commit 412b671 (``--record``, 34 minutes). An earlier attempt on the same layout failed on the bench, which was not yet patched, and on one crossing entry (run records, Whole sign-off, section Ninth run):
+
+.. code-block:: text
+
+   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=29
+   setup_slack_ns=0.022293 hold_slack_ns=0.007506 power_mw=172.6
+   SIGNOFF PASS ebu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup and hold at both corners and in both modes are those of release 1.2 within 0.3 ps. Only the hold of ``pclk`` moved, from +13.3 to +10.2 ps at the fast corner, now on ``apb_pwdata[1]`` into the new register.
+
+The release run, ``make signoff`` in a clean clone of commit f3a9c02 with an empty build folder and HOME, rebuilt release 1.2 and then the ECO, and exited 0 in 91 minutes. Both DEFs and both GDS files came out byte for byte equal to those of the main build (GDS ``cf94ae50c1fe6f71`` for release 1.2, ``f71490a78aa4d685`` for release 1.2.1). Both configurations ran with the release bars, the lock compared and every recorded figure within its tolerance:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebu_eco: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.2's configuration no longer compares the committed views, which are now release 1.2.1's, so its rebuilt check has nothing to judge. The own checks of both releases passed, each check on its bad input failed as it should, the GDS layer comparison passed with M2 to M7 and V1 to V6 changed and failed on the moved cell, and the hand-off views of both releases were built, read back and listed in their manifests with their verdict lines.
+
+Release 1.2 itself is rebuilt by the same ``make signoff``, as before. Releases 1.0.1 and 1.1 remain buildable from their release commits, c1645e8 and 70c7a07.
+
 Rebuilding a release
 --------------------
 
@@ -127,4 +159,6 @@ An earlier release is rebuilt from a clean checkout of its release commit with a
 
 Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold release 1.2's RTL, model and bench. In such a checkout a rebuild of release 1.0.1 or 1.1 fails that one item by design, and the rest of the run is judged as before. No earlier release was rebuilt during release 1.2.
 
-At release 1.1, ``make signoff`` first rebuilds release 1.0.1 and then its ECO. It applies the patches in ``eco/`` to a copy in ``build/ebu_eco/src`` (the ``patch`` program must be installed), synthesizes the copy, runs the ECO on the recovered database of release 1.0.1 and signs off both. The views of release 1.1 are then written to ``build/ebu_eco/handoff/``, beside those of release 1.0.1 in ``build/ebu/handoff/``.
+From release 1.2.1 on, ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``.
+
+At release 1.1, ``make signoff`` first rebuilt release 1.0.1 and then its ECO in the same way, with the ECO on the recovered database of release 1.0.1. The ``patch`` program must be installed for either.

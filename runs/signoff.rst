@@ -412,3 +412,71 @@ Release run of 1.2
    SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The own checks then passed, the spare check on the placed and the final layout among them, the GDS repeat gave the same bytes twice, and every check failed on its bad input (spare-check-bad on the deleted island and on the floating input). The hand-off views were built into ``build/ebu/handoff/`` with ``spares.tsv``, read back in fresh sessions (``HANDOFF CHECK PASS``, and its damaged copy failed), and ``manifest.tsv`` lists 20 files with the commit and the verdict line above.
+
+Ninth run: release 1.2.1, FAIL then PASS
+----------------------------------------
+
+Release 1.2.1 is signed off by ``signoff/ebu_eco.toml``, which describes the patched copy of the RTL and bench and the ECO's layout, compares that layout with release 1.2's recovered DEF in a ``[frozen]`` table and holds it to its goals (run records, Metal-only ECO of release 1.2.1). The first whole run (ECO layout of commit e32776c, ``--record``, 34 minutes) was made before the bench patch was in, and failed where that was expected and in one place where it was not:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 8 items passed
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: spare_01_sdfhx1_0 (pclk) to spare_72_sdfhx1_0 (clk)
+           fail synchroniser/u_apb.force_mismatch_q: u_apb.force_mismatch_q: matches no crossing that an earlier entry has not taken
+   FAIL  bench        15 of 16 items passed
+           fail run/test=apb,seed=1: BENCH FAIL: 6 errors, after: ERROR cycle 253 pclk 36 at 179706:  read 008: 00000002, 00000000 expected
+
+The bench of release 1.2 expects ``CTRL`` bit 1 to read as 0, so ``bench``, ``coverage``, ``mutants`` and ``gatesim`` failed on the same run. The crossing check reads the layout's netlist, where the new register is the spare flip-flop ``spare_01_sdfhx1_0``, so an entry under the RTL's name matched nothing; the entry now names the spare, with the register's name in its reason. Every other check passed on that run, ``frozen``, ``goals``, ``equiv``, ``rtl``, ``slack``, ``drc`` and ``lvs`` among them.
+
+The second whole run (the same layout, with the patches of commit 5624938 and the configuration of commit 412b671, ``--record``, 34 minutes) passed every check that applies:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=29
+   setup_slack_ns=0.022293 hold_slack_ns=0.007506 power_mw=172.6
+   SIGNOFF PASS ebu_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table:: Release 1.2 (eighth run) against release 1.2.1 (ninth run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.2.1
+   * - Setup, ``func``, slow / typical / fast (ps)
+     - +22.3 / +79.1 / +106.6
+     - +22.3 / +79.4 / +106.6
+   * - Hold, ``func``, fast / slow (ps)
+     - +7.5 / +24.3
+     - +7.5 / +24.3
+   * - Setup and hold, ``shift`` (ps)
+     - +50.2, +7.5
+     - +50.2, +7.5
+   * - Port register skew (ps)
+     - 24.0
+     - 24.0
+   * - Clock slew, typical (ps)
+     - 33.8
+     - 33.8
+   * - IR drop, ``VDD`` / ``VSS``
+     - 1.95% / 1.71%
+     - 1.95% / 1.71%
+   * - Power in the workload (mW)
+     - 172.6
+     - 172.6
+   * - Coverage, lines and branches
+     - 100% of 467 and 180
+     - 100% of 472 and 183
+   * - Mutants, all and control
+     - 100%, 90%
+     - 100%, 90%
+
+No figure of the block moved by more than 0.3 ps: the worst paths of both clocks and both modes are those of release 1.2, and the change's own paths are far from them. On ``pclk`` the worst setup path is still the 709 ps bound of the log snapshot from ``clk`` (+50.2 ps at the slow corner), and the worst hold path is now ``apb_pwdata[1]`` into the new register, +10.2 ps at the fast corner and +34.9 ps at the slow one, read from the run's timing tables. Release 1.2's release run read +13.3 and +49.2 ps there, into a scan input of ``log_count``. In ``shift`` the synchronizer's first stage, whose data comes from the ``pclk`` register, has +522.9 ps of setup at the slow corner. DRC again ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only.
