@@ -27,7 +27,7 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - eighth run, recovered layout of commit 919827c
      - checkout of commit 381a6c9, 42 minutes
    * - 1.2.1
-     - the commit titled Release 1.2.1
+     - 8a22a5b
      - ninth run, ECO layout of commit e32776c
      - checkout of commit f3a9c02, 91 minutes
 
@@ -127,7 +127,7 @@ Releases 1.0.1 and 1.1 remain buildable from their release commits, c1645e8 and 
 Release 1.2.1
 -------------
 
-Release 1.2.1, whose release commit is titled Release 1.2.1, adds bit 1 of ``CTRL``, ``FORCE_MISMATCH``, which makes every checked bag fail so that software can test its error path in the field (Interface specification, section Forced mismatch). It was made in the metal and via layers alone, from 13 spare cells of islands 01 and 72, on the recovered layout of release 1.2, so it also tried the spare plan on a real change (run records, Metal-only ECO of release 1.2.1).
+Release 1.2.1, with release commit 8a22a5b, adds bit 1 of ``CTRL``, ``FORCE_MISMATCH``, which makes every checked bag fail so that software can test its error path in the field (Interface specification, section Forced mismatch). It was made in the metal and via layers alone, from 13 spare cells of islands 01 and 72, on the recovered layout of release 1.2, so it also tried the spare plan on a real change (run records, Metal-only ECO of release 1.2.1).
 
 The sources of release 1.2 stay as they are, and ``make`` still rebuilds its database. The RTL, model and bench changes are patches in ``eco/``, which make applies to a copy in ``build/ebu_eco/src``, and ``make eco-force`` runs the ECO on release 1.2's recovered database. Its configuration, ``signoff/ebu_eco.toml``, includes the same locked limits, compares the layout with release 1.2's in a ``[frozen]`` table that keeps ports, pins, pin order, outline, placement and base layers, and holds it to no cell added, removed, moved or resized and at most 35 rerouted nets. ``make eco-layers`` compares the GDS with release 1.2's layer by layer and allows only M1 to M7 and V1 to V6 to differ. The committed views in ``views/`` are now those of release 1.2.1, which that configuration compares, and the Vt report gains the ECO's point.
 

@@ -8,7 +8,7 @@ The final placement of release 1.2, which release 1.2.1 keeps cell for cell, col
 
 ## Status
 
-**Release 1.2.1 and release 1.2 are signed off at the block level (SIGNOFF PASS for each); the release commit of 1.2.1 is the commit titled Release 1.2.1, which differs from the release run's checkout in documents only.** Release 1.2.1 adds bit 1 of `CTRL`, `FORCE_MISMATCH`, which makes every checked bag fail so that software can test its error path, as a metal-only ECO on release 1.2's layout: 13 spare cells of islands 01 and 72 were wired in, no cell was added, removed, moved or resized, 29 nets were rerouted, and only M2 to M7 and the vias V1 to V6 changed in the GDS ([runs/eco_force.rst](runs/eco_force.rst)). Release 1.2, the all-layer spin with 80 spare islands, is still rebuilt by `make` and signed off beside it.
+**Release 1.2.1 and release 1.2 are signed off at the block level (SIGNOFF PASS for each); the release commit of 1.2.1 is 8a22a5b, and the commits after it change documents only.** Release 1.2.1 adds bit 1 of `CTRL`, `FORCE_MISMATCH`, which makes every checked bag fail so that software can test its error path, as a metal-only ECO on release 1.2's layout: 13 spare cells of islands 01 and 72 were wired in, no cell was added, removed, moved or resized, 29 nets were rerouted, and only M2 to M7 and the vias V1 to V6 changed in the GDS ([runs/eco_force.rst](runs/eco_force.rst)). Release 1.2, the all-layer spin with 80 spare islands, is still rebuilt by `make` and signed off beside it.
 
 `make signoff` ran in a clean clone of commit f3a9c02 with an empty build folder and HOME, rebuilt release 1.2 and its ECO to GDS byte for byte as in the main build, and exited 0 in 91 minutes with the release bars, the lock compared and every recorded figure within tolerance:
 
