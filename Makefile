@@ -29,7 +29,6 @@ MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 
 include tools/tools.mk
-include eco.mk
 include checks.mk
 
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
@@ -431,15 +430,11 @@ SIGNOFF_LOG = build/$(TOP)-signoff.log
 # be open, and compares its figures with runs/signoff.csv. The hand-off
 # views follow, with the verdict in their manifest.
 SIGNOFF_FLAGS = --release
-signoff: gds final-picture handoff-views eco-gds eco-views $(ECO_SYNTH)
+signoff: gds final-picture handoff-views
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	cat $(SIGNOFF_LOG); \
-	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_LOG) 2>&1 || status=1; \
-	cat $(ECO_SIGNOFF_LOG); \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) handoff handoff-check-bad || status=1; \
-	$(MAKE) eco-handoff || status=1; exit $$status
+	$(MAKE) handoff handoff-check-bad || status=1; exit $$status
 
 own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix spare-check sram-slew gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
 
@@ -447,11 +442,8 @@ own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix spare-check 
 # constraints and taps of the placed layout, and the own checks on bad inputs
 ci: versions
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
-	$(MAKE) eco-source
-	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(ECO)-function
 	$(MAKE) recover
 	$(MAKE) own-checks equiv early
-	$(MAKE) eco-ci
 	@echo "CI PASS"
 
 # CI gates on the final routed database, after the ECO round and the Vt
@@ -490,7 +482,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) build/$(TOP)-early build/$(TOP)-function $(SIGNOFF_OUT) $(ECO_BUILD) build/$(ECO)-early \
-		build/$(ECO)-function $(ECO_SIGNOFF_OUT)
+	rm -rf $(BUILD) build/$(TOP)-early build/$(TOP)-function $(SIGNOFF_OUT)
 
 FORCE:

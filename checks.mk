@@ -130,10 +130,9 @@ vt-mix-bad:
 		'^FAIL SLVT is 50.0% by count' '^FAIL RVT is 20.0% by count' '^FAIL SLVT is .* by area' '^FAIL RVT is .* by area', \
 		^FAIL (SLVT|RVT) is )
 
-# Vt report of the closed and the recovered point and of the metal-only ECO
-# of release 1.2.1, committed in runs/ with this rule as its generator. The
-# labels name the commit and the run of each point; pass them explicitly when
-# the build is not of the checked-out commit.
+# Vt report of the closed and the recovered point, committed in runs/ with
+# this rule as its generator. The labels name the commit and the run of each
+# point; pass them explicitly when the build is not of the checked-out commit.
 VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 VT_REPORT_CLOSED_LABEL ?= commit $(VT_REPORT_COMMIT), make eco ($(BUILD)/eco)
 VT_REPORT_RECOVERED_LABEL ?= commit $(VT_REPORT_COMMIT), make recover ($(BUILD)/recover)
@@ -143,12 +142,9 @@ VT_REPORT_RUN = $(PYTHON3) scripts/vt_report.py --lef $(CELL_LEFS) --liberty $(T
 
 .PHONY: vt-report vt-report-bad
 
-VT_REPORT_ECO_LABEL ?= release 1.2.1, commit $(VT_REPORT_COMMIT), make eco-force ($(ECO_FINAL))
-
-vt-report: $(BUILD)/eco/$(TOP).def $(BUILD)/recover/$(TOP).def $(ECO_FINAL).def
+vt-report: $(BUILD)/eco/$(TOP).def $(BUILD)/recover/$(TOP).def
 	$(VT_REPORT_RUN) --closed-def $(BUILD)/eco/$(TOP).def --closed-label '$(VT_REPORT_CLOSED_LABEL)' \
-		--recovered-def $(BUILD)/recover/$(TOP).def --recovered-label '$(VT_REPORT_RECOVERED_LABEL)' \
-		--eco-def $(ECO_FINAL).def --eco-label '$(VT_REPORT_ECO_LABEL)' --out $(VT_REPORT)
+		--recovered-def $(BUILD)/recover/$(TOP).def --recovered-label '$(VT_REPORT_RECOVERED_LABEL)' --out $(VT_REPORT)
 
 vt-report-bad:
 	@mkdir -p $(CHECKS)
@@ -171,7 +167,7 @@ SPARE_USED =
 SPARE_CHECK = SETTINGS=flow/settings.tcl SPARES=$(SPARE_RECORD) USED=$(SPARE_USED) $(CHECKER) scripts/check_spares.tcl
 SPARE_FLOATED = spare_05_sdfhx1_1/SI
 
-.PHONY: spare-check spare-check-bad spare-used-bad spare-table
+.PHONY: spare-check spare-check-bad spare-table
 
 spare-check:
 	@mkdir -p $(CHECKS)/spares
@@ -179,20 +175,6 @@ spare-check:
 		echo "$$def:"; DEF=$$def $(SPARE_CHECK) || status=1; done > $(CHECKS)/spares/check.log 2>&1; \
 	[ $$(grep -c '^SPARE CHECK PASS' $(CHECKS)/spares/check.log) -eq $(words $(SPARE_CHECK_DEFS)) ] || status=1; \
 	$(call verdict,spare-check,$(CHECKS)/spares/check.log,^SPARE CHECK PASS)
-
-# The ECO's record with one more spare named as used, which the layout
-# leaves on its tie net
-SPARE_LEFT_TIED = spare_01_xor2x1_0
-
-spare-used-bad:
-	@rm -rf $(CHECKS)/spares_used_bad && mkdir -p $(CHECKS)/spares_used_bad
-	@test -s "$(SPARE_USED)" || { echo "spare-used-bad: FAIL, no record of used spares"; exit 1; }
-	@{ cat $(SPARE_USED); printf '$(SPARE_LEFT_TIED)\tbad case\n'; } > $(CHECKS)/spares_used_bad/used.tsv
-	@status=0; DEF=$(CHECK_DEF) SETTINGS=flow/settings.tcl SPARES=$(SPARE_RECORD) USED=$(CHECKS)/spares_used_bad/used.tsv \
-		$(CHECKER) scripts/check_spares.tcl > $(CHECKS)/spares_used_bad/check.log 2>&1 || status=1; \
-	$(call expect_failure,spare-used-bad,$(CHECKS)/spares_used_bad/check.log, \
-		'^FAIL used: .* $(SPARE_LEFT_TIED)/A (on its tie net spare_01_lo)' 'SPARE CHECK FAIL: 2 failed', \
-		^FAIL (used|unloaded): )
 
 # Island 05 removed, and one spare flop's scan input taken off its tie net.
 # Cells that only island 05 reached may fail the reach as well.

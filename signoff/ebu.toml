@@ -12,9 +12,18 @@ synth = "build/ebu/synth/ebu.v"
 def = "build/ebu/$point/ebu.def"
 gds = "build/ebu/gds/ebu.gds"
 
-# The committed hand-off views in views/ are release 1.2.1's, so the ECO's
-# configuration compares them. Release 1.2's views are built and read back
-# by make signoff, and the release commit of 1.2 holds them.
+# Hand-off views committed in views/, built again before every sign-off run
+[[rebuilt]]
+committed = "views/ebu.lef"
+built = "build/ebu/handoff/ebu.lef"
+
+[[rebuilt]]
+committed = "views/ebu_func_*.lib"
+built = "build/ebu/handoff/ebu_func_*.lib"
+
+[[rebuilt]]
+committed = "views/ebu_shift_*.lib"
+built = "build/ebu/handoff/ebu_shift_*.lib"
 
 [[mode]]
 name = "func"
@@ -60,6 +69,11 @@ from = ["u_apb.check_enable_q"]
 reason = "CHECK_ENABLE of CTRL, a quasi-static control that the core takes through its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.force_mismatch_q"]
+reason = "FORCE_MISMATCH of CTRL, a quasi-static control that the core takes through its own two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
@@ -68,8 +82,8 @@ reason = "each reset enters its own domain through a three-flop synchronizer, as
 # Inputs that the specification leaves unread
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "ERR_CLEAR and CTRL use bit 0 only, and no other register is writable"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "ERR_CLEAR uses bit 0 and CTRL bits 0 and 1 only, and no other register is writable"
 
 [[allow]]
 what = "unread_input"

@@ -152,8 +152,7 @@ module ebu_model_selftest;
     expect_word("checked bag element 63", bag.element[63], 32'd37);
     log.empty();
 
-`ifdef FORCE_MISMATCH
-    // FORCE_MISMATCH of release 1.2.1: a good bag fails while it is 1, unless CHECK_ENABLE is 0
+    // FORCE_MISMATCH: a good bag fails while it is 1, unless CHECK_ENABLE is 0
     expect_word("FORCE_MISMATCH after reset", model.force_mismatch, 0);
     model.force_mismatch = 1;
     model.lookup(lookup_field(10'h003, 8'd1, 8'h65, 1));
@@ -172,7 +171,6 @@ module ebu_model_selftest;
     expect_word("forced bag without CHECK_ENABLE error", bag.error, 0);
     model.check_enable = 1;
     model.force_mismatch = 0;
-`endif
 
     // Error log: first tag and count, read clears, tag reads zero when empty
     expect_word("empty log", log.status(), 32'h0);
