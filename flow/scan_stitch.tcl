@@ -108,13 +108,25 @@ proc by_gate {flops} {
     return $order
 }
 
+# A synchronizer's first stage counts twice in a stripe, for the second
+# stage that follows it
 set core_chains [expr {$scan(chains) - 1}]
 set by_x [lsort -integer -index 0 [lmap inst $domain_flops(clk) {list [lindex [location $inst] 0] $inst}]]
-set count [llength $by_x]
+proc chain_weight {inst} {
+    expr {[string match $::scan(first_stage) [$inst getName]] ? 2 : 1}
+}
+set total 0
+foreach item $by_x {
+    incr total [chain_weight [lindex $item 1]]
+}
+set taken 0
+foreach item $by_x {
+    set inst [lindex $item 1]
+    lappend stripe([expr {$taken * $core_chains / $total}]) $inst
+    incr taken [chain_weight $inst]
+}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    set chain_flops($chain) [with_second_stages [by_gate [lmap item [lrange $by_x $first $last] {lindex $item 1}]]]
+    set chain_flops($chain) [with_second_stages [by_gate $stripe($chain)]]
 }
 set chain_flops($core_chains) [with_second_stages [by_gate $domain_flops(pclk)]]
 
