@@ -15,6 +15,19 @@ source $platform/setRC.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set_dont_use $place(dont_use)
 
+# Clock gates in the clock buffers' Vt class, LVT, so that gated and free
+# branches of the tree scale alike from the fast corner to the slow one
+set clock_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(ICGx\w+)_ASAP7_75t_(R|SL)$} [$master getName] -> cell]} {
+        $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend clock_gates $inst
+    }
+}
+
 # Tree from the clock pins on the south edge
 estimate_parasitics -placement
 clock_tree_synthesis -max_slew $cts(max_slew) -max_skew $cts(max_skew) -buf_list $cts(buffers)
@@ -55,6 +68,11 @@ foreach inst [$block getInsts] {
         $gate_clock connect $upper
     }
 }
+
+# Repair may not change the gates once the tree is built on their delays
+foreach inst $clock_gates {
+    $inst setDoNotTouch 1
+}
 detailed_placement
 
 # Port budgets count from the mean arrival of the tree, so the constraints
@@ -69,8 +87,14 @@ report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_worst_slack -max -digits 1 > $reports/cts_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
 
+# Slew and load on the tree's wires, with the margin of every repair
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair(slew_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # Setup, then hold at both corners
-repair_timing -setup -setup_margin $cts(setup_margin)
+set setup_margin $cts(setup_margin)
+repair_timing -setup -setup_margin $setup_margin
 # Hold from the input ports is left to the routed stages, where the port
 # registers' clock arrivals are final. Repaired here, the lookup inputs took a
 # hold buffer more than the routed tree needs, at 30 ps of slow-corner setup.
@@ -87,6 +111,9 @@ report_worst_slack -max -digits 1 > $reports/cts_wns.txt
 report_tns -digits 1 >> $reports/cts_wns.txt
 report_worst_slack -min -digits 1 >> $reports/cts_wns.txt
 report_tns -min -digits 1 >> $reports/cts_wns.txt
+set handle [open $reports/cts_wns.txt a]
+puts $handle "max slew violations [sta::max_slew_violation_count]"
+close $handle
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $reports/cts_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \

@@ -35,9 +35,11 @@ global_route -start_incremental
 # The scan enable reaches every flop and clock gate, and the repair skips a
 # net under case analysis, so the constant is lifted while it runs.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -slew_margin $repair(slew_margin)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin $eco(setup_margin)
+set setup_margin $eco(setup_margin)
+repair_timing -setup -setup_margin $setup_margin
+set setup_margin $eco(hold_setup_margin)
 source flow/hold_repair.tcl
 detailed_placement
 global_route -end_incremental
@@ -53,6 +55,9 @@ report_worst_slack -max -digits 1 > $reports/eco_wns.txt
 report_tns -digits 1 >> $reports/eco_wns.txt
 report_worst_slack -min -digits 1 >> $reports/eco_wns.txt
 report_tns -min -digits 1 >> $reports/eco_wns.txt
+set handle [open $reports/eco_wns.txt a]
+puts $handle "max slew violations [sta::max_slew_violation_count]"
+close $handle
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $reports/eco_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \

@@ -844,6 +844,12 @@ if {$failures ne {}} {
     exit 1
 }
 
+# Slew against the SDC's own limit, which the swaps' check tightened
+read_sdc $::env(SDC)
+set handle [open $reports/recover_after.txt a]
+puts $handle "max slew violations at the SDC's limit [sta::max_slew_violation_count]"
+close $handle
+
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
 write_verilog -remove_cells $route(physical_cells) $::env(NETLIST_OUT)

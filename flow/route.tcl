@@ -35,9 +35,10 @@ global_route -start_incremental
 # The scan enable reaches every flop and clock gate, and the repair skips a
 # net under case analysis, so the constant is lifted while it runs.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -slew_margin $repair(slew_margin)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin $route(setup_margin)
+set setup_margin $route(setup_margin)
+repair_timing -setup -setup_margin $setup_margin
 # Hold from the input ports is left to the ECO round, which times the routed
 # tree on extracted wires. Repaired here on estimated wires, it left the
 # lookup inputs 10 to 15 ps of hold slack at the fast corner where 5 are
@@ -53,6 +54,9 @@ report_worst_slack -max -digits 1 > $reports/grt_wns.txt
 report_tns -digits 1 >> $reports/grt_wns.txt
 report_worst_slack -min -digits 1 >> $reports/grt_wns.txt
 report_tns -min -digits 1 >> $reports/grt_wns.txt
+set handle [open $reports/grt_wns.txt a]
+puts $handle "max slew violations [sta::max_slew_violation_count]"
+close $handle
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $reports/grt_paths.txt
 write_db $::env(GRT_DB_OUT)
@@ -76,6 +80,9 @@ report_worst_slack -max -digits 1 > $reports/route_wns.txt
 report_tns -digits 1 >> $reports/route_wns.txt
 report_worst_slack -min -digits 1 >> $reports/route_wns.txt
 report_tns -min -digits 1 >> $reports/route_wns.txt
+set handle [open $reports/route_wns.txt a]
+puts $handle "max slew violations [sta::max_slew_violation_count]"
+close $handle
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $reports/route_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \

@@ -82,6 +82,12 @@ set spares(units) {u_apb u_errlog u_check u_issue}
 set spares(grid) 2.0
 set spares(clearance) 1.5
 
+# Slew repair. The SDC limits every pin to 227 ps, the SRAMs' table range.
+# Sign-off's extraction read up to 27 ps (14%) more slew than the router's at
+# the SRAM pins of release 1.2, so every repairing stage keeps 15% of the
+# limit in hand, 193 ps.
+set repair(slew_margin) 15
+
 # Placement
 set place(density) 0.70
 set place(seed) 1
@@ -120,6 +126,11 @@ set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP
 # from out_ready, the result slots), so the ECO repairs to that difference
 # and 10 ps more.
 set eco(setup_margin) 25
+# Hold repair may take setup down to this slack. The lookup valid input
+# reaches the skid register's control through two gates, and between its
+# setup at the slow corner and its hold at the fast corner there is little
+# room: with 10 ps or 25 ps kept, that end stayed 3 ps short of hold.
+set eco(hold_setup_margin) 0
 
 # Vt recovery on the routed database of the ECO stage, times in ps. Cells move
 # up in Vt class, SLVT to LVT to RVT, in place, where every path through them
@@ -128,10 +139,9 @@ set eco(setup_margin) 25
 # setup guard is that difference and 20 ps more.
 set recover(setup_guard) 35
 set recover(hold_guard) 5
-# Slew limit of the swaps' check in ps, 90% of the cells' own 320 ps. The
-# stage times func alone, and one pin reached 1% more slew in shift than in
-# func, over the cells' limit.
-set recover(max_slew) 288
+# Slew limit of the swaps' check in ps: the SDC's 227 ps less the repair's
+# margin of 15%, so that no swap takes a pin over what the repair left
+set recover(max_slew) 193
 # Left alone besides clock network cells, taps, fillers and macros: the
 # reset synchronizers, the spares, and the output port buffers. The placer
 # put the buffer of out_valid 110 um from its pin, and at LVT its slew there
@@ -151,9 +161,11 @@ set recover(tries) 3
 # A path is charged with the swapped cells on it, on its nets, and those
 # driving its cells' inputs up to this many levels back, whose slew it takes on
 set recover(side_depth) 2
-# Slack lost to rounding that the checks forgive on endpoints already under
-# the guard band
-set recover(tolerance) 0.01
+# Slack lost that the checks forgive on endpoints already under the guard
+# band. Flops swapped on a clock leaf change its load, and so the capture
+# clock of other endpoints on it, which the charge does not follow: one
+# accumulator endpoint moved by 0.07 ps so.
+set recover(tolerance) 0.2
 # Vt mix limits of the specification, in percent of the logic cells
 set recover(slvt_max) 35
 set recover(rvt_min) 30

@@ -114,6 +114,18 @@ puts -nonewline $messages
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|does nothing)} $messages]
 verdict [expr {$unmatched == 0}] "$mode constraints: $unmatched lines that match nothing"
 
+# Slew, capacitance and fanout at both corners, against the SDC's and the
+# cells' limits
+set report ""
+with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set violators [regexp -all -line {\(VIOLATED\)\s*$} $report]
+verdict [expr {$violators == 0}] "$mode: $violators slew, capacitance and fanout violations"
+if {$violators} {
+    puts [join [lrange [split [string trim $report] \n] 0 12] \n]
+}
+
 
 # Unconstrained endpoints. An input that drives nothing (reserved bits) is
 # an endpoint to the timer but ends no path, so it is only listed.
