@@ -113,7 +113,7 @@ $(BUILD)/global_place/$(TOP).odb: $(STAMPS)/global_place
 spares: $(BUILD)/spares/$(TOP).odb
 
 $(STAMPS)/spares: $(BUILD)/global_place/$(TOP).odb flow/spares.tcl flow/settings.tcl FORCE
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) $(SLOW_LIBS))
 
 $(BUILD)/spares/$(TOP).odb: $(STAMPS)/spares
 	$(call step,spares,DB_IN=$(BUILD)/global_place/$(TOP).odb SPARES_OUT=$(BUILD)/spares/spares.tsv \

@@ -76,8 +76,16 @@ set spares(rows) 3
 set spares(reach) 25.0
 set spares(margin) 1.0
 # Islands first beside the units that hold most of the control logic, then
-# wherever the cover needs one
+# wherever the cover needs one. A unit's island stands at the candidate
+# nearest its anchor: the centroid of the unit's cells, or for loads, of the
+# registers named by the patterns that the unit's registers reach through
+# logic. The checker's result is gated in front of the output's error
+# registers, and the window's grants meet the bank address stage.
 set spares(units) {u_apb u_errlog u_check u_issue}
+set spares(anchor,u_apb) cells
+set spares(anchor,u_errlog) cells
+set spares(anchor,u_check) {loads u_out.error*}
+set spares(anchor,u_issue) {loads u_bank* address_*}
 # Candidate centres on this grid in um, and at least this far from a macro's halo
 set spares(grid) 2.0
 set spares(clearance) 1.5

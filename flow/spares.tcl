@@ -2,6 +2,9 @@
 
 source flow/settings.tcl
 
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
 read_db $::env(DB_IN)
 
 set block [ord::get_db_block]
@@ -165,21 +168,90 @@ proc take {candidate why} {
     lappend ::centres [list $x $y $why]
 }
 
-# Islands beside the control units, at the candidate nearest each one's centre
-set centres {}
-foreach unit $spares(units) {
-    if {![dict exists $unit_cells $unit]} {
-        error "spares: no cells of $unit"
+# Registers matching the patterns that the unit's registers reach through
+# logic alone. Scan inputs and clock pins are no part of the function, so a
+# scan link or a clock gate's output reaches nothing.
+proc reached_registers {unit patterns} {
+    set queue {}
+    foreach inst [$::block getInsts] {
+        if {[string match "$unit.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend queue $inst
+        }
     }
+    set seen [dict create]
+    set found [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+                [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                set master [$cell getMaster]
+                if {[$load getIoType] ne "INPUT" || [$master isBlock] || [dict exists $found [$cell getName]]} {
+                    continue
+                }
+                if {![$master isSequential]} {
+                    lappend queue $cell
+                    continue
+                }
+                set pin [$load getMTerm]
+                if {[$pin getName] in {SI SE} || [$pin getSigType] eq "CLOCK"} {
+                    continue
+                }
+                foreach pattern $patterns {
+                    if {[string match $pattern [$cell getName]]} {
+                        dict set found [$cell getName] $cell
+                    }
+                }
+            }
+        }
+    }
+    dict values $found
+}
+
+proc centroid {points} {
     set sum_x 0.0
     set sum_y 0.0
-    set points [dict get $unit_cells $unit]
     foreach point $points {
         set sum_x [expr {$sum_x + [lindex $point 0]}]
         set sum_y [expr {$sum_y + [lindex $point 1]}]
     }
-    set ux [expr {$sum_x / [llength $points]}]
-    set uy [expr {$sum_y / [llength $points]}]
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+# Islands beside the control units, at the candidate nearest each one's anchor
+set centres {}
+foreach unit $spares(units) {
+    if {![info exists spares(anchor,$unit)]} {
+        error "spares: no spares(anchor,$unit)"
+    }
+    set rule [lindex $spares(anchor,$unit) 0]
+    if {$rule eq "cells"} {
+        if {![dict exists $unit_cells $unit]} {
+            error "spares: no cells of $unit"
+        }
+        set points [dict get $unit_cells $unit]
+        set what "[llength $points] cells of $unit"
+    } elseif {$rule eq "loads"} {
+        set patterns [lrange $spares(anchor,$unit) 1 end]
+        set points {}
+        foreach inst [reached_registers $unit $patterns] {
+            set box [$inst getBBox]
+            lappend points [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+        if {![llength $points]} {
+            error "spares: $unit's registers reach no register named [join $patterns { or }]"
+        }
+        set what "[llength $points] registers [join $patterns { and }] that $unit's registers reach"
+    } else {
+        error "spares: anchor rule $rule of $unit unknown"
+    }
+    lassign [centroid $points] ux uy
     set best ""
     dict for {candidate centre} $candidates {
         lassign $centre x y
@@ -189,6 +261,7 @@ foreach unit $spares(units) {
             set best_distance $distance
         }
     }
+    puts [format "spares: %s anchored at (%.1f, %.1f), the centroid of %s" $unit $ux $uy $what]
     take $best $unit
 }
 
