@@ -176,8 +176,9 @@ spare-check:
 	[ $$(grep -c '^SPARE CHECK PASS' $(CHECKS)/spares/check.log) -eq $(words $(SPARE_CHECK_DEFS)) ] || status=1; \
 	$(call verdict,spare-check,$(CHECKS)/spares/check.log,^SPARE CHECK PASS)
 
-# Island 05 removed, and one spare flop's scan input taken off its tie net.
-# Cells that only island 05 reached may fail the reach as well.
+# Island 05 removed, one spare flop's scan input taken off its tie net, and
+# one spare of every island listed as used, which leaves no whole island and
+# so no depth. Cells that only island 05 reached may fail the reach as well.
 spare-check-bad:
 	@rm -rf $(CHECKS)/spares_bad && mkdir -p $(CHECKS)/spares_bad
 	@$(PYTHON3) tests/cases/spare_damage.py --def $(SPARE_PLACED_DEF) --drop-island 05 \
@@ -193,6 +194,13 @@ spare-check-bad:
 	$(call expect_failure,spare-check-bad/float-input,$(CHECKS)/spares_bad/float_input.log, \
 		'^FAIL tied: .* $(SPARE_FLOATED) (no net)$$' 'SPARE CHECK FAIL: 1 failed', \
 		^FAIL tied: .* $(SPARE_FLOATED) \(no net\)$$)
+	@{ echo instance; awk -F'\t' 'NR > 1 && !seen[$$1]++ { print $$2 }' $(SPARE_RECORD); } > $(CHECKS)/spares_bad/every_island_used.tsv
+	@status=0; DEF=$(SPARE_PLACED_DEF) SETTINGS=flow/settings.tcl SPARES=$(SPARE_RECORD) USED=$(CHECKS)/spares_bad/every_island_used.tsv \
+		$(CHECKER) scripts/check_spares.tcl > $(CHECKS)/spares_bad/every_island_used.log 2>&1 || status=1; \
+	$(call expect_failure,spare-check-bad/every-island-used,$(CHECKS)/spares_bad/every_island_used.log, \
+		'^FAIL reach: [0-9]* logic cells and 0 whole islands' \
+		'^FAIL depth: no logic cells or no whole islands' 'SPARE CHECK FAIL', \
+		^FAIL (used|unloaded|reach|depth): )
 
 # Table of the final layout's islands, generated with scripts/spare_table.tcl
 SPARE_TABLE_DEF = $(FINAL).def

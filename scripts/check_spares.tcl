@@ -395,15 +395,24 @@ proc farthest {island x y} {
 
 if {[llength $logic] == 0 || [dict size $islands] == 0} {
     verdict 0 "reach: [llength $logic] logic cells and [dict size $islands] whole islands, nothing to measure"
+    verdict 0 "depth: no logic cells or no whole islands, so no depth"
 } else {
     set worst_distance -1.0
     set beyond {}
     set lost {}
+    # Depth: the whole islands within reach of each cell, and for each island
+    # the cells that have no other
+    set within [dict create]
+    set sole [dict create]
+    foreach island [dict keys $islands] {
+        dict set sole $island 0
+    }
     foreach cell $logic {
         lassign $cell name x y
         set bx [expr {$x / $reach}]
         set by [expr {$y / $reach}]
         set best ""
+        set near {}
         foreach dx {-1 0 1} {
             foreach dy {-1 0 1} {
                 set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
@@ -412,12 +421,19 @@ if {[llength $logic] == 0 || [dict size $islands] == 0} {
                 }
                 foreach island [dict get $bins $key] {
                     set distance [farthest $island $x $y]
+                    if {$distance <= $reach} {
+                        lappend near $island
+                    }
                     if {$best eq "" || $distance < $best_distance} {
                         set best $island
                         set best_distance $distance
                     }
                 }
             }
+        }
+        dict incr within [expr {min([llength $near], 4)}]
+        if {[llength $near] == 1} {
+            dict incr sole [lindex $near 0]
         }
         if {$best eq "" || $best_distance > $reach} {
             set best ""
@@ -450,6 +466,45 @@ if {[llength $logic] == 0 || [dict size $islands] == 0} {
     # Cells that only an island of the ECO reached are listed, not failed
     foreach text $lost {
         puts "NOTE reach: lost by the ECO's islands, $text"
+    }
+
+    # The depth is a figure, not a limit. It fails only when the counts
+    # don't add up to the cells and the islands measured.
+    set single [tcl::mathop::+ {*}[dict values $sole]]
+    set counted [tcl::mathop::+ {*}[dict values $within]]
+    set none [expr {[dict exists $within 0] ? [dict get $within 0] : 0}]
+    if {$counted != [llength $logic] || $none != [llength $beyond] + [llength $lost] ||
+        $single != ([dict exists $within 1] ? [dict get $within 1] : 0)} {
+        verdict 0 "depth: counts of $counted cells, $none without an island and $single with one do not match the reach"
+    } else {
+        set ranked [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $sole]]
+        set counts [lsort -integer [dict values $sole]]
+        puts [format "NOTE depth: %d of %d logic cells have exactly one whole island within %.1f um, so using up one island leaves them without; worst island %s, %d cells" \
+            $single [llength $logic] $spares(reach) [lindex $ranked 0] [lindex $ranked 1]]
+        puts "NOTE depth: islands by such cells, most first: [join [lmap {island count} [lrange $ranked 0 19] {format "%s %d" $island $count}] {, }]; median island [lindex $counts [expr {[llength $counts] / 2}]]"
+        set bands {}
+        foreach {low high} {0 0 1 99 100 399 400 799 800 -1} {
+            set members 0
+            foreach count $counts {
+                if {$count >= $low && ($high < 0 || $count <= $high)} {
+                    incr members
+                }
+            }
+            if {$high < 0} {
+                lappend bands "$low or more: $members"
+            } elseif {$low == $high} {
+                lappend bands "$low: $members"
+            } else {
+                lappend bands "$low to $high: $members"
+            }
+        }
+        puts "NOTE depth: islands by cells that have only them, [join $bands {, }]"
+        set spread {}
+        foreach band {0 1 2 3 4} {
+            set count [expr {[dict exists $within $band] ? [dict get $within $band] : 0}]
+            lappend spread [expr {$band == 4 ? "4 or more: $count" : "$band: $count"}]
+        }
+        puts "NOTE depth: logic cells by whole islands within reach, [join $spread {, }]"
     }
 }
 
