@@ -167,7 +167,7 @@ SPARE_USED =
 SPARE_CHECK = SETTINGS=flow/settings.tcl SPARES=$(SPARE_RECORD) USED=$(SPARE_USED) $(CHECKER) scripts/check_spares.tcl
 SPARE_FLOATED = spare_05_sdfhx1_1/SI
 
-.PHONY: spare-check spare-check-bad spare-table
+.PHONY: spare-check spare-check-bad spare-table spare-joins
 
 spare-check:
 	@mkdir -p $(CHECKS)/spares
@@ -212,3 +212,15 @@ $(SPARE_TABLE): $(SPARE_TABLE_DEF) scripts/spare_table.tcl flow/settings.tcl
 	DEF=$(SPARE_TABLE_DEF) SETTINGS=flow/settings.tcl TABLE=$@ $(CHECKER) scripts/spare_table.tcl
 
 spare-table: $(SPARE_TABLE)
+
+# Distances from the final layout's unit islands to the logic that the CTRL
+# changes of releases 1.1 and 1.2.1 joined, generated with scripts/spare_joins.tcl
+SPARE_JOINS = $(BUILD)/spares/spare_joins.tsv
+
+$(SPARE_JOINS): $(SPARE_TABLE_DEF) $(BUILD)/spares/islands.tsv scripts/spare_joins.tcl flow/settings.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	DEF=$(SPARE_TABLE_DEF) SETTINGS=flow/settings.tcl ISLANDS=$(BUILD)/spares/islands.tsv TABLE=$@ \
+		$(CHECKER) scripts/spare_joins.tcl
+
+spare-joins: $(SPARE_JOINS)
