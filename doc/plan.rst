@@ -298,9 +298,35 @@ The mix of an island follows the functional ECO of release 1.1, the change that 
 
 So an island has 13 cells. The tie-low cell drives the island's net ``spare_NN_lo``, on which every input of the other 12 lies, the flip-flops' clock, data, scan enable and scan input included, so the flip-flops never switch. Every output is left open, the tie-high cell's too. Spare names are ``spare_NN_KIND_K`` (for example ``spare_07_nand2x1_0``) and the tie cell is ``spare_NN_tie``.
 
-The islands' number and places come from the floorplan and the global placement. An island of 13 cells takes three rows and about 2.1 um of each, so its cells lie within about 1.6 um of its centre. With 1 um more for a cell's place inside its bin, every bin of 1 um outside the macros' halos must have an island centre within 22.4 um. The spare stage (``make spares``, ``flow/spares.tcl``) first puts one island beside the centre of each of the units that hold most of the control logic, ``u_apb``, ``u_errlog``, ``u_check`` and ``u_issue``, at the candidate nearest the centre of the unit's cells on the global placement. It then covers the remaining bins: among candidate centres on a 2 um grid, at least 1.5 um clear of a macro's halo, it takes the one that reaches the most bins still uncovered, until none is left. In a group channel, whose cells lie within about 8 um of its middle, an island reaches about 14 um up and down the channel, so the islands of one channel stand about 22 to 28 um apart, in two staggered columns. The strips and the bands above and below the macros take the rest. Covering the whole placeable area rather than only the placed cells matters, because repair later puts cells where global placement left none: a first cover of the placed cells alone left two buffers on the lookup inputs 36 and 40 um from an island (run records, Spare cells).
+The islands' number and places come from the floorplan and the global placement. An island of 13 cells takes three rows and about 2.1 um of each, so its cells lie within about 1.6 um of its centre. With 1 um more for a cell's place inside its bin, every bin of 1 um outside the macros' halos must have an island centre within 22.4 um.
 
-On the layout of release 1.2 this gives 80 islands, 1,040 cells, about 1.3% of the logic cells. Every logic cell has two whole islands (four flip-flops and 18 gates) within 40 um, and the median cell has four. Beside the APB registers, islands 00, 01 and 72 lie within 15 um of each other, so the APB part of a change like release 1.1's (a flip-flop on ``pclk`` and about 22 gates) finds 6 flip-flops and 27 gates there, and the checker's part (two flip-flops and a gate) finds island 02 beside ``u_check``.
+The spare stage (``make spares``, ``flow/spares.tcl``) first puts one island for each of the units that hold most of the control logic, at the candidate nearest the unit's anchor on the global placement. The anchor is where a change of the unit most likely joins the logic, and the flow settings give it for each unit (``spares(anchor,u_check)``, for example):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Anchor
+     - Why
+   * - ``u_apb``, ``u_errlog``
+     - the centroid of the unit's cells
+     - a change of the registers or the log is made among the unit's own cells
+   * - ``u_check``
+     - the centroid of the ``u_out.error`` registers that the checker's registers reach
+     - the compare result is gated in front of these registers, and both changes of ``CTRL`` joined the checker there
+   * - ``u_issue``
+     - the centroid of the registers of the bank address stage (``u_bank0`` to ``u_bank3`` and ``address_*``) that the window's registers reach
+     - the grants and the window state leave the unit there
+
+For the loads, the stage follows the nets from every register of the unit through logic up to the next registers, and passes by scan inputs and clock pins. We anchor on the registers rather than on the gates between, because those gates include the drivers of long wires, which the placer spreads along the route. In release 1.2 the inverter that drives the compare result's wire stood 71.5 um from the gate that release 1.2.1 added.
+
+The stage then covers the remaining bins. Among candidate centres on a 2 um grid, at least 1.5 um clear of a macro's halo, it takes the one that reaches the most bins still uncovered, until none is left. In a group channel, whose cells lie within about 8 um of its middle, an island reaches about 14 um up and down the channel, so the islands of one channel stand about 22 to 28 um apart, in two staggered columns. The strips and the bands above and below the macros take the rest. Covering the whole placeable area rather than only the placed cells matters, because repair later puts cells where global placement left none: a first cover of the placed cells alone left two buffers on the lookup inputs 36 and 40 um from an island (run records, Spare cells).
+
+On the layout of release 1.2, whose units' islands all stood at the centroids of the units' cells, this gave 80 islands, 1,040 cells, about 1.3% of the logic cells. Every logic cell had two whole islands (four flip-flops and 18 gates) within 40 um, and the median cell had four. Beside the APB registers, islands 00, 01 and 72 lay within 15 um of each other, so the APB part of a change like release 1.1's (a flip-flop on ``pclk`` and about 22 gates) found 6 flip-flops and 27 gates there. The checker's island 02 stood about 240 um from the gate that the checker's part of release 1.2.1 joined, so that part took a cover island at the south edge.
+
+With the anchors above, the flow at four threads gives 79 islands and 1,027 cells. The checker's island 02 stands within 2.4 um of the three error registers and within 9.5 um of the gates where both ``CTRL`` changes joined the checker, and the window's island 03 stands 1.7 um from the centroid of its 68 bank address registers (run records, Spare cells, section Release 1.3). ``make spare-joins`` measures these distances on the final layout.
+
+The cover has little depth. A logic cell with exactly one whole island within 25 um loses it when a change uses that island up, and on the same layout 21,440 of the 79,286 logic cells are such cells, 1,797 of them around island 03 alone. The spare check reports this figure for every layout it checks, as a note and not as a limit.
 
 The stage places the islands after the scan chains are stitched, in rows around their centres, clear of the taps, and marks every spare fixed and dont_touch and the tie nets dont_touch. Repair, legalization, the clock tree, the ECO round and the Vt recovery then leave them as they are (the recovery lists ``spare_*`` among the cells that it keeps), so the same cells stand in the same places from placement to GDS. The spare flip-flops are on no scan chain and on no clock, so the scan and floorplan checks count them apart.
 

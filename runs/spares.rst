@@ -77,3 +77,90 @@ Not done
 - The spare table's unit column names a unit only where the cell's name carries one, so most nearby cells count under ``top`` (flat names of synthesis and repair).
 - The islands beside ``u_check`` and ``u_issue`` stand at the centre of those units' cells, which the placement spreads over the group channels (``u_check`` at x = 216 um, ``u_issue`` at x = 48 um), not in the east and west strips.
 - No metal-only change has been made on this layout yet, so the usability of the mix rests on the count in the plan, not on a trial.
+
+Release 1.3: islands where the changes join
+-------------------------------------------
+
+Release 1.2.1 found the checker's island far from where its change joined (run records, Metal-only ECO of release 1.2.1). The spare stage now places the islands of ``u_check`` and ``u_issue`` at an anchor found from the global placement (Implementation plan, section Spare cells). The checker's island goes to the centroid of the ``u_out.error`` registers that its registers reach through logic, and the window's island to the centroid of the bank address registers that its registers reach. The islands of ``u_apb`` and ``u_errlog`` keep the centroid of their cells. The stage logs each anchor:
+
+.. code-block:: text
+
+   spares: u_check anchored at (42.2, 9.3), the centroid of 3 registers u_out.error* that u_check's registers reach
+   spares: u_issue anchored at (55.2, 131.1), the centroid of 68 registers u_bank* and address_* that u_issue's registers reach
+   spares: 79 islands
+
+An ad-hoc query on the same global placement, without the name patterns, reached 11 registers of ``u_out`` from the checker (the error, check place and checked registers and the two move registers), which are the loads that the output unit's RTL gives ``check_valid`` and ``check_error``. From the window it reached 113 registers, of which 68 are at the bank address stage and the rest in ``u_fill_in`` and ``u_lookup_in``.
+
+Both flows below ran at four threads from the same synthesized netlist and global placement. The first is commit 3ce070f with the centroid of the units' cells, and the second commit 9785459 with the anchors. Distances are Manhattan, from the middle of the island's cells to the centre of each cell, measured by ``scripts/spare_joins.tcl`` (``make spare-joins`` on the second flow). The reach and depth come from the spare check of the second commit on both layouts. The first flow's recovery failed (below), so its figures come from the ECO round's layout, which the recovery does not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Centroid of the cells (3ce070f)
+     - Anchors (9785459)
+   * - Islands and spare cells
+     - 81, 1,053
+     - 79, 1,027
+   * - Island 02 (``u_check``), planned centre
+     - (170.2, 80.2) um
+     - (42.2, 8.2) um
+   * - Island 02 to the three ``u_out.error`` registers
+     - 198.4 to 199.6 um
+     - 1.4 to 2.4 um
+   * - Island 02 to the four gates between the synchronized ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` and the error registers
+     - 198.3 to 209.4 um
+     - 1.6 to 9.5 um
+   * - Island 02 to the ``FORCE_MISMATCH`` synchronizer
+     - 212.7 to 213.8 um
+     - 12.7 to 13.9 um
+   * - Island 02 to ``check_enable_q`` and ``force_mismatch_q``
+     - 215.1 and 215.3 um
+     - 15.3 and 15.4 um
+   * - Island 02 to the centroid of the ``CTRL`` write decode (39 or 40 cells, port buffers included)
+     - 206.2 um
+     - 6.1 um
+   * - Island nearest the four gates
+     - 01 (``u_errlog``), 8.0 um from their centroid
+     - 02, 1.9 um
+   * - Island 03 (``u_issue``), planned centre
+     - (46.2, 126.2) um
+     - (54.2, 130.2) um
+   * - Island 03 to the centroid of the 68 bank address registers
+     - 13.9 um
+     - 1.7 um
+   * - Worst reach, final layout
+     - 25.137 um (fails, one cell)
+     - 23.949 um
+   * - Logic cells with exactly one whole island within 25 um
+     - 19,798 of 80,386
+     - 21,440 of 79,286
+   * - Worst island by such cells, median island
+     - 17 with 1,254, median 127
+     - 03 with 1,797, median 181
+   * - Setup and hold WNS read in by the recovery
+     - +13.2 and +5.1 ps
+     - +9.2 and +5.0 ps
+   * - Recovery
+     - failed
+     - passed, +9.2 and +5.0 ps
+
+In this layout the placer put the checker's result registers, the synchronizers and ``u_out``'s error registers at the south-west, beside the APB. Island 02 therefore stands 6 um from island 01, and the registers and gates of both ``CTRL`` changes lie within 20 um of islands 00, 01 and 02. The write decode reaches 91 um from island 02 only through the APB reset, whose bypass gate, inverters and port buffer stand at x = 127 um on the south edge.
+
+The spare check now reports the cover's depth. On the final layout:
+
+.. code-block:: text
+
+   NOTE depth: 21440 of 79286 logic cells have exactly one whole island within 25.0 um, so using up one island leaves them without; worst island 03, 1797 cells
+   NOTE depth: islands by cells that have only them, 0: 13, 1 to 99: 17, 100 to 399: 27, 400 to 799: 17, 800 or more: 5
+   NOTE depth: logic cells by whole islands within reach, 0: 0, 1: 21440, 2: 45640, 3: 8742, 4 or more: 3464
+
+Island 03 became the worst because the cover, which runs after the units' islands, put its nearest neighbours 40 um away (24 and 32 um from the old island 03), so it alone serves a wide area around the bank address stage. The depth has no limit, and nothing in the flow adds islands for it.
+
+What failed or went unchecked:
+
+- ``make check`` fails on both layouts on the balance of the ``clk`` scan chains, 1,091 to 1,094 flops against a spread of 2. The chains are stitched during global placement, before the spare stage runs, and the spare flip-flops are on no chain. It was not fixed here.
+- The first flow's recovery failed on one endpoint that touched no swapped cell (``u_check.difference_sum[6]`` at 34.92 ps against the 35 ps guard band), and its spare check failed the reach on one cell (``_114363_``, 25.137 um from island 60). The second flow passed both. One layout each way shows only the spread, not an effect of the rule.
+- At four threads the global placement differs from release 1.2's at eight, so none of these figures compares with release 1.2's, and no sign-off was run on either layout.
+- No metal-only change was tried on the new places. The distances are to the cells that the earlier changes joined, found from their registers on this layout.
+- ``make spare-joins`` has no bad case of its own. It was seen failing once, on the island record of the other layout.
