@@ -135,10 +135,11 @@ set route(physical_cells) {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP
 # and 10 ps more.
 set eco(setup_margin) 25
 # Hold repair may take setup down to this slack. The lookup valid input
-# reaches the skid register's control through two gates, and between its
-# setup at the slow corner and its hold at the fast corner there is little
-# room: with 10 ps or 25 ps kept, that end stayed 3 ps short of hold.
-set eco(hold_setup_margin) 0
+# reaches the skid register's control through two gates behind an input
+# buffer, and the repair slowed that shared buffer to pad one branch for
+# hold, which left the other at +1.8 ps of setup with no margin kept. With
+# 20 ps kept, hold ends at +3 ps on the same inputs.
+set eco(hold_setup_margin) 20
 
 # Vt recovery on the routed database of the ECO stage, times in ps. Cells move
 # up in Vt class, SLVT to LVT to RVT, in place, where every path through them
