@@ -22,9 +22,11 @@ Clocks and resets
      - 10 ns
      - scan shift
 
-The two functional clocks are asynchronous. Only the error-log handshake, the two resets and ``CHECK_ENABLE`` of the APB register ``CTRL`` cross between them, each through a two-stage synchronizer (``ebu_sync``). ``CHECK_ENABLE`` is a quasi-static control that the checker takes through an ``ebu_sync`` of its own. Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. The gates of ``lk_ready``, ``fill_ready`` and ``out_valid`` take copies of the core's third flip-flop (``ebu_reset_stage``), one per port, so that they do not wait at the far end of the reset tree. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
+The two functional clocks are asynchronous. Only the error-log handshake, the two resets and the two bits of the APB register ``CTRL`` cross between them, each through a two-stage synchronizer (``ebu_sync``). ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` are quasi-static controls, and the checker takes each through an ``ebu_sync`` of its own. Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. The gates of ``lk_ready``, ``fill_ready`` and ``out_valid`` take copies of the core's third flip-flop (``ebu_reset_stage``), one per port, so that they do not wait at the far end of the reset tree. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
 
 Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
+
+The clock gates are LVT, like the clock tree's buffers. The clock tree stage swaps every gate to LVT before it builds the tree and marks the gates dont_touch once the tree stands, so that no later repair or Vt swap changes a delay that the balance rests on. SLVT and LVT cells scale differently between the corners. With SLVT gates the gated branches ran about 17 ps late at the slow corner and 8 ps early at the fast one against the free branch that clocks the lookup control registers, and the paths of ``lk_valid`` had no room left between setup and hold.
 
 The port budgets count from the mean clock arrival of the registers, taken at one reference register near the mean. A port register shares little of its clock path with that register, often only the root, and the budget's reference gets no reconvergence credit, so the 5% derate and the timer's own split between early and late slews act on nearly all of the 300 ps of insertion delay at the slow corner and 180 ps at the fast one. Setup at a port then compares the port register's early arrival with the reference's late one, and hold the reverse. For the lookup registers, whose midway arrival lies within 3 ps of the mean, this costs about 47 ps of setup at the slow corner and 29 ps of hold at the fast corner (run records, Clock tree). The lookup inputs therefore carry hold buffers, and these are added only in the ECO round, on extracted wires and the final tree, so that they give no more than the 5 ps hold margin.
 
@@ -97,7 +99,7 @@ Units and their connections
    * - ``ebu_checksum``
      - the four 256x32 macros, the checksum slice of the fill skid, the crossbar for checksums and the weighted-checksum accumulator
    * - ``ebu_check``
-     - adds the four groups' partial sums, compares with the weighted checksum modulo 2^32, and gates the result with the synchronized ``CHECK_ENABLE``
+     - adds the four groups' partial sums, compares with the weighted checksum modulo 2^32, fails every bag while the synchronized ``FORCE_MISMATCH`` is set, and gates the result with the synchronized ``CHECK_ENABLE``
    * - ``ebu_out``
      - result slot accounting, beat chain control, output register, tag and error of each bag, failure reports to the log
    * - ``ebu_errlog``
@@ -240,7 +242,7 @@ The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-
 Vt plan
 -------
 
-Synthesis and every closing stage (repair after placement, clock tree, routing and the ECO round) may use the SLVT, LVT and RVT cells of the kit, the multiplier trees included. The routed database of the ECO round is the closed point. A recovery stage (``make recover``) then swaps cells in place to a higher class, SLVT to LVT to RVT, wherever their paths keep the guard band, and the recovered database feeds the GDS, sign-off and the hand-off views. The specification's mix, at most 35% SLVT and at least 30% RVT, is counted over the logic cells, without taps and fillers, and the project's Vt check holds the recovered layout to it by count and by area. The Vt report in runs/ gives both points. Registers are swapped and timed like the other cells. The clock buffers and clock gates keep the class that the tree was built with, because the tree's balance rests on their delays.
+Synthesis and every closing stage (repair after placement, clock tree, routing and the ECO round) may use the SLVT, LVT and RVT cells of the kit, the multiplier trees included. The routed database of the ECO round is the closed point. A recovery stage (``make recover``) then swaps cells in place to a higher class, SLVT to LVT to RVT, wherever their paths keep the guard band, and the recovered database feeds the GDS, sign-off and the hand-off views. The specification's mix, at most 35% SLVT and at least 30% RVT, is counted over the logic cells, without taps and fillers, and the project's Vt check holds the recovered layout to it by count and by area. The Vt report in runs/ gives both points. Registers are swapped and timed like the other cells. The clock buffers and clock gates stay LVT, the class that the tree was built with, because the tree's balance rests on their delays.
 
 The guard band covers the difference between the router's slack and sign-off's. Sign-off extracts the DEF with its own rules, which give long wires more capacitance than the router's estimate, so it reads the paths with long wires lower. The largest difference was measured in sign-off's fourth run (run records, Sign-off, section Fourth run), on the recovered layout of commit aaa71a9: the output gate's enable from ``out_ready`` had +10.4 ps at the router and -4.1 ps at sign-off, 14.5 ps apart, and a result slot of group 3 lost 12.1 ps. With sign-off's SPEF read into the router's session the two figures agreed within 1.3 ps, so the difference lies in the parasitics, not in the timer.
 
@@ -257,6 +259,10 @@ In release 1.2 the recovery brought many paths to exactly 25 ps at the router, a
    g_{\text{recovery}} = 15.1 + 20 \approx 35 \text{ ps}
 
 The ECO round still repairs setup to 25 ps at the slow corner. There only the lookup inputs end below 30 ps, and their paths have short wires, so sign-off reads them close to the router. Hold keeps 5 ps at the fast corner in both stages, the margin of the hold repairs, because hold differs little between the two extractions (at the closed point of commit 933cd93 the router read +7.4 ps and sign-off +7.1 ps). The settings of the flow hold the margins (``eco(setup_margin)`` and ``recover(setup_guard)``).
+
+Hold repair may spend setup slack only down to the setup margin of its stage, and in the ECO round down to 20 ps (``eco(hold_setup_margin)``). With no setup margin kept there, the hold repair slowed the input buffer that ``lk_valid`` shares between two branches to pad one of them, and left the other with next to no setup slack.
+
+The recovery forgives a loss of up to 0.2 ps on an endpoint that is already under its guard band (``recover(tolerance)``). A flop swapped on a clock leaf changes the leaf's load, and with it the capture clock of the other endpoints on that leaf, which the recovery's charge of a path does not follow.
 
 Spare cells
 -----------
@@ -335,41 +341,27 @@ All spares are RVT. They are counted in the Vt mix like any logic cell, and the 
 Metal-only ECO of release 1.2.1
 -------------------------------
 
-Release 1.2.1 adds ``FORCE_MISMATCH`` to ``CTRL`` (Interface specification, Forced mismatch) in the metal and via layers alone, on the recovered layout of release 1.2. The RTL, model and bench changes are patches in ``eco/`` that make applies to a copy, and the layout change is ``flow/eco_force.tcl`` (``make eco-force``). No cell is added, removed, moved or resized, fillers and taps included.
+Release 1.2.1 added ``FORCE_MISMATCH`` to ``CTRL`` (Interface specification, section Forced mismatch) on the recovered layout of release 1.2, in the metal and via layers alone. It wired in 13 spare cells of islands 01 and 72 for the register, its next state and read term, a two-stage synchronizer and the gate on the compare result. No cell was added, removed, moved or resized, 29 nets were rerouted, and only M2 to M7 and V1 to V6 of the GDS changed (run records, Metal-only ECO of release 1.2.1).
 
-The logic is three flip-flops and ten gates, written for the island's cells. The register has only ``QN``, so its next state is built on the inverted value::
+That change was the first real test of the spare plan, and the plan held. The islands had every cell that the change needed, and the islands near the APB registers served the register side. Only the checker's own island stood far from where the compare result is gated, so that part took a cover island at the south edge instead, and the anchors in Spare cells above come from that.
 
-   write_n = NAND(write access, address is CTRL)
-   load_n  = OAI21(write_n, pwdata[1], apb running)      1 when reset or when a write loads 0
-   next    = AOI21(write_n, force_n, load_n)              clears in reset, loads on a write, else holds
+Release 1.3 is an all-layer spin and takes the bit into the RTL. The register is ``u_apb.force_mismatch_q``, and ``u_check`` takes it through an ``ebu_sync`` of its own, as it takes ``CHECK_ENABLE``. Every island is whole again. Release 1.2.1 is still rebuilt from its release commit, 8a22a5b (Release history, section Rebuilding a release).
 
-Read data bit 1 gains ``force & read select``, where the read select is the NOR of two existing nets (the NAND of read and APB running, and the inverted CTRL address) and an OR joins the old next state of ``prdata_q[1]``, which is zero at ``0x008``. An inverter gives ``force`` for the read term and the synchronizer. The synchronizer is two flip-flops with an inverter between them, as for ``CHECK_ENABLE``. At the checker, the compare result reaches the error registers of ``u_out`` as its inverse through an OR gate with the inverted ``CHECK_ENABLE`` copy, so an AND of the inverted result and the inverted ``FORCE_MISMATCH`` copy in front of that OR gate gives ``(mismatch | force) & enable``. ``apb_pwdata[1]``, unread until now, has no input buffer, and straight from the pin through two gates it missed hold by 1.5 ps at the fast corner on a first run, so the island's buffer takes it first.
+SRAM input slew
+---------------
 
-The stage finds the spares by query. For each part it takes the island nearest to the centroid of the cells of the start whose nets the part joins that still has every cell it needs, and it finds those nets from the registers of release 1.2 where it can (``prdata_q[1]``, the ``CHECK_ENABLE`` synchronizer) and by their names in the recovered database, checked by their drivers, for the flat APB decode. On release 1.2 it takes:
+The SRAM models are characterized up to 227 ps of input transition, and beyond that the timer extrapolates their tables. Releases 1.2 and 1.2.1 set no slew limit at the macro pins, and at the slow corner 218 SRAM inputs were above 227 ps. The worst was a bank-3 address bit at 454.8 ps, where one ``BUFx5`` drove all five bank-3 macros over 320 um of wire.
 
-.. list-table::
-   :header-rows: 1
+The timer takes a max transition only on the design, its ports and its clocks, and none on a macro's pin or instance. The boundary constraints therefore set ``set_max_transition 227`` on the whole design. The limit holds at every pin, the SRAM inputs among them, and it also tightens the standard cells' own 320 ps.
 
-   * - Part
-     - Island
-     - Spares
-     - Why
-   * - register, next state, read data, buffer and inverter
-     - 01 (the island beside ``u_errlog``, 12.8 um from the centroid)
-     - ``SDFHx1``, ``NAND2``, ``OAI21``, ``AOI21``, ``NOR2``, ``AND2``, ``OR2``, ``INV``, ``BUF``
-     - the APB decode and ``prdata_q`` lie 2 to 21 um from its cells, and the port pin of ``apb_pwdata[1]`` 27 um
-   * - synchronizer and the gate on the compare result
-     - 72 (a cover island at the south edge)
-     - two ``SDFHx1``, ``INV``, ``AND2``
-     - the OR gate that the compare result reaches lies 12.7 um away, beside the error registers of ``u_out``
+Every repairing stage (placement, the clock tree stage, routing and the ECO round) runs ``repair_design`` with a slew margin of 15% (``repair(slew_margin)``), which repairs to
 
-Each flip-flop joins a scan chain of its own clock and takes the clock leaf and scan enable of the flip-flop after it in the chain. The register goes into the ``pclk`` chain (63 to 64 flip-flops) after ``prdata_q[7]``, on ``clknet_leaf_1_pclk``, 2.4 um from its leaf buffer. The synchronizer's two stages go together, first stage first, into the nearest link of one of the shortest ``clk`` chains, chain 2 (1,091 to 1,093, the length of the longest chain) after ``snap_count_q[9]``, on ``clknet_leaf_49_clk``, 9 um from its leaf buffer.
+.. math::
 
-The change must touch 29 nets: the 13 that it makes, the two islands' tie nets, the seven existing nets that the new gates read or that lose a load (the write access, the CTRL address and its inverse, the APB running net, the read block, the old next state of ``prdata_q[1]`` and the inverted compare result), ``apb_pwdata[1]``, the two clock leaves, the two scan links that the new flip-flops split and their two scan enables. We allow a margin of 6 nets, a fifth, for neighbours that the router may rip up to clear a violation, so the ECO's goal is at most 35 rerouted nets.
+   s_{\text{repair}} = 227 \times (1 - 0.15) \approx 193 \text{ ps}
 
-The checker's island 02, placed beside the centroid of ``u_check``'s cells in the group channel, was not the nearest one for this change, because the compare result is gated after its register, beside ``u_out`` at the south edge, some 100 um from ``u_check``'s registers. In the next spin the islands meant for a unit go beside the cells that a change of the unit most likely joins, the loads of its output registers, found from the global placement, rather than at the centroid of all its cells: for ``u_check`` at the error registers of ``u_out``, and for ``u_issue`` beside its grant and window registers' loads at the bank address stage.
+The margin covers the largest difference seen between the router's extraction and sign-off's at the SRAM pins, 27 ps on 200 ps, or 14%. The repair now buffers nets like that address bit. The Vt recovery times its swaps against 193 ps as well (``recover(max_slew)``) and takes back a swap that makes a new violation there, because otherwise a slower driver could spend the margin that the repairs left.
 
-SRAM input slew in the next spin
---------------------------------
+Each stage's exit report counts its slew violations (``max slew violations N`` in ``place_wns``, ``cts_wns``, ``grt_wns``, ``route_wns`` and ``eco_wns``, and in ``recover_after`` against the SDC's 227 ps). The route gate of the final layout fails on any slew, capacitance or fanout violation (Verification, section Route gate and equivalence). The slew and load repair names its buffers ``load_slew*``, and ``scripts/buffer_census.py`` counts them apart from the hold repair's (``hold*``), the setup repair's (``rebuffer*``) and the port buffers (``input*``, ``output*``).
 
-The fakeram models are characterized up to 227 ps of input transition, and the router sets no slew limit on the macro pins, because the models carry only a default limit that the timer does not apply to their inputs. On release 1.2 at the slow corner 218 SRAM input pins are above 227 ps, the worst ``addr_in[3]`` of bank 3 at 455 ps: one ``BUFx5`` drives all five bank-3 macros over 320 um of wire, 62 of its 87 fF, and the Vt recovery's swap of that buffer from SLVT to LVT added 14 ps. The next spin sets a design slew limit of 200 ps while ``repair_design`` runs in the placement, routing and ECO stages, as the recovery sets its own limit, and holds the recovered layout to 227 ps at every SRAM pin at the slow corner. A trial on placement estimates added 1,145 buffers on 903 nets (0.2% of the area) and brought every macro input to 117 ps or less. It was not routed or timed.
+A limit on the whole design costs more than one on the SRAM inputs alone would, because every long net is held to it, whether it reaches a macro or not. Each repair buffer adds area and leakage, and on a timed path it adds delay too. The run records give the cost in figures (section SRAM input slew).
