@@ -204,3 +204,42 @@ $(SPARE_TABLE): $(SPARE_TABLE_DEF) scripts/spare_table.tcl flow/settings.tcl
 	DEF=$(SPARE_TABLE_DEF) SETTINGS=flow/settings.tcl TABLE=$@ $(CHECKER) scripts/spare_table.tcl
 
 spare-table: $(SPARE_TABLE)
+
+# Hold buffers that one stage added, each traced to the endpoints it feeds
+# and sorted by endpoint class and cause, timed at the fast corner on the
+# stage before and the stage after. The ECO round by default; the clock tree
+# and routing stages with HOLD_BEFORE and HOLD_AFTER (place and cts, cts and
+# route). Routed stages are timed on extracted wires, the others on
+# placement estimates.
+HOLD_BEFORE = route
+HOLD_AFTER = eco
+HOLD_OUT = $(BUILD)/hold_classes/$(HOLD_AFTER)
+hold_parasitics = $(if $(filter route eco recover,$(1)),extracted,placement)
+# $(call hold_classes,before database,after database,folder)
+define hold_classes
+	{ MODE=before DB_IN=$(1) PARASITICS=$(call hold_parasitics,$(HOLD_BEFORE)) OUT=$(3) LIBS="$(FAST_LIBS)" SDC=$(SDC_FUNC) \
+		$(LAYOUT) scripts/hold_classes.tcl && \
+	MODE=after DB_IN=$(2) PARASITICS=$(call hold_parasitics,$(HOLD_AFTER)) OUT=$(3) LIBS="$(FAST_LIBS)" SDC=$(SDC_FUNC) \
+		$(LAYOUT) scripts/hold_classes.tcl; } > $(3)/classes.log 2>&1 || status=1
+endef
+
+.PHONY: hold-classes hold-classes-bad
+
+hold-classes:
+	@rm -rf $(HOLD_OUT) && mkdir -p $(HOLD_OUT)
+	@status=0; $(call hold_classes,$(BUILD)/$(HOLD_BEFORE)/$(TOP).odb,$(BUILD)/$(HOLD_AFTER)/$(TOP).odb,$(HOLD_OUT)); \
+	grep -h '^NOTE\|^FAIL\|^HOLD CLASSES' $(HOLD_OUT)/classes.log; \
+	if [ $$status -eq 0 ] && grep -q '^HOLD CLASSES PASS' $(HOLD_OUT)/classes.log && ! grep -q '^FAIL' $(HOLD_OUT)/classes.log; then \
+		cat $(HOLD_OUT)/hold_classes.txt; echo "hold-classes: PASS"; else tail -3 $(HOLD_OUT)/classes.log; echo "hold-classes: FAIL"; exit 1; fi
+
+# A database missing, and the stage after without a hold buffer of its own
+# (the same database on both sides)
+hold-classes-bad:
+	@rm -rf $(BUILD)/hold_classes/bad && mkdir -p $(BUILD)/hold_classes/bad/missing $(BUILD)/hold_classes/bad/same
+	@status=0; $(call hold_classes,$(BUILD)/$(HOLD_BEFORE)/no_such.odb,$(BUILD)/$(HOLD_AFTER)/$(TOP).odb,$(BUILD)/hold_classes/bad/missing); \
+	$(call expect_failure,hold-classes-bad/missing,$(BUILD)/hold_classes/bad/missing/classes.log, \
+		'^FAIL no DB_IN file .*no_such.odb' 'HOLD CLASSES FAIL: 1 failed (before)',^FAIL no DB_IN file )
+	@status=0; $(call hold_classes,$(BUILD)/$(HOLD_AFTER)/$(TOP).odb,$(BUILD)/$(HOLD_AFTER)/$(TOP).odb,$(BUILD)/hold_classes/bad/same); \
+	grep -h '^FAIL\|^HOLD CLASSES' $(BUILD)/hold_classes/bad/same/classes.log > $(BUILD)/hold_classes/bad/same/lines.log; \
+	$(call expect_failure,hold-classes-bad/same,$(BUILD)/hold_classes/bad/same/lines.log, \
+		'^FAIL no hold buffers in' 'HOLD CLASSES FAIL: 1 failed (after)',^FAIL no hold buffers in )
