@@ -130,7 +130,7 @@ $(BUILD)/place/$(TOP).def: $(STAMPS)/place
 
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(STAMPS)/cts: $(BUILD)/place/$(TOP).def flow/cts.tcl flow/hold_repair.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/cts: $(BUILD)/place/$(TOP).def flow/cts.tcl flow/scan_order.tcl flow/hold_repair.tcl flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/cts/$(TOP).odb: $(STAMPS)/cts

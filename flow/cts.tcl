@@ -62,6 +62,7 @@ detailed_placement
 estimate_parasitics -placement
 set clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/scan_order.tcl
 
 set reports $::env(REPORTS)
 report_clock_latency -digits 1 > $reports/cts_latency.txt

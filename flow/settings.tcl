@@ -39,6 +39,12 @@ set scan(chains) 16
 set scan(off_chain) {u_reset_sync_*}
 set scan(first_stage) {*.u_sync_*.stage1*}
 set scan(second_stage) {*.u_sync_*.stage2*}
+# Once the tree is built, each chain is ordered again by clock arrival,
+# gate by gate from late to early and, within a gate, leaf by leaf from
+# early to late. Gates or leaves whose slow-corner arrivals lie within these bands
+# in ps are taken nearest first, which keeps the chain short.
+set scan(gate_band) 10
+set scan(leaf_band) 5
 
 # Power grid
 set pdn(rail_width) 0.018
