@@ -265,7 +265,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     # Gate by gate, from late gates to early ones, and within a gate from
     # its early leaves to its late ones. Two flops behind different gates
     # share little of their clock path, and the derate's pessimism on the
-    # rest costs up to about 20 ps of hold at the fast corner on such a
+    # rest costs about 20 ps of hold at the fast corner on such a
     # link, so each gate's flops stay together and the link between two
     # gates runs from the latest flop of one to the earliest of the next.
     # A flop without a gate counts its clock leaf as its gate.
