@@ -365,3 +365,4 @@ Records:
 * spares.rst: the spare islands of release 1.2, the first cover's reach miss, and the layout with and without spares
 * eco_force.rst: the metal-only ECO of release 1.2.1, the spares it took, the nets, layers and slack it changed, and the SRAM input slew before and after
 * signoff.rst: the whole sign-off runs
+* hold_buffers.rst: the hold buffers of the clock tree stage, routing and the ECO round by class and cause, and the scan chains ordered by clock arrival
