@@ -367,3 +367,4 @@ Records:
 * sram_slew.rst: the SRAM input slew limit of release 1.3, before and after
 * hold_buffers.rst: the hold buffers of the ECO round by endpoint class and cause, and the scan order by clock arrival
 * signoff.rst: the whole sign-off runs
+* hold_buffers.rst: the hold buffers of the clock tree stage, routing and the ECO round by class and cause, and the scan chains ordered by clock arrival
