@@ -134,11 +134,12 @@ vt-mix-bad:
 # this rule as its generator. The labels name the commit and the run of each
 # point; pass them explicitly when the build is not of the checked-out commit.
 VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
-VT_REPORT_CLOSED_LABEL ?= commit $(VT_REPORT_COMMIT), make eco ($(BUILD)/eco)
-VT_REPORT_RECOVERED_LABEL ?= commit $(VT_REPORT_COMMIT), make recover ($(BUILD)/recover)
+VT_REPORT_RELEASE ?= release 1.3
+VT_REPORT_CLOSED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make eco ($(BUILD)/eco)
+VT_REPORT_RECOVERED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make recover ($(BUILD)/recover)
 VT_REPORT_RUN = $(PYTHON3) scripts/vt_report.py --lef $(CELL_LEFS) --liberty $(TYPICAL_LIBS) \
 	--macro-lef $(MACRO_LEFS) --macro-liberty $(MACRO_LIBS) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN) \
-	--spares 'spare_*'
+	--spares 'spare_*' --earlier runs/vt_earlier.tsv
 
 .PHONY: vt-report vt-report-bad
 

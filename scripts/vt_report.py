@@ -332,6 +332,14 @@ def report(points, arguments):
                          number(power[0], 2), number(power[1], 2), f"{power[1] - power[0]:+,.2f}"])
         lines += list_table(["Vt", f"Cells, {first}", f"Cells, {second}", "Change", f"Leakage (uW), {first}",
                              f"Leakage (uW), {second}", "Change (uW)"], rows)
+    if arguments.earlier_rows:
+        lines += ["", "Earlier releases", "----------------", "",
+                  f"Typed from the Vt report at each release commit (``{shown_path(arguments.earlier)}``), for comparison;"
+                  " this run did not measure them.", ""]
+        lines += list_table(["Release", "Release commit", "Point", "Logic cells", "SLVT (%)", "LVT (%)", "RVT (%)",
+                             "Leakage TT (uW)"],
+                            [[row["release"], row["commit"], row["point"], number(int(row["cells"])), row["slvt_pct"],
+                              row["lvt_pct"], row["rvt_pct"], row["leakage_uw"]] for row in arguments.earlier_rows])
     lines += ["", "Inputs", "------", ""]
     for title, paths in (("Cell LEFs", arguments.lef), ("Typical Liberty", arguments.liberty),
                          ("SRAM LEFs", arguments.macro_lef), ("SRAM Liberty", arguments.macro_liberty)):
@@ -354,8 +362,26 @@ def main():
     parser.add_argument("--macro-liberty", nargs="+", required=True, help="SRAM macro Liberty files")
     parser.add_argument("--slvt-max", type=float, required=True, help="percent of logic cells")
     parser.add_argument("--rvt-min", type=float, required=True, help="percent of logic cells")
+    parser.add_argument("--earlier", help="TSV of earlier releases' points, shown for comparison")
     parser.add_argument("--out", default="runs/vt_report.rst")
     arguments = parser.parse_args()
+
+    arguments.earlier_rows = []
+    if arguments.earlier:
+        columns = ["release", "commit", "point", "cells", "slvt_pct", "lvt_pct", "rvt_pct", "leakage_uw"]
+        try:
+            with open(arguments.earlier) as table:
+                lines = [line.rstrip("\n") for line in table if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            raise InputError(f"earlier releases: {error}")
+        if not lines or lines[0].split("\t") != columns:
+            raise InputError(f"{arguments.earlier}: the header must be {' '.join(columns)}")
+        for line in lines[1:]:
+            fields = line.split("\t")
+            if len(fields) != len(columns) or not fields[3].isdigit() or not all(
+                    re.fullmatch(r"\d+\.\d+", value) for value in fields[4:]):
+                raise InputError(f"{arguments.earlier}: line not understood: {line}")
+            arguments.earlier_rows.append(dict(zip(columns, fields)))
 
     if bool(arguments.eco_def) != bool(arguments.eco_label):
         raise InputError("an ECO point needs both --eco-def and --eco-label")
