@@ -72,7 +72,7 @@ proc collection {tokens} {
     }
     set kinds [lsort -unique $kinds]
     if {[llength $kinds] != 1} { error "a list of collections of kinds $kinds" }
-    if {[string match all_* $kinds]} {
+    if {[string match all_* $kinds] || $kinds eq "current_design"} {
         if {[llength $tokens] != 1} { error "a list of $kinds" }
         return "\[$kinds\]"
     }
@@ -92,7 +92,7 @@ set sdc_commands {
     set_min_delay set_multicycle_path set_disable_timing set_timing_derate set_max_transition
     set_max_capacitance set_max_fanout set_ideal_network group_path set_units
 }
-set collection_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks all_registers}
+set collection_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks all_registers current_design}
 
 proc record {name args} {
     emit [join [concat [list $name] [lmap arg $args { word $arg }]] " "]
