@@ -162,9 +162,59 @@ The padded class is the repair's own choice. With a margin just under 0 at the r
 
 On the clock tree stage, about 160 buffers went to the skid entries of ``u_group2`` into its bank 0 SRAM, for clock skew. That SRAM's clock arrives 22 ps later than any other SRAM's at the fast corner. Moving every SRAM gate up two levels of the tree instead of one (tried once, not kept) left a lookup input 42.1 ps short of hold after the ECO round.
 
+Release 1.2.1 and release 1.3
+-----------------------------
+
+The runs above are of four threads, against the flow's eight, and differ from the release build. We therefore sorted the release builds too: release 1.2.1's stages rebuilt from its release commit 8a22a5b, and release 1.3's from commit 74e8aac's flow, both with eight threads and ``make hold-classes`` at each stage. Release 1.3 also has the SRAM slew limit, the LVT clock gates and a setup margin of 20 ps in the ECO round's hold repair (SRAM input slew record).
+
+.. list-table:: Hold buffers by stage and class, eight threads
+   :header-rows: 1
+
+   * - Stage, class
+     - Release 1.2.1
+     - Release 1.3
+   * - clock tree stage, registers
+     - 128
+     - 988
+   * - clock tree stage, scan inputs and ``scan_in``
+     - 88
+     - 59
+   * - clock tree stage, ports
+     - 3
+     - 7
+   * - routing, registers (met before)
+     - 1,652
+     - 999
+   * - routing, scan inputs and ``scan_in``
+     - 232
+     - 130
+   * - routing, ports
+     - 1
+     - 1
+   * - ECO round, fill port
+     - 3,097 (252.4 um2)
+     - 2,860 (226.6 um2)
+   * - ECO round, lookup port
+     - 143
+     - 141
+   * - ECO round, scan inputs and ``scan_in``
+     - 93
+     - 54
+   * - ECO round, registers and ``out_ready`` (met before)
+     - 164
+     - 96
+   * - all three stages
+     - 5,601 (445.9 um2)
+     - 5,335 (415.3 um2)
+   * - of these for scan
+     - 413
+     - 243
+
+The scan classes fell by 41%, as in the runs above. The fill port keeps nine in ten of the ECO round's buffers, and its worst miss before the round went from -44.1 to -38.4 ps. The clock tree stage now pads 860 more register endpoints inside the groups, and routing 650 fewer. The same flow without the SRAM slew limit gave 349 buffers at the clock tree stage, 2,174 at routing and 2,881 in the ECO round (5,404 in all), so the growth at the clock tree stage comes with the limit and its margin, not with the scan order or the clock gates. We did not trace it further. In all, release 1.3 has 266 hold buffers fewer than release 1.2.1 (4.7%) and 30.6 um2 less of their area.
+
 Not done or not checked
 -----------------------
 
-``make check`` fails on the placed layout of both commits with ``FAIL clk chains balanced: 1091 to 1094 flops`` (limit 2). The chains are cut at global placement, and since ``FORCE_MISMATCH`` entered the RTL (commit 3ce070f) one chain is 1,094 long, where release 1.2.1 had 1,091 to 1,093. The scan order keeps every chain's length, so the same line fails on the recovered layout of ef151c0, and every other chain check passes there (16 chains from ``scan_in`` to ``scan_out``, 16,442 of 16,442 flops on a chain, ``pclk`` flops on chain 15 alone, each synchronizer's first stage followed by its second). ``make scan-shift`` passes on ef151c0's recovered netlist and ``make scan-shift-bad`` still fails its broken copy. The route check of both modes passes on that layout (func setup +11.2 ps and hold +5.0 ps, shift setup +57.2 ps and hold +5.0 ps).
+The runs above were made before the chains were cut with each synchronizer's second stage counted, and ``make check`` failed on them with ``clk chains balanced: 1091 to 1094 flops``. On release 1.3 the chains are 1,091 to 1,092 long and every chain check passes. ``make scan-shift`` passes on ef151c0's recovered netlist and on release 1.3's, and ``make scan-shift-bad`` still fails its broken copy. The route check of both modes passed on ef151c0 (func setup +11.2 ps and hold +5.0 ps, shift setup +57.2 ps and hold +5.0 ps).
 
-We ran no sign-off, so shift-mode hold at the slow corner and sign-off's own extraction are unchecked. The chain length is a Manhattan estimate on the placement, not the routed wire. The causes at the routing stage come from the clock tree database on placement estimates, while the stage itself repairs on global routes, so a few of its endpoints counted as met before may have missed there. The causes on the clock tree stage come from a copy of the stage that stops before its hold repair, which is not part of the flow. Buffers that the repairs later removed or resized are counted where they were inserted.
+The runs of four threads were not signed off. Release 1.3 was (run records, Whole sign-off, section Tenth run). The chain length is a Manhattan estimate on the placement, not the routed wire. The causes at the routing stage come from the clock tree database on placement estimates, while the stage itself repairs on global routes, so a few of its endpoints counted as met before may have missed there. The causes on the clock tree stage come from a copy of the stage that stops before its hold repair, which is not part of the flow. Buffers that the repairs later removed or resized are counted where they were inserted.

@@ -480,3 +480,70 @@ The second whole run (the same layout, with the patches of commit 5624938 and th
      - 100%, 90%
 
 No figure of the block moved by more than 0.3 ps: the worst paths of both clocks and both modes are those of release 1.2, and the change's own paths are far from them. On ``pclk`` the worst setup path is still the 709 ps bound of the log snapshot from ``clk`` (+50.2 ps at the slow corner), and the worst hold path is now ``apb_pwdata[1]`` into the new register, +10.2 ps at the fast corner and +34.9 ps at the slow one, read from the run's timing tables. Release 1.2's release run read +13.3 and +49.2 ps there, into a scan input of ``log_count``. In ``shift`` the synchronizer's first stage, whose data comes from the ``pclk`` register, has +522.9 ps of setup at the slow corner. DRC again ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only.
+
+Tenth run: release 1.3, PASS
+----------------------------
+
+Release 1.3 is a new spin: ``FORCE_MISMATCH`` in the RTL, the SRAM slew limit, the LVT clock gates, the spare islands at their anchors and the scan chains ordered by clock arrival. The whole run (recovered layout of commit 74e8aac's flow, ``signoff run signoff/ebu.toml -j 8 --record``, 32 minutes) passed every check that applies at the first attempt:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   setup_slack_ns=0.021916 hold_slack_ns=0.007323 power_mw=173.955
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The crossing check found the new register under its own name, ``u_apb.force_mismatch_q``. The electrical check holds the SDC's 227 ps at every pin, the SRAM inputs included, and found none over it at any corner. Equivalence passed on the layout's netlist as it is.
+
+.. list-table:: Release 1.2.1 (ninth run) against release 1.3 (tenth run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1
+     - Release 1.3
+   * - Setup, ``func``, slow / typical / fast (ps)
+     - +22.3 / +79.4 / +106.6
+     - +21.9 / +76.4 / +108.3
+   * - Hold, ``func``, fast / slow (ps)
+     - +7.5 / +24.3
+     - +7.3 / +23.0
+   * - Setup and hold, ``shift``, slow and fast (ps)
+     - +50.2, +7.5
+     - +47.6, +7.3
+   * - ``pclk`` setup (709 ps bound from ``clk``) and hold, fast (ps)
+     - +50.2, +10.2
+     - +47.6, +9.2
+   * - Port register skew (ps)
+     - 24.0
+     - 19.8
+   * - Clock slew, typical (ps)
+     - 33.8
+     - 31.5
+   * - IR drop, ``VDD`` / ``VSS``
+     - 1.95% / 1.71%
+     - 1.74% / 1.76%
+   * - Power in the workload (mW)
+     - 172.6
+     - 174.0
+   * - Placed cells, cell area
+     - 79,571, 13,417.8 um2
+     - 84,801, 13,739.1 um2
+   * - Wire length
+     - 880,099 um
+     - 911,645 um
+   * - Coverage, lines and branches
+     - 100% of 472 and 183
+     - 100%, 100%
+   * - Mutants, all and control
+     - 100%, 90%
+     - 100%, 90%
+
+The worst setup path at the slow corner is ``lk_valid`` into the lookup skid register's ``used[0]`` (+21.9 ps), where release 1.2.1's was a lookup data input, and the ``shift`` setup (+47.6 ps) is the 709 ps bound of the log snapshot from ``clk`` into ``u_apb.log_count``. The worst hold path at the fast corner is a scan link between two Booth digit copies of group 1 (+7.3 ps). On ``pclk`` the worst hold is now ``apb_psel`` into ``u_apb.pready_q`` (+9.2 ps fast, +32.5 ps slow). Every slack is within 2.6 ps of release 1.2.1's. The 4,000 more cells and 31.5 mm more wire are mostly the repairs' buffers under the slew limit (SRAM input slew record), and they add 1.4 mW in the workload.
+
+DRC ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only, as before. The same two control mutants survive.

@@ -157,10 +157,64 @@ The spare check now reports the cover's depth. On the final layout:
 
 Island 03 became the worst because the cover, which runs after the units' islands, put its nearest neighbours 40 um away (24 and 32 um from the old island 03), so it alone serves a wide area around the bank address stage. The depth has no limit, and nothing in the flow adds islands for it.
 
+Release 1.3's own figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release build (eight threads, the flow of commit 74e8aac, which also has the SRAM slew limit, the LVT clock gates and the scan order by clock arrival) placed 77 islands, 1,001 spare cells. Its anchors and distances, from the stage's log and ``make spare-joins`` on the recovered layout:
+
+.. code-block:: text
+
+   spares: u_check anchored at (31.0, 5.4), the centroid of 3 registers u_out.error* that u_check's registers reach
+   spares: u_issue anchored at (55.0, 138.2), the centroid of 68 registers u_bank* and address_* that u_issue's registers reach
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic that a change joined
+     - Release
+     - Nearest island, distance (nearest to farthest cell, um)
+     - Island 02 (``u_check``), distance (um)
+   * - ``CTRL`` write decode, 40 cells
+     - 1.1
+     - 01, 6.6 to 89.7 (centroid 2.2)
+     - 4.7 to 101.6 (centroid 14.1)
+   * - ``check_enable_q``
+     - 1.1
+     - 02
+     - 8.2
+   * - the gates of the checker's result
+     - 1.1 and 1.2.1
+     - 02
+     - 0.9 to 3.2
+   * - ``force_mismatch_q``
+     - 1.2.1
+     - 02
+     - 7.5
+   * - ``FORCE_MISMATCH`` synchronizer
+     - 1.2.1
+     - 02
+     - 4.8 to 6.2
+   * - ``u_out`` error registers
+     - 1.2.1
+     - 02
+     - 1.8 to 2.5
+
+Island 03 (``u_issue``) stands at (54.2, 138.2) um, 0.7 um from the centroid of the 68 bank address registers and 1.8 um from the nearest. In release 1.2 the checker's island stood about 240 um from the gate that release 1.2.1 joined, and release 1.2.1 took a cover island 12.7 um from it. The ``CTRL`` write decode reaches 90 to 100 um from these islands only through the APB reset's bypass gate and port buffer on the south edge.
+
+Every logic cell of the final layout has a whole island within 24.111 um (``rebuffer19172``, from island 32), and the placed layout within 23.949 um. The cover's depth on the final layout:
+
+.. code-block:: text
+
+   NOTE depth: 22699 of 83800 logic cells have exactly one whole island within 25.0 um, so using up one island leaves them without; worst island 03, 1296 cells
+   NOTE depth: islands by cells that have only them, 0: 11, 1 to 99: 18, 100 to 399: 26, 400 to 799: 17, 800 or more: 5
+   NOTE depth: logic cells by whole islands within reach, 0: 0, 1: 22699, 2: 49444, 3: 8971, 4 or more: 2686
+
+So if any one island were used up, at most 1,296 logic cells (1.5%) would lose their whole island within 25 um, those around island 03, and for the median island 245. Release 1.2.1 lost three such cells to the two islands that it used (25.06 to 25.41 um).
+
 What failed or went unchecked:
 
-- ``make check`` fails on both layouts on the balance of the ``clk`` scan chains, 1,091 to 1,094 flops against a spread of 2. The chains are stitched during global placement, before the spare stage runs, and the spare flip-flops are on no chain. It was not fixed here.
+- ``make check`` failed on both four-thread layouts on the balance of the ``clk`` scan chains, 1,091 to 1,094 flops against a spread of 2. The cut of the chains was corrected afterwards, and release 1.3's chains are 1,091 to 1,092 long.
 - The first flow's recovery failed on one endpoint that touched no swapped cell (``u_check.difference_sum[6]`` at 34.92 ps against the 35 ps guard band), and its spare check failed the reach on one cell (``_114363_``, 25.137 um from island 60). The second flow passed both. One layout each way shows only the spread, not an effect of the rule.
-- At four threads the global placement differs from release 1.2's at eight, so none of these figures compares with release 1.2's, and no sign-off was run on either layout.
+- At four threads the global placement differs from release 1.2's at eight, so the four-thread figures do not compare with release 1.2's, and neither of those layouts was signed off. Release 1.3's layout was (run records, Whole sign-off, section Tenth run).
 - No metal-only change was tried on the new places. The distances are to the cells that the earlier changes joined, found from their registers on this layout.
 - ``make spare-joins`` has no bad case of its own. It was seen failing once, on the island record of the other layout.
