@@ -364,4 +364,4 @@ The margin covers the largest difference seen between the router's extraction an
 
 Each stage's exit report counts its slew violations (``max slew violations N`` in ``place_wns``, ``cts_wns``, ``grt_wns``, ``route_wns`` and ``eco_wns``, and in ``recover_after`` against the SDC's 227 ps). The route gate of the final layout fails on any slew, capacitance or fanout violation (Verification, section Route gate and equivalence). The slew and load repair names its buffers ``load_slew*``, and ``scripts/buffer_census.py`` counts them apart from the hold repair's (``hold*``), the setup repair's (``rebuffer*``) and the port buffers (``input*``, ``output*``).
 
-A limit on the whole design costs more than one on the SRAM inputs alone would, because every long net is held to it, whether it reaches a macro or not. Each repair buffer adds area and leakage, and on a timed path it adds delay too. The run records give the cost in figures (section SRAM input slew).
+A limit on the whole design costs more than one on the SRAM inputs alone would, because every long net is held to it, whether it reaches a macro or not. Each repair buffer adds area and leakage, and on a timed path it adds delay too. On release 1.3, against the same flow without the limit, it cost 3,973 logic cells (4.9%), most of them setup repair buffers that now keep within 193 ps, 150 um2 of cell area (1.1%) and 14.9 uW of leakage at the typical corner (20%), and no slack that the spread between runs would show (run records, SRAM input slew).

@@ -30,6 +30,10 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - 8a22a5b
      - ninth run, ECO layout of commit e32776c
      - checkout of commit f3a9c02, 91 minutes
+   * - 1.3
+     - named below once the release run is in
+     - tenth run, recovered layout of commit 74e8aac
+     - see Release 1.3
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -152,13 +156,34 @@ Release 1.2's configuration no longer compares the committed views, which are no
 
 Release 1.2 itself is rebuilt by the same ``make signoff``, as before. Releases 1.0.1 and 1.1 remain buildable from their release commits, c1645e8 and 70c7a07.
 
+Release 1.3
+-----------
+
+Release 1.3 is a full spin of release 1.2.1, from synthesis to GDS.
+
+* Sources. The RTL, model and bench that release 1.2.1's patches made are now the sources, so ``CTRL`` with ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` is plain RTL (``u_apb.force_mismatch_q``, with its own synchronizer into ``u_check``). The ECO stage of release 1.2.1, its patches, its make file and its sign-off configuration left the build. The equivalence tool now proves the layout's netlist as it is, and sign-off's configuration names the new register's crossing by its own name.
+* SRAM input slew. The boundary constraints limit every pin to 227 ps, the end of the macros' timing tables, and every repairing stage keeps 15% of it in hand. The worst SRAM input at the slow corner went from 454.8 to 129.4 ps, and none is over 227 ps at any corner (run records, SRAM input slew).
+* Clock gates. They are LVT, like the clock buffers, and kept so after the tree, so that gated and free branches scale alike between the corners. The ECO round's hold repair keeps 20 ps of setup.
+* Spare islands. The islands of ``u_check`` and ``u_issue`` stand at anchors found from the global placement, beside ``u_out``'s error registers and the bank address stage. The spare check reports the cover's depth (run records, Spare cells, section Release 1.3).
+* Scan and hold. The chains are cut with each synchronizer's second stage counted, and ordered again by clock arrival once the tree is built. The hold buffers of the three repairing stages are sorted by class and cause (``make hold-classes``). They went from 5,601 to 5,335, those on scan links from 413 to 243 (run records, Hold buffers).
+* Views and reports. The committed views are release 1.3's, the Vt report holds its closed and recovered points with the earlier releases' points beside them, and the hand-off SDC carries the slew limit.
+
+The tenth whole sign-off run passed every check that applies on the recovered layout of commit 74e8aac's flow (``--record``, 32 minutes, run records, Whole sign-off, section Tenth run):
+
+.. code-block:: text
+
+   setup_slack_ns=0.021916 hold_slack_ns=0.007323 power_mw=173.955
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup at the slow corner is 0.4 ps below release 1.2.1's, hold at the fast corner 0.2 ps below, and shift setup 2.6 ps below, all within the 5 ps that the release allowed.
+
 Rebuilding a release
 --------------------
 
 An earlier release is rebuilt from a clean checkout of its release commit with an empty build folder, by ``make signoff``. This runs synthesis, every layout stage, the GDS, the whole sign-off with the release bars, the own checks and the hand-off views, whose manifest carries the verdict line. Each release run above was such a rebuild, made from the checkout named in the table. The views are written to ``build/ebu/handoff/``.
 
-Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold release 1.2's RTL, model and bench. In such a checkout a rebuild of release 1.0.1 or 1.1 fails that one item by design, and the rest of the run is judged as before. No earlier release was rebuilt during release 1.2.
+Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold release 1.3's RTL, model and bench. An earlier release commit keeps older files in ``rtl/``, ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of any earlier release fails that one item by design, and the rest of the run is judged as before. No earlier release was rebuilt during release 1.3.
 
-From release 1.2.1 on, ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``.
+Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout.
 
 At release 1.1, ``make signoff`` first rebuilt release 1.0.1 and then its ECO in the same way, with the ECO on the recovered database of release 1.0.1. The ``patch`` program must be installed for either.
