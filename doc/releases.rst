@@ -31,9 +31,9 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - ninth run, ECO layout of commit e32776c
      - checkout of commit f3a9c02, 91 minutes
    * - 1.3
-     - named below once the release run is in
+     - the commit that records this run
      - tenth run, recovered layout of commit 74e8aac
-     - see Release 1.3
+     - checkout of commit 669f55f, 39 minutes
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -176,6 +176,14 @@ The tenth whole sign-off run passed every check that applies on the recovered la
    SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Setup at the slow corner is 0.4 ps below release 1.2.1's, hold at the fast corner 0.2 ps below, and shift setup 2.6 ps below, all within the 5 ps that the release allowed.
+
+The release run, ``make signoff`` in a clean clone of commit 669f55f with an empty build folder and HOME, rebuilt the layout and exited 0 in 39 minutes. The DEF and the GDS came out byte for byte equal to those of the main build (GDS ``e4db9dbc5dd66956``). It ran with the release bars, the lock compared, the committed views equal to the rebuilt ones and every recorded figure within its tolerance:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks passed, each check on its bad input failed as it should, and the hand-off views were built, read back and listed in their manifest with the verdict line.
 
 Rebuilding a release
 --------------------
