@@ -31,7 +31,7 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - ninth run, ECO layout of commit e32776c
      - checkout of commit f3a9c02, 91 minutes
    * - 1.3
-     - the commit that records this run
+     - 763cddc
      - tenth run, recovered layout of commit 74e8aac
      - checkout of commit 669f55f, 39 minutes
 
@@ -159,7 +159,7 @@ Release 1.2 itself is rebuilt by the same ``make signoff``, as before. Releases 
 Release 1.3
 -----------
 
-Release 1.3 is a full spin of release 1.2.1, from synthesis to GDS.
+Release 1.3, with release commit 763cddc, is a full spin of release 1.2.1, from synthesis to GDS.
 
 * Sources. The RTL, model and bench that release 1.2.1's patches made are now the sources, so ``CTRL`` with ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` is plain RTL (``u_apb.force_mismatch_q``, with its own synchronizer into ``u_check``). The ECO stage of release 1.2.1, its patches, its make file and its sign-off configuration left the build. The equivalence tool now proves the layout's netlist as it is, and sign-off's configuration names the new register's crossing by its own name.
 * SRAM input slew. The boundary constraints limit every pin to 227 ps, the end of the macros' timing tables, and every repairing stage keeps 15% of it in hand. The worst SRAM input at the slow corner went from 454.8 to 129.4 ps, and none is over 227 ps at any corner (run records, SRAM input slew).

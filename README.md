@@ -8,13 +8,17 @@ The final placement of release 1.3, coloured by unit, with its 77 spare islands 
 
 ## Status
 
-**Release 1.3 is signed off at the block level (SIGNOFF PASS); its release commit is named in [doc/releases.rst](doc/releases.rst).** Release 1.3 is a full spin of release 1.2.1. `FORCE_MISMATCH`, bit 1 of `CTRL`, which 1.2.1 added as a metal-only ECO on spare cells, is now in the RTL, and the netlist, the scan chains and the spare islands are whole again. Every SRAM input now stays within the 227 ps of input transition that the macros' timing tables reach, at every corner, where 218 pins of 1.2.1 were above it at the slow corner ([runs/sram_slew.rst](runs/sram_slew.rst)). The spare islands of the checker and the issue window stand where a change of those units joins the logic, and the scan chains are ordered by clock arrival, which cut the hold buffers on scan links by 41% ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
+**Release 1.3 is signed off at the block level (SIGNOFF PASS); its release commit is 763cddc, and the commits after it change documents only.** Release 1.3 is a full spin of release 1.2.1. `FORCE_MISMATCH`, bit 1 of `CTRL`, which 1.2.1 added as a metal-only ECO on spare cells, is now in the RTL, and the netlist, the scan chains and the spare islands are whole again. Every SRAM input now stays within the 227 ps of input transition that the macros' timing tables reach, at every corner, where 218 pins of 1.2.1 were above it at the slow corner ([runs/sram_slew.rst](runs/sram_slew.rst)). The spare islands of the checker and the issue window stand where a change of those units joins the logic, and the scan chains are ordered by clock arrival, which cut the hold buffers on scan links by 41% ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
 
 The figures below come from the tenth whole sign-off run (`signoff run signoff/ebu.toml -j 8 --record`, both modes, three corners), on the recovered layout of commit 74e8aac's flow, which gave:
 
     SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The own checks, the hand-off views, their read-back and manifest came from the same layout. Release 1.2.1's figure follows in parentheses where it differs.
+The own checks, the hand-off views, their read-back and manifest came from the same layout. `make signoff` in a clean clone of commit 669f55f, with an empty build folder and HOME, rebuilt that layout byte for byte and exited 0 in 39 minutes with the release bars, the lock compared and every recorded figure within tolerance:
+
+    SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.2.1's figure follows in parentheses where it differs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
