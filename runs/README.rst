@@ -392,6 +392,14 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - 37,879
+   * - whole sign-off, release 1.3, PASS
+     - 74e8aac
+     - +21.9
+     - 0
+     - +7.3
+     -
+     - 0
+     - 13,739 cells + 23,876 macros
 
 Records:
 
