@@ -185,6 +185,8 @@ The release run, ``make signoff`` in a clean clone of commit 669f55f with an emp
 
 The own checks passed, each check on its bad input failed as it should, and the hand-off views were built, read back and listed in their manifest with the verdict line.
 
+``.ci/run`` passed on a clean clone of commit fc5851f with an empty HOME in 10.5 minutes, back to one build of the layout.
+
 Rebuilding a release
 --------------------
 
