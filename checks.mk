@@ -1,4 +1,4 @@
-# Project checks beside sign-off: scan shift, control outputs after reset, Vt mix, spare cells
+# Project checks beside sign-off: scan shift, control outputs after reset, Vt mix, spare cells, workload power
 
 include tools/sim.mk
 
@@ -264,3 +264,36 @@ hold-classes-bad:
 	grep -h '^FAIL\|^HOLD CLASSES' $(BUILD)/hold_classes/bad/same/classes.log > $(BUILD)/hold_classes/bad/same/lines.log; \
 	$(call expect_failure,hold-classes-bad/same,$(BUILD)/hold_classes/bad/same/lines.log, \
 		'^FAIL no hold buffers in' 'HOLD CLASSES FAIL: 1 failed (after)',^FAIL no hold buffers in )
+
+# Workload power of a sign-off run by part, by unit and by clock gate, read
+# from the run's own power table, activity and netlist
+POWER_SIGNOFF = $(SIGNOFF_OUT)
+# A bit of random data changes in half the cycles that load it, so a register
+# that changes in under 0.15 of its clocked cycles mostly holds its value.
+POWER_HELD = 0.15
+POWER_PARTS_RUN = $(PYTHON3) scripts/power_parts.py --lef $(CHECK_LEFS) --held $(POWER_HELD)
+
+.PHONY: power-parts power-parts-bad
+
+power-parts:
+	@mkdir -p $(CHECKS)
+	@status=0; $(POWER_PARTS_RUN) --signoff $(POWER_SIGNOFF) > $(CHECKS)/power_parts.log 2>&1 || status=1; \
+	$(call verdict,power-parts,$(CHECKS)/power_parts.log,^POWER PARTS PASS)
+
+# The power table cut inside line 1001, and the activity missing. Both
+# copies link the run's other files.
+power-parts-bad:
+	@rm -rf $(CHECKS)/power_bad && mkdir -p $(CHECKS)/power_bad/cut/power $(CHECKS)/power_bad/missing
+	@test -s $(POWER_SIGNOFF)/power/instances.tsv || { echo "power-parts-bad: FAIL, no $(POWER_SIGNOFF)/power/instances.tsv"; exit 1; }
+	@{ head -n 1000 $(POWER_SIGNOFF)/power/instances.tsv; sed -n 1001p $(POWER_SIGNOFF)/power/instances.tsv | cut -f 1-3; } \
+		> $(CHECKS)/power_bad/cut/power/instances.tsv
+	@ln -s $(abspath $(POWER_SIGNOFF))/activity $(abspath $(POWER_SIGNOFF))/layout $(CHECKS)/power_bad/cut/
+	@ln -s $(abspath $(POWER_SIGNOFF))/power $(abspath $(POWER_SIGNOFF))/layout $(CHECKS)/power_bad/missing/
+	@status=0; $(POWER_PARTS_RUN) --signoff $(CHECKS)/power_bad/cut > $(CHECKS)/power_bad/cut.log 2>&1 || status=1; \
+	$(call expect_failure,power-parts-bad/cut,$(CHECKS)/power_bad/cut.log, \
+		'^FAIL .*/cut/power/instances.tsv line 1001: 3 of 6 fields$$' 'POWER PARTS FAIL', \
+		^FAIL .*/cut/power/instances.tsv line 1001: )
+	@status=0; $(POWER_PARTS_RUN) --signoff $(CHECKS)/power_bad/missing > $(CHECKS)/power_bad/missing.log 2>&1 || status=1; \
+	$(call expect_failure,power-parts-bad/missing,$(CHECKS)/power_bad/missing.log, \
+		'^FAIL no activity file .*/missing/activity/activity.tcl' 'POWER PARTS FAIL', \
+		^FAIL no activity file )
