@@ -201,7 +201,7 @@ def named_unit(name, part):
 def attribute(netlist, units):
     """Unit of each unnamed cell from what its outputs feed: the named cells
     at the end of its fan-out cone, passing through unnamed cells and repair
-    buffers. Cells whose cone ends in several units are shared."""
+    buffers. Cells whose cone ends in several units get a row of their own."""
     passing = {name for name, unit in units.items() if unit is None or unit.startswith("repair buffers")}
     order = []
     state = {}
@@ -352,7 +352,7 @@ def report(rows, activity, netlist, held):
             elif not ends:
                 rows_of["logic without loads"][0].append(power[name])
             else:
-                rows_of["logic shared by several units"][0].append(power[name])
+                rows_of["logic feeding several units"][0].append(power[name])
         else:
             rows_of[unit][0].append(power[name])
     lines = []
