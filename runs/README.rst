@@ -416,3 +416,4 @@ Records:
 * sram_slew.rst: the SRAM input slew limit of release 1.3, before and after
 * signoff.rst: the whole sign-off runs
 * hold_buffers.rst: the hold buffers of the clock tree stage, routing and the ECO round by class and cause, and the scan chains ordered by clock arrival
+* power.rst: the workload power of release 1.3 by part, by unit and by clock gate, with the gates' enable duty and the registers that mostly hold their value
