@@ -264,3 +264,39 @@ hold-classes-bad:
 	grep -h '^FAIL\|^HOLD CLASSES' $(BUILD)/hold_classes/bad/same/classes.log > $(BUILD)/hold_classes/bad/same/lines.log; \
 	$(call expect_failure,hold-classes-bad/same,$(BUILD)/hold_classes/bad/same/lines.log, \
 		'^FAIL no hold buffers in' 'HOLD CLASSES FAIL: 1 failed (after)',^FAIL no hold buffers in )
+
+# Slew at every pin of the final layout, once on the router's extraction and
+# once on sign-off's SPEF of the same corner, compared by class of net. Each
+# session runs alone, so that no corner or extraction takes another's
+# parasitics. Point SIGNOFF_OUT at the sign-off run of this layout.
+SLEW_COMPARE = $(BUILD)/slew_compare
+SLEW_COMPARE_CORNERS = slow typical fast
+slew_compare_spef = $(SIGNOFF_OUT)/parasitics/$(handoff_signoff_$(1)).spef
+# $(call slew_compare,corner,SPEF,folder)
+define slew_compare
+	{ CORNER=$(1) LIBS="$(handoff_libs_$(1))" DB_IN=$(FINAL).odb SDC=$(SDC_FUNC) TABLE=$(3)/router_$(1).tsv \
+		$(LAYOUT) scripts/slew_compare.tcl && \
+	CORNER=$(1) LIBS="$(handoff_libs_$(1))" DB_IN=$(FINAL).odb SDC=$(SDC_FUNC) TABLE=$(3)/signoff_$(1).tsv \
+		SPEF=$(2) ROUTER_TABLE=$(3)/router_$(1).tsv SUMMARY=$(3)/summary_$(1).txt \
+		$(LAYOUT) scripts/slew_compare.tcl; } > $(3)/compare_$(1).log 2>&1 || status=1
+endef
+
+.PHONY: slew-compare slew-compare-bad
+
+slew-compare:
+	@rm -rf $(SLEW_COMPARE) && mkdir -p $(SLEW_COMPARE)
+	@status=0; \
+	$(foreach corner,$(SLEW_COMPARE_CORNERS),$(call slew_compare,$(corner),$(call slew_compare_spef,$(corner)),$(SLEW_COMPARE));) \
+	for corner in $(SLEW_COMPARE_CORNERS); do \
+		[ $$(grep -c '^SLEW COMPARE PASS' $(SLEW_COMPARE)/compare_$$corner.log) -eq 2 ] || status=1; \
+		grep -h '^corner\|^FAIL\|^SLEW COMPARE' $(SLEW_COMPARE)/compare_$$corner.log; \
+		test ! -s $(SLEW_COMPARE)/summary_$$corner.txt || cat $(SLEW_COMPARE)/summary_$$corner.txt; \
+	done > $(SLEW_COMPARE)/compare.log; \
+	$(call verdict,slew-compare,$(SLEW_COMPARE)/compare.log,^SLEW COMPARE PASS)
+
+# A SPEF that is not there
+slew-compare-bad:
+	@rm -rf $(SLEW_COMPARE)/bad && mkdir -p $(SLEW_COMPARE)/bad
+	@status=0; $(call slew_compare,slow,$(SLEW_COMPARE)/bad/no_such.spef,$(SLEW_COMPARE)/bad); \
+	$(call expect_failure,slew-compare-bad,$(SLEW_COMPARE)/bad/compare_slow.log, \
+		'^FAIL no file .*/no_such.spef' 'SLEW COMPARE FAIL',^FAIL no file .*/no_such.spef$$)
