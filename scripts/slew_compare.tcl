@@ -25,8 +25,8 @@ foreach path [concat $::env(LIBS) $::env(DB_IN) $::env(SDC) $option(SPEF) $optio
     }
 }
 
-# Net classes by routed wire in um, and the slew in ps above which a pin
-# counts as near the limit
+# Net classes by routed wire in um, and the router's slew in ps above which
+# a pin counts as near the limit
 set long_um 100.0
 set short_um 20.0
 set near_ps 150.0
@@ -225,7 +225,7 @@ foreach row $rows {
     set percent [expr {100.0 * $difference / $router_slew}]
     set entry [list $percent $difference $router_slew $slew $pin $net $driver_cell $wire_um $fanout]
     lappend all($class) $entry
-    if {max($slew, $router_slew) >= $near_ps} {
+    if {$router_slew >= $near_ps} {
         lappend near($class) $entry
     }
 }
@@ -254,7 +254,7 @@ set out [list "Slew, sign-off's SPEF minus the router's extraction, corner $corn
     "layout $::env(DB_IN)" "SPEF $option(SPEF)" \
     [format "%d pins compared, %d on nets without parasitics on one side, %d constant" $compared $not_annotated $constant] \
     "classes: sram (SRAM inputs), long (wire >= $long_um um), medium, short (< $short_um um), driver (outputs), clock" \
-    "near: either side >= $near_ps ps; margin: the share of the limit that covers the largest relative difference near it" \
+    "near: the router's slew >= $near_ps ps; margin: the share of the limit that covers the largest relative difference near it" \
     ""]
 set line "%-7s %-6s %7s %8s %8s %8s %8s   %8s %8s %8s %8s"
 lappend out [format $line class pins count "min ps" "med ps" "p95 ps" "max ps" "min %" "med %" "p95 %" "max %"]
