@@ -414,5 +414,6 @@ Records:
 * spares.rst: the spare islands of release 1.2, the first cover's reach miss, the layout with and without spares, and the islands of release 1.3 at their anchors with the cover's depth
 * eco_force.rst: the metal-only ECO of release 1.2.1, the spares it took, the nets, layers and slack it changed, and the SRAM input slew before and after
 * sram_slew.rst: the SRAM input slew limit of release 1.3, before and after
+* slew_margin.rst: the router's slew against sign-off's at every pin by class of net, the margin each class needs, and the setup repair's extra buffers under the limit by cause
 * signoff.rst: the whole sign-off runs
 * hold_buffers.rst: the hold buffers of the clock tree stage, routing and the ECO round by class and cause, and the scan chains ordered by clock arrival
