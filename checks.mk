@@ -294,9 +294,20 @@ slew-compare:
 	done > $(SLEW_COMPARE)/compare.log; \
 	$(call verdict,slew-compare,$(SLEW_COMPARE)/compare.log,^SLEW COMPARE PASS)
 
-# A SPEF that is not there
+# A SPEF that is not there, and a copy of the slow SPEF without the
+# parasitics of the net of apb_paddr[0]
+SLEW_COMPARE_DROPPED = apb_paddr[0]
+
 slew-compare-bad:
-	@rm -rf $(SLEW_COMPARE)/bad && mkdir -p $(SLEW_COMPARE)/bad
-	@status=0; $(call slew_compare,slow,$(SLEW_COMPARE)/bad/no_such.spef,$(SLEW_COMPARE)/bad); \
-	$(call expect_failure,slew-compare-bad,$(SLEW_COMPARE)/bad/compare_slow.log, \
+	@rm -rf $(SLEW_COMPARE)/bad && mkdir -p $(SLEW_COMPARE)/bad/missing $(SLEW_COMPARE)/bad/dropped
+	@status=0; $(call slew_compare,slow,$(SLEW_COMPARE)/bad/missing/no_such.spef,$(SLEW_COMPARE)/bad/missing); \
+	$(call expect_failure,slew-compare-bad/missing,$(SLEW_COMPARE)/bad/missing/compare_slow.log, \
 		'^FAIL no file .*/no_such.spef' 'SLEW COMPARE FAIL',^FAIL no file .*/no_such.spef$$)
+	@test -s $(call slew_compare_spef,slow) || { echo "slew-compare-bad: FAIL, no SPEF $(call slew_compare_spef,slow)"; exit 1; }
+	@awk -v name='$(SLEW_COMPARE_DROPPED)' '/^\*NAME_MAP/ { map = 1 } map && $$2 == name { net = $$1 } /^\*D_NET / { skip = ($$2 == net || $$2 == name) } \
+		!skip { print } /^\*END/ { skip = 0 } END { if (net == "") exit 1 }' \
+		$(call slew_compare_spef,slow) > $(SLEW_COMPARE)/bad/dropped/slow.spef \
+		|| { echo "slew-compare-bad: FAIL, no net $(SLEW_COMPARE_DROPPED) in the SPEF"; exit 1; }
+	@status=0; $(call slew_compare,slow,$(SLEW_COMPARE)/bad/dropped/slow.spef,$(SLEW_COMPARE)/bad/dropped); \
+	$(call expect_failure,slew-compare-bad/dropped,$(SLEW_COMPARE)/bad/dropped/compare_slow.log, \
+		'^FAIL [0-9]* pins on nets that one side left without parasitics' 'SLEW COMPARE FAIL',^FAIL [0-9]+ pins on nets that one side left)

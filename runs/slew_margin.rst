@@ -6,7 +6,7 @@ Release 1.3 holds every pin to 227 ps, and every repairing stage keeps 15% of th
 Router against sign-off, pin by pin
 -----------------------------------
 
-``make slew-compare`` times the final layout twice at each corner, each time in a session of its own: once on the router's extraction, as the ECO round sets it up, and once on sign-off's SPEF of that corner. It then compares the slew (the larger of rise and fall) at every driver output and load pin of every net. ``SIGNOFF_OUT`` must point at the sign-off run of the same layout. The timer reads a SPEF of another layout with warnings only and annotates the nets that it can match in part, so the script fails when any driver is partly annotated, as well as on a missing file, a pin that one side lacks, or nothing compared. ``make slew-compare-bad`` shows it failing on a missing SPEF. The SPEF of the ninth run read against release 1.3's layout made it fail on 80,825 partly annotated drivers.
+``make slew-compare`` times the final layout twice at each corner, each time in a session of its own: once on the router's extraction, as the ECO round sets it up, and once on sign-off's SPEF of that corner. It then compares the slew (the larger of rise and fall) at every driver output and load pin of every net. ``SIGNOFF_OUT`` must point at the sign-off run of the same layout. The timer reads a SPEF of another layout with warnings only and annotates the nets that it can match in part, so the script fails when any driver is partly annotated, as well as on a missing file, a pin that one side lacks or leaves without parasitics, or nothing compared. ``make slew-compare-bad`` shows it failing on a missing SPEF and on a copy of the slow SPEF without one net. The SPEF of the ninth run read against release 1.3's layout made it fail on 80,825 partly annotated drivers.
 
 Pins are sorted into these classes:
 

@@ -192,9 +192,8 @@ foreach text [lrange $lines 2 end] {
     dict set router [lindex $fields 0] [list [lindex $fields 7] [lindex $fields 8]]
 }
 
-# Differences, sign-off's SPEF minus the router, by class. Pins of nets
-# that either side left without parasitics are counted apart, and so are
-# pins without slew on the router's side (constants).
+# Differences, sign-off's SPEF minus the router, by class. Pins without
+# slew on the router's side (constants) are counted apart.
 set classes {sram long medium short driver clock}
 foreach class $classes {
     set all($class) {}
@@ -235,6 +234,9 @@ if {[llength $missing]} {
 if {[dict size $router]} {
     give_up "[dict size $router] pins of $option(ROUTER_TABLE) not timed here, the first [lindex [dict keys $router] 0]"
 }
+if {$not_annotated} {
+    give_up "$not_annotated pins on nets that one side left without parasitics"
+}
 if {$compared == 0} {
     give_up "no pin compared"
 }
@@ -252,7 +254,7 @@ proc spread {entries column} {
 
 set out [list "Slew, sign-off's SPEF minus the router's extraction, corner $corner" \
     "layout $::env(DB_IN)" "SPEF $option(SPEF)" \
-    [format "%d pins compared, %d on nets without parasitics on one side, %d constant" $compared $not_annotated $constant] \
+    [format "%d pins compared, %d constant" $compared $constant] \
     "classes: sram (SRAM inputs), long (wire >= $long_um um), medium, short (< $short_um um), driver (outputs), clock" \
     "near: the router's slew >= $near_ps ps; margin: the share of the limit that covers the largest relative difference near it" \
     ""]
