@@ -297,3 +297,49 @@ power-parts-bad:
 	$(call expect_failure,power-parts-bad/missing,$(CHECKS)/power_bad/missing.log, \
 		'^FAIL no activity file .*/missing/activity/activity.tcl' 'POWER PARTS FAIL', \
 		^FAIL no activity file )
+# Slew at every pin of the final layout, once on the router's extraction and
+# once on sign-off's SPEF of the same corner, compared by class of net. Each
+# session runs alone, so that no corner or extraction takes another's
+# parasitics. Point SIGNOFF_OUT at the sign-off run of this layout.
+SLEW_COMPARE = $(BUILD)/slew_compare
+SLEW_COMPARE_CORNERS = slow typical fast
+slew_compare_spef = $(SIGNOFF_OUT)/parasitics/$(handoff_signoff_$(1)).spef
+# $(call slew_compare,corner,SPEF,folder)
+define slew_compare
+	{ CORNER=$(1) LIBS="$(handoff_libs_$(1))" DB_IN=$(FINAL).odb SDC=$(SDC_FUNC) TABLE=$(3)/router_$(1).tsv \
+		$(LAYOUT) scripts/slew_compare.tcl && \
+	CORNER=$(1) LIBS="$(handoff_libs_$(1))" DB_IN=$(FINAL).odb SDC=$(SDC_FUNC) TABLE=$(3)/signoff_$(1).tsv \
+		SPEF=$(2) ROUTER_TABLE=$(3)/router_$(1).tsv SUMMARY=$(3)/summary_$(1).txt \
+		$(LAYOUT) scripts/slew_compare.tcl; } > $(3)/compare_$(1).log 2>&1 || status=1
+endef
+
+.PHONY: slew-compare slew-compare-bad
+
+slew-compare:
+	@rm -rf $(SLEW_COMPARE) && mkdir -p $(SLEW_COMPARE)
+	@status=0; \
+	$(foreach corner,$(SLEW_COMPARE_CORNERS),$(call slew_compare,$(corner),$(call slew_compare_spef,$(corner)),$(SLEW_COMPARE));) \
+	for corner in $(SLEW_COMPARE_CORNERS); do \
+		[ $$(grep -c '^SLEW COMPARE PASS' $(SLEW_COMPARE)/compare_$$corner.log) -eq 2 ] || status=1; \
+		grep -h '^corner\|^FAIL\|^SLEW COMPARE' $(SLEW_COMPARE)/compare_$$corner.log; \
+		test ! -s $(SLEW_COMPARE)/summary_$$corner.txt || cat $(SLEW_COMPARE)/summary_$$corner.txt; \
+	done > $(SLEW_COMPARE)/compare.log; \
+	$(call verdict,slew-compare,$(SLEW_COMPARE)/compare.log,^SLEW COMPARE PASS)
+
+# A SPEF that is not there, and a copy of the slow SPEF without the
+# parasitics of the net of apb_paddr[0]
+SLEW_COMPARE_DROPPED = apb_paddr[0]
+
+slew-compare-bad:
+	@rm -rf $(SLEW_COMPARE)/bad && mkdir -p $(SLEW_COMPARE)/bad/missing $(SLEW_COMPARE)/bad/dropped
+	@status=0; $(call slew_compare,slow,$(SLEW_COMPARE)/bad/missing/no_such.spef,$(SLEW_COMPARE)/bad/missing); \
+	$(call expect_failure,slew-compare-bad/missing,$(SLEW_COMPARE)/bad/missing/compare_slow.log, \
+		'^FAIL no file .*/no_such.spef' 'SLEW COMPARE FAIL',^FAIL no file .*/no_such.spef$$)
+	@test -s $(call slew_compare_spef,slow) || { echo "slew-compare-bad: FAIL, no SPEF $(call slew_compare_spef,slow)"; exit 1; }
+	@awk -v name='$(SLEW_COMPARE_DROPPED)' '/^\*NAME_MAP/ { map = 1 } map && $$2 == name { net = $$1 } /^\*D_NET / { skip = ($$2 == net || $$2 == name) } \
+		!skip { print } /^\*END/ { skip = 0 } END { if (net == "") exit 1 }' \
+		$(call slew_compare_spef,slow) > $(SLEW_COMPARE)/bad/dropped/slow.spef \
+		|| { echo "slew-compare-bad: FAIL, no net $(SLEW_COMPARE_DROPPED) in the SPEF"; exit 1; }
+	@status=0; $(call slew_compare,slow,$(SLEW_COMPARE)/bad/dropped/slow.spef,$(SLEW_COMPARE)/bad/dropped); \
+	$(call expect_failure,slew-compare-bad/dropped,$(SLEW_COMPARE)/bad/dropped/compare_slow.log, \
+		'^FAIL [0-9]* pins on nets that one side left without parasitics' 'SLEW COMPARE FAIL',^FAIL [0-9]+ pins on nets that one side left)
