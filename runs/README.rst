@@ -416,3 +416,4 @@ Records:
 * sram_slew.rst: the SRAM input slew limit of release 1.3, before and after
 * signoff.rst: the whole sign-off runs
 * hold_buffers.rst: the hold buffers of the clock tree stage, routing and the ECO round by class and cause, and the scan chains ordered by clock arrival
+* cts_hold.rst: why the clock tree stage's hold repair grew under the SRAM slew limit, and where the write data padding went
