@@ -210,7 +210,7 @@ The runs above are of four threads, against the flow's eight, and differ from th
      - 413
      - 243
 
-The scan classes fell by 41%, as in the runs above. The fill port keeps nine in ten of the ECO round's buffers, and its worst miss before the round went from -44.1 to -38.4 ps. The clock tree stage now pads 860 more register endpoints inside the groups, and routing 650 fewer. The same flow without the SRAM slew limit gave 349 buffers at the clock tree stage, 2,174 at routing and 2,881 in the ECO round (5,404 in all), so the growth at the clock tree stage comes with the limit and its margin, not with the scan order or the clock gates. We did not trace it further. In all, release 1.3 has 266 hold buffers fewer than release 1.2.1 (4.7%) and 30.6 um2 less of their area.
+The scan classes fell by 41%, as in the runs above. The fill port keeps nine in ten of the ECO round's buffers, and its worst miss before the round went from -44.1 to -38.4 ps. The clock tree stage now pads 860 more register endpoints inside the groups, and routing 650 fewer. The same flow without the SRAM slew limit gave 349 buffers at the clock tree stage, 2,174 at routing and 2,881 in the ECO round (5,404 in all), so the growth at the clock tree stage comes with the limit and its margin, not with the scan order or the clock gates. The limit splits the SRAM write data nets, which gives banks 0 and 1 faster edges, and their hold padding moves from routing to the clock tree stage (clock tree hold record). In all, release 1.3 has 266 hold buffers fewer than release 1.2.1 (4.7%) and 30.6 um2 less of their area.
 
 Not done or not checked
 -----------------------

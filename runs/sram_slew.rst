@@ -15,7 +15,7 @@ The net that caused the worst pin is now buffered by the repair at its cause. No
 Before and after
 ----------------
 
-Release 1.2.1 is the ECO layout of commit e32776c. Release 1.3 is the recovered layout of commit 74e8aac's flow, the one that the tenth sign-off run signed off. Both were measured by ``make sram-slew`` (router's extraction, each corner in a session of its own). "No limit" is the same flow as release 1.3 with the SDC line taken out and the margin at 0 (a scratch copy, not kept), which shows what the limit changes on one netlist and placement.
+Release 1.2.1 is the ECO layout of commit e32776c. Release 1.3 is the recovered layout of commit 74e8aac's flow, the one that the tenth sign-off run signed off. Both were measured by ``make sram-slew`` (router's extraction, each corner in a session of its own). "No limit" is the same flow as release 1.3 with the SDC line taken out and the margin at 0 (a scratch copy, not kept), which shows what the limit changes in one flow. Synthesis reads the limit too, so the two netlists differ by about 177 cells.
 
 .. list-table:: Worst SRAM input at the slow corner, with its driver, wire and fanout
    :header-rows: 1
@@ -116,9 +116,9 @@ Cost
      - +17.1, +6.1 ps
      - +20.6, +6.8 ps
 
-On one netlist and placement the limit added 228 slew repair buffers (29.5 um2), and the setup repair added 4,069 cells more (206 um2), since it now buffers within 193 ps too. In all the limit took 3,973 logic cells (4.9%), 150 um2 (1.1%) and 14.9 uW of typical leakage (20%). Most of that leakage is in SLVT cells, 2,819 against 1,892 and 48.3 against 34.5 uW. We did not separate how much of it the recovery's tighter slew check kept from moving up. It cost no slack that we can tell from the spread between runs, which is several ps. At sign-off release 1.3 has +21.9 ps of setup at the slow corner and +7.3 ps of hold at the fast corner, against +22.3 and +7.5 ps for release 1.2.1 (run records, Whole sign-off, section Tenth run).
+In the same flow the limit added 228 slew repair buffers (29.5 um2), and the setup repair added 4,069 cells more (206 um2), since it now buffers within 193 ps too. In all the limit took 3,973 logic cells (4.9%), 150 um2 (1.1%) and 14.9 uW of typical leakage (20%). Most of that leakage is in SLVT cells, 2,819 against 1,892 and 48.3 against 34.5 uW. We did not separate how much of it the recovery's tighter slew check kept from moving up. It cost no slack that we can tell from the spread between runs, which is several ps. At sign-off release 1.3 has +21.9 ps of setup at the slow corner and +7.3 ps of hold at the fast corner, against +22.3 and +7.5 ps for release 1.2.1 (run records, Whole sign-off, section Tenth run).
 
-The clock tree stage's hold repair also grew, from 349 buffers without the limit to 1,054 with it, all on register paths inside the groups. The routing stage then pads fewer, so the three stages together add about as many (hold buffer record).
+The clock tree stage's hold repair also grew, from 349 buffers without the limit to 1,054 with it, all on register paths inside the groups. The routing stage then pads fewer, so the three stages together add about as many (hold buffer record). Most of them are on the write data of banks 0 and 1, whose nets the limit splits (clock tree hold record).
 
 Not checked
 -----------
