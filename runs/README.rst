@@ -418,3 +418,4 @@ Records:
 * signoff.rst: the whole sign-off runs
 * hold_buffers.rst: the hold buffers of the clock tree stage, routing and the ECO round by class and cause, and the scan chains ordered by clock arrival
 * power.rst: the workload power of release 1.3 by part, by unit and by clock gate, with the gates' enable duty and the registers that mostly hold their value
+* cts_hold.rst: why the clock tree stage's hold repair grew under the SRAM slew limit, and where the write data padding went
