@@ -400,6 +400,22 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - 13,739 cells + 23,876 macros
+   * - recovery, clock tree in RVT (not kept)
+     - 70a76ca, RVT buffers and gates
+     - -53.8
+     - -242.9
+     - +3.7
+     -
+     - 0
+     - 38,241
+   * - recovery, RVT clock buffers only (not kept)
+     - 70a76ca, RVT buffers
+     - +4.3
+     - 0
+     - -20.8
+     -
+     - 0
+     - 38,063
 
 Records:
 
@@ -416,3 +432,4 @@ Records:
 * sram_slew.rst: the SRAM input slew limit of release 1.3, before and after
 * signoff.rst: the whole sign-off runs
 * hold_buffers.rst: the hold buffers of the clock tree stage, routing and the ECO round by class and cause, and the scan chains ordered by clock arrival
+* clock_vt.rst: the clock tree in RVT, tried and not kept, the class of the clock gates in the built tree, and the SRAM gates' clock pins on small buffers
