@@ -400,6 +400,22 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - 13,739 cells + 23,876 macros
+   * - recovery, clock tree in RVT (not kept)
+     - 70a76ca, RVT buffers and gates
+     - -53.8
+     - -242.9
+     - +3.7
+     -
+     - 0
+     - 38,241
+   * - recovery, RVT clock buffers only (not kept)
+     - 70a76ca, RVT buffers
+     - +4.3
+     - 0
+     - -20.8
+     -
+     - 0
+     - 38,063
 
 Records:
 
@@ -419,3 +435,4 @@ Records:
 * hold_buffers.rst: the hold buffers of the clock tree stage, routing and the ECO round by class and cause, and the scan chains ordered by clock arrival
 * power.rst: the workload power of release 1.3 by part, by unit and by clock gate, with the gates' enable duty and the registers that mostly hold their value
 * cts_hold.rst: why the clock tree stage's hold repair grew under the SRAM slew limit, and where the write data padding went
+* clock_vt.rst: the clock tree in RVT, tried and not kept, the class of the clock gates in the built tree, and the SRAM gates' clock pins on small buffers
