@@ -1,7 +1,9 @@
 # Tools behind the flow's steps: synthesis by gatesyn, layout by laypnr
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+# Options of laypnr's own for the flow's scripts, read from the hook file
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # Plain flops only, so that every flop has a scan twin (DFFHQx4 has none),
 # no inferred clock gates, and none of the fractional drive cells
