@@ -130,7 +130,7 @@ $(BUILD)/place/$(TOP).def: $(STAMPS)/place
 
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(STAMPS)/cts: $(BUILD)/place/$(TOP).def flow/cts.tcl flow/scan_order.tcl flow/hold_repair.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/cts: $(BUILD)/place/$(TOP).def flow/cts.tcl flow/scan_order.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/cts/$(TOP).odb: $(STAMPS)/cts
@@ -139,7 +139,7 @@ $(BUILD)/cts/$(TOP).odb: $(STAMPS)/cts
 
 route: $(BUILD)/route/$(TOP).def
 
-$(STAMPS)/route: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_repair.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/route: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/route/$(TOP).def: $(STAMPS)/route
@@ -178,7 +178,7 @@ check-bad:
 # ECO round on the routed database
 eco: $(BUILD)/eco/$(TOP).def
 
-$(STAMPS)/eco: $(BUILD)/route/$(TOP).def flow/eco.tcl flow/hold_repair.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/eco: $(BUILD)/route/$(TOP).def flow/eco.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/eco/$(TOP).def: $(STAMPS)/eco

@@ -297,6 +297,7 @@ power-parts-bad:
 	$(call expect_failure,power-parts-bad/missing,$(CHECKS)/power_bad/missing.log, \
 		'^FAIL no activity file .*/missing/activity/activity.tcl' 'POWER PARTS FAIL', \
 		^FAIL no activity file )
+
 # Slew at every pin of the final layout, once on the router's extraction and
 # once on sign-off's SPEF of the same corner, compared by class of net. Each
 # session runs alone, so that no corner or extraction takes another's

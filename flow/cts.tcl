@@ -16,7 +16,10 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set_dont_use $place(dont_use)
 
 # Clock gates in the clock buffers' Vt class, LVT, so that gated and free
-# branches of the tree scale alike from the fast corner to the slow one
+# branches of the tree scale alike from the fast corner to the slow one. The
+# tree builder sizes the gates, and picks any class that it may use, so the
+# others are barred while it runs.
+set_dont_use {ICGx*_ASAP7_75t_R ICGx*_ASAP7_75t_SL}
 set clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -45,6 +48,25 @@ proc driver_of {net} {
     }
     return ""
 }
+# Moves a gate's clock pin up the tree by the given levels. The nets that
+# it leaves and joins are noted for the clean-up below.
+set tree_left {}
+set tree_joined {}
+proc move_up {gate levels} {
+    global tree_left tree_joined
+    set gate_clock [$gate findITerm CLK]
+    for {set level 0} {$level < $levels} {incr level} {
+        set buffer [driver_of [$gate_clock getNet]]
+        if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} {
+            break
+        }
+        set upper [[$buffer findITerm A] getNet]
+        dict set tree_left [[$gate_clock getNet] getName] 1
+        dict set tree_joined [$upper getName] 1
+        $gate_clock disconnect
+        $gate_clock connect $upper
+    }
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -57,15 +79,97 @@ foreach inst [$block getInsts] {
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
         error "[$inst getName] is not clocked through its own clock gate"
     }
-    set gate_clock [$gate findITerm CLK]
-    for {set level 0} {$level < $cts(macro_lead_levels)} {incr level} {
-        set buffer [driver_of [$gate_clock getNet]]
-        if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} {
-            break
+    move_up $gate $cts(macro_lead_levels)
+}
+
+# The fill skid entries capture the fill port straight from its pins, whose
+# minimum input delay of 0 counts from the mean arrival. Their gates are
+# moved up the tree too, so that the entries are clocked ahead of the mean
+# and the port's hold needs less padding there.
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
         }
-        set upper [[$buffer findITerm A] getNet]
-        $gate_clock disconnect
-        $gate_clock connect $upper
+    }
+    return 0
+}
+set lead_gates {}
+foreach inst [$block getInsts] {
+    if {[matches_any $cts(lead_gates) [$inst getName]]} {
+        lappend lead_gates $inst [[$inst findITerm CLK] getNet]
+        move_up $inst $cts(lead_levels)
+    }
+}
+
+# The port register skew limit bounds the lead. A gate whose registers come
+# more than cts(lead_bound) ahead of the mean arrival at the slow corner goes
+# back to its own net.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[registers_below [$output getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc late_arrival {inst} {
+    get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+estimate_parasitics -placement
+set clock_tree_built 1
+read_sdc $::env(SDC)
+set total 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    # Spare flops are tied off and have no clock
+    set arrival [late_arrival $inst]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+}
+set mean [expr {$total / $count}]
+set handle [open $::env(REPORTS)/cts_lead.txt w]
+puts $handle [format "mean late clock arrival at the slow corner: %.1f ps over %d registers" $mean $count]
+foreach {gate own} $lead_gates {
+    set earliest [tcl::mathfunc::min {*}[lmap inst [registers_below [[$gate findITerm GCLK] getNet]] {late_arrival $inst}]]
+    set lead [expr {$mean - $earliest}]
+    if {$lead > $cts(lead_bound)} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $own
+        puts $handle [format "%s: registers up to %.1f ps ahead, back on %s" [$gate getName] $lead [$own getName]]
+    } else {
+        puts $handle [format "%s: registers up to %.1f ps ahead" [$gate getName] $lead]
+    }
+}
+close $handle
+
+# A buffer left with no load is taken out, and a small one that now drives
+# more gates gets the largest size of the tree's list
+set small_buffers [lrange $cts(buffers) 0 1]
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set net [$output getNet]
+    if {[dict exists $tree_left [$net getName]] && [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    } elseif {[dict exists $tree_joined [$net getName]] && [[$inst getMaster] getName] in $small_buffers} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $cts(buffers) end]]
     }
 }
 

@@ -13,5 +13,61 @@ foreach inst [[ord::get_db_block] getInsts] {
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_clock_uncertainty -hold [expr {$cts(hold_uncertainty) + $cts(macro_hold_margin)}] [get_pins $macro_clock_pins]
-repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $setup_margin
+# Hold is padded with the kit's delay cells, which give up to two and a half
+# times a small buffer's delay per cell and less area per ps. They serve
+# hold alone. The tool's own options, if any, come from its hook file.
+unset_dont_use $hold(cells)
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $setup_margin {*}$hold_repair_options
+
+# The repair can leave an end whose net it shares with ends that have no
+# setup slack to give, such as the two lookup skid entries behind one input.
+# Such an end gets delay cells of its own, as long as its setup keeps the
+# margin, and one that breaks it is taken out again.
+proc hold_misses {margin} {
+    with_output_to_variable report [list report_checks -path_delay min -slack_max $margin \
+        -group_path_count 1000 -endpoint_path_count 1 -format end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+/\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+)} $line -> pin slack] && $slack < $margin} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set block [ord::get_db_block]
+foreach name [hold_misses $cts(hold_margin)] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    for {set try 0} {$try < $hold(mend_tries)} {incr try} {
+        set need [expr {$cts(hold_margin) - [get_property $pin slack_min]}]
+        if {$need <= 0} {
+            break
+        }
+        foreach {delay cell} $hold(mend_cells) {
+            if {$delay >= $need} {
+                break
+            }
+        }
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold -net_name hold_net]
+        if {[get_property $pin slack_max] < $setup_margin} {
+            set inst [$block findInst [get_full_name $buffer]]
+            set upstream [[$inst findITerm A] getNet]
+            set inner [[$inst findITerm Y] getNet]
+            foreach iterm [$inner getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    set load $iterm
+                }
+            }
+            $load disconnect
+            $load connect $upstream
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $inner
+            break
+        }
+    }
+}
+set_dont_use $hold(cells)
 set_case_analysis 0 [get_ports scan_en]

@@ -118,10 +118,27 @@ set cts(max_skew) 25
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(macro_clock_pin) clk
 set cts(macro_lead_levels) 1
+set cts(lead_gates) {u_group*.u_clock_gate_skid*.u_icg u_checksum.u_clock_gate_skid*.u_icg}
+set cts(lead_levels) 1
+# Most that a moved gate's registers may come ahead of the mean arrival at
+# the slow corner on the clock tree stage's estimates, in ps: the limit of
+# 35.4 ps (5% of the period) less what routing and sign-off's extraction
+# moved the skid entries' arrival on release 1.4's trial layouts
+set cts(lead_bound) 24
 set cts(setup_margin) 5
 set cts(hold_margin) 5
 set cts(hold_uncertainty) 10
 set cts(macro_hold_margin) 20
+
+# Hold padding: the kit's delay cells, RVT, which the placement's bar on
+# fractional drives would otherwise exclude
+set hold(cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# An end that the repair leaves short gets cells of its own, up to this
+# many, each the first of the list whose fast-corner delay in ps (with a
+# small load) covers what the end still needs. The small buffers come first,
+# as they cost setup the least at the slow corner.
+set hold(mend_tries) 3
+set hold(mend_cells) {10 BUFx2_ASAP7_75t_L 14 BUFx2_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 27 HB3xp67_ASAP7_75t_R 35 HB4xp67_ASAP7_75t_R}
 
 # Routing: signals on M2 to M7, with M1 for pin access only
 set route(adjustments) {M2 0.4 M3-M7 0.15}
