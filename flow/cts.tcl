@@ -199,7 +199,13 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup, then hold at both corners
 set setup_margin $cts(setup_margin)
+# Setup repair to the cells' own slew limit, then slew repair, as in placement
+set_max_transition 320 [current_design]
 repair_timing -setup -setup_margin $setup_margin
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair(slew_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Hold from the input ports is left to the routed stages, where the port
 # registers' clock arrivals are final. Repaired here, the lookup inputs took a
 # hold buffer more than the routed tree needs, at 30 ps of slow-corner setup.

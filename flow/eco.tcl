@@ -38,7 +38,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $repair(slew_margin)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set setup_margin $eco(setup_margin)
+# Setup repair to the cells' own slew limit, then slew repair, as in placement
+set_max_transition 320 [current_design]
 repair_timing -setup -setup_margin $setup_margin
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair(slew_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set setup_margin $eco(hold_setup_margin)
 source flow/hold_repair.tcl
 detailed_placement

@@ -19,8 +19,17 @@ repair_design -slew_margin $repair(slew_margin)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
+# Setup repair works to the cells' own 320 ps, and the slew repair after it
+# takes the nets that it left over the design's 227 ps. Held to 227 ps, the
+# setup repair may not take out or shrink a buffer that a slew near the
+# limit needs, and release 1.3 kept some 1,800 more buffers at this stage.
 estimate_parasitics -placement
+set_max_transition 320 [current_design]
 repair_timing -setup
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $repair(slew_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement
 

@@ -622,6 +622,47 @@ close $log
 # The end state, timed in full from a new extraction
 extract_parasitics -for_timing
 set after [figures]
+
+# A new limit violation that the rounds' checks did not charge to a swap
+# shows only in the full timing: the swapped cells on its net, and those
+# driving its driver, go back to the class they came in with.
+set late_undone 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set suspects {}
+    dict for {key -} [dict get $after limits] {
+        if {[dict exists $base_limits $key]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $key 1]]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach other [get_pins -quiet -of_objects $net] {
+            set inst [get_cells -quiet -of_objects $other]
+            if {$inst eq ""} {
+                continue
+            }
+            lappend suspects [instance_key $inst]
+            if {[get_property $other direction] eq "output"} {
+                foreach driver [drivers_of $inst] {
+                    lappend suspects [instance_key $driver]
+                }
+            }
+        }
+    }
+    set taken 0
+    foreach name [lsort -unique $suspects] {
+        if {[dict exists $cells $name] && [dict get $cells $name master] ne [dict get $cells $name original]} {
+            swap $name [dict get $cells $name original]
+            incr taken
+        }
+    }
+    if {!$taken} {
+        break
+    }
+    incr late_undone $taken
+    set after [figures]
+}
 write_figures $reports/recover_after.txt "After Vt recovery" $after
 
 # Swaps by class, cell for cell against the ECO database
@@ -667,6 +708,7 @@ puts $out "swaps taken back by the check, by step and rule:"
 foreach key [lsort [dict keys $undone_by]] {
     puts $out [format "  %-20s %7d" $key [dict get $undone_by $key]]
 }
+puts $out "swaps taken back after the full timing, for new limit violations: $late_undone"
 puts $out "SLVT and LVT cells left alone: [dict get $left_alone clock_tree] driving clock nets (clock buffers, inverters\
     and gates), [dict get $left_alone reference] registers beside the ports' clock reference pins\
     ([dict size $reference_nets] clock nets), [dict get $left_alone keep] of recover(keep), [dict get $left_alone dont_touch] dont_touch,\

@@ -168,8 +168,9 @@ set eco(hold_setup_margin) 20
 # up in Vt class, SLVT to LVT to RVT, in place, where every path through them
 # keeps the guard band: setup at the slow corner, hold at the fast one.
 # Sign-off read group 3's accumulate path 15.1 ps below the router, so the
-# setup guard is that difference and 20 ps more.
-set recover(setup_guard) 35
+# setup guard is that difference and 17 ps more, which leaves such a path
+# within 5 ps of release 1.3's signed-off 21.9 ps.
+set recover(setup_guard) 32
 set recover(hold_guard) 5
 # Slew limit of the swaps' check in ps: the SDC's 227 ps less the repair's
 # margin of 15%, so that no swap takes a pin over what the repair left
