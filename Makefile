@@ -474,7 +474,8 @@ check-route-bad: $(BUILD)/recover/$(TOP).odb
 		echo "check_route passed a damaged layout"; exit 1; fi
 	@grep '^FAIL' $(LOGS)/check_route_bad.log
 	@for expected in 'match nothing' 'router violations' 'unrouted nets' 'illegal' 'unconnected supply' \
-		'unconstrained endpoints' 'setup slack' 'slew, capacitance and fanout violations'; do \
+		'unconstrained endpoints' 'setup slack' 'slew, capacitance and fanout violations' \
+		"over the repairs' slew aim"; do \
 		grep -q "^FAIL.*$$expected" $(LOGS)/check_route_bad.log || { echo "no failure on: $$expected"; exit 1; }; done
 	@echo "check_route fails the damaged layout as expected"
 

@@ -126,6 +126,21 @@ if {$violators} {
     puts [join [lrange [split [string trim $report] \n] 0 12] \n]
 }
 
+# Slew against what the repairs aim at, the SDC's limit less their margin.
+# Sign-off's extraction read up to 14.8% more slew than this one near the
+# limit, so a pin between the two would pass the SDC's limit here and fail
+# at sign-off.
+source flow/settings.tcl
+set_max_transition $recover(max_slew) [current_design]
+set report ""
+with_output_to_variable report {
+    report_check_types -max_slew -violators
+}
+set violators [regexp -all -line {\(VIOLATED\)\s*$} $report]
+verdict [expr {$violators == 0}] "$mode: $violators pins over the repairs' slew aim of $recover(max_slew) ps"
+if {$violators} {
+    puts [join [lrange [split [string trim $report] \n] 0 12] \n]
+}
 
 # Unconstrained endpoints. An input that drives nothing (reserved bits) is
 # an endpoint to the timer but ends no path, so it is only listed.

@@ -25,3 +25,18 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# The slew repair's buffer with the most loads becomes the kit's weakest
+# delay cell, so that its net's slew passes the repairs' aim
+set weakest ""
+set most 0
+foreach inst [$block getInsts] {
+    if {[string match load_slew* [$inst getName]]} {
+        set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
+        if {$loads > $most} {
+            set most $loads
+            set weakest $inst
+        }
+    }
+}
+$weakest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
