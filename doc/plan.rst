@@ -26,9 +26,11 @@ The two functional clocks are asynchronous. Only the error-log handshake, the tw
 
 Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
 
-The clock gates are LVT, like the clock tree's buffers. The clock tree stage swaps every gate to LVT before it builds the tree and marks the gates dont_touch once the tree stands, so that no later repair or Vt swap changes a delay that the balance rests on. SLVT and LVT cells scale differently between the corners. With SLVT gates the gated branches ran about 17 ps late at the slow corner and 8 ps early at the fast one against the free branch that clocks the lookup control registers, and the paths of ``lk_valid`` had no room left between setup and hold.
+The clock gates are LVT, like the clock tree's buffers. The clock tree stage swaps every gate to LVT before it builds the tree, bars the gates of the other classes while the tree builder sizes them, and marks the gates dont_touch once the tree stands, so that no later repair or Vt swap changes a delay that the balance rests on. SLVT and LVT cells scale differently between the corners. With SLVT gates the gated branches ran about 17 ps late at the slow corner and 8 ps early at the fast one against the free branch that clocks the lookup control registers, and the paths of ``lk_valid`` had no room left between setup and hold.
 
 The port budgets count from the mean clock arrival of the registers, taken at one reference register near the mean. A port register shares little of its clock path with that register, often only the root, and the budget's reference gets no reconvergence credit, so the 5% derate and the timer's own split between early and late slews act on nearly all of the 300 ps of insertion delay at the slow corner and 180 ps at the fast one. Setup at a port then compares the port register's early arrival with the reference's late one, and hold the reverse. For the lookup registers, whose midway arrival lies within 3 ps of the mean, this costs about 47 ps of setup at the slow corner and 29 ps of hold at the fast corner (run records, Clock tree). The lookup inputs therefore carry hold buffers, and these are added only in the ECO round, on extracted wires and the final tree, so that they give no more than the 5 ps hold margin.
+
+The fill port meets the same pessimism at the skid entries, which take ``fill_data`` straight from the port buffers. At the fast corner an entry exactly at the mean arrival needs about 31 ps of data delay (17 to 18 ps of derate on the two clock paths, 10 ps of hold uncertainty and about 3 ps of hold time), and the port and its buffer give about 15, so each fill bit needs one delay cell that both entries share. An entry clocked after the mean needs more. The skid gates hang from leaf buffers of the tree, so the clock tree stage moves each one's clock pin a level up, as it does for the SRAM gates, and then times the tree at the slow corner. A gate whose registers would come more than 24 ps ahead of the mean (``cts(lead_bound)``) goes back to its own net, which keeps the fill registers within the 35.45 ps of port register skew after routing and sign-off's extraction. Hold is padded with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the placement's bar on fractional drives otherwise excludes, and the repairs stop at their margin rather than aiming past it (run records, Power and area recovery of release 1.4).
 
 Pipeline
 --------
@@ -252,13 +254,13 @@ The guard band is that difference plus our aim for the sign-off margin. Release 
 
    g = \Delta_{\text{extraction}} + m_{\text{aim}} = 14.5 + 10 \approx 25 \text{ ps}
 
-In release 1.2 the recovery brought many paths to exactly 25 ps at the router, and sign-off then read group 3's accumulate path (``lane_sum`` into ``accumulator`` and ``slot0``) at +9.9 ps, 15.1 ps lower, against +20.5 ps in release 1.1 (run records, Sign-off, section Release 1.2). The recovery's setup guard is now that difference plus the margin that release 1.1 had at sign-off:
+In release 1.2 the recovery brought many paths to exactly 25 ps at the router, and sign-off then read group 3's accumulate path (``lane_sum`` into ``accumulator`` and ``slot0``) at +9.9 ps, 15.1 ps lower, against +20.5 ps in release 1.1 (run records, Sign-off, section Release 1.2). Releases 1.2.1 and 1.3 took that difference plus the margin that release 1.1 had at sign-off, 35 ps. Release 1.4 keeps such a path within 5 ps of release 1.3's signed-off setup slack of 21.9 ps:
 
 .. math::
 
-   g_{\text{recovery}} = 15.1 + 20 \approx 35 \text{ ps}
+   g_{\text{recovery}} = 15.1 + (21.9 - 5) \approx 32 \text{ ps}
 
-The ECO round still repairs setup to 25 ps at the slow corner. There only the lookup inputs end below 30 ps, and their paths have short wires, so sign-off reads them close to the router. Hold keeps 5 ps at the fast corner in both stages, the margin of the hold repairs, because hold differs little between the two extractions (at the closed point of commit 933cd93 the router read +7.4 ps and sign-off +7.1 ps). The settings of the flow hold the margins (``eco(setup_margin)`` and ``recover(setup_guard)``).
+The ECO round still repairs setup to 25 ps at the slow corner. There only the lookup inputs end below 30 ps, and their paths have short wires, so sign-off reads them close to the router. Hold keeps 8 ps at the fast corner in every repairing stage and in the recovery. Until release 1.3 the hold repairs aimed at 5 ps and padded past it, and hold differed little between the two extractions (at the closed point of commit 933cd93 the router read +7.4 ps and sign-off +7.1 ps). Since release 1.4 the repairs stop at their margin, and on its first layout sign-off read a register path in group 1 3.4 ps below the router, at +1.7 ps, so the margin is that difference and 5 ps more. The settings of the flow hold the margins (``eco(setup_margin)`` and ``recover(setup_guard)``).
 
 Hold repair may spend setup slack only down to the setup margin of its stage, and in the ECO round down to 20 ps (``eco(hold_setup_margin)``). With no setup margin kept there, the hold repair slowed the input buffer that ``lk_valid`` shares between two branches to pad one of them, and left the other with next to no setup slack.
 
@@ -360,8 +362,8 @@ Every repairing stage (placement, the clock tree stage, routing and the ECO roun
 
    s_{\text{repair}} = 227 \times (1 - 0.15) \approx 193 \text{ ps}
 
-The margin covers the largest difference seen between the router's extraction and sign-off's at the SRAM pins, 27 ps on 200 ps, or 14%. The repair now buffers nets like that address bit. The Vt recovery times its swaps against 193 ps as well (``recover(max_slew)``) and takes back a swap that makes a new violation there, because otherwise a slower driver could spend the margin that the repairs left.
+The margin covers the largest difference seen between the router's extraction and sign-off's near the limit: on release 1.2.1's layout, 13.3% at an SRAM input and 14.8% on a long net, while short nets read the same in both (run records, Slew margin and the setup repair's buffers). One margin of 15% therefore serves every class. The repair now buffers nets like that address bit. The Vt recovery times its swaps against 193 ps as well (``recover(max_slew)``) and takes back a swap that makes a new violation there, because otherwise a slower driver could spend the margin that the repairs left.
 
-Each stage's exit report counts its slew violations (``max slew violations N`` in ``place_wns``, ``cts_wns``, ``grt_wns``, ``route_wns`` and ``eco_wns``, and in ``recover_after`` against the SDC's 227 ps). The route gate of the final layout fails on any slew, capacitance or fanout violation (Verification, section Route gate and equivalence). The slew and load repair names its buffers ``load_slew*``, and ``scripts/buffer_census.py`` counts them apart from the hold repair's (``hold*``), the setup repair's (``rebuffer*``) and the port buffers (``input*``, ``output*``).
+Each stage's exit report counts its slew violations (``max slew violations N`` in ``place_wns``, ``cts_wns``, ``grt_wns``, ``route_wns`` and ``eco_wns``, and in ``recover_after`` against the SDC's 227 ps). The route gate of the final layout fails on any slew, capacitance or fanout violation, and on any pin over the repairs' 193 ps, since a pin between 193 and 227 ps would pass the router's extraction and could fail sign-off's (Verification, section Route gate and equivalence). The slew and load repair names its buffers ``load_slew*``, and ``scripts/buffer_census.py`` counts them apart from the hold repair's (``hold*``), the setup repair's (``rebuffer*``) and the port buffers (``input*``, ``output*``).
 
-A limit on the whole design costs more than one on the SRAM inputs alone would, because every long net is held to it, whether it reaches a macro or not. Each repair buffer adds area and leakage, and on a timed path it adds delay too. On release 1.3, against the same flow without the limit, it cost 3,973 logic cells (4.9%), most of them setup repair buffers that now keep within 193 ps, 150 um2 of cell area (1.1%) and 14.9 uW of leakage at the typical corner (20%), and no slack that the spread between runs would show (run records, SRAM input slew).
+A limit on the whole design costs more than one on the SRAM inputs alone would, because every net is held to it, whether it reaches a macro or not. On release 1.3, against the same flow without the limit, it cost 3,973 logic cells (4.9%), 150 um2 of cell area (1.1%) and 14.9 uW of leakage at the typical corner (20%) (run records, SRAM input slew). Most of these were setup repair buffers on short nets in the groups, whose slew was far below the limit: held to 227 ps, the setup repair may not take out or shrink a buffer whose removal would bring a slew near it. Since release 1.4 every stage's setup repair works to the cells' own 320 ps, and the slew repair after it brings every net back within 193 ps. That took 1,905 setup repair cells and 135 um2 off the recovered layout and added 99 slew repair cells (run records, Power and area recovery of release 1.4).

@@ -126,7 +126,11 @@ set cts(lead_levels) 1
 # moved the skid entries' arrival on release 1.4's trial layouts
 set cts(lead_bound) 24
 set cts(setup_margin) 5
-set cts(hold_margin) 5
+# Hold slack that every hold repair aims at, at the fast corner. The repairs
+# stop at it, and sign-off's extraction read hold up to 3.4 ps below the
+# router's on release 1.4's first layouts (group 1's lane_sum into its
+# accumulator), so it is that difference and 5 ps more.
+set cts(hold_margin) 8
 set cts(hold_uncertainty) 10
 set cts(macro_hold_margin) 20
 
@@ -171,7 +175,7 @@ set eco(hold_setup_margin) 20
 # setup guard is that difference and 17 ps more, which leaves such a path
 # within 5 ps of release 1.3's signed-off 21.9 ps.
 set recover(setup_guard) 32
-set recover(hold_guard) 5
+set recover(hold_guard) 8
 # Slew limit of the swaps' check in ps: the SDC's 227 ps less the repair's
 # margin of 15%, so that no swap takes a pin over what the repair left
 set recover(max_slew) 193
