@@ -149,10 +149,65 @@ foreach {gate own} $lead_gates {
     if {$lead > $cts(lead_bound)} {
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $own
-        puts $handle [format "%s: registers up to %.1f ps ahead, back on %s" [$gate getName] $lead [$own getName]]
+        puts $handle [format "%s: earliest register %+.1f ps from the mean, back on %s" [$gate getName] [expr {-$lead}] [$own getName]]
     } else {
-        puts $handle [format "%s: registers up to %.1f ps ahead" [$gate getName] $lead]
+        puts $handle [format "%s: earliest register %+.1f ps from the mean" [$gate getName] [expr {-$lead}]]
     }
+}
+
+# The tree builder balances gated branches against free ones only coarsely,
+# and with LVT gates a gated branch can end late. A level up the tree is
+# 50 ps or more at the slow corner, too much for a branch that is 5 to 10 ps
+# late, so a gate whose registers come more than cts(late_bound) after the
+# mean is sped up in place: first the gate goes to SLVT, and if that is not
+# enough, the buffers below it too.
+proc branch_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found $inst {*}[branch_cells [$output getNet]]
+        }
+    }
+    return $found
+}
+proc to_slvt {cells} {
+    foreach cell $cells {
+        set faster [regsub {_ASAP7_75t_(L|R)$} [[$cell getMaster] getName] _ASAP7_75t_SL]
+        $cell swapMaster [[ord::get_db] findMaster $faster]
+    }
+}
+proc latest_after {gate mean} {
+    set arrivals [lmap register [registers_below [[$gate findITerm GCLK] getNet]] {late_arrival $register}]
+    list [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+}
+set late_gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || ![llength [registers_below [[$inst findITerm GCLK] getNet]]]} {
+        continue
+    }
+    set late [lindex [latest_after $inst $mean] 1]
+    if {$late > $cts(late_bound)} {
+        lappend late_gates $inst $late
+        to_slvt [list $inst]
+    }
+}
+estimate_parasitics -placement
+foreach {gate late} $late_gates {
+    lassign [latest_after $gate $mean] earliest latest
+    set step "gate"
+    if {$latest > $cts(late_bound)} {
+        to_slvt [branch_cells [[$gate findITerm GCLK] getNet]]
+        estimate_parasitics -placement
+        lassign [latest_after $gate $mean] earliest latest
+        set step "gate and branch"
+    }
+    puts $handle [format "%s: latest register %+.1f ps from the mean, %+.1f to %+.1f with the %s in SLVT" \
+                      [$gate getName] $late $earliest $latest $step]
 }
 close $handle
 

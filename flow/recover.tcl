@@ -29,6 +29,13 @@ extract_parasitics -for_timing
 set clock_tree_built 1
 read_sdc $::env(SDC)
 set_max_transition $recover(max_slew) [current_design]
+# The crossings between clk and pclk are bounded by one core period. The
+# swaps keep recover(crossing_margin) more of that bound in hand than the
+# guard band elsewhere, so the bound is read that much tighter in this
+# session, the verdict included.
+set crossing_bound [expr {[get_property [get_clocks clk] period] - $recover(crossing_margin)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 set start_time [clock milliseconds]
 set setup_guard $recover(setup_guard)
@@ -633,7 +640,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
         if {[dict exists $base_limits $key]} {
             continue
         }
-        set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $key 1]]]
+        set object [get_pins -quiet [lindex $key 1]]
+        if {$object eq ""} {
+            set object [get_ports -quiet [lindex $key 1]]
+        }
+        set net [get_nets -quiet -of_objects $object]
         if {$net eq ""} {
             continue
         }

@@ -125,6 +125,12 @@ set cts(lead_levels) 1
 # 35.4 ps (5% of the period) less what routing and sign-off's extraction
 # moved the skid entries' arrival on release 1.4's trial layouts
 set cts(lead_bound) 24
+# Most that a gate's registers may come after the mean at the slow corner on
+# the clock tree stage's estimates, in ps, before its branch goes to SLVT:
+# the limit of 35.4 ps less the 13 ps by which group 0's partial sum
+# registers ended later on a routed layout than on these estimates (sign-off
+# read one 35.9 ps after the mean there)
+set cts(late_bound) 22
 set cts(setup_margin) 5
 # Hold slack that every hold repair aims at, at the fast corner. The repairs
 # stop at it, and sign-off's extraction read hold up to 3.4 ps below the
@@ -175,6 +181,10 @@ set eco(hold_setup_margin) 20
 # setup guard is that difference and 17 ps more, which leaves such a path
 # within 5 ps of release 1.3's signed-off 21.9 ps.
 set recover(setup_guard) 32
+# The bound on the crossings between the clocks keeps this much more in
+# hand. With the guard alone, the log snapshot's crossing ended at +33.8 ps
+# at the router and +41.3 ps at sign-off, against +47.6 ps in release 1.3.
+set recover(crossing_margin) 10
 set recover(hold_guard) 8
 # Slew limit of the swaps' check in ps: the SDC's 227 ps less the repair's
 # margin of 15%, so that no swap takes a pin over what the repair left
