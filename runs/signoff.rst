@@ -547,3 +547,101 @@ The crossing check found the new register under its own name, ``u_apb.force_mism
 The worst setup path at the slow corner is ``lk_valid`` into the lookup skid register's ``used[0]`` (+21.9 ps), where release 1.2.1's was a lookup data input, and the ``shift`` setup (+47.6 ps) is the 709 ps bound of the log snapshot from ``clk`` into ``u_apb.log_count``. The worst hold path at the fast corner is a scan link between two Booth digit copies of group 1 (+7.3 ps). On ``pclk`` the worst hold is now ``apb_psel`` into ``u_apb.pready_q`` (+9.2 ps fast, +32.5 ps slow). Every slack is within 2.6 ps of release 1.2.1's. The 4,000 more cells and 31.5 mm more wire are mostly the repairs' buffers under the slew limit (SRAM input slew record), and they add 1.4 mW in the workload.
 
 DRC ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only, as before. The same two control mutants survive.
+
+Eleventh run: release 1.4 trial, PASS
+-------------------------------------
+
+The first layout of release 1.4 (commit a32b584: the skid gates a level up the tree, LVT clock gates, the kit's delay cells for hold and the hold repair stopping at its margin) was signed off whole to see the delay cells through DRC and LVS and the moved gates through the clock checks (``signoff run signoff/ebu.toml -j 12 --record``, 25 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   setup_slack_ns=0.018318 hold_slack_ns=0.003963 power_mw=173.902
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+DRC and LVS found nothing to say about the delay cells. The port register skew was 23.1 ps, on a skid entry of group 0 at 23 ps ahead of the mean. Hold at the fast corner was +4.0 ps and setup at the slow corner +18.3 ps, and the workload drew 173.9 mW. Its figures were not kept in ``signoff.csv``.
+
+Twelfth run: release 1.4 trial, stopped
+---------------------------------------
+
+The layout of commit 24b1075 (the setup repairs working to the cells' own slew limit, the recovery's guard at 32 ps) was stopped after its timing, slack and LVS items had passed, because its timing reports already decided the next change: hold at the fast corner was +1.7 ps, from ``u_group1.g_element[7].lane_sum[10]`` into its accumulator, where the router read about 5 ps. Setup at the slow corner was +17.9 ps. The hold repairs' margin went from 5 to 8 ps (Power and area recovery of release 1.4, section The hold margin).
+
+Thirteenth run: release 1.4 trial, FAIL
+---------------------------------------
+
+The layout of commit 04c36e1 (hold margin 8 ps) failed one item (``-j 14 --record``, 22 minutes):
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed
+         port_skew/func/SS/clk 0.035932 ns (at most 0.03545), u_group0.psum_sum_q[14]$_DFF_P_/CLK at 0.3424, mean 0.3065; 1 of 1811 port registers over
+   setup_slack_ns=0.017924 hold_slack_ns=0.005617 power_mw=173.425
+   SIGNOFF FAIL ebu (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+The partial sum registers of group 0 came 35.9 ps after the mean at the slow corner, behind an LVT clock gate whose branch the tree builder had left late. The bound of the log snapshot's crossing, which gives the ``pclk`` and ``shift`` setup rows, was +41.3 ps against +47.6 ps in release 1.3, because the recovery's lower guard had spent it. Both were fixed in the flow (Power and area recovery of release 1.4, sections Late gated branches and The clock gates and the leakage).
+
+Fourteenth run: release 1.4, PASS
+---------------------------------
+
+Release 1.4 is the power and area recovery of release 1.3, with the same RTL, ports, macros, clocks and outline (run records, Power and area recovery of release 1.4). The whole run on the recovered layout of commit 77fd882's flow (``signoff run signoff/ebu.toml -j 14 --record``, 23 minutes) passed every check that applies at the first attempt:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   setup_slack_ns=0.0197 hold_slack_ns=0.0054 power_mw=172.846
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Release 1.3 (tenth run) against release 1.4 (fourteenth run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup, ``func``, slow / typical / fast (ps)
+     - +21.9 / +76.4 / +108.3
+     - +19.7 / +79.3 / +107.3
+   * - Hold, ``func``, fast / slow (ps)
+     - +7.3 / +23.0
+     - +5.4 / +26.0
+   * - Setup and hold, ``shift``, slow and fast (ps)
+     - +47.6, +7.3
+     - +52.7, +5.4
+   * - ``pclk`` setup (709 ps bound from ``clk``) and hold, fast / slow (ps)
+     - +47.6, +9.2 / +32.5
+     - +52.7, +8.8 / +31.8
+   * - Port register skew (ps)
+     - 19.8
+     - 23.0
+   * - Mean clock arrival, slow corner (ps)
+     - 301
+     - 307
+   * - Clock slew, typical (ps)
+     - 31.5
+     - 38.8
+   * - IR drop, worst rail
+     - 1.76%
+     - 1.88%
+   * - Power in the workload (mW)
+     - 174.0
+     - 172.8
+   * - Placed logic cells, cell area
+     - 84,801, 13,739.1 um2
+     - 79,231, 13,305.6 um2
+   * - Wire length
+     - 911,645 um
+     - 911,894 um
+
+The worst setup path at the slow corner runs from ``lk_data[42]`` into the lookup skid register (+19.7 ps), and the ``shift`` setup is the bound of the log snapshot's crossing (+52.7 ps), which the recovery now keeps further in hand. The worst hold path at the fast corner runs from ``u_group1.g_element[7].lane_sum[3]`` into a result slot (+5.4 ps), and on ``pclk`` from ``apb_psel`` into ``u_apb.pready_q`` (+8.8 ps). Setup at the slow corner is 2.2 ps and hold at the fast corner 1.9 ps below release 1.3's, within the 5 ps the release allowed. The port register skew is on ``u_lookup_in.ready``, 23.0 ps ahead of the mean.
+
+DRC ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only, as before. The same two control mutants survive.
