@@ -10,6 +10,10 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set_dont_use $place(dont_use)
+# The placer's timing-driven buffering works to the cells' own 320 ps, like
+# every setup repair, and the next stage's slew repair brings every net back
+# within the design's 227 ps less its margin
+set_max_transition 320 [current_design]
 
 # Every switching port gets its own buffer
 buffer_ports -inputs -outputs
