@@ -26,7 +26,7 @@ The two functional clocks are asynchronous. Only the error-log handshake, the tw
 
 Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
 
-The clock gates are LVT, like the clock tree's buffers. The clock tree stage swaps every gate to LVT before it builds the tree, bars the gates of the other classes while the tree builder sizes them, and marks the gates dont_touch once the tree stands, so that no later repair or Vt swap changes a delay that the balance rests on. SLVT and LVT cells scale differently between the corners. With SLVT gates the gated branches ran about 17 ps late at the slow corner and 8 ps early at the fast one against the free branch that clocks the lookup control registers, and the paths of ``lk_valid`` had no room left between setup and hold.
+The clock gates are LVT, like the clock tree's buffers. The clock tree stage swaps every gate to LVT before it builds the tree, bars the gates of the other classes while the tree builder sizes them, and marks the gates dont_touch once the tree stands, so that no later repair or Vt swap changes a delay that the balance rests on. A gate whose registers the tree leaves more than 22 ps after the mean at the slow corner (``cts(late_bound)``) goes back to SLVT, with the buffers below it if needed, because one level up the tree is 50 ps or more, too much for such a branch. SLVT and LVT cells scale differently between the corners. With SLVT gates the gated branches ran about 17 ps late at the slow corner and 8 ps early at the fast one against the free branch that clocks the lookup control registers, and the paths of ``lk_valid`` had no room left between setup and hold.
 
 The port budgets count from the mean clock arrival of the registers, taken at one reference register near the mean. A port register shares little of its clock path with that register, often only the root, and the budget's reference gets no reconvergence credit, so the 5% derate and the timer's own split between early and late slews act on nearly all of the 300 ps of insertion delay at the slow corner and 180 ps at the fast one. Setup at a port then compares the port register's early arrival with the reference's late one, and hold the reverse. For the lookup registers, whose midway arrival lies within 3 ps of the mean, this costs about 47 ps of setup at the slow corner and 29 ps of hold at the fast corner (run records, Clock tree). The lookup inputs therefore carry hold buffers, and these are added only in the ECO round, on extracted wires and the final tree, so that they give no more than the 5 ps hold margin.
 
@@ -260,6 +260,8 @@ In release 1.2 the recovery brought many paths to exactly 25 ps at the router, a
 
    g_{\text{recovery}} = 15.1 + (21.9 - 5) \approx 32 \text{ ps}
 
+The crossings between ``clk`` and ``pclk`` keep 10 ps more than the guard band (``recover(crossing_margin)``): the recovery reads their bound of one core period that much tighter, because at the closed point the log snapshot's crossing has over 200 ps to spare and the recovery would otherwise spend it down to the guard band, below what release 1.3 signed off.
+
 The ECO round still repairs setup to 25 ps at the slow corner. There only the lookup inputs end below 30 ps, and their paths have short wires, so sign-off reads them close to the router. Hold keeps 8 ps at the fast corner in every repairing stage and in the recovery. Until release 1.3 the hold repairs aimed at 5 ps and padded past it, and hold differed little between the two extractions (at the closed point of commit 933cd93 the router read +7.4 ps and sign-off +7.1 ps). Since release 1.4 the repairs stop at their margin, and on its first layout sign-off read a register path in group 1 3.4 ps below the router, at +1.7 ps, so the margin is that difference and 5 ps more. The settings of the flow hold the margins (``eco(setup_margin)`` and ``recover(setup_guard)``).
 
 Hold repair may spend setup slack only down to the setup margin of its stage, and in the ECO round down to 20 ps (``eco(hold_setup_margin)``). With no setup margin kept there, the hold repair slowed the input buffer that ``lk_valid`` shares between two branches to pad one of them, and left the other with next to no setup slack.
@@ -366,4 +368,4 @@ The margin covers the largest difference seen between the router's extraction an
 
 Each stage's exit report counts its slew violations (``max slew violations N`` in ``place_wns``, ``cts_wns``, ``grt_wns``, ``route_wns`` and ``eco_wns``, and in ``recover_after`` against the SDC's 227 ps). The route gate of the final layout fails on any slew, capacitance or fanout violation, and on any pin over the repairs' 193 ps, since a pin between 193 and 227 ps would pass the router's extraction and could fail sign-off's (Verification, section Route gate and equivalence). The slew and load repair names its buffers ``load_slew*``, and ``scripts/buffer_census.py`` counts them apart from the hold repair's (``hold*``), the setup repair's (``rebuffer*``) and the port buffers (``input*``, ``output*``).
 
-A limit on the whole design costs more than one on the SRAM inputs alone would, because every net is held to it, whether it reaches a macro or not. On release 1.3, against the same flow without the limit, it cost 3,973 logic cells (4.9%), 150 um2 of cell area (1.1%) and 14.9 uW of leakage at the typical corner (20%) (run records, SRAM input slew). Most of these were setup repair buffers on short nets in the groups, whose slew was far below the limit: held to 227 ps, the setup repair may not take out or shrink a buffer whose removal would bring a slew near it. Since release 1.4 every stage's setup repair works to the cells' own 320 ps, and the slew repair after it brings every net back within 193 ps. That took 1,905 setup repair cells and 135 um2 off the recovered layout and added 99 slew repair cells (run records, Power and area recovery of release 1.4).
+A limit on the whole design costs more than one on the SRAM inputs alone would, because every net is held to it, whether it reaches a macro or not. On release 1.3, against the same flow without the limit, it cost 3,973 logic cells (4.9%), 150 um2 of cell area (1.1%) and 14.9 uW of leakage at the typical corner (20%) (run records, SRAM input slew). Most of these were setup repair buffers on short nets in the groups, whose slew was far below the limit: held to 227 ps, the setup repair may not take out or shrink a buffer whose removal would bring a slew near it. Since release 1.4 the global placement's timing-driven buffering and every stage's setup repair work to the cells' own 320 ps, and the slew repair after each brings every net back within 193 ps. That took 2,713 setup repair cells and 160 um2 off the recovered layout and added 180 slew repair cells (run records, Power and area recovery of release 1.4).

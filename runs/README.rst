@@ -472,6 +472,46 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - 37,481
+   * - whole sign-off, release 1.4, thirteenth run, FAIL (port register skew 35.9 ps)
+     - 04c36e1
+     - +17.9
+     - 0
+     - +5.6
+     -
+     - 0
+     - 13,340 cells + 23,876 macros
+   * - recovery, release 1.4, late gates to SLVT, crossings' bound kept
+     - 77fd882
+     - +19.8
+     - 0
+     - +8.2
+     -
+     - 0
+     - -
+   * - whole sign-off, release 1.4, fourteenth run, PASS
+     - 77fd882
+     - +19.7
+     - 0
+     - +5.4
+     -
+     - 0
+     - 13,306 cells + 23,876 macros
+   * - recovery, release 1.4, clock tree with sink clusters of 32 (not kept)
+     - 77fd882, cluster size 32
+     - +20.0
+     - 0
+     - +3.4
+     -
+     - 0
+     - -
+   * - recovery, release 1.4, global placement to the cells' slew limit
+     - 74f5a26
+     - +21.3
+     - 0
+     - +5.7
+     -
+     - 0
+     - -
 
 Records:
 

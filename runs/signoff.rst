@@ -624,7 +624,7 @@ Release 1.4 is the power and area recovery of release 1.3, with the same RTL, po
      - 19.8
      - 23.0
    * - Mean clock arrival, slow corner (ps)
-     - 301
+     - 295
      - 307
    * - Clock slew, typical (ps)
      - 31.5
@@ -643,5 +643,69 @@ Release 1.4 is the power and area recovery of release 1.3, with the same RTL, po
      - 911,894 um
 
 The worst setup path at the slow corner runs from ``lk_data[42]`` into the lookup skid register (+19.7 ps), and the ``shift`` setup is the bound of the log snapshot's crossing (+52.7 ps), which the recovery now keeps further in hand. The worst hold path at the fast corner runs from ``u_group1.g_element[7].lane_sum[3]`` into a result slot (+5.4 ps), and on ``pclk`` from ``apb_psel`` into ``u_apb.pready_q`` (+8.8 ps). Setup at the slow corner is 2.2 ps and hold at the fast corner 1.9 ps below release 1.3's, within the 5 ps the release allowed. The port register skew is on ``u_lookup_in.ready``, 23.0 ps ahead of the mean.
+
+DRC ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only, as before. The same two control mutants survive.
+
+Fifteenth run: release 1.4, PASS
+--------------------------------
+
+The fourteenth run left the workload power 0.25 mW over release 1.2.1's 172.6 mW, the release's bound. The global placement's buffering now also works to the cells' own slew limit (Power and area recovery of release 1.4, section The setup repair under the slew limit), and the whole run on the recovered layout of commit 74f5a26's flow (``signoff run signoff/ebu.toml -j 14 --record``, 24 minutes) passed every check that applies. Its figures are in ``signoff.csv`` and the views of release 1.4 come from it.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   setup_slack_ns=0.0195 hold_slack_ns=0.0055 power_mw=172.505
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Release 1.3 (tenth run) against release 1.4 (fifteenth run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup, ``func``, slow / typical / fast (ps)
+     - +21.9 / +76.4 / +108.3
+     - +19.5 / +76.4 / +105.2
+   * - Hold, ``func``, fast / slow (ps)
+     - +7.3 / +23.0
+     - +5.5 / +27.4
+   * - Setup and hold, ``shift``, slow and fast (ps)
+     - +47.6, +7.3
+     - +69.3, +5.5
+   * - ``pclk`` setup (709 ps bound from ``clk``) and hold, fast / slow (ps)
+     - +47.6, +9.2 / +32.5
+     - +69.3, +9.0 / +38.1
+   * - Port register skew (ps)
+     - 19.8
+     - 27.1
+   * - Mean clock arrival, slow corner (ps)
+     - 295
+     - 302
+   * - Clock slew, typical (ps)
+     - 31.5
+     - 30.9
+   * - IR drop, ``VDD`` / ``VSS``
+     - 1.74% / 1.76%
+     - 1.95% / 2.50%
+   * - Power in the workload (mW)
+     - 174.0
+     - 172.5
+   * - Placed logic cells, cell area
+     - 84,801, 13,739.1 um2
+     - 78,827, 13,319.7 um2
+   * - Wire length
+     - 911,645 um
+     - 893,575 um
+   * - Coverage, lines and branches; mutants, all and control
+     - 100%, 100%; 100%, 90%
+     - 100%, 100%; 100%, 90%
+
+The worst setup path at the slow corner runs from ``lk_data[0]`` into the lookup skid register (+19.5 ps) and the worst hold path at the fast corner from ``lk_data[33]`` into it (+5.5 ps), so the lookup port's window now bounds both. The ``shift`` setup is the bound of the log snapshot's crossing (+69.3 ps), which the recovery keeps further in hand. On ``pclk`` the worst hold is ``apb_pwdata[1]`` into ``u_apb.force_mismatch_q`` (+9.0 ps). Setup at the slow corner is 2.4 ps and hold at the fast corner 1.8 ps below release 1.3's, within the 5 ps the release allowed. The port register skew is on a checksum skid entry, 27.1 ps ahead of the mean. The static drop on ``VSS`` rose from 1.76% to 2.50%, at a clock buffer of the tree near the middle of the die (``clkbuf_0__018659_`` at 157.4, 97.7 um), which leaves the parent 0.50% of the 3% on that rail.
 
 DRC ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only, as before. The same two control mutants survive.
