@@ -34,6 +34,10 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - 763cddc
      - tenth run, recovered layout of commit 74e8aac
      - checkout of commit 669f55f, 39 minutes
+   * - 1.4
+     - see below
+     - fifteenth run, recovered layout of commit 74f5a26
+     - see below
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -187,13 +191,34 @@ The own checks passed, each check on its bad input failed as it should, and the 
 
 ``.ci/run`` passed on a clean clone of commit fc5851f with an empty HOME in 10.5 minutes, back to one build of the layout.
 
+Release 1.4
+-----------
+
+Release 1.4 is the power and area recovery of release 1.3, a full spin from synthesis to GDS with the same RTL, model, bench, constraints, ports, macros, clocks and outline. Every change is in the flow, and each has its cause and figures in the run records (Power and area recovery of release 1.4):
+
+* Fill port hold. The skid gates move a level up the clock tree where the port register skew allows, the hold repairs pad with the kit's delay cells and stop at their margin (the layout tool's options for that are kept in ``tools/``), and an end that a repair leaves short gets cells of its own. Hold buffers fell from 5,335 to 1,755, those on the fill port from 2,860 to 828.
+* Hold margin. Every hold repair and the recovery keep 8 ps at the fast corner, since sign-off read a register path 3.4 ps below the router once the repairs stopped at their margin.
+* Setup repair and slew. Global placement and every setup repair work to the cells' own 320 ps, with the slew repair after each to 193 ps. Setup repair cells fell from 10,857 to 8,144. The route gate also fails on any pin over 193 ps.
+* Clock gates. The tree builder may no longer size a gate into another class, so the gates are LVT as the plan says, and a gate whose branch ends late goes to SLVT with the buffers below it where needed, to keep the port register skew.
+* Recovery. The setup guard is 32 ps, the crossings between ``clk`` and ``pclk`` keep 10 ps more of their bound, and a new limit violation that the rounds' checks missed takes the swaps on its net back.
+* Records. The workload power by part, unit and clock gate (``make power-parts``), the router's slew against sign-off's by class of net (``make slew-compare``), the clock tree stage's hold growth under the slew limit, and the clock tree in RVT, tried and not kept.
+
+The fifteenth whole sign-off run passed every check that applies on the recovered layout of commit 74f5a26's flow (``--record``, 24 minutes, run records, Whole sign-off, section Fifteenth run):
+
+.. code-block:: text
+
+   setup_slack_ns=0.0195 hold_slack_ns=0.0055 power_mw=172.505
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Against release 1.3, setup at the slow corner is 2.4 ps lower and hold at the fast corner 1.8 ps lower, within the 5 ps that the release allowed, and the ``pclk`` and ``shift`` setup on the crossings' bound is 21.7 ps higher. Logic cells fell from 84,801 to 78,827, cell area from 13,739.1 to 13,319.7 um2, typical logic leakage from 91.2 to 77.1 uW and workload power from 174.0 to 172.5 mW, all within release 1.2.1's figures, which bounded the release. The eleventh to fourteenth runs were trial layouts of the release, and their records give what each one decided.
+
 Rebuilding a release
 --------------------
 
 An earlier release is rebuilt from a clean checkout of its release commit with an empty build folder, by ``make signoff``. This runs synthesis, every layout stage, the GDS, the whole sign-off with the release bars, the own checks and the hand-off views, whose manifest carries the verdict line. Each release run above was such a rebuild, made from the checkout named in the table. The views are written to ``build/ebu/handoff/``.
 
-Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold release 1.3's RTL, model and bench. An earlier release commit keeps older files in ``rtl/``, ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of any earlier release fails that one item by design, and the rest of the run is judged as before. No earlier release was rebuilt during release 1.3.
+Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the bench, the model, the limits and the pending list, but no RTL. Release 1.3's release commit, 763cddc, holds the same bench, model and limits, so its rebuild should pass that item; it was not rebuilt during release 1.4. Release commits before it keep older files in ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of those fails that one item by design, and the rest of the run is judged as before.
 
-Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout.
+Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout. Release 1.3 is rebuilt from 763cddc, and release 1.4 from its own release commit.
 
 At release 1.1, ``make signoff`` first rebuilt release 1.0.1 and then its ECO in the same way, with the ECO on the recovered database of release 1.0.1. The ``patch`` program must be installed for either.

@@ -431,6 +431,50 @@ Registers that are clocked but mostly hold their value are few. With 0.15 output
 
 The SRAM estimate that sign-off adds is the specification's full read rate for all 20 macros, while the bank gates run the macros' clocks in 44% of the cycles. Scaled by that duty it would be about 31 mW instead of 70 mW, but the views do not say that read power scales so, and the specification gives no other figure. We left the estimate as it is.
 
+Release 1.4
+-----------
+
+``make power-parts`` on the fifteenth whole run (recovered layout of commit 74f5a26's flow) reads 102.505 mW in the instances and 172.505 mW with the SRAM estimate, against 103.955 and 173.955 mW for release 1.3. Release 1.4 changed no RTL and no clock gate's enable, and the gates' duties are those above to the third digit. The parts that moved are the repair buffers and the clock tree:
+
+.. list-table:: Workload power by part, release 1.3 against release 1.4 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3
+     - Release 1.4
+   * - SRAM macros (views, estimate)
+     - 37.993
+     - 38.017
+   * - clock tree buffers and inverters
+     - 10.623 (1,425 cells)
+     - 9.826 (1,377 cells)
+   * - clock gates
+     - 0.241
+     - 0.214
+   * - registers
+     - 23.302
+     - 23.874
+   * - combinational logic
+     - 21.265
+     - 21.539
+   * - setup repair buffers
+     - 9.165 (10,857 cells)
+     - 7.991 (8,144 cells)
+   * - hold repair buffers
+     - 0.670 (5,333 cells)
+     - 0.165 (1,755 cells)
+   * - slew repair buffers
+     - 0.436
+     - 0.612
+   * - port buffers
+     - 0.261
+     - 0.266
+   * - all instances, of which leakage
+     - 103.955, 2.639
+     - 102.505, 2.627
+
+The registers drew 0.57 mW more, 0.21 mW of it internal and 0.37 mW switching, with the same clocked cycles and output transitions per cycle. The clock gates are now LVT where they were mostly SLVT, which changes the edges at the registers' clock pins, but the rise was not traced. The upper half of the accumulators still mostly holds the sign (1,024 flops, 1.735 mW). A gate of its own for them was not made: its enable would have to come from the sum that the accumulate stage forms in the same cycle, and a clock gate's enable must settle about 50 ps before the edge, ahead of the registers' own setup, on the group's accumulate path, one of the slowest that the recovery holds at its guard band. It stays listed here as the one part that gating could lower without a change at the ports.
+
 What was not done
 -----------------
 

@@ -218,3 +218,18 @@ What failed or went unchecked:
 - At four threads the global placement differs from release 1.2's at eight, so the four-thread figures do not compare with release 1.2's, and neither of those layouts was signed off. Release 1.3's layout was (run records, Whole sign-off, section Tenth run).
 - No metal-only change was tried on the new places. The distances are to the cells that the earlier changes joined, found from their registers on this layout.
 - ``make spare-joins`` has no bad case of its own. It was seen failing once, on the island record of the other layout.
+
+Release 1.4
+-----------
+
+Release 1.4 changes no spare setting. Its global placement buffers to the cells' own slew limit, so the placement differs, and the cover placed 79 islands, 1,027 spare cells, two islands more than release 1.3. ``make spare-check`` on the recovered layout of commit 74f5a26's flow:
+
+.. code-block:: text
+
+   PASS layout: 79 of 79 islands whole
+   PASS reach: 77800 of 77800 logic cells with a whole island within 25.0 um, of 79 islands
+   NOTE reach: worst cell rebuffer20841 at (41.202, 126.225), 24.084 um from island 66
+   NOTE depth: 19578 of 77800 logic cells have exactly one whole island within 25.0 um, so using up one island leaves them without; worst island 03, 1421 cells
+   NOTE depth: logic cells by whole islands within reach, 0: 0, 1: 19578, 2: 45560, 3: 10346, 4 or more: 2316
+
+Island 03, beside the bank address stage, is again the one that the most cells have alone, 1,421 against 1,296 in release 1.3.

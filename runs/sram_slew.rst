@@ -124,3 +124,24 @@ Not checked
 -----------
 
 The margin rests on one comparison of the two extractions, on release 1.2's layout. The route gate holds 227 ps on the router's extraction, not 193 ps, so a pin between the two passes the gate and sign-off decides it. The no-limit copy was not signed off and not read at the fast corner. The SRAM models are typical only, and the 227 ps is the end of their tables, not a limit of the macros themselves.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the limit and the margin (Slew margin and the setup repair's buffers), and its setup repairs work to the cells' own 320 ps with the slew repair after them. ``make sram-slew`` on its recovered layout (commit 74f5a26's flow, router's extraction, each corner in a session of its own):
+
+.. list-table:: Worst SRAM input per bank at the slow corner, release 1.4
+   :header-rows: 1
+
+   * - Macros
+     - Worst pin, driver, wire, fanout
+   * - data, banks 0 and 1
+     - 138.6 ps, ``wd_in[103]``, BUFx2, 81.9 um, 3
+   * - data, banks 2 and 3
+     - 150.7 ps, ``wd_in[43]``, BUFx2, 65.0 um, 2
+   * - checksum, banks 0 and 1
+     - 124.8 ps, ``addr_in[2]``, INVx2, 58.6 um, 2
+   * - checksum, banks 2 and 3
+     - 152.8 ps, ``wd_in[12]``, INVx2, 70.3 um, 2
+
+The worst pin is 152.8 ps at the slow corner (129.4 in release 1.3), 106.8 ps typical and 87.0 ps fast, and no pin is above the repairs' 193 ps at any corner. Sign-off's electrical check held 227 ps on every pin in the fifteenth run and passed.
