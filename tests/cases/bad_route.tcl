@@ -26,17 +26,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The slew repair's buffer with the most loads becomes the kit's weakest
-# delay cell, so that its net's slew passes the repairs' aim
-set weakest ""
-set most 0
+# The five slew repair buffers with the most loads become the kit's weakest
+# inverter, so that their nets' slew passes the repairs' aim
+set repair_buffers {}
 foreach inst [$block getInsts] {
     if {[string match load_slew* [$inst getName]]} {
-        set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
-        if {$loads > $most} {
-            set most $loads
-            set weakest $inst
-        }
+        lappend repair_buffers [list [llength [[[$inst findITerm Y] getNet] getITerms]] $inst]
     }
 }
-$weakest swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+foreach entry [lrange [lsort -integer -decreasing -index 0 $repair_buffers] 0 4] {
+    [lindex $entry 1] swapMaster [[ord::get_db] findMaster INVxp33_ASAP7_75t_R]
+}
