@@ -35,9 +35,9 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - tenth run, recovered layout of commit 74e8aac
      - checkout of commit 669f55f, 39 minutes
    * - 1.4
-     - see below
+     - named in the README
      - fifteenth run, recovered layout of commit 74f5a26
-     - see below
+     - checkout of commit 788b8ff, 37 minutes
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -211,6 +211,14 @@ The fifteenth whole sign-off run passed every check that applies on the recovere
    SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Against release 1.3, setup at the slow corner is 2.4 ps lower and hold at the fast corner 1.8 ps lower, within the 5 ps that the release allowed, and the ``pclk`` and ``shift`` setup on the crossings' bound is 21.7 ps higher. Logic cells fell from 84,801 to 78,827, cell area from 13,739.1 to 13,319.7 um2, typical logic leakage from 91.2 to 77.1 uW and workload power from 174.0 to 172.5 mW, all within release 1.2.1's figures, which bounded the release. The eleventh to fourteenth runs were trial layouts of the release, and their records give what each one decided.
+
+The release run, ``make signoff`` in a clean clone of commit 788b8ff with an empty build folder and HOME, rebuilt the layout and exited 0 in 37 minutes. The DEF and the GDS came out byte for byte equal to those of the main build (DEF ``f5de69bf3934fa04``, GDS ``685ad53928d42455``), and the GDS repeat gave the same bytes twice. It ran with the release bars, the lock compared, the committed views equal to the rebuilt ones and every recorded figure within its tolerance:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks passed, each check on its bad input failed as it should, and the hand-off views were built, read back and listed in their manifest with the verdict line.
 
 Rebuilding a release
 --------------------

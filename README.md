@@ -14,7 +14,11 @@ The figures below come from the fifteenth whole sign-off run (`signoff run signo
 
     SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The own checks, the hand-off views and the Vt report came from the same layout. Release 1.3's figure follows in parentheses where it differs; the release bounded setup and hold at 5 ps below release 1.3's, and cells, area, leakage and power at release 1.2.1's.
+The own checks, the hand-off views and the Vt report came from the same layout. `make signoff` in a clean clone of commit 788b8ff, with an empty build folder and HOME, rebuilt that layout byte for byte and exited 0 in 37 minutes with the release bars, the lock compared and every recorded figure within tolerance:
+
+    SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.3's figure follows in parentheses where it differs; the release bounded setup and hold at 5 ps below release 1.3's, and cells, area, leakage and power at release 1.2.1's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
