@@ -35,7 +35,7 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - tenth run, recovered layout of commit 74e8aac
      - checkout of commit 669f55f, 39 minutes
    * - 1.4
-     - named in the README
+     - b94543f
      - fifteenth run, recovered layout of commit 74f5a26
      - checkout of commit 788b8ff, 37 minutes
 
@@ -194,7 +194,7 @@ The own checks passed, each check on its bad input failed as it should, and the 
 Release 1.4
 -----------
 
-Release 1.4 is the power and area recovery of release 1.3, a full spin from synthesis to GDS with the same RTL, model, bench, constraints, ports, macros, clocks and outline. Every change is in the flow, and each has its cause and figures in the run records (Power and area recovery of release 1.4):
+Release 1.4, with release commit b94543f, is the power and area recovery of release 1.3, a full spin from synthesis to GDS with the same RTL, model, bench, constraints, ports, macros, clocks and outline. Every change is in the flow, and each has its cause and figures in the run records (Power and area recovery of release 1.4):
 
 * Fill port hold. The skid gates move a level up the clock tree where the port register skew allows, the hold repairs pad with the kit's delay cells and stop at their margin (the layout tool's options for that are kept in ``tools/``), and an end that a repair leaves short gets cells of its own. Hold buffers fell from 5,335 to 1,755, those on the fill port from 2,860 to 828.
 * Hold margin. Every hold repair and the recovery keep 8 ps at the fast corner, since sign-off read a register path 3.4 ps below the router once the repairs stopped at their margin.
@@ -227,6 +227,6 @@ An earlier release is rebuilt from a clean checkout of its release commit with a
 
 Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the bench, the model, the limits and the pending list, but no RTL. Release 1.3's release commit, 763cddc, holds the same bench, model and limits, so its rebuild should pass that item; it was not rebuilt during release 1.4. Release commits before it keep older files in ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of those fails that one item by design, and the rest of the run is judged as before.
 
-Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout. Release 1.3 is rebuilt from 763cddc, and release 1.4 from its own release commit.
+Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout. Release 1.3 is rebuilt from 763cddc, and release 1.4 from b94543f.
 
 At release 1.1, ``make signoff`` first rebuilt release 1.0.1 and then its ECO in the same way, with the ECO on the recovered database of release 1.0.1. The ``patch`` program must be installed for either.

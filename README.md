@@ -8,7 +8,7 @@ The final placement of release 1.4, coloured by unit, with its 79 spare islands 
 
 ## Status
 
-**Release 1.4 is signed off at the block level (SIGNOFF PASS); its release commit is named in [doc/releases.rst](doc/releases.rst).** Release 1.4 is the power and area recovery of release 1.3, with the same RTL, ports, macros, clocks, outline and limits. The fill port's hold is padded near its floor of one delay cell per bit, the clock gates stay LVT, the setup repairs no longer keep buffers for a slew limit that their nets are far from, and the recovery keeps the clock crossings' bound in hand. Against release 1.3 it has 5,974 fewer logic cells, 419 um2 less cell area, 14.2 uW less typical leakage, 3,580 fewer hold buffers and 1.45 mW less in the workload ([runs/power_area.rst](runs/power_area.rst)).
+**Release 1.4 is signed off at the block level (SIGNOFF PASS); its release commit is b94543f, and the commits after it change documents only.** Release 1.4 is the power and area recovery of release 1.3, with the same RTL, ports, macros, clocks, outline and limits. The fill port's hold is padded near its floor of one delay cell per bit, the clock gates stay LVT, the setup repairs no longer keep buffers for a slew limit that their nets are far from, and the recovery keeps the clock crossings' bound in hand. Against release 1.3 it has 5,974 fewer logic cells, 419 um2 less cell area, 14.2 uW less typical leakage, 3,580 fewer hold buffers and 1.45 mW less in the workload ([runs/power_area.rst](runs/power_area.rst)).
 
 The figures below come from the fifteenth whole sign-off run (`signoff run signoff/ebu.toml -j 14 --record`, both modes, three corners), on the recovered layout of commit 74f5a26's flow, which gave:
 
