@@ -220,6 +220,8 @@ The release run, ``make signoff`` in a clean clone of commit 788b8ff with an emp
 
 The own checks passed, each check on its bad input failed as it should, and the hand-off views were built, read back and listed in their manifest with the verdict line.
 
+``.ci/run`` passed on a clean clone of commit f4fb6f1 with an empty HOME in 10.4 minutes.
+
 Rebuilding a release
 --------------------
 
