@@ -205,6 +205,8 @@ in two's complement, modulo 2^32. ``out_tag`` holds the bag's tag on all four be
 
 modulo 2^32, and ``CHECK_ENABLE`` was 1 for the bag (see Check enable below). The row contents and checksums are those that each lookup reads under the ordering rules below.
 
+The output stage at the east edge holds two beats: the output register that drives the port and one skid entry behind it. ``out_valid`` and the beat's signals come from flip-flops there, and ``out_ready`` reaches only that stage's flip-flops and clock-gate enables. A beat enters the stage only when there will be room for it even if ``out_ready`` stays low, so up to two beats wait while the port is stalled and none is lost. With ``out_ready`` high the port takes one beat per cycle. When ``out_ready`` rises after a stall, the beat in the skid entry is offered at the next edge, and the beats ready behind it follow without a gap.
+
 Order of requests
 -----------------
 

@@ -24,7 +24,7 @@ Clocks and resets
 
 The two functional clocks are asynchronous. Only the error-log handshake, the two resets and the two bits of the APB register ``CTRL`` cross between them, each through a two-stage synchronizer (``ebu_sync``). ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` are quasi-static controls, and the checker takes each through an ``ebu_sync`` of its own. Each reset is synchronized into its own domain by ``ebu_reset_sync``: two synchronizer stages and a third flip-flop whose output is the domain's reset. The gates of ``lk_ready``, ``fill_ready`` and ``out_valid`` take copies of the core's third flip-flop (``ebu_reset_stage``), one per port, so that they do not wait at the far end of the reset tree. Every functional flip-flop has a synchronous reset or none, so ASAP7's scan flip-flops serve everywhere, and ``scan_mode`` selects the reset pin directly.
 
-Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, and the result slots and the beat chain in cycles with no load and no shift.
+Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, the result slots and the beat chain in cycles with no load and no shift, and the output register and its skid entry in cycles in which they take no beat.
 
 The clock gates are LVT, like the clock tree's buffers. The clock tree stage swaps every gate to LVT before it builds the tree, bars the gates of the other classes while the tree builder sizes them, and marks the gates dont_touch once the tree stands, so that no later repair or Vt swap changes a delay that the balance rests on. A gate whose registers the tree leaves more than 22 ps after the mean at the slow corner (``cts(late_bound)``) goes back to SLVT, with the buffers below it if needed, because one level up the tree is 50 ps or more, too much for such a branch. SLVT and LVT cells scale differently between the corners. With SLVT gates the gated branches ran about 17 ps late at the slow corner and 8 ps early at the fast one against the free branch that clocks the lookup control registers, and the paths of ``lk_valid`` had no room left between setup and hold.
 
@@ -68,7 +68,7 @@ Cycle 0 is the edge at which a bag's last lookup is taken into the lookup skid r
      - group partial sums, their total in the east strip, compare
      - ``ebu_group``, ``ebu_check``
    * - O
-     - beats through the beat chain to the output register at the east edge
+     - beats through the beat chain to the output stage at the east edge
      - ``ebu_out``
 
 The select loop is one cycle. Summation commutes, so a bag's rows may issue in any order, and the bag closes with the grant that issues its last remaining entry. Both lanes always pool the same bag.
@@ -76,7 +76,14 @@ The select loop is one cycle. Summation commutes, so a bag's rows may issue in a
 Result sets
 -----------
 
-Nothing after the select stage stalls, so a bag's closing grant must know that its result will have a place when it reaches the accumulate stage, whatever ``out_ready`` does later. Each group holds two result slots of 16 INT32 elements and one 512-bit register of the beat chain. The select stage keeps a credit count of free result slots, starting at two. A closing grant takes a credit, and a credit returns when a slot is copied into the beat chain. The beat chain shifts one group towards the east at each beat, into the output register at the east edge, so one bag's four beats leave from the chain while up to two more bags wait in the slots. With ``out_ready`` high a slot is freed about eight cycles after its closing grant, so two slots carry one bag per four cycles, the port's own rate. With ``out_ready`` low the credits run out and select stops closing bags, and no result is ever overwritten. The unit thus holds three result sets.
+Nothing after the select stage stalls, so a bag's closing grant must know that its result will have a place when it reaches the accumulate stage, whatever ``out_ready`` does later. Each group holds two result slots of 16 INT32 elements and one 512-bit register of the beat chain. The select stage keeps a credit count of free result slots, starting at two. A closing grant takes a credit, and a credit returns when a slot is copied into the beat chain. The beat chain shifts one group towards the east at each beat, into the output stage at the east edge, so one bag's four beats leave from the chain while up to two more bags wait in the slots. With ``out_ready`` high a slot is freed about eight cycles after its closing grant, so two slots carry one bag per four cycles, the port's own rate. With ``out_ready`` low the credits run out and select stops closing bags, and no result is ever overwritten. The unit thus holds three result sets.
+
+Output stage
+------------
+
+``out_ready`` arrives 250 ps after the clock, which leaves 459 ps inside the block at 709 ps and 417 ps at the 1.5 GHz grade (667 ps). When it decided the chain's move in the same cycle, it ran through the beat control and ``chain_shift`` into the chain gates of all four groups, across the whole die, and at 667 ps that path misses setup by about 20 ps at the slow corner. So ``out_ready`` now ends in the output stage at the east edge, which holds two beats: the output register that drives the port and a skid entry beside it with its own data, tag, beat index and error flag. ``out_ready`` reaches only the two entries' clock-gate enables, the output register's load and the stage's control flip-flops. ``chain_shift``, ``chain_load`` and ``credit_return`` come from flip-flops.
+
+``ebu_out`` decides each move of the chain one cycle ahead. The move is taken when the skid entry will be empty after the current edge. That counts the port's transfer at the current edge but not one at the edge of the move, so the beat always has a place. A moving beat goes into the output register when it is empty or being taken, and into the skid entry otherwise, and when the port takes a beat the skid entry's beat goes first. With ``out_ready`` high the skid entry stays empty and the chain moves whenever a beat is ready, so the latency and the rate of one beat per cycle are those of a single output register. When the port stalls, one more beat moves into the skid entry and the chain stops. Once ``out_ready`` rises, the skid entry's beat is offered from the next edge and the chain's next beat from the edge after, so no gap follows the stall. A failure is logged when beat 3 enters the output register, in the cycle in which the beat is first valid.
 
 Units and their connections
 ---------------------------
@@ -103,7 +110,7 @@ Units and their connections
    * - ``ebu_check``
      - adds the four groups' partial sums, compares with the weighted checksum modulo 2^32, fails every bag while the synchronized ``FORCE_MISMATCH`` is set, and gates the result with the synchronized ``CHECK_ENABLE``
    * - ``ebu_out``
-     - result slot accounting, beat chain control, output register, tag and error of each bag, failure reports to the log
+     - result slot accounting, beat chain control, the output register and its skid entry, tag and error of each bag, failure reports to the log
    * - ``ebu_errlog``
      - the core's error log, its snapshot and the request side of the handshake
    * - ``ebu_apb``
@@ -149,11 +156,11 @@ The signals between the control units in the west strip and the datapath units a
    * - ``chain_load``, ``chain_shift``
      - 1, 1
      - O
-     - ``chain_shift`` clocks the chain registers at this edge (it follows ``out_ready``, so it drives only clock-gate enables). ``chain_load`` is a registered select: at the next clocked edge every group copies its oldest full slot into its chain register instead of taking the chain register of the group to its west
+     - ``chain_shift`` clocks the chain registers at this edge. It is decided a cycle ahead and drives only clock-gate enables and the slot pointers. ``chain_load`` is a registered select: at the next clocked edge every group copies its oldest full slot into its chain register instead of taking the chain register of the group to its west
    * - ``chain_in``, ``chain_out``
      - 512
      - O
-     - beat chain from group ``g+1`` to group ``g``, and from group 0 to the output register
+     - beat chain from group ``g+1`` to group ``g``, and from group 0 to the output stage
    * - ``result_written``
      - 1
      - ACC
@@ -188,7 +195,7 @@ Each cycle a pending fill takes its bank ahead of the oldest bag's reads, but af
 Floorplan
 ---------
 
-The data enters on the west (lookups) and the north (fills) and leaves on the east, so the die is wider than tall. Each group is a column of four 256x128 macros, two stacked on each side of a vertical channel, the left pair mirrored (MY) and the right pair at R0, so that all macro pins face the channel. The group's crossbar slice, multipliers, accumulators, result slots and chain register sit in that channel. Only the bank addresses and the lane controls run west to east across the groups, and the beat chain and the partial sums run east from group to group. The west strip holds the lookup registers, the window and the bank control. The east strip holds the checksum macros, the checker and the output register. Fill pins sit on the north edge, group ``g``'s 128 data bits above group ``g``.
+The data enters on the west (lookups) and the north (fills) and leaves on the east, so the die is wider than tall. Each group is a column of four 256x128 macros, two stacked on each side of a vertical channel, the left pair mirrored (MY) and the right pair at R0, so that all macro pins face the channel. The group's crossbar slice, multipliers, accumulators, result slots and chain register sit in that channel. Only the bank addresses and the lane controls run west to east across the groups, and the beat chain and the partial sums run east from group to group. The west strip holds the lookup registers, the window and the bank control. The east strip holds the checksum macros, the checker and the output stage. Fill pins sit on the north edge, group ``g``'s 128 data bits above group ``g``.
 
 .. code-block:: text
 
@@ -239,7 +246,7 @@ The outline was derived once, at RTL freeze, from the frozen netlist, and is now
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-OR cell. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed, for timing margin (run records, Placement, section Margin at the causes): port gates with reset flip-flops of their own, the lookup skid entries behind clock gates, and the beat chain's move decided a cycle ahead. None of them changes what the ports show.
+The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-OR cell. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed, for timing margin (run records, Placement, section Margin at the causes): port gates with reset flip-flops of their own, the lookup skid entries behind clock gates, and the beat chain's move decided a cycle ahead. None of them changes what the ports show. A second change serves the 1.5 GHz grade: ``out_ready`` ends in a two-entry output stage at the east edge (Output stage above). It changes the cycles in which beats move inside the unit while the port stalls, but nothing that the ports show beyond the timing that the valid/ready handshake leaves free.
 
 Vt plan
 -------
