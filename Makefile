@@ -10,6 +10,12 @@ STAMPS = $(BUILD)/stamps
 FINAL = $(BUILD)/recover/$(TOP)
 
 RTL ?= $(sort $(wildcard rtl/*.v))
+
+# Core period in ps. The layout closes at the 1.5 GHz grade, and sign-off
+# judges the same layout at both grades (709 ps and 667 ps).
+CLK_PERIOD ?= 667
+export CLK_PERIOD
+
 SDC_FUNC = constraints/ebu_func.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 
@@ -49,7 +55,7 @@ place: $(BUILD)/place/$(TOP).def
 # only when that hash changes: stages follow content, never dates alone.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) $(CLK_PERIOD)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

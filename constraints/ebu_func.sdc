@@ -1,7 +1,8 @@
 # Chestnut-EBU functional mode (times in ps, loads in fF)
 
-# Clocks
-create_clock -name clk -period 709 [get_ports clk]
+# Clocks. The core period follows the speed grade (CLK_PERIOD: 709 or 667 ps).
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 # Scan off: the shift paths and the reset bypass belong to the shift mode
@@ -47,9 +48,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 354.5 [get_ports $core_scan_in]
+set_input_delay {*}$core -max [expr {$clk_period / 2.0}] [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 354.5 [get_ports $core_scan_out]
+set_output_delay {*}$core -max [expr {$clk_period / 2.0}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # Chain 15 holds the pclk flops
