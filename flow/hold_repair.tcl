@@ -13,6 +13,53 @@ foreach inst [[ord::get_db_block] getInsts] {
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_clock_uncertainty -hold [expr {$cts(hold_uncertainty) + $cts(macro_hold_margin)}] [get_pins $macro_clock_pins]
+# A buffer that broke setup, taken out again
+proc take_out {buffer} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name $buffer]]
+    set upstream [[$inst findITerm A] getNet]
+    set inner [[$inst findITerm Y] getNet]
+    foreach iterm [$inner getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $upstream
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $inner
+}
+
+# Lookup inputs get small SLVT buffers before the repair, shared by both
+# skid entries, as long as setup keeps hold(port_pad_setup). Their window
+# between slow-corner setup and fast-corner hold is narrow. The delay cells
+# cost about 2.6 times their fast-corner delay at the slow corner there, and
+# hand on a slow edge that lengthens the entries' setup time. A small SLVT
+# buffer costs about 1.7 times, with a sharp edge.
+set block [ord::get_db_block]
+foreach port_name $hold(port_pads) {
+    set driver {}
+    foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+        set driver [$iterm getInst]
+    }
+    set loads {}
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $driver} {
+            lappend loads [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        }
+    }
+    for {set try 0} {$try < $hold(port_pad_tries)} {incr try} {
+        set slack [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+        if {$slack >= $cts(hold_margin)} {
+            break
+        }
+        set buffer [insert_buffer -buffer_cell $hold(port_pad_cell) -load_pins $loads -buffer_name hold -net_name hold_net]
+        if {[tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]] < $hold(port_pad_setup)} {
+            take_out $buffer
+            break
+        }
+    }
+}
+
 # Hold is padded with the kit's delay cells, which give up to two and a half
 # times a small buffer's delay per cell and less area per ps. They serve
 # hold alone. The tool's own options, if any, come from its hook file.
@@ -38,7 +85,6 @@ proc hold_misses {margin} {
     }
     return $pins
 }
-set block [ord::get_db_block]
 foreach name [hold_misses $cts(hold_margin)] {
     set pin [get_pins [string map {[ \\[ ] \\]} $name]]
     for {set try 0} {$try < $hold(mend_tries)} {incr try} {
@@ -53,18 +99,7 @@ foreach name [hold_misses $cts(hold_margin)] {
         }
         set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold -net_name hold_net]
         if {[get_property $pin slack_max] < $setup_margin} {
-            set inst [$block findInst [get_full_name $buffer]]
-            set upstream [[$inst findITerm A] getNet]
-            set inner [[$inst findITerm Y] getNet]
-            foreach iterm [$inner getITerms] {
-                if {[$iterm getInst] ne $inst} {
-                    set load $iterm
-                }
-            }
-            $load disconnect
-            $load connect $upstream
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $inner
+            take_out $buffer
             break
         }
     }

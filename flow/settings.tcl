@@ -109,6 +109,7 @@ set place(seed) 1
 # which the enables from the output port can't give, so the plain ones serve.
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
 set place(port_buffer) BUFx3_ASAP7_75t_SL
+set place(slvt_registers) {u_lookup_in.data*}
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7
 
@@ -122,15 +123,16 @@ set cts(lead_gates) {u_group*.u_clock_gate_skid*.u_icg u_checksum.u_clock_gate_s
 set cts(lead_levels) 1
 # Most that a moved gate's registers may come ahead of the mean arrival at
 # the slow corner on the clock tree stage's estimates, in ps: the limit of
-# 35.4 ps (5% of the period) less what routing and sign-off's extraction
-# moved the skid entries' arrival on release 1.4's trial layouts
-set cts(lead_bound) 24
+# 33.35 ps (5% of the 1.5 GHz grade's period) less the 11.4 ps that routing
+# and sign-off's extraction moved the skid entries' arrival on release 1.4's
+# trial layouts
+set cts(lead_bound) 22
 # Most that a gate's registers may come after the mean at the slow corner on
 # the clock tree stage's estimates, in ps, before its branch goes to SLVT:
-# the limit of 35.4 ps less the 13 ps by which group 0's partial sum
-# registers ended later on a routed layout than on these estimates (sign-off
-# read one 35.9 ps after the mean there)
-set cts(late_bound) 22
+# the limit of 33.35 ps less the 13 ps by which group 0's partial sum
+# registers ended later on a routed layout of release 1.4 than on these
+# estimates (sign-off read one 35.9 ps after the mean there)
+set cts(late_bound) 20
 set cts(setup_margin) 5
 # Hold slack that every hold repair aims at, at the fast corner. The repairs
 # stop at it, and sign-off's extraction read hold up to 3.4 ps below the
@@ -148,6 +150,13 @@ set hold(cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4
 # small load) covers what the end still needs. The small buffers come first,
 # as they cost setup the least at the slow corner.
 set hold(mend_tries) 3
+# Lookup inputs padded first with small SLVT buffers, one at a time while
+# their hold slack at the fast corner lies below the margin and their setup
+# slack at the slow one keeps this much (ps)
+set hold(port_pads) [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59} {string cat lk_data\[ $bit \]}]
+set hold(port_pad_cell) BUFx2_ASAP7_75t_SL
+set hold(port_pad_setup) 0
+set hold(port_pad_tries) 4
 set hold(mend_cells) {10 BUFx2_ASAP7_75t_L 14 BUFx2_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 27 HB3xp67_ASAP7_75t_R 35 HB4xp67_ASAP7_75t_R}
 
 # Routing: signals on M2 to M7, with M1 for pin access only
@@ -190,10 +199,11 @@ set recover(hold_guard) 8
 # margin of 15%, so that no swap takes a pin over what the repair left
 set recover(max_slew) 193
 # Left alone besides clock network cells, taps, fillers and macros: the
-# reset synchronizers, the spares, and the output port buffers. The placer
+# reset synchronizers, the spares, the output port buffers and the lookup
+# port registers (SLVT for their setup time, see placement). The placer
 # put the buffer of out_valid 110 um from its pin, and at LVT its slew there
 # was over the check's limit.
-set recover(keep) {u_reset_sync_* spare_* output*}
+set recover(keep) {u_reset_sync_* spare_* output* u_lookup_in.data*}
 # Growth of a cell's delay when it moves up to the class, with the slower
 # slew it hands on: the slow libraries give 19% from SLVT to LVT and 27%
 # from LVT to RVT for the cell alone
