@@ -29,13 +29,16 @@ extract_parasitics -for_timing
 set clock_tree_built 1
 read_sdc $::env(SDC)
 set_max_transition $recover(max_slew) [current_design]
-# The crossings between clk and pclk are bounded by one core period. The
-# swaps keep recover(crossing_margin) more of that bound in hand than the
-# guard band elsewhere, so the bound is read that much tighter in this
-# session, the verdict included.
+# The crossings between clk and pclk are bounded by one core period, and the
+# error log's snapshot by one pclk period. The swaps keep
+# recover(crossing_margin) more of each bound in hand than the guard band
+# elsewhere, so the bounds are read that much tighter in this session, the
+# verdict included.
 set crossing_bound [expr {[get_property [get_clocks clk] period] - $recover(crossing_margin)}]
+set snapshot_bound [expr {[get_property [get_clocks pclk] period] - $recover(crossing_margin)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $snapshot_bound -ignore_clock_latency -from [get_cells {u_errlog.snap_*}] -to [get_clocks pclk]
 
 set start_time [clock milliseconds]
 set setup_guard $recover(setup_guard)
