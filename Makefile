@@ -127,7 +127,7 @@ $(BUILD)/spares/$(TOP).odb: $(STAMPS)/spares
 
 $(BUILD)/spares/spares.tsv $(BUILD)/spares/islands.tsv: $(BUILD)/spares/$(TOP).odb ;
 
-$(STAMPS)/place: $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/place: $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/slvt_registers.tcl flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS))
 
 $(BUILD)/place/$(TOP).def: $(STAMPS)/place
@@ -136,7 +136,7 @@ $(BUILD)/place/$(TOP).def: $(STAMPS)/place
 
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(STAMPS)/cts: $(BUILD)/place/$(TOP).def flow/cts.tcl flow/scan_order.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/cts: $(BUILD)/place/$(TOP).def flow/cts.tcl flow/scan_order.tcl flow/hold_repair.tcl flow/slvt_registers.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/cts/$(TOP).odb: $(STAMPS)/cts
@@ -145,7 +145,7 @@ $(BUILD)/cts/$(TOP).odb: $(STAMPS)/cts
 
 route: $(BUILD)/route/$(TOP).def
 
-$(STAMPS)/route: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/route: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/hold_repair.tcl flow/slvt_registers.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/route/$(TOP).def: $(STAMPS)/route
@@ -184,7 +184,7 @@ check-bad:
 # ECO round on the routed database
 eco: $(BUILD)/eco/$(TOP).def
 
-$(STAMPS)/eco: $(BUILD)/route/$(TOP).def flow/eco.tcl flow/hold_repair.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
+$(STAMPS)/eco: $(BUILD)/route/$(TOP).def flow/eco.tcl flow/hold_repair.tcl flow/slvt_registers.tcl $(LAYOUT_HOOKS) flow/settings.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(THREADS) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/eco/$(TOP).def: $(STAMPS)/eco

@@ -13,6 +13,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_clock_uncertainty -hold [expr {$cts(hold_uncertainty) + $cts(macro_hold_margin)}] [get_pins $macro_clock_pins]
+source flow/slvt_registers.tcl
+
 # A buffer that broke setup, taken out again
 proc take_out {buffer} {
     set block [ord::get_db_block]

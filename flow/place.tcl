@@ -11,17 +11,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set_dont_use $place(dont_use)
 
-# Lookup port registers in SLVT. Their data has the narrowest window of any
-# path, between setup at the slow corner and hold at the fast one, and the
-# SLVT scan flop needs about 15 ps less setup time at the slow corner than
-# the RVT one, for about the same hold time at the fast corner.
-set db [ord::get_db]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $place(slvt_registers) [$inst getName]]} {
-        regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_SL name
-        $inst swapMaster [$db findMaster $name]
-    }
-}
+source flow/slvt_registers.tcl
 
 # Slew, load and fanout. The scan enable reaches every flop, and the repair
 # leaves a net under case analysis alone, so the constant is lifted while it runs.
