@@ -344,3 +344,40 @@ slew-compare-bad:
 	@status=0; $(call slew_compare,slow,$(SLEW_COMPARE)/bad/dropped/slow.spef,$(SLEW_COMPARE)/bad/dropped); \
 	$(call expect_failure,slew-compare-bad/dropped,$(SLEW_COMPARE)/bad/dropped/compare_slow.log, \
 		'^FAIL [0-9]* pins on nets that one side left without parasitics' 'SLEW COMPARE FAIL',^FAIL [0-9]+ pins on nets that one side left)
+
+# Setup and hold by path class from a sign-off run's endpoint tables, and the
+# worst path of each class at each corner in full, on that run's own layout
+# and SPEF, split into clocks, cells, wires, padding and derate
+PATH_CLASSES_RUN ?= build/ebu_1500-signoff
+PATH_CLASSES_PERIOD ?= 667
+PATH_CLASSES = $(BUILD)/path_classes
+path_classes_libs_SS = $(SLOW_LIBS)
+path_classes_libs_TT = $(handoff_libs_typical)
+path_classes_libs_FF = $(FAST_LIBS)
+
+define path_classes
+	$(PYTHON3) scripts/path_classes.py $(1) --worst $(2)/worst.tsv > $(2)/classes.txt 2>&1 || status=1; \
+	for corner in SS TT FF; do \
+		case $$corner in SS) libs="$(path_classes_libs_SS)";; TT) libs="$(path_classes_libs_TT)";; FF) libs="$(path_classes_libs_FF)";; esac; \
+		CLK_PERIOD=$(PATH_CLASSES_PERIOD) CORNER=$$corner LIBS="$$libs" DB_IN=$(1)/layout/final.odb SPEF=$(1)/parasitics/$$corner.spef \
+			SDC=$(SDC_FUNC) WORST=$(2)/worst.tsv REPORT=$(2)/paths_$$corner.rpt \
+			$(CHECKER) scripts/path_budget.tcl > $(2)/paths_$$corner.log 2>&1 || status=1; \
+		grep -h '^FAIL\|^PATH BUDGET' $(2)/paths_$$corner.log >> $(2)/classes.txt; \
+		$(PYTHON3) scripts/path_classes.py $(1) --budget $(2)/paths_$$corner.rpt >> $(2)/classes.txt 2>&1 || status=1; \
+	done
+endef
+
+.PHONY: path-classes path-classes-bad
+
+path-classes:
+	@rm -rf $(PATH_CLASSES) && mkdir -p $(PATH_CLASSES)
+	@status=0; $(call path_classes,$(PATH_CLASSES_RUN),$(PATH_CLASSES)); \
+	$(call verdict,path-classes,$(PATH_CLASSES)/classes.txt,^PATH CLASSES PASS)
+
+# A run folder without the fast corner's endpoint table
+path-classes-bad:
+	@rm -rf $(PATH_CLASSES)/bad && mkdir -p $(PATH_CLASSES)/bad/run/timing/func
+	@cp -r $(PATH_CLASSES_RUN)/timing/func/SS $(PATH_CLASSES_RUN)/timing/func/TT $(PATH_CLASSES)/bad/run/timing/func/
+	@status=0; $(PYTHON3) scripts/path_classes.py $(PATH_CLASSES)/bad/run > $(PATH_CLASSES)/bad/classes.txt 2>&1 || status=1; \
+	$(call expect_failure,path-classes-bad,$(PATH_CLASSES)/bad/classes.txt, \
+		'^FAIL no endpoint table .*/FF/sta.tsv' 'PATH CLASSES FAIL',^FAIL no endpoint table .*/FF/sta.tsv$$)
