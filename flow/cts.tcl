@@ -228,6 +228,88 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock buffers off the dead ends of the rails. Beside a macro's halo the
+# core straps stop, so between the halo and the first strap a row's rails
+# are fed from one side only. At 667 ps two large clock buffers at such an
+# end raised VSS by 18.6 mV (2.65%) on release 1.4's layout, while 99% of
+# the pins saw under 7.5 mV. A clock buffer that lies in such a dead end
+# moves just past the first strap.
+set halo [expr {round($floorplan(macro_halo) * [$block getDbUnitsPerMicron])}]
+set halos {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            lappend straps [list $net_name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+    }
+}
+
+# The first strap of each supply beyond a halo's side, over a cell's row
+proc first_straps {straps box right left} {
+    set east [dict create]
+    set west [dict create]
+    foreach strap $straps {
+        lassign $strap net strap_left strap_bottom strap_right strap_top
+        if {$strap_bottom > [$box yMin] || $strap_top < [$box yMax]} {
+            continue
+        }
+        if {$strap_left >= $right && (![dict exists $east $net] || $strap_left < [lindex [dict get $east $net] 0])} {
+            dict set east $net [list $strap_left $strap_right]
+        }
+        if {$strap_right <= $left && (![dict exists $west $net] || $strap_right > [lindex [dict get $west $net] 1])} {
+            dict set west $net [list $strap_left $strap_right]
+        }
+    }
+    return [list $east $west]
+}
+
+# A strap pitch and a half bounds the search
+set near [expr {round(1.5 * [dict get $pdn(strap_m5) pitch] * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set width [expr {[$box xMax] - [$box xMin]}]
+    foreach edge $halos {
+        lassign $edge left bottom right top
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top} {
+            continue
+        }
+        if {[$box xMin] >= $right + $near || [$box xMax] <= $left - $near} {
+            continue
+        }
+        lassign [first_straps $straps $box $right $left] east west
+        if {[$box xMin] >= $right && [dict size $east] == 2} {
+            set beyond [tcl::mathfunc::max {*}[lmap {net span} $east {lindex $span 1}]]
+            if {[$box xMin] < $beyond} {
+                $inst setLocation $beyond $y
+                incr moved
+            }
+        } elseif {[$box xMax] <= $left && [dict size $west] == 2} {
+            set beyond [tcl::mathfunc::min {*}[lmap {net span} $west {lindex $span 0}]]
+            if {[$box xMax] > $beyond} {
+                $inst setLocation [expr {$beyond - $width}] $y
+                incr moved
+            }
+        }
+    }
+}
+puts "clock buffers moved off the rails' dead ends: $moved"
+
 # Repair may not change the gates once the tree is built on their delays
 foreach inst $clock_gates {
     $inst setDoNotTouch 1
