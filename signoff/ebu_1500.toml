@@ -13,4 +13,4 @@ vars = { CLK_PERIOD = "667" }
 
 # The workload's activity at this grade's core period
 [power]
-workload = "test=workload +seed=1 +period_ns=0.667"
+workload = "+test=workload +seed=1 +period_ns=0.667"
