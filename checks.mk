@@ -344,3 +344,73 @@ slew-compare-bad:
 	@status=0; $(call slew_compare,slow,$(SLEW_COMPARE)/bad/dropped/slow.spef,$(SLEW_COMPARE)/bad/dropped); \
 	$(call expect_failure,slew-compare-bad/dropped,$(SLEW_COMPARE)/bad/dropped/compare_slow.log, \
 		'^FAIL [0-9]* pins on nets that one side left without parasitics' 'SLEW COMPARE FAIL',^FAIL [0-9]+ pins on nets that one side left)
+
+# Setup slack at the slow corner and hold slack at the fast one, at every
+# endpoint of the final layout, compared by path class: the router's timer on
+# its own extraction, set up as in the recovery, against sign-off's figures.
+# On the same SPEF the router's timer reads other slack than sign-off: it adds
+# delay where a cell's inputs switch together, and it times the reference
+# register of an output budget on the capture side, where OpenROAD takes the
+# data's side. So sign-off's side is timed by OpenROAD on the DEF, as
+# sign-off times it, and is held to the run's own slack. The router's timer on
+# the SPEF splits the difference into the parts of the parasitics and of the
+# timer. Each session runs alone, as for the slew.
+SLACK_COMPARE = $(BUILD)/slack_compare
+SLACK_COMPARE_RUN ?= build/$(TOP)_1500-signoff
+SLACK_COMPARE_CORNERS = slow fast
+slack_compare_spef = $(SLACK_COMPARE_RUN)/parasitics/$(handoff_signoff_$(1)).spef
+slack_compare_sta = $(SLACK_COMPARE_RUN)/timing/func/$(handoff_signoff_$(1))/sta.tsv
+SLACK_COMPARE_SESSION = CORNER=$(1) SDC=$(SDC_FUNC) TABLE=$(2)
+# Endpoints count as near where the router's slack lies under twice the
+# recovery's guard band: setup 64 ps, hold 16 ps
+slack_compare_near_slow = 64
+slack_compare_near_fast = 16
+# $(call slack_compare,corner,SPEF,folder)
+define slack_compare
+	{ $(call SLACK_COMPARE_SESSION,$(1),$(3)/router_$(1).tsv) DB_IN=$(FINAL).odb \
+		$(LAYOUT) scripts/slack_compare.tcl; router=$$?; \
+	$(call SLACK_COMPARE_SESSION,$(1),$(3)/router_spef_$(1).tsv) DB_IN=$(FINAL).odb SPEF=$(2) \
+		$(LAYOUT) scripts/slack_compare.tcl; router_spef=$$?; \
+	$(call SLACK_COMPARE_SESSION,$(1),$(3)/signoff_$(1).tsv) DEF=$(FINAL).def SPEF=$(2) \
+		$(CHECKER) -threads $(THREADS) scripts/slack_compare.tcl; signoff=$$?; \
+	[ $$router$$router_spef$$signoff = 000 ] && \
+	$(PYTHON3) scripts/slack_compare.py --corner $(1) --router $(3)/router_$(1).tsv \
+		--router-spef $(3)/router_spef_$(1).tsv --signoff-table $(3)/signoff_$(1).tsv \
+		--signoff $(call slack_compare_sta,$(1)) --near $(slack_compare_near_$(1)) --summary $(3)/summary_$(1).txt; } > $(3)/compare_$(1).log 2>&1 || status=1
+endef
+
+.PHONY: slack-compare slack-compare-bad
+
+slack-compare:
+	@rm -rf $(SLACK_COMPARE) && mkdir -p $(SLACK_COMPARE)
+	@status=0; \
+	$(foreach corner,$(SLACK_COMPARE_CORNERS),$(call slack_compare,$(corner),$(call slack_compare_spef,$(corner)),$(SLACK_COMPARE));) \
+	for corner in $(SLACK_COMPARE_CORNERS); do \
+		[ $$(grep -c '^SLACK COMPARE PASS' $(SLACK_COMPARE)/compare_$$corner.log) -eq 4 ] || status=1; \
+		grep -h '^corner\|^FAIL\|^SLACK COMPARE' $(SLACK_COMPARE)/compare_$$corner.log; \
+		test ! -s $(SLACK_COMPARE)/summary_$$corner.txt || cat $(SLACK_COMPARE)/summary_$$corner.txt; \
+	done > $(SLACK_COMPARE)/compare.log; \
+	$(call verdict,slack-compare,$(SLACK_COMPARE)/compare.log,^SLACK COMPARE PASS)
+
+# A SPEF that is not there, and a copy of the slow SPEF without the
+# parasitics of the net of apb_paddr[0]. Both sessions on the SPEF must fail.
+SLACK_COMPARE_DROPPED = apb_paddr[0]
+
+slack-compare-bad:
+	@rm -rf $(SLACK_COMPARE)/bad && mkdir -p $(SLACK_COMPARE)/bad/missing $(SLACK_COMPARE)/bad/dropped
+	@status=0; $(call slack_compare,slow,$(SLACK_COMPARE)/bad/missing/no_such.spef,$(SLACK_COMPARE)/bad/missing); \
+	[ $$(grep -c '^FAIL no file .*/no_such.spef$$' $(SLACK_COMPARE)/bad/missing/compare_slow.log) -eq 2 ] \
+		|| { cat $(SLACK_COMPARE)/bad/missing/compare_slow.log; echo "slack-compare-bad/missing: FAIL, not both sessions on the SPEF failed"; exit 1; }; \
+	$(call expect_failure,slack-compare-bad/missing,$(SLACK_COMPARE)/bad/missing/compare_slow.log, \
+		'^FAIL no file .*/no_such.spef' 'SLACK COMPARE FAIL',^FAIL no file .*/no_such.spef$$)
+	@test -s $(call slack_compare_spef,slow) || { echo "slack-compare-bad: FAIL, no SPEF $(call slack_compare_spef,slow)"; exit 1; }
+	@awk -v name='$(SLACK_COMPARE_DROPPED)' '/^\*NAME_MAP/ { map = 1 } map && $$2 == name { net = $$1 } /^\*D_NET / { skip = ($$2 == net || $$2 == name) } \
+		!skip { print } /^\*END/ { skip = 0 } END { if (net == "") exit 1 }' \
+		$(call slack_compare_spef,slow) > $(SLACK_COMPARE)/bad/dropped/slow.spef \
+		|| { echo "slack-compare-bad: FAIL, no net $(SLACK_COMPARE_DROPPED) in the SPEF"; exit 1; }
+	@status=0; $(call slack_compare,slow,$(SLACK_COMPARE)/bad/dropped/slow.spef,$(SLACK_COMPARE)/bad/dropped); \
+	[ $$(grep -c '^FAIL 1 routed nets without parasitics in SPEF' $(SLACK_COMPARE)/bad/dropped/compare_slow.log) -eq 2 ] \
+		|| { cat $(SLACK_COMPARE)/bad/dropped/compare_slow.log; echo "slack-compare-bad/dropped: FAIL, not both sessions on the SPEF failed"; exit 1; }; \
+	$(call expect_failure,slack-compare-bad/dropped,$(SLACK_COMPARE)/bad/dropped/compare_slow.log, \
+		'^FAIL 1 routed nets without parasitics in SPEF .* the first apb_paddr\[0\]$$' 'SLACK COMPARE FAIL', \
+		^FAIL 1 routed nets without parasitics in SPEF )
