@@ -8,33 +8,10 @@ import sys
 
 HEADER = "check\trole\tport\tmax_delay\tslack_ps\tendpoint\tstartpoint"
 
-# Path classes of the sign-off reports, first match wins: (class, start pattern, end pattern)
-CLASSES = [
-    ("lookup inputs", r"^lk_", r""),
-    ("lookup ready", r"", r"^lk_ready$"),
-    ("out_ready", r"^out_ready$", r""),
-    ("output data", r"", r"^out_"),
-    ("fill inputs", r"^fill_", r""),
-    ("fill ready", r"", r"^fill_ready$"),
-    ("APB ports", r"^apb_", r""),
-    ("APB ports", r"", r"^apb_"),
-    ("scan shift", r"^scan_in", r""),
-    ("scan shift", r"", r"^scan_out|/SI$"),
-    ("clk to pclk crossing", r"^u_errlog\.(snap|req)", r"^u_apb\."),
-    ("pclk to clk crossing", r"^u_apb\.", r"^(?!u_apb\.)u_"),
-    ("resets", r"^(rst_n|presetn)$|^u_reset", r""),
-    ("select loop", r"^u_issue\.", r"^u_issue\."),
-    ("window and fill order", r"", r"^u_(issue|fill_in|lookup_in)\."),
-    ("fill write data", r"", r"u_macro/wd_in"),
-    ("bank controls", r"", r"u_macro/|^u_bank\d\."),
-    ("crossbar", r"", r"\.g_lane\[\d+\]\.operand"),
-    ("weights and Booth digits", r"", r"(digit|negate)_copy|x_first|weight"),
-    ("multiply", r"", r"\.(m1_sum|m1_carry|lane_sum)"),
-    ("accumulate and result", r"", r"\.(accumulator|slot0|slot1)\["),
-    ("checksum path", r"", r"^u_(checksum|check)\.|psum"),
-    ("result chain", r"", r"\.chain\[|^u_out\.|u_clock_gate_chain"),
-    ("clock gate enables", r"", r"u_icg/ENA"),
-]
+# Path classes of the sign-off reports, as path_classes.py sorts them
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from path_classes import CLASSES, classify as classify_path  # noqa: E402
+
 ORDER = []
 for entry in CLASSES:
     if entry[0] not in ORDER:
@@ -48,13 +25,7 @@ class Failure(Exception):
 
 def classify(start, end):
     end = end if "u_icg" in end else re.sub(r"/(D|SE)$", "", end)
-    for name, start_pattern, end_pattern in CLASSES:
-        if start_pattern and not re.search(start_pattern, start):
-            continue
-        if end_pattern and not re.search(end_pattern, end):
-            continue
-        return name
-    return "other"
+    return classify_path(start, end)
 
 
 def read_table(path, corner, parasitics):
