@@ -105,6 +105,15 @@ foreach name $collection_commands {
     interp alias recorder $name {} object $name
 }
 
+# A property, such as a clock's period, is read in this session, where the
+# constraints are loaded, and written as its value
+proc recorded_get_property {token property} {
+    if {![is_object $token]} { error "get_property of $token: the generator reads properties of collections only" }
+    lassign [dict get $::objects $token] kind arguments
+    return [get_property [$kind {*}$arguments] $property]
+}
+interp alias recorder get_property {} recorded_get_property
+
 # {register clock pin: ps}: the clock latency of each register that the
 # procedure ranks, as it measures it in this session of one corner
 proc register_latencies {clock} {
