@@ -42,6 +42,7 @@ def commands(path):
 def budgets(path, ports, scale):
     """{(port, kind, side): (clock, reference pin or '', value in ps)}."""
     found = {}
+    known = set(ports)
     for command in commands(path):
         if not DELAY.match(command):
             continue
@@ -57,7 +58,13 @@ def budgets(path, ports, scale):
         if len(values) != 1:
             raise SystemExit(f"FAIL {path}: no single value in: {command}")
         sides = [side for side in ("min", "max") if f"-{side}" in command.split()] or ["min", "max"]
-        names = [name for target in targets[-1:] for text in target.split() for name in ports if pattern(text).match(name)]
+        names = []
+        for text in targets[-1].split():
+            if not re.search(r"[*?]", text):
+                names.extend([text] if text in known else [])
+                continue
+            wild = pattern(text)
+            names.extend(name for name in ports if wild.match(name))
         for name in names:
             for side in sides:
                 found[(name, kind, side)] = ((clock.group(1) or clock.group(2)) if clock else "",
