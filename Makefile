@@ -16,6 +16,16 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 CLK_PERIOD ?= 667
 export CLK_PERIOD
 
+# Speed grades. Each is signed off by the configuration of its name, and its
+# core period is the CLK_PERIOD that the modes of that configuration pass.
+GRADES = $(TOP) $(TOP)_1500
+grade_period = $(call one_period,$(1),$(shell sed -n 's/.*CLK_PERIOD *= *"\([0-9.]*\)".*/\1/p' signoff/$(1).toml | sort -u))
+one_period = $(if $(filter 1,$(words $(2))),$(strip $(2)),$(error signoff/$(1).toml: its modes pass CLK_PERIOD '$(strip $(2))', not one value))
+# Each grade's sign-off folder and printed log: SIGNOFF_OUT for $(TOP),
+# SIGNOFF_OUT_1500 for $(TOP)_1500
+signoff_out = $(SIGNOFF_OUT$(patsubst $(TOP)%,%,$(1)))
+signoff_log = $(call signoff_out,$(1)).log
+
 SDC_FUNC = constraints/ebu_func.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 
@@ -162,9 +172,11 @@ $(STAMPS)/picture: $(BUILD)/place/$(TOP).def flow/picture.tcl FORCE
 $(BUILD)/place/$(TOP).png: $(STAMPS)/picture
 	$(call step,picture,DEF=$(BUILD)/place/$(TOP).def IMAGE=$@ $(VIEWER) flow/picture.tcl)
 
-# Constraints and taps of the placed layout against the specification's limits
+# Constraints and taps of the placed layout against the specification's
+# limits, by default those of the 1.41 GHz grade (EARLY_GRADE=$(TOP)_1500 for 1.5 GHz)
+EARLY_GRADE = $(TOP)
 early: $(BUILD)/place/$(TOP).def
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out build/$(TOP)-early
+	$(call signoff_run,$(EARLY_GRADE)) --early $< --out build/$(EARLY_GRADE)-early
 
 # Floorplan and scan targets of the placed layout, and the check seen failing on a bad case
 check: $(BUILD)/place/$(TOP).def
@@ -408,7 +420,7 @@ handoff-check-bad: $(HANDOFF_CHECK)/passed
 # another layout, and where a hand-off SDC's budgets are not sign-off's
 $(HANDOFF)/manifest.tsv: $(HANDOFF_CHECK)/passed FORCE
 	$(PYTHON3) scripts/handoff_manifest.py --folder $(HANDOFF) --files $(notdir $(HANDOFF_FILES)) \
-		--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --report $(SIGNOFF_OUT)/report.json --log $(SIGNOFF_LOG) \
+		--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --report $(SIGNOFF_OUT)/report.json --log $(call signoff_log,$(TOP)) \
 		--records $(foreach view,$(HANDOFF_SDC_VIEWS),$(TOP)_$(view).sdc=$(call handoff_record,$(view))) \
 		--netlist $(HANDOFF)/$(TOP).v --out $@
 
@@ -427,27 +439,37 @@ doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/recover/$(TOP).def flow/picture
 	DEF=$(BUILD)/recover/$(TOP).def IMAGE=doc/images/$(TOP)_units.png IMAGE_WIDTH=720 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/unit_picture.tcl
 
-# Sign-off, the project's own checks of the final layout and netlist, and the
-# hand-off views
+# Sign-off of both grades on the one layout, the project's own checks of the
+# final layout and netlist, and the hand-off views. Each grade's run prints
+# its report into a log beside its folder, which every run empties.
 SIGNOFF_OUT = build/$(TOP)-signoff
-# The run's printed report, beside its folder, which every run empties
-SIGNOFF_LOG = build/$(TOP)-signoff.log
+SIGNOFF_OUT_1500 = build/$(TOP)_1500-signoff
+# A run sees its grade's core period in the environment too, so that no part
+# of it reads the flow's CLK_PERIOD
+signoff_run = CLK_PERIOD=$(call grade_period,$(1)) signoff run signoff/$(1).toml -j $(THREADS)
 # From release 1.0 on, sign-off runs with the release bars, so nothing may
 # be open, and compares its figures with runs/signoff.csv. The hand-off
-# views follow, with the verdict in their manifest.
+# views follow, with both verdicts in their manifest. Note that make -n
+# signoff runs the recipe all the same, because it calls make.
 SIGNOFF_FLAGS = --release
 signoff: gds final-picture handoff-views
-	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1 || status=1; \
-	cat $(SIGNOFF_LOG); \
+	status=0; \
+	$(foreach grade,$(GRADES),$(call signoff_run,$(grade)) $(SIGNOFF_FLAGS) --out $(call signoff_out,$(grade)) \
+		> $(call signoff_log,$(grade)) 2>&1 || status=1; cat $(call signoff_log,$(grade));) \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff handoff-check-bad || status=1; exit $$status
+	$(MAKE) handoff handoff-check-bad || status=1; \
+	$(foreach grade,$(GRADES),echo "$(grade): $$(tail -n 1 $(call signoff_log,$(grade)))";) \
+	exit $$status
 
 own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix spare-check sram-slew gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
-# constraints and taps of the placed layout, and the own checks on bad inputs
+# constraints and taps of the placed layout, and the own checks on bad inputs.
+# The 1.5 GHz grade has the same RTL and testbench, so its configuration is
+# only held to the locked files and the design.
 ci: versions
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
+	$(call signoff_run,$(TOP)) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
+	$(call signoff_run,$(TOP)_1500) --only lock,design --out build/$(TOP)_1500-function
 	$(MAKE) recover
 	$(MAKE) own-checks equiv early
 	@echo "CI PASS"
@@ -489,6 +511,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD) build/$(TOP)-early build/$(TOP)-function $(SIGNOFF_OUT)
+	rm -rf $(BUILD) $(foreach grade,$(GRADES),build/$(grade)-early build/$(grade)-function $(call signoff_out,$(grade)))
 
 FORCE:

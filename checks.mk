@@ -135,8 +135,8 @@ vt-mix-bad:
 # point; pass them explicitly when the build is not of the checked-out commit.
 VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 VT_REPORT_RELEASE ?= release 1.4
-VT_REPORT_CLOSED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make eco ($(BUILD)/eco)
-VT_REPORT_RECOVERED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make recover ($(BUILD)/recover)
+VT_REPORT_CLOSED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make eco at $(CLK_PERIOD) ps ($(BUILD)/eco)
+VT_REPORT_RECOVERED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make recover at $(CLK_PERIOD) ps ($(BUILD)/recover)
 VT_REPORT_RUN = $(PYTHON3) scripts/vt_report.py --lef $(CELL_LEFS) --liberty $(TYPICAL_LIBS) \
 	--macro-lef $(MACRO_LEFS) --macro-liberty $(MACRO_LIBS) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN) \
 	--spares 'spare_*' --earlier runs/vt_earlier.tsv
@@ -266,8 +266,11 @@ hold-classes-bad:
 		'^FAIL no hold buffers in' 'HOLD CLASSES FAIL: 1 failed (after)',^FAIL no hold buffers in )
 
 # Workload power of a sign-off run by part, by unit and by clock gate, read
-# from the run's own power table, activity and netlist
-POWER_SIGNOFF = $(SIGNOFF_OUT)
+# from the run's own power table, activity and netlist. Each grade runs the
+# workload at its own period, so the grade is chosen (POWER_GRADE=$(TOP)_1500
+# for 1.5 GHz).
+POWER_GRADE = $(TOP)
+POWER_SIGNOFF = $(call signoff_out,$(POWER_GRADE))
 # A bit of random data changes in half the cycles that load it, so a register
 # that changes in under 0.15 of its clocked cycles mostly holds its value.
 POWER_HELD = 0.15
@@ -301,7 +304,8 @@ power-parts-bad:
 # Slew at every pin of the final layout, once on the router's extraction and
 # once on sign-off's SPEF of the same corner, compared by class of net. Each
 # session runs alone, so that no corner or extraction takes another's
-# parasitics. Point SIGNOFF_OUT at the sign-off run of this layout.
+# parasitics. Point SIGNOFF_OUT at a sign-off run of this layout: both grades
+# extract the same layout, and no slew depends on the period.
 SLEW_COMPARE = $(BUILD)/slew_compare
 SLEW_COMPARE_CORNERS = slow typical fast
 slew_compare_spef = $(SIGNOFF_OUT)/parasitics/$(handoff_signoff_$(1)).spef
