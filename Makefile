@@ -282,15 +282,17 @@ $(FINAL).png: $(FINAL).def flow/picture.tcl
 
 # Hand-off views of the final layout for chip integration, all from one routed
 # database, into $(HANDOFF): the GDS, the LEF abstract, the netlist, the SPEF
-# at each corner, the Liberty model and the self-contained SDC of each mode at
-# each corner, the Vt report and a manifest. Each model is written in a session
+# at each corner, the Liberty model of each mode at each corner, the
+# self-contained SDC of each grade, mode and corner, the Vt report and a
+# manifest. One set of models serves both grades: the core period moves no
+# figure of theirs. Each model is written in a session
 # of its own, with that corner's libraries alone, so that no view takes
 # another corner's delays. The DEF beside the database holds the pins
 # that the read-back check compares the LEF with; the GDS stage must come from
 # the same layout. Switch HANDOFF_DB to take the views from another database.
 # The LEF and the models come before sign-off (make handoff-views); the SDC
-# takes its reference registers from sign-off's run, and the manifest its
-# verdict, so run make handoff after make signoff.
+# of a grade takes its reference registers from that grade's sign-off run,
+# and the manifest both verdicts, so run make handoff after make signoff.
 # Where STAMPS points elsewhere, point HANDOFF_DB and HANDOFF_GDS at copies
 # too, because the database's own rule would otherwise find no stamps and
 # build every layout stage again into $(BUILD).
@@ -308,24 +310,31 @@ handoff_libs_fast = $(FAST_LIBS)
 handoff_signoff_slow = SS
 handoff_signoff_typical = TT
 handoff_signoff_fast = FF
-# Sign-off's record of the constraints of a mode and corner, whose reference
-# registers the hand-off SDC takes: $(call handoff_record,MODE_CORNER)
-handoff_record = $(SIGNOFF_OUT)/timing/$(firstword $(subst _, ,$(1)))/$(handoff_signoff_$(lastword $(subst _, ,$(1))))/effective.sdc
+# A hand-off SDC is named GRADE_MODE_CORNER (ebu_func_slow for 1.41 GHz,
+# ebu_1500_func_slow for 1.5 GHz); these take its name apart
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode = $(lastword $(filter $(HANDOFF_MODES),$(subst _, ,$(1))))
+view_grade = $(patsubst %_$(call view_mode,$(1))_$(call view_corner,$(1)),%,$(1))
+# The record of the constraints in the grade's sign-off run at that mode and
+# corner, whose reference registers the hand-off SDC takes:
+# $(call handoff_record,GRADE_MODE_CORNER)
+handoff_record = $(call signoff_out,$(call view_grade,$(1)))/timing/$(call view_mode,$(1))/$(handoff_signoff_$(call view_corner,$(1)))/effective.sdc
 HANDOFF_RUN = DB_IN=$(HANDOFF_DB) OUT=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
 HANDOFF_MODE_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_MODELS = $(foreach view,$(HANDOFF_MODE_VIEWS),$(HANDOFF)/$(TOP)_$(view).lib)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_SDC_VIEWS = $(HANDOFF_MODE_VIEWS)
-HANDOFF_SDCS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF)/$(TOP)_$(view).sdc)
+HANDOFF_SDC_VIEWS = $(foreach grade,$(GRADES),$(addprefix $(grade)_,$(HANDOFF_MODE_VIEWS)))
+HANDOFF_SDCS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(HANDOFF)/$(view).sdc)
 # The committed views (views/, compared by sign-off's [[rebuilt]]) and all views
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF_MODELS)
 HANDOFF_FILES = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
 	$(HANDOFF_MODELS) $(HANDOFF)/vt_report.rst $(HANDOFF)/spares.tsv
 HANDOFF_READ_BACK = $(PYTHON3) scripts/handoff_check.py --top $(TOP) --tech-lef $(TECH_LEF) \
+	--grades $(foreach grade,$(GRADES),$(grade)=$(call grade_period,$(grade))) \
 	--lefs $(CELL_LEFS) $(MACRO_LEFS) --libs-slow $(handoff_libs_slow) --libs-typical $(handoff_libs_typical) \
-	--libs-fast $(handoff_libs_fast) --supply-layer M9
+	--libs-fast $(handoff_libs_fast) --supply-layer M9 --jobs $(THREADS)
 
-.PHONY: handoff-views handoff-check handoff-check-bad views
+.PHONY: handoff-views handoff-check handoff-check-bad handoff-manifest-bad views
 
 # The abstract and the netlist, which no corner changes
 $(STAMPS)/handoff_layout: $(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl FORCE
@@ -334,17 +343,19 @@ $(STAMPS)/handoff_layout: $(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl FORCE
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(STAMPS)/handoff_layout
 	$(call step,handoff_layout,VIEW=layout $(HANDOFF_RUN))
 
-# The SDC of each mode at each corner from its committed files, with the
-# budgets' reference registers that sign-off picked in its session of
-# that mode and corner (its record, read after its run)
+# The SDC of each grade, mode and corner from the committed files read at
+# the grade's core period, with the budgets' reference registers that the
+# grade's sign-off run picked in its session of that mode and corner (its
+# record, read after its run)
 $(addprefix $(STAMPS)/handoff_sdc_,$(HANDOFF_SDC_VIEWS)): $(STAMPS)/handoff_sdc_%: $(HANDOFF_DB) $(SDC_FILES) \
 		flow/handoff_sdc.tcl flow/settings.tcl FORCE
-	$(call stamp,$* $(handoff_libs_$(lastword $(subst _, ,$*))) \
+	$(call stamp,$* $(call grade_period,$(call view_grade,$*)) $(handoff_libs_$(call view_corner,$*)) \
 		$(if $(wildcard $(call handoff_record,$*)),$(shell sha256sum $(call handoff_record,$*))))
 
-$(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc_%
-	$(call step,handoff_sdc_$*,MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-		LIBS="$(handoff_libs_$(lastword $(subst _, ,$*)))" SDC=constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc \
+$(HANDOFF_SDCS): $(HANDOFF)/%.sdc: $(STAMPS)/handoff_sdc_%
+	$(call step,handoff_sdc_$*,CLK_PERIOD=$(call grade_period,$(call view_grade,$*)) \
+		GRADE=signoff/$(call view_grade,$*).toml MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
+		LIBS="$(handoff_libs_$(call view_corner,$*))" SDC=constraints/$(TOP)_$(call view_mode,$*).sdc \
 		REFERENCE_SDC=$(call handoff_record,$*) SDC_OUT=$@ DB_IN=$(HANDOFF_DB) $(LAYOUT) flow/handoff_sdc.tcl)
 	@grep -h '^NOTE' $(LOGS)/handoff_sdc_$*.log || true
 
@@ -393,11 +404,13 @@ $(HANDOFF_CHECK)/passed: $(HANDOFF_FILES) $(HANDOFF_DEF) scripts/handoff_check.p
 handoff-check: $(HANDOFF_CHECK)/passed
 
 # The read-back seen failing on a damaged copy of the views: a pin moved in
-# the LEF, a port misspelt in the typical shift SDC, a pin dropped from the
-# fast functional model, the arcs of scan_out[3] dropped from the slow shift
-# model, the slow delays of scan_out[0] put into the fast shift model, a
-# capacitance changed in the typical SPEF, and a register of the netlist
-# clocked from a spare island's tie net
+# the LEF, a port misspelt in the typical shift SDC, the 1.41 GHz period in
+# the slow functional SDC of 1.5 GHz, a pin dropped from the fast functional
+# model, the arcs of scan_out[3] dropped from the slow shift model, the slow
+# delays of scan_out[0] put into the fast shift model, a capacitance changed
+# in the typical SPEF, and a register of the netlist clocked from a spare
+# island's tie net. The damage to shared views shows in the sessions of both
+# grades.
 handoff-check-bad: $(HANDOFF_CHECK)/passed
 	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
 	$(PYTHON3) tests/cases/handoff_damage.py --folder $(HANDOFF) --top $(TOP) --out $(HANDOFF_CHECK)/bad/views
@@ -405,24 +418,65 @@ handoff-check-bad: $(HANDOFF_CHECK)/passed
 		> $(HANDOFF_CHECK)/bad/check.log 2>&1; then cat $(HANDOFF_CHECK)/bad/check.log; \
 		echo "handoff-check-bad: FAIL, the read-back passed a damaged copy"; exit 1; fi
 	@grep '^FAIL\|^HANDOFF CHECK' $(HANDOFF_CHECK)/bad/check.log
-	@for expected in '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_shift_typical: while reading sdc' \
-		'^FAIL lib_func_fast: pins differ' '^FAIL models_func: ' '^FAIL lib_shift_slow: scan_out\[3\] has no clock-to-output arc' \
+	@for expected in '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_ebu_shift_typical: while reading sdc' \
+		'^FAIL sdc_ebu_1500_func_slow: .* clock clk has period $(call grade_period,$(TOP)) ps, not the grade.s $(call grade_period,$(TOP)_1500) ps' \
+		'^FAIL lib_func_fast: pins differ' '^FAIL models_ebu_func: ' '^FAIL models_ebu_1500_func: ' \
+		'^FAIL lib_shift_slow: scan_out\[3\] has no clock-to-output arc' \
 		'^FAIL lib_shift: scan_out\[0\] clock-to-output' '^FAIL models_shift: the fast model' '^FAIL spef: the corners' \
-		'^FAIL netlist_func_slow: check_setup on ebu_func_slow.sdc: 1 register pins without a clock' 'HANDOFF CHECK FAIL'; do \
+		'^FAIL netlist_ebu_func_slow: check_setup on ebu_func_slow.sdc: 1 register pins without a clock' \
+		'^FAIL netlist_ebu_1500_func_slow: check_setup on ebu_1500_func_slow.sdc: 1 register pins without a clock' \
+		'HANDOFF CHECK FAIL'; do \
 		grep -q "$$expected" $(HANDOFF_CHECK)/bad/check.log || { echo "handoff-check-bad: FAIL, no line $$expected"; exit 1; }; done
 	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E \
-		'^FAIL (lef: pin lk_data\[5\] |netlist_shift_typical: |lib_func_fast: |models_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: |netlist_(func|shift)_(slow|typical|fast): check_setup on ebu_(func|shift)_(slow|typical|fast).sdc: 1 register pins without a clock|netlist_func_(slow|typical|fast): (while reading spef: .*u_out.out_valid.* not connected to net|[0-9]+ loaded nets without parasitics in ebu_(slow|typical|fast).spef: spare_05_tie/L ))'; then \
+		'^FAIL (lef: pin lk_data\[5\] |netlist_ebu_shift_typical: |sdc_ebu_1500_func_slow: .* clock clk has period |lib_func_fast: |models_ebu(_1500)?_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: |netlist_ebu(_1500)?_(func|shift)_(slow|typical|fast): check_setup on ebu(_1500)?_(func|shift)_(slow|typical|fast).sdc: 1 register pins without a clock|netlist_ebu(_1500)?_func_(slow|typical|fast): (while reading spef: .*u_out.out_valid.* not connected to net|[0-9]+ loaded nets without parasitics in ebu_(slow|typical|fast).spef: spare_05_tie/L ))'; then \
 		echo "handoff-check-bad: FAIL, other failures than the damage's"; exit 1; fi
 	@echo "handoff-check-bad: PASS, the read-back fails the damaged copy"
 
-# The manifest: each file with its sha256, the commit, and the verdict of the
-# sign-off run on this layout; it fails without a verdict, on a verdict of
-# another layout, and where a hand-off SDC's budgets are not sign-off's
+# The manifest: each file with its sha256, the commit, and the verdict of
+# each grade's sign-off run on this layout; it fails without a verdict, on a
+# verdict of another layout or grade, and where a hand-off SDC's clocks and
+# budgets are not those of its grade's run
+HANDOFF_MANIFEST = $(PYTHON3) scripts/handoff_manifest.py --folder $(HANDOFF) --files $(notdir $(HANDOFF_FILES)) \
+	--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --netlist $(HANDOFF)/$(TOP).v
+handoff_runs = $(foreach grade,$(1),--run $(grade) $(call signoff_out,$(grade))/report.json $(call signoff_log,$(grade)))
+HANDOFF_RECORDS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(view).sdc=$(call handoff_record,$(view)))
+
 $(HANDOFF)/manifest.tsv: $(HANDOFF_CHECK)/passed FORCE
-	$(PYTHON3) scripts/handoff_manifest.py --folder $(HANDOFF) --files $(notdir $(HANDOFF_FILES)) \
-		--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --report $(SIGNOFF_OUT)/report.json --log $(call signoff_log,$(TOP)) \
-		--records $(foreach view,$(HANDOFF_SDC_VIEWS),$(TOP)_$(view).sdc=$(call handoff_record,$(view))) \
-		--netlist $(HANDOFF)/$(TOP).v --out $@
+	$(HANDOFF_MANIFEST) $(call handoff_runs,$(GRADES)) --records $(HANDOFF_RECORDS) --out $@
+
+# The manifest seen failing on the 1.5 GHz grade: its verdict missing, its
+# record of the slow functional constraints missing, and that record taken
+# from the 1.41 GHz run into a copy of the 1.5 GHz records
+MANIFEST_BAD = $(HANDOFF_CHECK)/manifest_bad
+comma := ,
+MANIFEST_BAD_VIEW = $(TOP)_1500_func_slow
+manifest_bad_records = $(filter-out $(MANIFEST_BAD_VIEW).sdc=%,$(HANDOFF_RECORDS)) $(MANIFEST_BAD_VIEW).sdc=$(1)
+# A record in the copy of the 1.5 GHz run folder, and the 1.41 GHz ones where they are
+manifest_swapped = $(subst $(SIGNOFF_OUT_1500)/,$(MANIFEST_BAD)/swapped/,$(call handoff_record,$(1)))
+
+handoff-manifest-bad: $(HANDOFF_CHECK)/passed
+	@rm -rf $(MANIFEST_BAD) && mkdir -p $(MANIFEST_BAD)/swapped
+	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(TOP)) --run $(TOP)_1500 $(MANIFEST_BAD)/no_run/report.json \
+		$(MANIFEST_BAD)/no_run.log --records $(HANDOFF_RECORDS) --out $(MANIFEST_BAD)/verdict.tsv > $(MANIFEST_BAD)/verdict.log 2>&1 \
+		|| status=1; test ! -e $(MANIFEST_BAD)/verdict.tsv || status=0; \
+	$(call expect_failure,handoff-manifest-bad/verdict,$(MANIFEST_BAD)/verdict.log, \
+		'^FAIL manifest: grade $(TOP)_1500: no verdict in ',^FAIL manifest: grade $(TOP)_1500: no verdict in )
+	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(GRADES)) \
+		--records $(call manifest_bad_records,$(SIGNOFF_OUT_1500)/timing/func/SS/no_such.sdc) \
+		--out $(MANIFEST_BAD)/record.tsv > $(MANIFEST_BAD)/record.log 2>&1 || status=1; test ! -e $(MANIFEST_BAD)/record.tsv || status=0; \
+	$(call expect_failure,handoff-manifest-bad/record,$(MANIFEST_BAD)/record.log, \
+		'^FAIL manifest: no record of .* for $(MANIFEST_BAD_VIEW).sdc ',^FAIL manifest: no record of .* for $(MANIFEST_BAD_VIEW).sdc )
+	@ln -s $(abspath $(SIGNOFF_OUT_1500))/report.json $(MANIFEST_BAD)/swapped/report.json
+	@$(foreach view,$(filter $(TOP)_1500_%,$(HANDOFF_SDC_VIEWS)),mkdir -p $(dir $(call manifest_swapped,$(view))) && \
+		cp $(call handoff_record,$(if $(filter $(MANIFEST_BAD_VIEW),$(view)),$(TOP)_func_slow,$(view))) \
+		$(call manifest_swapped,$(view)) &&) true
+	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(TOP)) --run $(TOP)_1500 $(MANIFEST_BAD)/swapped/report.json \
+		$(call signoff_log,$(TOP)_1500) --records $(foreach view,$(HANDOFF_SDC_VIEWS),$(view).sdc=$(call manifest_swapped,$(view))) \
+		--out $(MANIFEST_BAD)/swapped.tsv > $(MANIFEST_BAD)/swapped.log 2>&1 || status=1; test ! -e $(MANIFEST_BAD)/swapped.tsv || status=0; \
+	$(call expect_failure,handoff-manifest-bad/swapped,$(MANIFEST_BAD)/swapped.log, \
+		'^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: clock clk: period $(call grade_period,$(TOP)_1500) ps here$(comma) $(call grade_period,$(TOP)) ps in sign-off.s' \
+		'^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: [0-9]* clocks and port budgets differ', \
+		^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: )
 
 handoff: $(HANDOFF)/manifest.tsv
 	@awk -F: '/^handoff/ { last[$$1] = $$0 } END { for (step in last) print last[step] }' $(LOGS)/times.txt | sort
@@ -457,7 +511,7 @@ signoff: gds final-picture handoff-views
 	$(foreach grade,$(GRADES),$(call signoff_run,$(grade)) $(SIGNOFF_FLAGS) --out $(call signoff_out,$(grade)) \
 		> $(call signoff_log,$(grade)) 2>&1 || status=1; cat $(call signoff_log,$(grade));) \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff handoff-check-bad || status=1; \
+	$(MAKE) handoff handoff-check-bad handoff-manifest-bad || status=1; \
 	$(foreach grade,$(GRADES),echo "$(grade): $$(tail -n 1 $(call signoff_log,$(grade)))";) \
 	exit $$status
 

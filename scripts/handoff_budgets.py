@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Port budgets of a hand-off SDC against the constraints that sign-off read.
+"""Clocks and port budgets of a hand-off SDC against the constraints that sign-off read.
 
 Sign-off writes the constraints of each mode and corner as it read them
-(OUT/timing/MODE/CORNER/effective.sdc, in ns). Each port budget there, a
+(OUT/timing/MODE/CORNER/effective.sdc, in ns). Each clock there must have the
+same period in the hand-off SDC of that mode and corner (in ps), which ties the
+file to the speed grade of the run. Each port budget there, a
 set_input_delay or set_output_delay with its clock, reference pin, side (min
-or max) and value, must stand the same in the hand-off SDC of that mode and
-corner (in ps). Prints FAIL lines and a summary; exits 1 on any difference.
+or max) and value, must stand the same too. Prints FAIL lines and a summary;
+exits 1 on any difference.
 """
 
 import argparse
@@ -14,6 +16,7 @@ import sys
 
 SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 DELAY = re.compile(r"^set_(input|output)_delay\b")
+CLOCK = re.compile(r"^create_clock\b")
 
 
 def pattern(text):
@@ -37,6 +40,23 @@ def commands(path):
             joined.append(current.strip())
         current = ""
     return joined
+
+
+def clocks(path, scale):
+    """{clock name: period in ps} of the file's create_clock commands."""
+    found = {}
+    for command in commands(path):
+        if not CLOCK.match(command):
+            continue
+        name = re.search(r"-name\s+(?:\{([^}]*)\}|(\S+))", command)
+        period = re.search(r"-period\s+(\S+)", command)
+        if not name or not period:
+            raise SystemExit(f"FAIL {path}: a clock without -name or -period: {command}")
+        try:
+            found[name.group(1) or name.group(2)] = float(period.group(1)) * scale
+        except ValueError:
+            raise SystemExit(f"FAIL {path}: a period that is no number: {command}")
+    return found
 
 
 def budgets(path, ports, scale):
@@ -73,10 +93,18 @@ def budgets(path, ports, scale):
 
 
 def compare(handoff, signoff, ports, tolerance=1e-3):
-    """(findings, count) for the budgets of the hand-off SDC (ps) against sign-off's (ns)."""
+    """(findings, count) for the clocks and budgets of the hand-off SDC (ps) against sign-off's (ns)."""
+    findings = []
+    ours, theirs = clocks(handoff, 1.0), clocks(signoff, 1000.0)
+    if not theirs:
+        findings.append(f"no clock in sign-off's {signoff}")
+    for name in sorted(set(ours) | set(theirs)):
+        a, b = ours.get(name), theirs.get(name)
+        if a is None or b is None or abs(a - b) > tolerance:
+            findings.append(f"clock {name}: period {'none' if a is None else f'{a:g} ps'} here, "
+                            f"{'none' if b is None else f'{b:g} ps'} in sign-off's")
     ours = budgets(handoff, ports, 1.0)
     theirs = budgets(signoff, ports, 1000.0)
-    findings = []
     for key in sorted(set(ours) | set(theirs)):
         a, b = ours.get(key), theirs.get(key)
         if a is None or b is None:
@@ -98,7 +126,7 @@ def main():
     findings, count = compare(args.handoff, args.signoff, ports)
     for finding in findings[:50]:
         print(f"FAIL {finding}")
-    print(f"{count} port budgets of sign-off's, {len(findings)} differ")
+    print(f"{count} port budgets of sign-off's, {len(findings)} clocks and budgets differ")
     return 1 if findings else 0
 
 

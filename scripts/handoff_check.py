@@ -15,13 +15,15 @@ Checks the folder that `make handoff` writes:
   fast than at typical, and at typical than at slow;
 - the three SPEF files with the same nets, each net's total capacitance within
   0.01% and its resistance within 0.1% (ASAP7 has one set of extraction rules);
-- each mode's SDC self-contained (it sources nothing, names no file of the
-  machine) and with a comment on every exception;
+- the SDC of each speed grade, mode and corner (GRADE_MODE_CORNER.sdc)
+  self-contained (it sources nothing, names no file of the machine), with a
+  comment on every exception, and in func with clk at the grade's period;
 - in OpenROAD, one session each: the LEF and each mode's three models link a
-  one-instance wrapper and time that mode's ports at each corner; the netlist
-  links on the kit's libraries of each corner and reads the SDC of each mode
-  at that corner, with the corner's SPEF in func. Any warning or error while
-  the views read is a failure (the kit's own files are read outside that).
+  one-instance wrapper and time that mode's ports at each corner, the
+  functional ones at each grade's period; the netlist links on the kit's
+  libraries of each corner and reads the SDC of each grade and mode at that
+  corner, with the corner's SPEF in func. Any warning or error while the
+  views read is a failure (the kit's own files are read outside that).
 
 Prints FAIL lines and ends with 'HANDOFF CHECK PASS' or 'HANDOFF CHECK FAIL'.
 """
@@ -35,6 +37,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import handoff_budgets  # noqa: E402
 import handoff_pins  # noqa: E402
 
 CORNERS = ("slow", "typical", "fast")
@@ -43,10 +46,12 @@ EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_max_delay", "set_min_d
               "set_clock_groups", "set_disable_timing", "create_generated_clock")
 MESSAGE = re.compile(r"\[(WARNING|ERROR|CRITICAL)\b|^(Warning|Error)\b", re.IGNORECASE)
 # What the models session of each mode times: the mode's clock periods, and
-# the inputs and outputs, among those with arcs against clk
+# the inputs and outputs, among those with arcs against clk. In func, clk runs
+# at the grade's period (None here).
 MODEL_TIMING = {
-    "func": {"clocks": "clk 709 pclk 5000", "inputs": r"lk_valid|lk_data\[\d+\]", "outputs": r"out_valid|out_data\[\d+\]"},
-    "shift": {"clocks": "clk 10000 pclk 10000", "inputs": r"scan_in\[\d+\]", "outputs": r"scan_out\[\d+\]"},
+    "func": {"clocks": {"clk": None, "pclk": 5000}, "inputs": r"lk_valid|lk_data\[\d+\]",
+             "outputs": r"out_valid|out_data\[\d+\]"},
+    "shift": {"clocks": {"clk": 10000, "pclk": 10000}, "inputs": r"scan_in\[\d+\]", "outputs": r"scan_out\[\d+\]"},
 }
 
 
@@ -289,8 +294,19 @@ def spef_findings(paths, tolerances=(1e-4, 1e-3)):
     return findings, f"spef: {len(base)} nets; " + "; ".join(figure)
 
 
-def sdc_findings(path):
+def sdc_findings(path, clocks=None):
+    """Findings on a hand-off SDC; clocks, {name: period in ps}, are those it must create."""
     findings = []
+    if clocks:
+        try:
+            made = handoff_budgets.clocks(path, 1.0)
+        except SystemExit as error:
+            return [str(error)]
+        for name, period in clocks.items():
+            if name not in made:
+                findings.append(f"{path}: no clock {name}, which the grade runs at {period:g} ps")
+            elif abs(made[name] - period) > 1e-3:
+                findings.append(f"{path}: clock {name} has period {made[name]:g} ps, not the grade's {period:g} ps")
     lines = open(path).read().splitlines()
     for number, line in enumerate(lines, 1):
         code = line.split("#", 1)[0]
@@ -374,6 +390,8 @@ def main():
     parser.add_argument("--folder", required=True, help="the hand-off folder")
     parser.add_argument("--def", dest="def_file", required=True, help="the DEF of the database the views came from")
     parser.add_argument("--top", default="ebu")
+    parser.add_argument("--grades", nargs="+", required=True, metavar="GRADE=PERIOD",
+                        help="each speed grade, whose SDC files are GRADE_MODE_CORNER.sdc, with its core period in ps")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lefs", nargs="+", required=True, help="the kit's cell and macro LEFs")
     for corner in CORNERS:
@@ -387,6 +405,13 @@ def main():
 
     top = args.top
     folder = args.folder
+    grades = {}
+    for pair in args.grades:
+        grade, _, period = pair.partition("=")
+        try:
+            grades[grade] = float(period)
+        except ValueError:
+            parser.error(f"--grades {pair}: not GRADE=PERIOD")
     os.makedirs(args.work, exist_ok=True)
     view = {"lef": f"{top}.lef", "netlist": f"{top}.v", "gds": f"{top}.gds"}
     for corner in CORNERS:
@@ -394,7 +419,8 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             view[f"lib_{mode}_{corner}"] = f"{top}_{mode}_{corner}.lib"
-            view[f"sdc_{mode}_{corner}"] = f"{top}_{mode}_{corner}.sdc"
+            for grade in grades:
+                view[f"sdc_{grade}_{mode}_{corner}"] = f"{grade}_{mode}_{corner}.sdc"
     path = {key: os.path.join(folder, name) for key, name in view.items()}
     failures = []
     missing = [name for key, name in view.items() if not os.path.isfile(path[key]) or os.path.getsize(path[key]) == 0]
@@ -417,6 +443,8 @@ def main():
     write_wrapper(wrapper, top, wrapper_top, ports)
     common = {"TECH_LEF": args.tech_lef, "TOP": top}
     sessions = []
+    # One set of models serves every grade, so the functional models are timed
+    # at each grade's period and the shift models once
     for mode in MODES:
         timing = MODEL_TIMING[mode]
         pins = models[mode, "slow"][2]
@@ -427,16 +455,23 @@ def main():
             failures.append(f"models_{mode}: the slow model has no {timing['inputs']} or no {timing['outputs']} "
                             f"with arcs against clk to time")
             continue
-        sessions.append((f"models_{mode}", {
-            **common, "PART": "models", "BLOCK_LEF": path["lef"], "WRAPPER": wrapper, "WRAPPER_TOP": wrapper_top,
-            "MODELS": " ".join(path[f"lib_{mode}_{corner}"] for corner in CORNERS), "CLOCKS": timing["clocks"],
-            "INPUTS": timed["inputs"], "OUTPUTS": timed["outputs"]}))
-    for mode in MODES:
-        for corner in CORNERS:
-            sessions.append((f"netlist_{mode}_{corner}", {
-                **common, "PART": "netlist", "LEFS": " ".join(args.lefs), "LIBS": " ".join(getattr(args, f"libs_{corner}")),
-                "NETLIST": path["netlist"], "SDC": path[f"sdc_{mode}_{corner}"],
-                "SPEF": path[f"spef_{corner}"] if mode == "func" else ""}))
+        if None in timing["clocks"].values():
+            timings = {f"models_{grade}_{mode}": {**timing["clocks"], "clk": period} for grade, period in grades.items()}
+        else:
+            timings = {f"models_{mode}": timing["clocks"]}
+        for name, clocks in timings.items():
+            sessions.append((name, {
+                **common, "PART": "models", "BLOCK_LEF": path["lef"], "WRAPPER": wrapper, "WRAPPER_TOP": wrapper_top,
+                "MODELS": " ".join(path[f"lib_{mode}_{corner}"] for corner in CORNERS),
+                "CLOCKS": " ".join(f"{clock} {period:g}" for clock, period in clocks.items()),
+                "INPUTS": timed["inputs"], "OUTPUTS": timed["outputs"]}))
+    for grade in grades:
+        for mode in MODES:
+            for corner in CORNERS:
+                sessions.append((f"netlist_{grade}_{mode}_{corner}", {
+                    **common, "PART": "netlist", "LEFS": " ".join(args.lefs),
+                    "LIBS": " ".join(getattr(args, f"libs_{corner}")), "NETLIST": path["netlist"],
+                    "SDC": path[f"sdc_{grade}_{mode}_{corner}"], "SPEF": path[f"spef_{corner}"] if mode == "func" else ""}))
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_check.tcl")
     tool = args.tool.split()
     with concurrent.futures.ThreadPoolExecutor(min(args.jobs, len(sessions))) as pool:
@@ -499,10 +534,13 @@ def main():
         failures.extend(spef_failures)
         figures.append(spef_figure)
 
-        # Self-contained SDC
-        for mode in MODES:
-            for corner in CORNERS:
-                failures.extend(f"sdc_{mode}_{corner}: {finding}" for finding in sdc_findings(path[f"sdc_{mode}_{corner}"]))
+        # Self-contained SDC, each grade's at its period
+        for grade, period in grades.items():
+            for mode in MODES:
+                clocks = {"clk": period} if mode == "func" else None
+                for corner in CORNERS:
+                    key = f"sdc_{grade}_{mode}_{corner}"
+                    failures.extend(f"{key}: {finding}" for finding in sdc_findings(path[key], clocks))
 
         # GDS: a stream file
         with open(path["gds"], "rb") as gds:

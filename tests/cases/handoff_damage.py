@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """A damaged copy of the hand-off folder, for `make handoff-check-bad`.
 
-Six faults, each of which the read-back must find:
+Eight faults, each of which the read-back must find:
 - the LEF: pin lk_data[5] moved 0.144 um (one M4 track pitch) in x;
 - the shift SDC of the typical corner: the port out_ready misspelt out_redy,
   which matches nothing;
+- the functional SDC of the 1.5 GHz grade at the slow corner: clk at the
+  period of the 1.41 GHz grade's file, as if written for the other grade;
 - the functional model of the fast corner: the pin out_error dropped;
 - the shift model of the slow corner: the arcs of scan_out[3] dropped, the pin
   kept;
@@ -34,8 +36,8 @@ def main():
     if os.path.exists(args.out):
         shutil.rmtree(args.out)
     os.makedirs(args.out)
-    damaged = {f"{top}.v", f"{top}.lef", f"{top}_shift_typical.sdc", f"{top}_func_fast.lib", f"{top}_shift_slow.lib",
-               f"{top}_shift_fast.lib", f"{top}_typical.spef"}
+    damaged = {f"{top}.v", f"{top}.lef", f"{top}_shift_typical.sdc", f"{top}_1500_func_slow.sdc", f"{top}_func_fast.lib",
+               f"{top}_shift_slow.lib", f"{top}_shift_fast.lib", f"{top}_typical.spef"}
     for name in sorted(os.listdir(args.folder)):
         if name not in damaged:
             os.symlink(os.path.abspath(os.path.join(args.folder, name)), os.path.join(args.out, name))
@@ -57,6 +59,12 @@ def main():
 
     rewrite(f"{top}.lef", move_pin)
     rewrite(f"{top}_shift_typical.sdc", lambda text: text.replace(" out_ready ", " out_redy ", 1))
+
+    clock = re.compile(r"^(create_clock -name clk -period )(\S+)", re.M)
+    other = clock.search(open(os.path.join(args.folder, f"{top}_func_slow.sdc")).read())
+    if not other:
+        sys.exit(f"no clk in {top}_func_slow.sdc")
+    rewrite(f"{top}_1500_func_slow.sdc", lambda text: clock.sub(lambda match: match.group(1) + other.group(2), text, count=1))
     rewrite(f"{top}_func_fast.lib", lambda text: re.sub(r'\n    pin\("out_error"\) \{.*?\n    \}', "", text, count=1, flags=re.S))
 
     # The timing groups of a pin, from its first one to the pin's closing brace
