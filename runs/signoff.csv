@@ -1,16 +1,31 @@
 name,figure,value
 ebu,bench_latency_max_cycles,12
 ebu,bench_sustained_rows_per_cycle,1.955
-ebu,cell_area_um2,13319.7
+ebu,cell_area_um2,13621.5
 ebu,core_area_um2,56661
 ebu,die_area_um2,58785.9
-ebu,excepted_endpoints,130
-ebu,exceptions,12
-ebu,hold_slack_ns,0.005537
-ebu,max_delays_ns,0.709
+ebu,excepted_endpoints,180
+ebu,exceptions,13
+ebu,hold_slack_ns,0.002699
+ebu,max_delays_ns,15.709
 ebu,period_ns,0.709
-ebu,power_mw,172.505
-ebu,setup_slack_ns,0.019465
-ebu,synth_cells,64149
-ebu,timed_endpoints,71855
-ebu,wire_length_um,893575
+ebu,power_mw,173.155
+ebu,setup_slack_ns,0.046144
+ebu,synth_cells,66179
+ebu,timed_endpoints,73921
+ebu,wire_length_um,918055
+ebu_1500,bench_latency_max_cycles,12
+ebu_1500,bench_sustained_rows_per_cycle,1.955
+ebu_1500,cell_area_um2,13621.5
+ebu_1500,core_area_um2,56661
+ebu_1500,die_area_um2,58785.9
+ebu_1500,excepted_endpoints,180
+ebu_1500,exceptions,13
+ebu_1500,hold_slack_ns,0.002699
+ebu_1500,max_delays_ns,15.667
+ebu_1500,period_ns,0.667
+ebu_1500,power_mw,183.957
+ebu_1500,setup_slack_ns,0.004144
+ebu_1500,synth_cells,66179
+ebu_1500,timed_endpoints,73921
+ebu_1500,wire_length_um,918055
