@@ -134,7 +134,7 @@ vt-mix-bad:
 # this rule as its generator. The labels name the commit and the run of each
 # point; pass them explicitly when the build is not of the checked-out commit.
 VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
-VT_REPORT_RELEASE ?= release 1.4
+VT_REPORT_RELEASE ?= release 2.0
 VT_REPORT_CLOSED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make eco at $(CLK_PERIOD) ps ($(BUILD)/eco)
 VT_REPORT_RECOVERED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make recover at $(CLK_PERIOD) ps ($(BUILD)/recover)
 VT_REPORT_RUN = $(PYTHON3) scripts/vt_report.py --lef $(CELL_LEFS) --liberty $(TYPICAL_LIBS) \
