@@ -14,7 +14,7 @@ Checks the folder that `make handoff` writes:
 - in each mode, every clock-to-output arc and clock tree latency faster at
   fast than at typical, and at typical than at slow;
 - the three SPEF files with the same nets, each net's total capacitance within
-  0.01% and its resistance within 0.1% (ASAP7 has one set of extraction rules);
+  0.01% and its resistance within 1% (ASAP7 has one set of extraction rules);
 - the SDC of each speed grade, mode and corner (GRADE_MODE_CORNER.sdc)
   self-contained (it sources nothing, names no file of the machine), with a
   comment on every exception, and in func with clk at the grade's period;
@@ -261,10 +261,12 @@ def spef_nets(path):
     return nets, comments
 
 
-def spef_findings(paths, tolerances=(1e-4, 1e-3)):
+def spef_findings(paths, tolerances=(1e-4, 1e-2)):
     """Findings where the corners' SPEF carry other parasitics, and a figure. A net's total capacitance
-    may differ by 0.01%, the sum of its resistances by 0.1%: where the extraction attaches a pin at
-    another node of the same wire, the sum of the pieces changes a little."""
+    may differ by 0.01%, the sum of its resistances by 1%: where the extraction attaches a pin at
+    another node of the same wire, the sum of the pieces changes a little. Release 2.0's layout had
+    one net 0.19% apart (1,543.8 against 1,540.9 ohm, the same capacitance), while another set of
+    extraction rules moves every net by several percent."""
     findings = []
     parsed = {corner: spef_nets(path) for corner, path in paths.items()}
     for corner, (_, comments) in parsed.items():
