@@ -82,3 +82,43 @@ The plan was read against the requirements before any RTL was written, in three 
      - A fill of slot 5 and a lookup of slot 5 are taken at the same edge. The plan ordered only earlier and later lookups, so the row read depends on bank traffic, and both rows match their checksums, so the error flag cannot tell.
      - A lookup taken at the same edge as a fill of its slot counts as older and reads the old row. The fill waits for it.
      - bench run ``race`` (offset 0)
+
+Speed grade
+-----------
+
+The plan for the 1.5 GHz grade was read once more against the budgets, on release 1.4's figures. A first draft held the grade at 1.6 GHz with the port budgets as shares of the period. The rows below moved it to 1.5 GHz (667 ps) with the port budgets in picoseconds, and set what the grade's plan must carry. Rows G1 to G5 are covered by the grade's first timing record of release 1.4 at 667 ps and by the sign-off runs of both grades (run records, The 1.5 GHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The lookup budget of 461 ps is an unpipelined route across the die that does not speed up with the block's clock. Held to 65% of a 625 ps period, a layout passes at 406 ps and fails in the chip by 55 ps. Held to 461 ps at 625 ps, the lookup inputs have about 58 ps for data at the slow corner against about 80 ps that hold needs at the fast corner.
+     - Every port keeps its budget in picoseconds, and the grade is 667 ps. The lookup registers are SLVT, and their hold is padded with small SLVT buffers before the general repair (plan, The lookup window).
+     - the timing record of release 1.4 at 667 ps (lookup inputs -22.5 ps); sign-off of both grades
+   * - G2
+     - high
+     - ``out_ready`` into group 3's chain shift and the clock-gate enables has about +20 ps at 709 ps, with the gate's 50 ps of setup time and a gate clock ahead of the mean. At 667 ps it misses by about 22 ps, across the die.
+     - ``out_ready`` ends in a two-beat output stage at the east edge, and the chain's moves come from flip-flops (plan, Output stage). No beat is lost and no cycle is added.
+     - bench runs ``backpressure`` and ``latency``; sign-off of both grades
+   * - G3
+     - high
+     - Each stage added after select adds a cycle of latency and lowers the lookups held ahead of a last lookup by two, since the 16-cycle bound is 1 + ceil(D / 2) + P. From the third added stage ``lk_ready`` holds back a window that is not full, and the workload rate falls.
+     - At most two stages after select without a throughput measurement. The grade added none.
+     - bench runs ``latency`` (largest latency 12 cycles) and ``workload`` (1.955 rows per cycle)
+   * - G4
+     - medium
+     - The log snapshot's bound between ``clk`` and ``pclk`` was one core period, +69.3 ps at 709 ps. Scaled to 667 ps it keeps about +27 ps, which the recovery's crossing margin, sized at 709 ps, may spend.
+     - The bound is derived from the handshake: one ``pclk`` period, half of the least time that the APB side leaves the snapshot (plan, The error log's crossing). The recovery keeps its margin on it.
+     - sign-off's crossings check and the ``pclk`` and ``shift`` slack rows of both grades
+   * - G5
+     - medium
+     - The static drop on VSS is 2.50% at 709 ps, at a clock buffer near the die's middle. Dynamic power rises at 667 ps, and more with added registers and SLVT, which leaves little of the 3%.
+     - The drop is traced at 667 ps before the closing runs (run records, The 1.5 GHz grade, Static drop), and fixed at its cause.
+     - sign-off's IR check of the grade

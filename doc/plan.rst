@@ -13,7 +13,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk``
-     - 709 ps (1.41 GHz) at SS, 0.63 V, 100 C
+     - 709 ps (1.41 GHz) or 667 ps (1.5 GHz) at SS, 0.63 V, 100 C
      - everything but the APB registers
    * - ``pclk``
      - 5 ns
@@ -31,6 +31,60 @@ The clock gates are LVT, like the clock tree's buffers. The clock tree stage swa
 The port budgets count from the mean clock arrival of the registers, taken at one reference register near the mean. A port register shares little of its clock path with that register, often only the root, and the budget's reference gets no reconvergence credit, so the 5% derate and the timer's own split between early and late slews act on nearly all of the 300 ps of insertion delay at the slow corner and 180 ps at the fast one. Setup at a port then compares the port register's early arrival with the reference's late one, and hold the reverse. For the lookup registers, whose midway arrival lies within 3 ps of the mean, this costs about 47 ps of setup at the slow corner and 29 ps of hold at the fast corner (run records, Clock tree). The lookup inputs therefore carry hold buffers, and these are added only in the ECO round, on extracted wires and the final tree, so that they give no more than the 5 ps hold margin.
 
 The fill port meets the same pessimism at the skid entries, which take ``fill_data`` straight from the port buffers. At the fast corner an entry exactly at the mean arrival needs about 31 ps of data delay (17 to 18 ps of derate on the two clock paths, 10 ps of hold uncertainty and about 3 ps of hold time), and the port and its buffer give about 15, so each fill bit needs one delay cell that both entries share. An entry clocked after the mean needs more. The skid gates hang from leaf buffers of the tree, so the clock tree stage moves each one's clock pin a level up, as it does for the SRAM gates, and then times the tree at the slow corner. A gate whose registers would come more than 24 ps ahead of the mean (``cts(lead_bound)``) goes back to its own net, which keeps the fill registers within the 35.45 ps of port register skew after routing and sign-off's extraction. Hold is padded with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the placement's bar on fractional drives otherwise excludes, and the repairs stop at their margin rather than aiming past it (run records, Power and area recovery of release 1.4).
+
+Speed grades
+------------
+
+One layout serves two grades of the accelerator. It is closed at the faster one and signed off at both, so that it drops into the same place on the chip at either clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Sign-off configuration
+   * - 1.41 GHz
+     - 709 ps
+     - ``signoff/ebu.toml``
+   * - 1.5 GHz
+     - 667 ps
+     - ``signoff/ebu_1500.toml``
+
+Everything else is the same at both grades: function, ports, registers, macros, outline, pin edges, modes and clock names. The port budgets stay in picoseconds (lookup 461 ps, fill 320 ps, output 250 ps), because the routes and the neighbours' paths outside the block do not get faster with our clock. The constraints read the core period from one variable, ``CLK_PERIOD``, which each sign-off configuration sets for its grade and the Makefile sets to 667 ps for the layout. The port register skew limit is 5% of the period, 33.35 ps at 667 ps, and the tree's bounds on gate lead and lateness follow it (``cts(lead_bound)`` 22 ps, ``cts(late_bound)`` 20 ps).
+
+The first timing of release 1.4's layout at 667 ps (run records, The 1.5 GHz grade) decided what changed. No stage was added after select, so the latency in cycles, the window depth and the lookups held ahead of a last lookup are those of 1.41 GHz: the first beat leaves 9 cycles after the registered last lookup with an empty window and at most 13 with a full one. Two structures changed, both at the ports.
+
+- ``out_ready`` ends in a two-beat output stage at the east edge (Output stage below), because it reached the chain gates of all four groups across the die.
+- The lookup inputs have the narrowest window of the design, derived below.
+
+The inside paths missed by 2 to 17 ps at the slow corner on a layout that had been recovered to 80% RVT against 709 ps. The closing stages now work to 667 ps and buy that back with LVT and SLVT before the recovery, so the RTL of those paths is unchanged.
+
+The lookup window
+~~~~~~~~~~~~~~~~~
+
+The lookup inputs go straight from their port buffers into the skid entries at the west edge. At the slow corner, 667 ps less the 461 ps budget and 21 ps of setup uncertainty leave 185 ps. The budget counts from the mean clock arrival, taken at a reference register that shares only the tree's root with the lookup registers and gets no reconvergence credit, so the 5% derate acts on both clock paths in full. With about 300 ps of insertion delay this costs about 50 ps at the slow corner, and the lookup registers' own offset from the mean a few ps more. The SLVT scan flop's setup time takes 19 ps. That leaves about 110 ps for the outside driver, the port buffer and any padding.
+
+At the fast corner the same budget's minimum of 0 ps must clear the capture edge. The derate on about 180 ps of insertion costs about 30 ps there, the hold uncertainty 10 ps, and the repairs' margin 8 ps, while the SLVT flop's hold time gives back about 4 ps. The data path must therefore take about 45 ps at the fast corner. Cells are about 1.7 to 2.6 times slower at the slow corner than at the fast one, so those 45 ps cost 75 to 115 ps at the slow corner against the 110 ps that setup leaves. The window closes only with the cheapest padding:
+
+- The lookup registers are SLVT and stay so through every repair and the recovery. The RVT scan flop needs 36 ps of setup time at the slow corner, the SLVT one 19 ps, with about the same hold time.
+- Their hold is padded first with small SLVT buffers, shared by both skid entries of a bit, one at a time while setup keeps its slack. A small SLVT buffer costs about 1.7 times its fast-corner delay at the slow corner and hands on a sharp edge. The kit's delay cells, which serve every other hold repair, cost about 2.6 times there with the skid entries' load.
+
+On the closed layout the lookup inputs end within a few ps of zero on both checks (run records, The 1.5 GHz grade). Less insertion delay would widen the window by about a tenth of what it saves, because the derate spread is 10% of the insertion.
+
+Margins at the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The closing margins cover how much lower sign-off reads a path than the router, and they were measured again at 667 ps (``make slack-compare``, on the recovered layout of commit 8b11e4c, every endpoint of both tables). Sign-off read near-critical setup paths (under 64 ps at the router) at most 14.3 ps lower, on a group 3 accumulator, and near-critical hold paths (under 16 ps) at most 5.6 ps lower, on a result slot. Nearly all of each difference comes from the parasitics. The margins therefore stay as they were at 709 ps: the recovery's setup guard of 32 ps leaves 17.7 ps of aim above the difference, the ECO round's setup margin of 25 ps leaves 10.7 ps, and the hold margin and the recovery's hold guard of 8 ps leave 2.4 ps. The output ports are left out of this, because there the two timers take the reference register's latency on different sides and the router reads them 10 to 47 ps lower than sign-off.
+
+The error log's crossing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The log snapshot crosses to ``pclk`` without a synchronizer of its own. It is written at the same core edge that raises the request, and it stays unchanged until the request falls again. On the APB side the request passes two synchronizer stages, and the log registers take the snapshot at the first ``pclk`` edge at which the second stage shows the request. If the first stage catches the request at edge p, that is edge p + 2, and the request can reach the first stage no earlier than its own clock-to-output after the snapshot's launch. So the snapshot has at least two ``pclk`` periods, 10 ns, less the log registers' setup time. Its bound is one ``pclk`` period (5 ns), which keeps half of that in hand at either grade. The other crossings end on synchronizers and keep one core period as their bound, which holds each synchronizer's input wire short. The recovery keeps its crossing margin of 10 ps on both bounds.
+
+Sizes at the grade
+~~~~~~~~~~~~~~~~~~
+
+The output stage's skid entry adds 524 registers (512 data bits, tag, beat index, error flag and its valid bit) and its gate, and the failure tag's own 8 go, since it now comes from the output register: 516 registers more, 16,967 in all. Synthesis grew by about 1,550 cells, and the layout by about 2,000 logic cells and 300 um2 against release 1.4 (README).
 
 Pipeline
 --------
@@ -246,7 +300,7 @@ The outline was derived once, at RTL freeze, from the frozen netlist, and is now
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-OR cell. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed, for timing margin (run records, Placement, section Margin at the causes): port gates with reset flip-flops of their own, the lookup skid entries behind clock gates, and the beat chain's move decided a cycle ahead. None of them changes what the ports show. A second change serves the 1.5 GHz grade: ``out_ready`` ends in a two-entry output stage at the east edge (Output stage above). It changes the cycles in which beats move inside the unit while the port stalls, but nothing that the ports show beyond the timing that the valid/ready handshake leaves free.
+The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-OR cell. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed, for timing margin (run records, Placement, section Margin at the causes): port gates with reset flip-flops of their own, the lookup skid entries behind clock gates, and the beat chain's move decided a cycle ahead. None of them changes what the ports show. A second change serves the 1.5 GHz grade: ``out_ready`` ends in a two-entry output stage at the east edge (Output stage above). It changes the cycles in which beats move inside the unit while the port stalls, but nothing that the ports show beyond the timing that the valid/ready handshake leaves free. The 1.5 GHz grade's RTL is frozen at commit 04687c8, which makes that change, and release 2.0 is built from it.
 
 Vt plan
 -------
