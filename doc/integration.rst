@@ -1,18 +1,21 @@
 Integration notes
 =================
 
-``ebu`` is the embedding-bag pooling unit, hardened as one flat block in ASAP7 with about 78,800 placed logic cells and 20 SRAM macros on a die of 300.726 x 195.480 um. It runs on two asynchronous clocks, ``clk`` at 709 ps and ``pclk`` at 5 ns, has one supply pair (``VDD``, ``VSS``) whose pins are the M9 straps of its own mesh, and keeps its signal pins on the die edge, with the lookups on the west, the fills on the north, the output beats on the east and APB, clocks, resets and scan on the south. Timing, the power grid and the checks are closed inside the outline. The parent places the block, feeds its mesh, brings in its clocks and resets, and meets the port budgets given here. What happens at the ports and registers is given in the Interface specification, and the floorplan inside the block in the Chestnut-EBU implementation plan (section Floorplan).
+``ebu`` is the embedding-bag pooling unit, hardened as one flat block in ASAP7 with about 80,800 placed logic cells and 20 SRAM macros on a die of 300.726 x 195.480 um. One layout serves two speed grades, with ``clk`` at 709 ps (1.41 GHz) or 667 ps (1.5 GHz). It runs on two asynchronous clocks, ``clk`` and ``pclk`` at 5 ns, has one supply pair (``VDD``, ``VSS``) whose pins are the M9 straps of its own mesh, and keeps its signal pins on the die edge, with the lookups on the west, the fills on the north, the output beats on the east and APB, clocks, resets and scan on the south. Timing, the power grid and the checks are closed inside the outline. The parent places the block, feeds its mesh, brings in its clocks and resets, and meets the port budgets given here. What happens at the ports and registers is given in the Interface specification, and the floorplan inside the block in the Chestnut-EBU implementation plan (section Floorplan).
 
-Release 1.4
+Release 2.0
 -----------
 
-Release 1.4 is an all-layer spin of release 1.3 with the same RTL, pins, register map and constraints. It recovers power and area in the layout, and for chip integration it changes the following (Release history gives release 1.3's changes):
+Release 2.0 is one layout, closed at 667 ps and signed off at both grades, with release 1.4's pins, outline, register map, port budgets and constraints apart from the period. For chip integration it changes the following (Release history gives release 1.4's changes):
 
-* Power and supply current. The workload draws 172.5 mW at the typical corner against 174.0 mW, and the mean supply current falls from about 249 to 246 mA. Logic leakage at the typical corner is 77.1 uW against 91.2 uW. Both rest on the estimated SRAM power.
-* IR drop. The block's own static drop on ``VSS`` rose from 1.76% to 2.50%, at a clock tree buffer near the middle of the die, and on ``VDD`` from 1.74% to 1.95%. The parent now has 0.50% of the 3% left on ``VSS`` (Results).
-* Clock tree. The mean arrival of ``clk`` at the registers, the insertion delay that the parent sees, is 302 ps at the slow corner, 230 ps typical and 190 ps fast, against 295, 219 and 177 ps. The registers at the ports stay within 27.1 ps of it (19.8 ps in release 1.3), within the 35.45 ps that sign-off allows. ``pclk`` is unchanged within 1 ps.
-* Timing models. The port budgets are unchanged, but the Liberty models' arcs moved with the new layout. The fill port's skid registers are clocked nearer the mean arrival and padded with fewer delay cells, so the ``fill_data`` hold arcs at the fast corner now end 138 to 152 ps after the clock pin, where they ended 93 to 127 ps after it, still inside the mean arrival of 190 ps from which the minimum input delay of 0 counts. The committed models in ``views/`` are release 1.4's.
-* Cells. 78,827 logic cells (84,801) in 13,319.7 um2 (13,739.1 um2). The spare cover has 79 islands, two more than release 1.3, and the islands stand in other places (``spares.tsv``).
+* Speed grades. The block signs off at 1.41 GHz (``signoff/ebu.toml``) and at 1.5 GHz (``signoff/ebu_1500.toml``) on the same layout, so either grade takes the same place on the chip. The port budgets stay in picoseconds at both grades (Port budgets). The hand-off carries the constraints of each grade, and one set of Liberty models serves both, since the models written at 709 ps and at 667 ps are the same byte for byte (Hand-off views).
+* Latency. No stage was added, so every port keeps release 1.4's latency in cycles. A bag's first beat leaves at most 16 ``clk`` cycles after its registered last lookup, 9 with an empty window and 12 at most in the bench's runs. ``lk_ready`` and ``fill_ready`` answer in the same cycles as before.
+* Output port. ``out_ready`` now ends in a two-beat output stage at the east edge: the output register and a skid entry beside it. With ``out_ready`` high the beats leave one per cycle as before. When the parent stalls, one more beat moves into the skid entry, and once ``out_ready`` rises the beats follow each other with no gap. The valid/ready rules at the port are unchanged (Interface specification, Output).
+* Clock tree. The mean arrival of ``clk`` at the registers, the insertion delay that the parent sees, is 301 ps at the slow corner, 224 ps typical and 182 ps fast, against 302, 230 and 190 ps. The registers at the ports stay within 30.0 ps of it at the slow corner, within the 33.35 ps that the 1.5 GHz grade allows (35.45 ps at 1.41 GHz).
+* Power and supply current. The workload draws 173.2 mW at 1.41 GHz, 0.7 mW more than release 1.4, and 184.0 mW at 1.5 GHz, a mean supply current of about 247 and 263 mA at 0.7 V. Logic leakage at the typical corner is 102.1 uW against 77.1 uW, because the layout is closed at 667 ps. All of these rest on the estimated SRAM power.
+* IR drop. The block's own static drop is 1.67% on ``VDD`` and 1.69% on ``VSS`` at 1.5 GHz, and 1.58% and 1.59% at 1.41 GHz, against 1.95% and 2.50% in release 1.4. The parent has more of the 3% left on both rails (Results).
+* Timing models. The lookup registers are SLVT and their inputs are padded with small SLVT buffers, so the ``lk_data`` setup and hold arcs moved. The parent must meet the lookup budget of 461 ps in full at both grades (Port budgets).
+* Cells. 80,822 logic cells (78,827) in 13,621.5 um2 (13,319.7 um2), 16,967 registers. The spare cover has 80 islands, and they stand in other places (``spares.tsv``).
 
 Outline
 -------
@@ -240,7 +243,7 @@ Clocks
      - Shift mode (``shift``)
      - Drives
    * - ``clk``
-     - 709 ps (1.41 GHz), SS, 0.63 V, 100 C
+     - 709 ps (1.41 GHz) or 667 ps (1.5 GHz), SS, 0.63 V, 100 C
      - 10 ns
      - everything but the APB registers, scan chains 0 to 14
    * - ``pclk``
@@ -248,7 +251,7 @@ Clocks
      - 10 ns
      - APB registers and the APB half of the error log, scan chain 15
 
-``clk`` and ``pclk`` are asynchronous. All crossings between them end on synchronizers inside the block and are bounded there by a maximum delay of 709 ps, so the parent should declare the two clocks asynchronous and time no path between them through the block. Both modes use a setup uncertainty of 21 ps and a hold uncertainty of 10 ps on every clock, and an on-chip variation derate of 5% on cells and wires (10% on the SRAM macros, see SRAM models).
+``clk`` and ``pclk`` are asynchronous. All crossings between them end on synchronizers inside the block and are bounded there by a maximum delay of one ``clk`` period of the grade, and the error log's snapshot by one ``pclk`` period, so the parent should declare the two clocks asynchronous and time no path between them through the block. Both modes use a setup uncertainty of 21 ps and a hold uncertainty of 10 ps on every clock, and an on-chip variation derate of 5% on cells and wires (10% on the SRAM macros, see SRAM models).
 
 Each clock pin drives a tree inside the block, which includes the clock gates of the macros, accumulators, result slots and beat chain. The mean arrival of each clock at the block's registers, which is the insertion delay that the parent sees from the pin, is listed in Results.
 
@@ -267,54 +270,61 @@ The minimum delay is zero at all ports. An input must therefore not change befor
      - Outputs
      - Clock
      - Budget outside (ps)
-     - Left inside (ps)
+     - Left inside at 1.41 GHz (ps)
+     - Left inside at 1.5 GHz (ps)
    * - Lookup
      - ``lk_valid``, ``lk_data``
      - ``lk_ready``
      - ``clk``
      - 461
      - 227
+     - 185
    * - Fill
      - ``fill_valid``, ``fill_slot``, ``fill_data``, ``fill_checksum``
      - ``fill_ready``
      - ``clk``
      - 320
      - 368
+     - 326
    * - Output
      - ``out_ready``
      - ``out_valid``, ``out_data``, ``out_tag``, ``out_beat``, ``out_error``
      - ``clk``
      - 250
      - 438
+     - 396
    * - APB
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      - 2,500
      - 2,479
+     - 2,479
    * - Scan, core chains
      - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``
      - ``scan_out[14:0]``
      - ``clk``
-     - 354.5
+     - 354.5 at 1.41 GHz, 333.5 at 1.5 GHz
      - 333.5
+     - 312.5
    * - Scan, APB chain
      - ``scan_in[15]``
      - ``scan_out[15]``
      - ``pclk``
      - 2,500
      - 2,479
+     - 2,479
 
-These are the specification's budgets for the functional mode. What is left inside is the period less the budget and the 21 ps setup uncertainty. In the shift mode all ports have half the shift period, 5,000 ps, against the mean arrival of their clock (``pclk`` for the APB ports, ``presetn`` and chain 15, ``clk`` for the rest). The resets have no budget against a clock (Resets below).
+These are the specification's budgets for the functional mode, the same at both grades except the core scan chains' half period. What is left inside is the period less the budget and the 21 ps setup uncertainty. In the shift mode all ports have half the shift period, 5,000 ps, against the mean arrival of their clock (``pclk`` for the APB ports, ``presetn`` and chain 15, ``clk`` for the rest). The resets have no budget against a clock (Resets below).
 
 The block was timed with a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 10 fF on each output, and each data port has a buffer inside the block. The parent must drive each input at least that strongly and load each output with no more than 10 fF, or time the difference against the Liberty models.
 
-The lookup port has the least margin. Its inputs are the block's worst setup paths at the slow corner (Results), so the 461 ps budget must be met in full.
+The lookup port has the least margin. Its inputs are the block's worst setup paths at the slow corner and its worst hold paths at the fast corner at both grades (Results), so the 461 ps budget and the minimum of 0 ps must be met in full.
 
 Resets
 ------
 
-Both resets are active low and asynchronous. Each is synchronized into its clock domain inside the block, assertion and release alike, by two synchronizer stages and a third flip-flop, so the parent may assert and release them at any time. Inside the block the path from each reset pin to its synchronizer is bounded by a maximum delay of 709 ps, and nothing else about the pins is timed. What each reset does and when the ports stop and start taking transfers is given in the Interface specification, section Resets. The parent must meet the minimum low times:
+Both resets are active low and asynchronous. Each is synchronized into its clock domain inside the block, assertion and release alike, by two synchronizer stages and a third flip-flop, so the parent may assert and release them at any time. Inside the block the path from each reset pin to its synchronizer is bounded by a maximum delay of one ``clk`` period of the grade, and nothing else about the pins is timed. What each reset does and when the ports stop and start taking transfers is given in the Interface specification, section Resets. The parent must meet the minimum low times:
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +334,14 @@ Both resets are active low and asynchronous. Each is synchronized into its clock
      - At the nominal periods
    * - ``rst_n``
      - 64 ``clk`` periods and 8 ``pclk`` periods, with both clocks running
-     - 45.4 ns (64 x 709 ps), which also covers 8 x 5 ns
+     - 45.4 ns at 1.41 GHz and 42.7 ns at 1.5 GHz (64 ``clk`` periods), either also covering 8 x 5 ns
    * - ``presetn``
      - 8 ``pclk`` periods, with ``pclk`` running
      - 40 ns
 
 The clocks must run during a reset because the synchronizers and the error-log handshake are cleared by clock edges. The resets may overlap. While ``scan_mode`` is high the synchronizers are bypassed and a reset acts as soon as its pin changes. During shift both resets must be held high, as the shift mode's constraints assume.
 
-At power-up the APB reset must set ``CTRL`` before the core reset ends, because the core's copies of ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` have no reset of their own. The minimum low times of the two resets, applied together, already meet this. ``CTRL`` is set at the fifth ``pclk`` edge after ``presetn`` falls at the latest (25 ns), and ``rst_n`` stays low for at least 45.4 ns. After an APB reset ``CHECK_ENABLE`` is 1 and ``FORCE_MISMATCH`` is 0, so software that never writes ``CTRL`` has every bag checked and none forced.
+At power-up the APB reset must set ``CTRL`` before the core reset ends, because the core's copies of ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` have no reset of their own. The minimum low times of the two resets, applied together, already meet this. ``CTRL`` is set at the fifth ``pclk`` edge after ``presetn`` falls at the latest (25 ns), and ``rst_n`` stays low for at least 42.7 ns at either grade. After an APB reset ``CHECK_ENABLE`` is 1 and ``FORCE_MISMATCH`` is 0, so software that never writes ``CTRL`` has every bag checked and none forced.
 
 Scan
 ----
@@ -354,7 +364,7 @@ The block has 16 scan chains, stitched in the layout from the functional flip-fl
      - functional
      - held high
    * - ``clk``, ``pclk``
-     - 709 ps, 5 ns
+     - 709 or 667 ps, 5 ns
      - 10 ns each
    * - ``scan_in``, ``scan_out``
      - ``scan_out`` carries the last flip-flop of each chain and has no functional meaning
@@ -382,7 +392,7 @@ The 20 macros are the kit's ``fakeram_256x128`` and ``fakeram7_256x32``, and the
 Hand-off views
 --------------
 
-``make signoff`` builds the views from the recovered database of its own run into ``build/ebu/handoff/``, reads them back in fresh sessions and writes ``manifest.tsv``, which lists each file with its sha256, the commit and the sign-off verdict line. The LEF abstract and the six Liberty models are also committed in ``views/``, and sign-off's rebuilt check compares them with the ones the run has just built.
+``make signoff`` builds the views from the recovered database of its own run into ``build/ebu/handoff/``, reads them back in fresh sessions and writes ``manifest.tsv``, which lists each file with its sha256, the commit and the verdict line of each grade's sign-off run. The LEF abstract and the six Liberty models are also committed in ``views/``, and sign-off's rebuilt check compares them with the ones the run has just built.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +410,7 @@ Hand-off views
    * - SPEF
      - parasitics of the final layout, one file per corner. ASAP7 has one set of extraction rules, so the three carry the same parasitics
    * - SDC
-     - the constraints of each mode, self-contained, one file per mode and corner. A budget counts from a register near the mean clock arrival, and sign-off picks another one at each corner, so each file names the register that sign-off used at its corner
+     - the constraints of each grade and mode, self-contained, one file per grade, mode and corner (``ebu_func_slow.sdc`` at 1.41 GHz, ``ebu_1500_func_slow.sdc`` at 1.5 GHz, and so on). A budget counts from a register near the mean clock arrival, and sign-off picks another one at each corner, so each file names the register that sign-off used at its corner
    * - Vt report
      - the Vt mix by cell count and by area, and the typical leakage, at the closed and the recovered point
 
@@ -421,12 +431,12 @@ The parent times each of its modes with the block's models of the same mode:
 
 Each file holds the cell ``ebu`` in a library named after the file (``ebu_shift_fast`` and so on). In both modes ``scan_in[14:0]`` have setup and hold arcs against ``clk`` and ``scan_out[14:0]`` a clock-to-output arc from it, and chain 15 has its arcs against ``pclk``. The pins that a mode holds by case analysis have no arcs in its models, so neither mode's models time a change of ``scan_en`` or ``scan_mode``, and the shift models have no arcs on the resets.
 
-The Liberty models are written without the boundary's driving cell, because the model would otherwise count it into every input arc. The parent times its own drivers against them. They also leave out the bounds on the crossings between ``clk`` and ``pclk``, hold on the reset pins and the inputs that the block never reads. The hand-off SDC names inner register pins, so it holds on the block's own netlist only.
+One set of Liberty models serves both grades. Written from the constraints at 709 ps and at 667 ps, they are the same byte for byte, because the period enters no arc. The parent times them at its own grade's period with that grade's SDC. The Liberty models are written without the boundary's driving cell, because the model would otherwise count it into every input arc. The parent times its own drivers against them. They also leave out the bounds on the crossings between ``clk`` and ``pclk``, hold on the reset pins and the inputs that the block never reads. The hand-off SDC names inner register pins, so it holds on the block's own netlist only.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout holds 79 islands of spare cells (release 1.4), so that a fix can be made in the metal and via layers alone. Each island has two ``SDFHx1``, one each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``BUFx2``, ``INVx1`` and ``TIEHIx1``, all RVT, and a ``TIELOx1`` (Implementation plan, section Spare cells). Every logic cell has a whole island within 25 um. ``spares.tsv`` in the hand-off gives each island's place, box, cells, the units around it, and the nearest cells of the ``clk`` and ``pclk`` trees. It is generated from the final layout by ``scripts/spare_table.tcl``.
+The layout holds 80 islands of spare cells (release 2.0), so that a fix can be made in the metal and via layers alone. Each island has two ``SDFHx1``, one each of ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``BUFx2``, ``INVx1`` and ``TIEHIx1``, all RVT, and a ``TIELOx1`` (Implementation plan, section Spare cells). Every logic cell has a whole island within 25 um. ``spares.tsv`` in the hand-off gives each island's place, box, cells, the units around it, and the nearest cells of the ``clk`` and ``pclk`` trees. It is generated from the final layout by ``scripts/spare_table.tcl``.
 
 The spares are named ``spare_NN_KIND_K`` and the tie cell ``spare_NN_tie``. The tie cell drives the net ``spare_NN_lo``, which holds every input of the island's spares at 0, the flip-flops' clock, data, scan enable and scan input included. All spare outputs are open, the tie-high cell's too.
 
@@ -434,7 +444,7 @@ A metal-only change keeps every cell where it is and changes only wires and vias
 
 * Layers. Signals route on M2 to M7, with M1 for pin access inside the cells. A change may rewrite M2 to M7 and the vias V1 to V6, and the pin-access shapes on M1 that the router adds. The cells' own layers (diffusion, gate, the local interconnect and the cells' M1), the taps, the fillers and the power grid on M1 rails, M5, M8 and M9 stay as they are.
 * Tie scheme. To use a spare, cut each of its inputs that the change needs from ``spare_NN_lo`` and wire it to its new driver. Inputs that the change does not use stay on the tie net. A constant 1 comes from the island's ``TIEHIx1``, and a constant 0 from ``spare_NN_lo``.
-* Clocks. A spare flip-flop's clock pin is cut from the tie net and joined to the clock tree. ``spares.tsv`` names the nearest leaf cell of each tree, a buffer or a clock gate, and its distance from the island. Half the islands have a ``clk`` tree cell within 2.8 um and nine in ten within 13.7 um, and the farthest is 39.6 um from one (release 1.4). The ``pclk`` tree has only a few cells, near the APB registers on the south edge, so a spare flip-flop on ``pclk`` should come from an island there (00, 01, 63 or 43 in release 1.4, within 2.3, 6.9, 9.0 and 10.3 um of a ``pclk`` cell, and ``spares.tsv`` names the nearest ``pclk`` cell of each island).
+* Clocks. A spare flip-flop's clock pin is cut from the tie net and joined to the clock tree. ``spares.tsv`` names the nearest leaf cell of each tree, a buffer or a clock gate, and its distance from the island. Half the islands have a ``clk`` tree cell within 3.8 um and nine in ten within 14.3 um, and the farthest is 39.9 um from one (release 2.0). The ``pclk`` tree has only a few cells, near the APB registers on the south edge, so a spare flip-flop on ``pclk`` should come from an island there (44, 00, 01 or 02 in release 2.0, within 1.5, 2.6, 5.2 and 10.6 um of a ``pclk`` cell, and ``spares.tsv`` names the nearest ``pclk`` cell of each island).
 * Scan. A spare flip-flop that becomes a register should also join a chain of its clock: its scan input from the chain and its ``QN`` to the next flop's scan input, with its scan enable on the chain's ``scan_en`` net, as release 1.2.1 did. One left off the chains must be named in the scan checks.
 
 After the change, the netlist must again be proved equal to the new RTL, and the layout must pass the spare check with the used spares named in a record of their own (the check's ``USED`` input, ``scripts/check_spares.tcl``). Each used spare must then be wired in, the other spares must stay tied, and the reach is measured over the islands that are still whole. Release 1.2.1 was made this way on the layout of release 1.2, and its run record gives the spares taken, their distances and the nets rerouted (run records, Metal-only ECO of release 1.2.1).
@@ -442,7 +452,7 @@ After the change, the netlist must again be proved equal to the new RTL, and the
 Results
 -------
 
-The figures that a new layout can change are collected here, each with the run that made it. "Sign-off" is the fifteenth whole sign-off run, of release 1.4, ``signoff run signoff/ebu.toml`` over both modes and the three corners, on the recovered layout of commit 74f5a26's flow, which gave SIGNOFF PASS (run records, Whole sign-off, section Fifteenth run). The clock arrivals and the split of the power come from the report of that run. ``make vt-report``, ``make scan-shift``, ``make spare-check`` and ``make sram-slew`` ran on the same layout and its final netlist. Figures marked as estimates rest on the typical-only SRAM models or on their estimated power. Release history gives the figures of earlier releases.
+The figures that a new layout can change are collected here, each with the run that made it. "Sign-off 16" is the sixteenth whole sign-off run, ``signoff run signoff/ebu_1500.toml`` at 1.5 GHz, and "sign-off 17" the seventeenth, ``signoff run signoff/ebu.toml`` at 1.41 GHz, both over both modes and the three corners on the recovered layout of commit 1b4bfd3's flow, and both gave SIGNOFF PASS (run records, Whole sign-off, section Sixteenth and seventeenth runs). The clock arrivals and the split of the power come from the reports of those runs. ``make vt-report``, ``make scan-shift``, ``make spare-check`` and ``make sram-slew`` ran on the same layout and its final netlist. Figures marked as estimates rest on the typical-only SRAM models or on their estimated power. Release history gives the figures of earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -450,66 +460,72 @@ The figures that a new layout can change are collected here, each with the run t
    * - Figure
      - Value
      - Run
-   * - Setup slack, ``func``
-     - +19.5 ps at the slow corner, +76.4 ps typical, +105.2 ps fast. The worst path at the slow corner runs from ``lk_data[0]`` into the lookup skid register
-     - sign-off, 74f5a26
-   * - Hold slack, ``func``
-     - +5.5 ps at the fast corner, +27.4 ps at the slow one, from ``lk_data[33]`` into the lookup skid register
-     - sign-off, 74f5a26
+   * - Setup slack, ``func``, 1.5 GHz
+     - +4.1 ps at the slow corner, +53.2 ps typical, +81.5 ps fast. The worst path at the slow corner runs from ``lk_data[3]`` into the lookup skid register, and the next class, the accumulate stage, has +20.7 ps
+     - sign-off 16
+   * - Setup slack, ``func``, 1.41 GHz
+     - +46.1 ps at the slow corner, +95.2 ps typical, +123.5 ps fast, on the same path
+     - sign-off 17
+   * - Hold slack, ``func``, both grades
+     - +2.7 ps at the fast corner, +19.9 ps at the slow one, from ``lk_valid`` into ``u_lookup_in.write_index``
+     - sign-off 16 and 17
+   * - Fastest clock that the layout signs off at
+     - 662.9 ps (1.508 GHz), set by the lookup inputs, with the port budgets held
+     - sign-off 16
    * - Setup and hold slack, ``shift``
-     - +69.3 ps at the slow corner, +5.5 ps at the fast one
-     - sign-off, 74f5a26
+     - setup +485.9 ps at the slow corner at 1.5 GHz and +527.9 ps at 1.41 GHz, on the synchronizer crossings' bounds; hold +2.7 ps at the fast corner
+     - sign-off 16 and 17
    * - Slack of ``pclk``
-     - setup +69.3 ps at the slow corner, on the 709 ps bound of the log snapshot from ``clk``; hold +9.0 ps at the fast corner and +38.1 ps at the slow one, from ``apb_pwdata[1]``
-     - sign-off, 74f5a26
+     - setup at least +485.9 ps at the slow corner, on the bounds of the crossings from ``clk``; hold +8.9 ps at the fast corner, from ``apb_psel``
+     - sign-off 16 and 17
    * - Mean arrival of ``clk`` at the registers
-     - 302 ps at the slow corner, 230 ps typical, 190 ps fast
-     - sign-off, 74f5a26
+     - 301 ps at the slow corner, 224 ps typical, 182 ps fast
+     - sign-off 16
    * - Mean arrival of ``pclk`` at the registers
-     - 91 ps at the slow corner, 66 ps typical, 52 ps fast
-     - sign-off, 74f5a26
+     - 101 ps at the slow corner, 72 ps typical, 56 ps fast
+     - sign-off 16
    * - Port registers from the mean arrival
-     - 27.1 ps at most on ``clk`` (1,808 registers), 1.4 ps on ``pclk`` (62 registers)
-     - sign-off, 74f5a26
+     - 30.0 ps at most on ``clk`` (1,783 registers), 0.7 ps on ``pclk`` (62 registers)
+     - sign-off 16
    * - Clock slew
-     - 30.9 ps at most (typical corner)
-     - sign-off, 74f5a26
+     - 39.1 ps at most (typical corner)
+     - sign-off 16
    * - SRAM input slew
-     - 152.8 ps at most at the slow corner, 106.8 ps typical, 87.0 ps fast, within the macros' 227 ps tables at every pin
-     - ``make sram-slew``, 74f5a26
+     - 148.8 ps at most at the slow corner, 103.2 ps typical, 87.7 ps fast, within the macros' 227 ps tables at every pin
+     - ``make sram-slew``
    * - Static IR drop, ``VDD``
-     - 1.95% (13.6 mV), estimate
-     - sign-off, 74f5a26
+     - 1.67% (11.7 mV) at 1.5 GHz, 1.58% (11.0 mV) at 1.41 GHz, estimate
+     - sign-off 16 and 17
    * - Static IR drop, ``VSS``
-     - 2.50% (17.5 mV), estimate
-     - sign-off, 74f5a26
+     - 1.69% (11.8 mV) at 1.5 GHz, 1.59% (11.1 mV) at 1.41 GHz, estimate
+     - sign-off 16 and 17
    * - IR drop left to the parent of the 3% per rail
-     - ``VDD`` 1.05% (7.4 mV), ``VSS`` 0.50% (3.5 mV), of the typical 0.7 V, estimate
+     - at 1.5 GHz ``VDD`` 1.33% (9.3 mV), ``VSS`` 1.31% (9.2 mV), of the typical 0.7 V, estimate
      - derived from the two rows above
    * - Power in the sustained workload
-     - 172.5 mW at the typical corner, ``func``, ``clk`` at 709 ps and ``pclk`` at 5 ns, estimate
-     - sign-off, 74f5a26, bench run ``workload``
+     - 184.0 mW at 1.5 GHz and 173.2 mW at 1.41 GHz, at the typical corner, ``func``, ``pclk`` at 5 ns, estimate
+     - sign-off 16 and 17, bench run ``workload`` at each period
    * - Parts of that power
-     - SRAM macros 108.0 mW, clock network 10.0 mW, leakage 2.6 mW including the macros' Liberty leakage, estimate
-     - sign-off, 74f5a26
+     - SRAM macros 114.7 and 108.0 mW, clock network 10.0 and 9.4 mW, leakage 2.6 mW including the macros' Liberty leakage, estimate
+     - sign-off 16 and 17
    * - Mean supply current in the workload
-     - about 246 mA at 0.7 V, estimate
+     - about 263 mA at 1.5 GHz and 247 mA at 1.41 GHz, at 0.7 V, estimate
      - derived from the power
    * - Sustained throughput of that workload
      - 1.955 rows per cycle
-     - bench, ``workload`` run, 74f5a26
+     - bench, ``workload`` run
    * - Leakage of the logic cells, typical corner
-     - 77.1 uW after Vt recovery; the macros add about 2,578 uW, estimate
-     - ``make vt-report``, 74f5a26
+     - 102.1 uW after Vt recovery; the macros add about 2,578 uW, estimate
+     - ``make vt-report``
    * - Vt mix of the logic cells, spares included
-     - SLVT 2.8%, LVT 17.0% and RVT 80.2% by count, and SLVT 2.0%, LVT 16.4% and RVT 81.6% by area
-     - ``make vt-report``, 74f5a26
+     - SLVT 3.8%, LVT 21.1% and RVT 75.1% by count
+     - ``make vt-report``
    * - Scan chains
-     - 16,442 flip-flops. On ``clk``, chains 7 and 14 have 1,091 and the other thirteen 1,092. Chain 15 has 64 on ``pclk``. The 158 spare flip-flops are on no chain
-     - ``make scan-shift``, ``make check``, 74f5a26
+     - On ``clk``, 15 chains of 1,126 to 1,127 flip-flops. Chain 15 has 64 on ``pclk``. The spare flip-flops and the reset synchronizers are on no chain
+     - ``make scan-shift``, ``make check``
    * - Spare cells
-     - 79 islands of 13 cells, 1,027 cells; every logic cell within 24.08 um of a whole island
-     - ``make spare-check``, 74f5a26
+     - 80 islands of 13 cells, 1,040 cells; every logic cell within 23.71 um of a whole island
+     - ``make spare-check``
    * - Cells
-     - 78,827 placed logic cells (1,027 of them spares), 9,058 tap cells, 20 macros, 66.1% utilization
-     - sign-off, 74f5a26
+     - 80,822 placed logic cells (1,040 of them spares), 16,967 registers, 20 macros, 66.6% utilization
+     - sign-off 16

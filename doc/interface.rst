@@ -22,7 +22,7 @@ All data ports use valid/ready handshakes on ``clk``. A transfer takes place at 
      - in
      - 1
      -
-     - core clock, 709 ps
+     - core clock, 709 ps (1.41 GHz) or 667 ps (1.5 GHz)
    * - ``rst_n``
      - in
      - 1

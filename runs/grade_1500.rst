@@ -408,3 +408,212 @@ Every run below is the whole flow from synthesis to the recovered layout at eigh
      - Static drop 1.69% on ``VSS`` and 1.67% on ``VDD``, from 2.08% and 2.05%. Worst point ``clkbuf_0__019168_`` at (103.4, 100.4) um, between stacked macros.
 
 The lookup inputs stay the narrowest paths of the layout at both checks. Their window is wide enough to close, but not wide enough to hold a margin of several ps on both sides at once, and each layout puts the last few ps on one side or the other. Less insertion delay would widen the window by about a tenth of what it saves, because the derate acts on the whole insertion of both clock paths. It was not tried.
+
+Release 1.4 against release 2.0
+-------------------------------
+
+Release 1.4's layout timed at 667 ps (f600e35, the first record above) against release 2.0's layout (commit 1b4bfd3's flow, sixteenth whole sign-off run), both by ``scripts/path_classes.py`` on sign-off's endpoint tables. Every class closes at 667 ps. The lookup inputs remain the worst at the slow corner and the fast corner alike.
+
+.. list-table:: Slack by class at 667 ps (ps): release 1.4's layout, then release 2.0's
+   :header-rows: 1
+
+   * - Class
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold fast
+   * - lookup inputs
+     - -22.5, +4.1
+     - +34.4, +53.2
+     - +63.2, +81.5
+     - +5.5, +2.7
+   * - out_ready
+     - -21.1, +31.5
+     - +85.2, +127.4
+     - +139.8, +175.7
+     - +24.6, +31.5
+   * - accumulate and result
+     - -16.5, +20.7
+     - +161.8, +188.5
+     - +253.7, +273.9
+     - +9.8, +7.4
+   * - fill inputs
+     - -15.7, +23.5
+     - +73.2, +107.5
+     - +123.0, +149.0
+     - +7.3, +7.9
+   * - result chain
+     - -11.9, +30.1
+     - +171.0, +209.1
+     - +265.1, +302.3
+     - +6.6, +10.0
+   * - fill write data
+     - -11.9, +25.7
+     - +157.9, +183.1
+     - +250.6, +262.6
+     - +28.2, +26.0
+   * - multiply
+     - -10.0, +32.6
+     - +187.6, +210.9
+     - +290.7, +303.7
+     - +8.3, +9.6
+   * - checksum path
+     - -8.0, +34.1
+     - +179.7, +208.6
+     - +262.2, +291.8
+     - +8.6, +8.5
+   * - crossbar
+     - -6.6, +39.0
+     - +161.6, +131.4
+     - +255.4, +181.1
+     - +54.1, +45.6
+   * - select loop
+     - -4.6, +37.5
+     - +182.0, +209.7
+     - +276.7, +306.3
+     - +36.6, +41.6
+   * - window and fill order
+     - -3.2, +34.9
+     - +182.5, +206.7
+     - +277.6, +294.9
+     - +41.5, +29.2
+   * - weights and Booth digits
+     - -2.4, +37.6
+     - +173.0, +219.8
+     - +273.2, +311.0
+     - +24.0, +20.7
+   * - bank controls
+     - -1.5, +39.0
+     - +184.7, +209.3
+     - +277.5, +300.4
+     - +33.1, +28.4
+   * - other
+     - +3.3, +39.2
+     - +200.4, +223.3
+     - +299.4, +317.2
+     - +9.4, +14.3
+   * - clock gate enables
+     - +5.9, +46.0
+     - +198.9, +220.4
+     - +300.9, +315.6
+     - +110.2, +102.7
+   * - lookup ready
+     - +18.5, +46.0
+     - +62.0, +81.6
+     - +87.2, +102.1
+     - +59.6, +56.5
+   * - output data
+     - +21.8, +62.3
+     - +128.2, +153.9
+     - +184.5, +198.7
+     - +55.5, +51.9
+   * - clk to pclk crossing
+     - +27.3, +523.1
+     - +236.8, +573.8
+     - +350.0, +601.5
+     - -, -
+   * - scan shift
+     - +33.8, +51.5
+     - +108.9, +117.1
+     - +151.0, +149.5
+     - +7.0, +3.4
+   * - fill ready
+     - +34.6, +69.0
+     - +115.7, +138.8
+     - +162.2, +178.8
+     - +87.0, +91.3
+   * - resets
+     - +52.7, +52.1
+     - +228.9, +258.1
+     - +327.5, +357.4
+     - +16.6, +16.6
+   * - pclk to clk crossing
+     - +445.4, +485.9
+     - +524.1, +550.1
+     - +565.7, +584.1
+     - -, -
+   * - APB ports
+     - +1542.7, +1045.0
+     - +1849.5, +1526.4
+     - +2020.2, +1790.9
+     - +9.0, +8.9
+
+.. list-table:: Layout, leakage and workload power (sign-off runs fifteen, sixteen and seventeen; ``make vt-report``; ``make power-parts``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, 709 ps
+     - Release 2.0, 667 ps
+     - Release 2.0, 709 ps
+   * - Placed logic cells, of them spares
+     - 78,827, 1,027
+     - 80,822, 1,040
+     - the same layout
+   * - Registers
+     - 16,451
+     - 16,967 (516 more, the output stage's skid entry less the failure tag)
+     - the same layout
+   * - Cell area (um2)
+     - 13,319.7
+     - 13,621.5
+     - the same layout
+   * - Vt mix by count, SLVT / LVT / RVT
+     - 2.8% / 17.0% / 80.2%
+     - 3.8% / 21.1% / 75.1%
+     - the same layout
+   * - Typical logic leakage (uW)
+     - 77.1
+     - 102.1
+     - the same layout
+   * - Workload power (mW), SRAM at the specification's estimate
+     - 172.5
+     - 184.0
+     - 173.2
+   * - SRAM views (mW), estimate, and the specification's estimate
+     - 38.02 and 70.0
+     - 40.18 and 74.56
+     - 37.99 and 70.0
+   * - Clock tree buffers and inverters (mW)
+     - 9.83
+     - 9.76
+     - 9.19
+   * - Clock gates (mW)
+     - 0.21
+     - 0.23
+     - 0.21
+   * - Registers (mW)
+     - 23.87
+     - 25.57
+     - 24.07
+   * - Combinational logic (mW)
+     - 21.54
+     - 23.88
+     - 22.48
+   * - Setup repair buffers (mW)
+     - 7.99
+     - 8.49
+     - 8.00
+   * - Hold repair buffers (mW)
+     - 0.17
+     - 0.33
+     - 0.31
+   * - Slew and load repair buffers (mW)
+     - 0.61
+     - 0.70
+     - 0.66
+   * - Port buffers (mW)
+     - 0.27
+     - 0.27
+     - 0.25
+   * - Leakage, all cells and SRAM views (mW)
+     - 2.63
+     - 2.64
+     - 2.64
+   * - Static drop, ``VDD`` / ``VSS``
+     - 1.95% / 2.50%
+     - 1.67% / 1.69%
+     - 1.58% / 1.59%
+
+At the same 709 ps, release 2.0 draws 0.65 mW more than release 1.4. The registers add 0.20 mW, with 516 more of them in the skid entry and the lookup registers in SLVT, which we did not split further. The combinational logic adds 0.94 mW, where the closing at 667 ps left faster and larger cells after the recovery (RVT 75.1% against 80.2%). The clock tree draws 0.64 mW less, with 978 buffers and inverters against 1,377 by the same count, and why the tree builder made fewer this time was not traced. The hold buffers draw 0.14 mW more, 2,056 cells against 1,755, 208 of them the SLVT buffers on the lookup inputs. At 667 ps every part scales with the clock, and the SRAM estimate rises from 70.0 to 74.56 mW as the specification scales it.
+
+Not checked: the power of each run rests on the bench's workload at that run's period and on the SRAMs' estimated power. The units' split at 667 ps is in ``make power-parts POWER_GRADE=ebu_1500``.
