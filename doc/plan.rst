@@ -26,11 +26,11 @@ The two functional clocks are asynchronous. Only the error-log handshake, the tw
 
 Clock gates (``ebu_clock_gate``, an ICG cell with its test enable on ``scan_en``) stop each macro's clock when its bank has no access, each group's accumulators in cycles with no row at the accumulate stage, the result slots and the beat chain in cycles with no load and no shift, and the output register and its skid entry in cycles in which they take no beat.
 
-The clock gates are LVT, like the clock tree's buffers. The clock tree stage swaps every gate to LVT before it builds the tree, bars the gates of the other classes while the tree builder sizes them, and marks the gates dont_touch once the tree stands, so that no later repair or Vt swap changes a delay that the balance rests on. A gate whose registers the tree leaves more than 22 ps after the mean at the slow corner (``cts(late_bound)``) goes back to SLVT, with the buffers below it if needed, because one level up the tree is 50 ps or more, too much for such a branch. SLVT and LVT cells scale differently between the corners. With SLVT gates the gated branches ran about 17 ps late at the slow corner and 8 ps early at the fast one against the free branch that clocks the lookup control registers, and the paths of ``lk_valid`` had no room left between setup and hold.
+The clock gates are LVT, like the clock tree's buffers. The clock tree stage swaps every gate to LVT before it builds the tree, bars the gates of the other classes while the tree builder sizes them, and marks the gates dont_touch once the tree stands, so that no later repair or Vt swap changes a delay that the balance rests on. A gate whose registers the tree leaves more than 20 ps after the mean at the slow corner (``cts(late_bound)``) goes back to SLVT, with the buffers below it if needed, because one level up the tree is 50 ps or more, too much for such a branch. SLVT and LVT cells scale differently between the corners. With SLVT gates the gated branches ran about 17 ps late at the slow corner and 8 ps early at the fast one against the free branch that clocks the lookup control registers, and the paths of ``lk_valid`` had no room left between setup and hold.
 
-The port budgets count from the mean clock arrival of the registers, taken at one reference register near the mean. A port register shares little of its clock path with that register, often only the root, and the budget's reference gets no reconvergence credit, so the 5% derate and the timer's own split between early and late slews act on nearly all of the 300 ps of insertion delay at the slow corner and 180 ps at the fast one. Setup at a port then compares the port register's early arrival with the reference's late one, and hold the reverse. For the lookup registers, whose midway arrival lies within 3 ps of the mean, this costs about 47 ps of setup at the slow corner and 29 ps of hold at the fast corner (run records, Clock tree). The lookup inputs therefore carry hold buffers, and these are added only in the ECO round, on extracted wires and the final tree, so that they give no more than the 5 ps hold margin.
+The port budgets count from the mean clock arrival of the registers, taken at one reference register near the mean. A port register shares little of its clock path with that register, often only the root, and the budget's reference gets no reconvergence credit, so the 5% derate and the timer's own split between early and late slews act on nearly all of the 300 ps of insertion delay at the slow corner and 180 ps at the fast one. Setup at a port then compares the port register's early arrival with the reference's late one, and hold the reverse. For the lookup registers, whose midway arrival lies within 3 ps of the mean, this costs about 47 ps of setup at the slow corner and 29 ps of hold at the fast corner (run records, Clock tree). The lookup inputs therefore carry hold buffers, which every repairing stage adds as small SLVT buffers while setup keeps its slack (The lookup window, under Speed grades).
 
-The fill port meets the same pessimism at the skid entries, which take ``fill_data`` straight from the port buffers. At the fast corner an entry exactly at the mean arrival needs about 31 ps of data delay (17 to 18 ps of derate on the two clock paths, 10 ps of hold uncertainty and about 3 ps of hold time), and the port and its buffer give about 15, so each fill bit needs one delay cell that both entries share. An entry clocked after the mean needs more. The skid gates hang from leaf buffers of the tree, so the clock tree stage moves each one's clock pin a level up, as it does for the SRAM gates, and then times the tree at the slow corner. A gate whose registers would come more than 24 ps ahead of the mean (``cts(lead_bound)``) goes back to its own net, which keeps the fill registers within the 35.45 ps of port register skew after routing and sign-off's extraction. Hold is padded with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the placement's bar on fractional drives otherwise excludes, and the repairs stop at their margin rather than aiming past it (run records, Power and area recovery of release 1.4).
+The fill port meets the same pessimism at the skid entries, which take ``fill_data`` straight from the port buffers. At the fast corner an entry exactly at the mean arrival needs about 31 ps of data delay (17 to 18 ps of derate on the two clock paths, 10 ps of hold uncertainty and about 3 ps of hold time), and the port and its buffer give about 15, so each fill bit needs one delay cell that both entries share. An entry clocked after the mean needs more. The skid gates hang from leaf buffers of the tree, so the clock tree stage moves each one's clock pin a level up, as it does for the SRAM gates, and then times the tree at the slow corner. A gate whose registers would come more than 22 ps ahead of the mean (``cts(lead_bound)``) goes back to its own net, which keeps the fill registers within the 33.35 ps of port register skew of the 1.5 GHz grade after routing and sign-off's extraction. Hold is padded with the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the placement's bar on fractional drives otherwise excludes, and the repairs stop at their margin rather than aiming past it (run records, Power and area recovery of release 1.4).
 
 Speed grades
 ------------

@@ -616,4 +616,52 @@ Release 1.4's layout timed at 667 ps (f600e35, the first record above) against r
 
 At the same 709 ps, release 2.0 draws 0.65 mW more than release 1.4. The registers add 0.20 mW, with 516 more of them in the skid entry and the lookup registers in SLVT, which we did not split further. The combinational logic adds 0.94 mW, where the closing at 667 ps left faster and larger cells after the recovery (RVT 75.1% against 80.2%). The clock tree draws 0.64 mW less, with 978 buffers and inverters against 1,377 by the same count, and why the tree builder made fewer this time was not traced. The hold buffers draw 0.14 mW more, 2,056 cells against 1,755, 208 of them the SLVT buffers on the lookup inputs. At 667 ps every part scales with the clock, and the SRAM estimate rises from 70.0 to 74.56 mW as the specification scales it.
 
+By unit, each group draws about 1.1 mW more at 1.5 GHz than at 1.41 GHz, and the output stage with its skid entry (``u_out``) 0.44 mW at 1.41 GHz, against 0.38 mW with one output register in release 1.3 (run records, Workload power by part and unit).
+
+.. list-table:: Workload power by unit (mW, SRAM views included, the specification's SRAM estimate not; ``make power-parts`` on the sixteenth and seventeenth runs)
+   :header-rows: 1
+
+   * - Unit
+     - 1.41 GHz
+     - 1.5 GHz
+   * - ``u_group0``
+     - 18.363
+     - 19.469
+   * - ``u_group1``
+     - 18.498
+     - 19.611
+   * - ``u_group2``
+     - 18.078
+     - 19.171
+   * - ``u_group3``
+     - 18.238
+     - 19.342
+   * - ``u_checksum``
+     - 8.834
+     - 9.344
+   * - ``u_issue``
+     - 0.957
+     - 1.017
+   * - ``u_out``
+     - 0.443
+     - 0.472
+   * - ``u_lookup_in``
+     - 0.290
+     - 0.308
+   * - ``u_check``
+     - 0.126
+     - 0.133
+   * - ``u_fill_in``
+     - 0.121
+     - 0.129
+   * - ``u_errlog``
+     - 0.090
+     - 0.096
+   * - clock tree buffers
+     - 9.188
+     - 9.760
+   * - repair buffers, setup repair
+     - 7.998
+     - 8.493
+
 Not checked: the power of each run rests on the bench's workload at that run's period and on the SRAMs' estimated power. The units' split at 667 ps is in ``make power-parts POWER_GRADE=ebu_1500``.
