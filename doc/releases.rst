@@ -38,6 +38,10 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - b94543f
      - fifteenth run, recovered layout of commit 74f5a26
      - checkout of commit 788b8ff, 37 minutes
+   * - 2.0
+     - the commit that adds this row
+     - sixteenth (1.5 GHz) and seventeenth (1.41 GHz) runs, recovered layout of commit 1b4bfd3
+     - checkout of commit b287771, 65 minutes
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -222,13 +226,48 @@ The own checks passed, each check on its bad input failed as it should, and the 
 
 ``.ci/run`` passed on a clean clone of commit f4fb6f1 with an empty HOME in 10.4 minutes.
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 1.5 GHz speed grade. It is one layout, closed at 667 ps, recovered to the Vt mix and signed off at 1.41 GHz (``signoff/ebu.toml``) and at 1.5 GHz (``signoff/ebu_1500.toml``), with release 1.4's function, ports, macros, outline, pin edges and port budgets. Each change has its cause and figures in the run records (The 1.5 GHz grade):
+
+* Constraints. The core period comes from ``CLK_PERIOD``, which each sign-off configuration sets for its grade, and the flow closes at 667 ps. The error log's snapshot is bounded by one ``pclk`` period, derived from its handshake, and the other crossings by one core period of the grade.
+* RTL. ``out_ready`` ends in a two-beat output stage at the east edge, since at 667 ps it missed setup into the chain gates across the die. No stage was added, and the latency in cycles is release 1.4's. The grade's RTL freeze is commit 04687c8.
+* Lookup inputs. Their capture registers stay SLVT through every repair and the recovery, and their hold is padded first with small SLVT buffers while setup keeps its slack.
+* Static drop. Clock buffers move off the rails' dead ends beside the macros' halos, where the drop had been traced at 667 ps.
+* Margins. The closing margins were measured again at 667 ps against sign-off (``make slack-compare``) and kept, and the port register skew bounds of the tree follow the 33.35 ps of the grade.
+* Hand-off. Each grade has its own constraints in the hand-off, and one set of Liberty models serves both. ``make signoff`` signs off both grades with the release bars, and the manifest carries both verdicts.
+* Records. Release 1.4 timed at 667 ps by path class (``make path-classes``), the router's slack against sign-off's by class (``make slack-compare``), and the closing runs.
+
+The sixteenth and seventeenth whole sign-off runs passed every check that applies on the recovered layout of commit 1b4bfd3's flow (``--record``, run records, Whole sign-off, section Sixteenth and seventeenth runs):
+
+.. code-block:: text
+
+   setup_slack_ns=0.004144 hold_slack_ns=0.002699 power_mw=183.96
+   SIGNOFF PASS ebu_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   setup_slack_ns=0.046144 hold_slack_ns=0.002699 power_mw=173.16
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Against release 1.4 at 1.41 GHz, setup at the slow corner is 26.6 ps higher and hold at the fast corner 2.8 ps lower. Logic cells rose from 78,827 to 80,822, registers from 16,451 to 16,967, cell area from 13,319.7 to 13,621.5 um2, typical logic leakage from 77.1 to 102.1 uW and workload power from 172.5 to 173.2 mW. At 1.5 GHz the workload draws 184.0 mW.
+
+The release run, ``make signoff`` in a clean clone of commit b287771 with an empty build folder and HOME, rebuilt the layout and exited 0 in 65 minutes. The DEF and the GDS came out byte for byte equal to those of the main build (DEF ``6b1a9476bf62d0a4``, GDS ``a33ca3bea0eee51f``), and the GDS repeat gave the same bytes twice. It signed off both grades with the release bars, the lock compared, the committed views equal to the rebuilt ones and every recorded figure within its tolerance:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ebu_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks passed, each check on its bad input failed as it should, and the hand-off views of both grades were built, read back and listed in their manifest with both verdict lines.
+
+``.ci/run`` passed on a clean clone of commit 8a75481 with an empty HOME in 12.0 minutes.
+
 Rebuilding a release
 --------------------
 
 An earlier release is rebuilt from a clean checkout of its release commit with an empty build folder, by ``make signoff``. This runs synthesis, every layout stage, the GDS, the whole sign-off with the release bars, the own checks and the hand-off views, whose manifest carries the verdict line. Each release run above was such a rebuild, made from the checkout named in the table. The views are written to ``build/ebu/handoff/``.
 
-Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the bench, the model, the limits and the pending list, but no RTL. Release 1.3's release commit, 763cddc, holds the same bench, model and limits, so its rebuild should pass that item; it was not rebuilt during release 1.4. Release commits before it keep older files in ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of those fails that one item by design, and the rest of the run is judged as before.
+Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the bench, the model, the limits and the pending list, but no RTL. The lock now also holds the 1.5 GHz grade's limits, which the release commits of 1.4 and earlier do not have, so their rebuilds fail the lock item by design, and the rest of the run is judged as before. Neither release 1.3 nor release 1.4 was rebuilt during release 2.0. Release commits before it keep older files in ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of those fails that one item by design, and the rest of the run is judged as before.
 
-Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout. Release 1.3 is rebuilt from 763cddc, and release 1.4 from b94543f.
+Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout. Release 1.3 is rebuilt from 763cddc, release 1.4 from b94543f and release 2.0 from its release commit. From release 2.0 on, ``make signoff`` signs off both grades on the one layout.
 
 At release 1.1, ``make signoff`` first rebuilt release 1.0.1 and then its ECO in the same way, with the ECO on the recovered database of release 1.0.1. The ``patch`` program must be installed for either.

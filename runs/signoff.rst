@@ -713,7 +713,7 @@ DRC ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs a
 Sixteenth and seventeenth runs: release 2.0 at both grades, PASS
 -----------------------------------------------------------------
 
-Release 2.0 is one layout closed at 667 ps (The 1.5 GHz grade). The recovered layout of commit 1b4bfd3's flow was signed off first at 1.5 GHz (``signoff run signoff/ebu_1500.toml -j 6 --record``, 36 minutes, the sixteenth run) and then at 1.41 GHz (``signoff run signoff/ebu.toml -j 6 --record``, the seventeenth run). Both passed every check that applies, and ``signoff.csv`` holds the figures of both. The views of release 2.0 come from this layout. An earlier whole run of the 1.5 GHz grade on the layout before the clock buffers moved (run F of The 1.5 GHz grade) was stopped by the machine's memory limit after its timing, power and IR checks had passed, while two other sign-off runs shared the machine. It gave no verdict and is not counted.
+Release 2.0 is one layout closed at 667 ps (The 1.5 GHz grade). The recovered layout of commit 1b4bfd3's flow was signed off first at 1.5 GHz (``signoff run signoff/ebu_1500.toml -j 6 --record``, 36 minutes, the sixteenth run) and then at 1.41 GHz (``signoff run signoff/ebu.toml -j 6 --record``, 36 minutes, the seventeenth run, begun while the sixteenth was in its last checks). Both passed every check that applies, and ``signoff.csv`` holds the figures of both. The views of release 2.0 come from this layout. An earlier whole run of the 1.5 GHz grade on the layout before the clock buffers moved (run F of The 1.5 GHz grade) was stopped by the machine's memory limit after its timing, power and IR checks had passed, while two other sign-off runs shared the machine. It gave no verdict and is not counted.
 
 .. code-block:: text
 
@@ -726,7 +726,14 @@ Release 2.0 is one layout closed at 667 ps (The 1.5 GHz grade). The recovered la
    figures: ... power_mw=183.96 period_ns=0.667 setup_slack_ns=0.004144 hold_slack_ns=0.002699 ...
    SIGNOFF PASS ebu_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-RUN17_BLOCK
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... power_mw=173.16 period_ns=0.709 setup_slack_ns=0.046144 hold_slack_ns=0.002699 ...
+   SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 .. list-table:: Release 1.4 (fifteenth run, 709 ps) against release 2.0 (sixteenth run at 667 ps, seventeenth at 709 ps)
    :header-rows: 1
@@ -746,11 +753,11 @@ RUN17_BLOCK
    * - Setup and hold, ``shift``, slow and fast (ps)
      - +69.3, +5.5
      - +485.9, +2.7
-     - SHIFT709
+     - +527.9, +2.7
    * - Port register skew (ps)
      - 27.1
      - 30.0
-     - SKEW709
+     - 30.0 (limit 35.45)
    * - Mean clock arrival, slow / typical / fast (ps)
      - 302 / 230 / 190
      - 301 / 224 / 182
@@ -762,11 +769,11 @@ RUN17_BLOCK
    * - IR drop, ``VDD`` / ``VSS``
      - 1.95% / 2.50%
      - 1.67% / 1.69%
-     - IR709
+     - 1.58% / 1.59%
    * - Power in the workload (mW)
      - 172.5
      - 184.0
-     - POWER709
+     - 173.2
    * - Placed logic cells, registers, cell area
      - 78,827, 16,451, 13,319.7 um2
      - 80,822, 16,967, 13,621.5 um2

@@ -1,68 +1,74 @@
 # Chestnut-EBU
 
-Chestnut-EBU is an embedding-bag pooling unit. It keeps a cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and sums the bag in INT32, and checks every pooled bag against the weighted sum of its rows' checksums. Results leave as four 512-bit beats. It runs at 1.41 GHz (709 ps) on ASAP7, with an APB port at 200 MHz for its error log and its control register. This repository holds one block, `ebu`, from RTL to GDS, as it is handed to chip integration.
+Chestnut-EBU is an embedding-bag pooling unit. It keeps a cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and sums the bag in INT32, and checks every pooled bag against the weighted sum of its rows' checksums. Results leave as four 512-bit beats. One layout runs at either of two speed grades on ASAP7, 1.41 GHz (709 ps) and 1.5 GHz (667 ps), with an APB port at 200 MHz for its error log and its control register. This repository holds one block, `ebu`, from RTL to GDS, as it is handed to chip integration.
 
 ![Placement of ebu by unit, with the spare islands marked: the lookup and window strip on the west, the channels of groups 3 to 0 between their bank macros, the checksum macros with the checker and output on the east](doc/images/ebu_units.png)
 
-The final placement of release 1.4, coloured by unit, with its 79 spare islands marked (`make doc-pictures`). Cells that synthesis and the flow named flatly take the unit of the cells they drive.
+The final placement of release 2.0, coloured by unit, with its 80 spare islands marked (`make doc-pictures`). Cells that synthesis and the flow named flatly take the unit of the cells they drive.
 
 ## Status
 
-**Release 1.4 is signed off at the block level (SIGNOFF PASS); its release commit is b94543f, and the commits after it change documents only.** Release 1.4 is the power and area recovery of release 1.3, with the same RTL, ports, macros, clocks, outline and limits. The fill port's hold is padded near its floor of one delay cell per bit, the clock gates stay LVT, the setup repairs no longer keep buffers for a slew limit that their nets are far from, and the recovery keeps the clock crossings' bound in hand. Against release 1.3 it has 5,974 fewer logic cells, 419 um2 less cell area, 14.2 uW less typical leakage, 3,580 fewer hold buffers and 1.45 mW less in the workload ([runs/power_area.rst](runs/power_area.rst)).
+**Release 2.0 is signed off at both grades (SIGNOFF PASS), on one layout closed at 667 ps and recovered to the Vt mix.** Release 2.0 keeps release 1.4's function, ports, register map, macros, outline, pin edges and port budgets, so that the same layout drops into the chip at either grade. For the 1.5 GHz grade `out_ready` now ends in a two-beat output stage at the east edge, the lookup port registers are SLVT and their hold is padded with small SLVT buffers, the layout closes at 667 ps, the log snapshot's crossing has a bound derived from its handshake, and clock buffers keep off the ends of the power rails beside the macros ([runs/grade_1500.rst](runs/grade_1500.rst)). No stage was added, so the latency in cycles is release 1.4's.
 
-The figures below come from the fifteenth whole sign-off run (`signoff run signoff/ebu.toml -j 14 --record`, both modes, three corners), on the recovered layout of commit 74f5a26's flow, which gave:
+The figures below come from two whole sign-off runs on the recovered layout of commit 1b4bfd3's flow, both with `--record`, both modes and three corners: the sixteenth, `signoff run signoff/ebu_1500.toml -j 6 --record`, and the seventeenth, `signoff run signoff/ebu.toml -j 6 --record`, which gave:
 
+    SIGNOFF PASS ebu_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS ebu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The own checks, the hand-off views and the Vt report came from the same layout. `make signoff` in a clean clone of commit 788b8ff, with an empty build folder and HOME, rebuilt that layout byte for byte and exited 0 in 37 minutes with the release bars, the lock compared and every recorded figure within tolerance:
+The own checks, the hand-off views and the Vt report came from the same layout. `make signoff` in a clean clone of commit b287771, with an empty build folder and HOME, rebuilt that layout byte for byte (DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`) and exited 0 in 65 minutes, with the release bars at both grades, the lock compared and every recorded figure within tolerance:
 
     SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ebu_1500: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.3's figure follows in parentheses where it differs; the release bounded setup and hold at 5 ps below release 1.3's, and cells, area, leakage and power at release 1.2.1's.
+Release 1.4's figure at 1.41 GHz follows in parentheses where it differs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk`, `func` | 709 ps (1.41 GHz) | setup +19.5 ps at the slow corner, +76.4 ps typical, +105.2 ps fast (+21.9, +76.4, +108.3); hold +5.5 ps at the fast corner, +27.4 ps slow (+7.3, +23.0) | sign-off, 74f5a26 |
-| Clock `pclk`, `func` | 5 ns | setup +69.3 ps at the slow corner, on the 709 ps bound of the log snapshot from `clk` (+47.6); hold +9.0 ps at the fast corner (+9.2) | sign-off, 74f5a26 |
-| Scan shift (`shift` mode) | 10 ns | setup +69.3 ps, hold +5.5 ps (+47.6, +7.3) | sign-off, 74f5a26 |
-| SRAM input slew | within the macros' tables, 227 ps, at every corner | worst 152.8 ps at the slow corner (129.4), none over 193 ps at any corner | `make sram-slew` and sign-off's electrical check, 74f5a26 |
+| Clock `clk` at 1.5 GHz, `func` | 667 ps | setup +4.1 ps at the slow corner, +53.2 ps typical, +81.5 ps fast; hold +2.7 ps at the fast corner, +19.9 ps slow | sign-off 16, 1b4bfd3 |
+| Clock `clk` at 1.41 GHz, `func` | 709 ps | setup +46.1 ps at the slow corner, +95.2 ps typical, +123.5 ps fast (+19.5, +76.4, +105.2); hold +2.7 ps at the fast corner, +19.9 ps slow (+5.5, +27.4) | sign-off 17, 1b4bfd3 |
+| Fastest clock that the layout signs off at | | 662.9 ps (1.508 GHz): 667 ps less the slow corner's +4.1 ps, set by the lookup inputs; the inside paths alone would allow 646 ps (accumulate, +20.7 ps) | sign-off 16, 1b4bfd3 |
+| Clock `pclk`, `func` | 5 ns | setup at least +485.9 ps at the slow corner, on the crossings' bounds (+69.3 on the log snapshot's old bound of one core period); hold +8.9 ps at the fast corner (+9.0) | sign-off 16 and 17, 1b4bfd3 |
+| Scan shift (`shift` mode) | 10 ns | setup +485.9 ps at 667 ps, hold +2.7 ps (+69.3, +5.5) | sign-off 16, 1b4bfd3 |
+| SRAM input slew | within the macros' tables, 227 ps, at every corner | worst 148.8 ps at the slow corner (152.8), 103.2 typical, 87.7 fast | `make sram-slew`, 1b4bfd3 |
 | Sustained throughput | at least 1.7 rows per cycle | 1.955 | bench, workload run |
-| Latency, last lookup to first beat | at most 16 cycles | 12 cycles at most | bench, latency run |
-| Size | about 85,000 placed cells and 20 SRAM macros; release bound 79,571 cells, 13,417.8 um2 | 78,827 placed logic cells (1,027 spares), 13,319.7 um2 (84,801, 13,739.1 um2); 20 macros | sign-off, 74f5a26 |
-| Outline | 63% starting utilization, aspect 1.5 to 2, fixed at RTL freeze | die 300.726 x 195.480 um (58,786 um2), as in release 1.1 | sign-off, 74f5a26 |
-| Spare cells | an island within 25 um of every logic cell, about 1% of the cells | 79 islands, 1,027 cells; every logic cell within 24.08 um of a whole island; at most 1,421 cells would lose theirs if any one island were used up | `make spare-check`, 74f5a26 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | SLVT 2.8%, LVT 17.0%, RVT 80.2% by count (3.3%, 17.0%, 79.7%) | `make vt-report`, 74f5a26 |
-| Leakage, logic cells, typical corner | release bound 81.4 uW | 77.1 uW (91.2); SRAMs about 2,578 uW (estimate) | `make vt-report`, 74f5a26 |
-| Hold buffers | release bound 2,667, half of release 1.3's | 1,755 in the three repairing stages, 140 um2 (5,335, 415 um2); 828 of them on the fill port (2,860) | `make hold-classes`, 74f5a26 |
-| Clock slew | at most 60 ps | 30.9 ps | sign-off, 74f5a26 |
-| Port register skew | within 5% of the period (35.5 ps) of the mean arrival | 27.1 ps at most (19.8) | sign-off, 74f5a26 |
-| Static IR drop | at most 3% per rail | 1.95% (VDD), 2.50% (VSS), estimates (1.74%, 1.76%) | sign-off, 74f5a26 |
-| Power | release bound 172.6 mW | 172.5 mW in the workload, 2.6 mW of it leakage (174.0); SRAM figures are estimates | sign-off, 74f5a26 |
-| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router violations, DRC and LVS clean | sign-off, 74f5a26 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off, 74f5a26 |
-| Mutants | 85% of all, 70% of control | 100% and 90% | sign-off, 74f5a26 |
-| Scan chains | 16, balanced, each in one clock domain | 15 chains of 1,091 to 1,092 flops on `clk`, one of 64 on `pclk`; each shifts exactly | `make scan-shift`, `make check`, 74f5a26 |
+| Latency, last lookup to first beat | at most 16 cycles | 12 cycles at most; no stage added | bench, latency run |
+| Size | about 85,000 placed cells and 20 SRAM macros | 80,822 placed logic cells (1,040 spares), 13,621.5 um2, 16,967 registers (78,827, 13,319.7 um2, 16,451); 20 macros | sign-off 16, 1b4bfd3 |
+| Outline | 63% starting utilization, aspect 1.5 to 2, fixed at RTL freeze | die 300.726 x 195.480 um (58,786 um2), as in release 1.1 | sign-off 16, 1b4bfd3 |
+| Spare cells | an island within 25 um of every logic cell, about 1% of the cells | 80 islands, 1,040 cells (79, 1,027); every logic cell within 23.71 um of a whole island; at most 887 cells would lose theirs if any one island were used up (1,421) | `make spare-check`, 1b4bfd3 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | SLVT 3.8%, LVT 21.1%, RVT 75.1% by count (2.8%, 17.0%, 80.2%) | `make vt-report`, 1b4bfd3 |
+| Leakage, logic cells, typical corner | | 102.1 uW (77.1); SRAMs about 2,578 uW (estimate) | `make vt-report`, 1b4bfd3 |
+| Clock slew | at most 60 ps | 39.1 ps (30.9) | sign-off 16, 1b4bfd3 |
+| Port register skew | within 5% of the period of the mean arrival, 33.35 ps at 1.5 GHz | 30.0 ps at most (27.1) | sign-off 16, 1b4bfd3 |
+| Static IR drop at 1.5 GHz | at most 3% per rail, SRAMs at 4.26 and 1.60 mW | 1.67% (VDD), 1.69% (VSS), estimates; worst at a clock buffer between stacked macros, after the buffers moved off the rails' ends (2.08% before) | sign-off 16, 1b4bfd3 |
+| Static IR drop at 1.41 GHz | at most 3% per rail | 1.58% (VDD), 1.59% (VSS), estimates (1.95%, 2.50%) | sign-off 17, 1b4bfd3 |
+| Power in the workload | | 184.0 mW at 1.5 GHz, 173.2 mW at 1.41 GHz (172.5), 2.6 mW of it leakage; SRAM figures are estimates | sign-off 16 and 17, 1b4bfd3 |
+| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router violations, DRC and LVS clean | sign-off 16, 1b4bfd3 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off 16, 1b4bfd3 |
+| Mutants | 85% of all, 70% of control | 100% and 95% (90%) | sign-off 16, 1b4bfd3 |
+| Scan chains | 16, balanced, each in one clock domain | 15 chains of 1,126 to 1,127 flops on `clk` (1,091 to 1,092), one of 64 on `pclk`; each shifts exactly | `make scan-shift`, `make check`, 1b4bfd3 |
 
 ## Open items
 
+- The lookup inputs are the narrowest paths at both checks: +4.1 ps of setup at the slow corner and +2.7 ps of hold at the fast corner at 1.5 GHz. The derate on about 300 ps of insertion takes about 80 ps of their window, and each layout leaves the last few ps on one side or the other. Less insertion delay was not tried ([runs/grade_1500.rst](runs/grade_1500.rst)).
 - Sign-off's DRC runs on a sample of the die's windows (124 of 620), and the kit has no antenna rules.
 - The SRAMs are black boxes in the GDS, DRC and LVS, with typical-only timing and estimated power, so paths through them, the power and the IR drop are estimates.
-- The power bound of the release is met by 0.1 mW, less than a new layout moves it (172.5 to 173.9 mW over the four layouts of release 1.4 that were signed off).
-- The static drop on `VSS` rose to 2.50% at a clock tree buffer near the middle of the die, which leaves the parent 0.50% of the 3% on that rail; the cause was not traced.
-- The slew limit is set on the whole design, since the timer takes none on a macro's pins. The setup repairs work to the cells' own limit and the slew repair after them to 193 ps, which the route gate now holds too.
-- The skid gates' lead is one level of the tree or none; five of the ten gates stayed on their own nets in release 1.4, so the fill port keeps 828 hold cells against a floor of about 555.
-- The accumulators' upper half is clocked in 86% of the cycles and changes in about 10% (1.7 mW); no gate of its own was made for it.
+- The closing margins were derived again at 667 ps from sign-off against the router (`make slack-compare`) and kept: sign-off read near-critical setup up to 14.3 ps and hold up to 5.6 ps below the router, inside the recovery's 32 ps guard and the repairs' 8 ps hold margin. The comparison ran on one layout, one commit before the last.
+- The port register skew at 1.5 GHz is 30.0 ps against 33.35 ps, on a skid entry of group 2 behind a gate that the tree moved a level up.
+- Clock buffers are moved off the rails' dead ends after the tree is built, which left the tree's balance to the later repairs; the cause, core straps that stop at the macros' halos, is not changed in the grid.
+- The skid gates' lead is one level of the tree or none, so the fill port keeps hold cells above its floor of about one per bit.
+- The accumulators' upper half is clocked in most cycles and changes in few; no gate of its own was made for it.
 - The scan check shifts only: no capture cycle, no change of `scan_en` or `scan_mode` is timed, and no ATPG was run.
-- Two control mutants survive the bench (one cannot change any port, one changes only timing that the specification leaves free). A synchronizer one `clk` period slower than specified would pass the bench, since the design decides its checks inside the specified bounds.
+- One control mutant survives the bench (it changes only timing that the specification leaves free). A synchronizer one `clk` period slower than specified would pass the bench, since the design decides its checks inside the specified bounds.
 - The hand-off SDC names inner register pins, so it holds on the block's own netlist only, and the recovery leaves the clock tree's cells at their Vt.
+- Release 1.4 was not rebuilt from b94543f in this release's work.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the implementation plan, with clocks, pipeline, units, floorplan, sizes, outline, Vt plan, spare cells and the SRAM input slew
+- [doc/plan.rst](doc/plan.rst): the implementation plan, with clocks, the speed grades, pipeline, output stage, units, floorplan, sizes, outline, Vt plan, spare cells and the SRAM input slew
 - [doc/interface.rst](doc/interface.rst): ports, beat formats, registers, ordering rules and resets
 - [doc/verification.rst](doc/verification.rst): the model, the bench, the netlist and spare checks and what they do not cover
-- [doc/design_review.rst](doc/design_review.rst): the findings of the plan review and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): what release 1.4 changes, outline, pins, supply, clocks, budgets, resets, scan, spare cells and metal-only changes, IR drop and the hand-off views
+- [doc/design_review.rst](doc/design_review.rst): the findings of the plan review and of the speed grade's review, and the tests and runs that cover them
+- [doc/integration.rst](doc/integration.rst): what release 2.0 changes, outline, pins, supply, clocks, budgets, resets, scan, spare cells and metal-only changes, IR drop and the hand-off views
 - [doc/releases.rst](doc/releases.rst): the releases, their changes and sign-off runs, and how to rebuild an earlier one
 - [runs/](runs/README.rst): the run table and the run records; [runs/vt_report.rst](runs/vt_report.rst) is the Vt report
 
@@ -74,6 +80,6 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's function checks (`--only lock,design,bench,coverage,mutants`), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-tests and the scan, reset, Vt, spare and SRAM slew checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off with the release bars and the own checks, and writes the hand-off views into `build/ebu/handoff/` with their read-back and manifest. Stages run one at a time with `make synth`, `spares`, `place`, `cts`, `route`, `eco`, `recover` and `gds`, each from the database of the one before and redone only when the content of its inputs changes.
+It runs sign-off's function checks (`--only lock,design,bench,coverage,mutants` at 1.41 GHz, and `--only lock,design` of the 1.5 GHz configuration), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-tests and the scan, reset, Vt, spare and SRAM slew checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off of both grades with the release bars (`signoff/ebu.toml` at 709 ps and `signoff/ebu_1500.toml` at 667 ps, on the one layout closed at 667 ps) and the own checks, and writes the hand-off views into `build/ebu/handoff/` with their read-back and manifest. Stages run one at a time with `make synth`, `spares`, `place`, `cts`, `route`, `eco`, `recover` and `gds`, each from the database of the one before and redone only when the content of its inputs changes.
 
-Each earlier release is rebuilt from its release commit, release 1.3 from 763cddc and releases 1.2 and 1.2.1 together from 8a22a5b: a clean checkout of the commit with an empty `build/`, then `make signoff` ([doc/releases.rst](doc/releases.rst), section Rebuilding a release).
+Each earlier release is rebuilt from its release commit, release 1.4 from b94543f, release 1.3 from 763cddc and releases 1.2 and 1.2.1 together from 8a22a5b: a clean checkout of the commit with an empty `build/`, then `make signoff` ([doc/releases.rst](doc/releases.rst), section Rebuilding a release). Their sign-off now fails the lock item, because the lock holds the 1.5 GHz grade's limits, which those commits do not have. The layout and the other checks rebuild as before.
