@@ -39,7 +39,7 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - fifteenth run, recovered layout of commit 74f5a26
      - checkout of commit 788b8ff, 37 minutes
    * - 2.0
-     - the commit that adds this row
+     - 11c78d9
      - sixteenth (1.5 GHz) and seventeenth (1.41 GHz) runs, recovered layout of commit 1b4bfd3
      - checkout of commit b287771, 65 minutes
 
@@ -229,7 +229,7 @@ The own checks passed, each check on its bad input failed as it should, and the 
 Release 2.0
 -----------
 
-Release 2.0 adds the 1.5 GHz speed grade. It is one layout, closed at 667 ps, recovered to the Vt mix and signed off at 1.41 GHz (``signoff/ebu.toml``) and at 1.5 GHz (``signoff/ebu_1500.toml``), with release 1.4's function, ports, macros, outline, pin edges and port budgets. Each change has its cause and figures in the run records (The 1.5 GHz grade):
+Release 2.0, with release commit 11c78d9, adds the 1.5 GHz speed grade. It is one layout, closed at 667 ps, recovered to the Vt mix and signed off at 1.41 GHz (``signoff/ebu.toml``) and at 1.5 GHz (``signoff/ebu_1500.toml``), with release 1.4's function, ports, macros, outline, pin edges and port budgets. Each change has its cause and figures in the run records (The 1.5 GHz grade):
 
 * Constraints. The core period comes from ``CLK_PERIOD``, which each sign-off configuration sets for its grade, and the flow closes at 667 ps. The error log's snapshot is bounded by one ``pclk`` period, derived from its handshake, and the other crossings by one core period of the grade.
 * RTL. ``out_ready`` ends in a two-beat output stage at the east edge, since at 667 ps it missed setup into the chain gates across the die. No stage was added, and the latency in cycles is release 1.4's. The grade's RTL freeze is commit 04687c8.
@@ -268,6 +268,6 @@ An earlier release is rebuilt from a clean checkout of its release commit with a
 
 Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the bench, the model, the limits and the pending list, but no RTL. The lock now also holds the 1.5 GHz grade's limits, which the release commits of 1.4 and earlier do not have, so their rebuilds fail the lock item by design, and the rest of the run is judged as before. Neither release 1.3 nor release 1.4 was rebuilt during release 2.0. Release commits before it keep older files in ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of those fails that one item by design, and the rest of the run is judged as before.
 
-Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout. Release 1.3 is rebuilt from 763cddc, release 1.4 from b94543f and release 2.0 from its release commit. From release 2.0 on, ``make signoff`` signs off both grades on the one layout.
+Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout. Release 1.3 is rebuilt from 763cddc, release 1.4 from b94543f and release 2.0 from 11c78d9. From release 2.0 on, ``make signoff`` signs off both grades on the one layout.
 
 At release 1.1, ``make signoff`` first rebuilt release 1.0.1 and then its ECO in the same way, with the ECO on the recovered database of release 1.0.1. The ``patch`` program must be installed for either.
