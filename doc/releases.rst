@@ -266,7 +266,15 @@ Rebuilding a release
 
 An earlier release is rebuilt from a clean checkout of its release commit with an empty build folder, by ``make signoff``. This runs synthesis, every layout stage, the GDS, the whole sign-off with the release bars, the own checks and the hand-off views, whose manifest carries the verdict line. Each release run above was such a rebuild, made from the checkout named in the table. The views are written to ``build/ebu/handoff/``.
 
-Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the bench, the model, the limits and the pending list, but no RTL. The lock now also holds the 1.5 GHz grade's limits, which the release commits of 1.4 and earlier do not have, so their rebuilds fail the lock item by design, and the rest of the run is judged as before. Neither release 1.3 nor release 1.4 was rebuilt during release 2.0. Release commits before it keep older files in ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of those fails that one item by design, and the rest of the run is judged as before.
+Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the bench, the model, the limits and the pending list, but no RTL. The lock now also holds the 1.5 GHz grade's limits, which the release commits of 1.4 and earlier do not have, so their rebuilds fail the lock item by design, and the rest of the run is judged as before. Release 1.4 was rebuilt so after release 2.0, from a clean clone of b94543f with an empty build folder and HOME. Its DEF and GDS came out byte for byte as released (``f5de69bf3934fa04``, ``685ad53928d42455``), and its sign-off passed every check but the lock, whose one finding was the missing ``signoff/ebu_1500.limits.toml``, with every recorded figure within its tolerance:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ebu (not signed off): 29 passed; failed: lock; not applicable: frozen, antenna, levels, faults
+
+Its own checks passed, each on its bad input failing as it should, and its hand-off views were built again.
+
+Release 1.3 was not rebuilt during release 2.0. Release commits before it keep older files in ``tb/`` and ``model/`` (at 8a22a5b, release 1.2's, with release 1.2.1's changes as patches), so a rebuild of those fails that one item by design, and the rest of the run is judged as before.
 
 Releases 1.2 and 1.2.1 are rebuilt together from release 1.2.1's release commit, 8a22a5b. There ``make signoff`` first rebuilds release 1.2 and then its ECO, applying the patches in ``eco/`` to a copy in ``build/ebu_eco/src``, and signs off both. The views of release 1.2.1 are written to ``build/ebu_eco/handoff/``, beside those of release 1.2 in ``build/ebu/handoff/``. The ``patch`` program must be installed for it. From release 1.3 on, ``make signoff`` rebuilds and signs off the one layout. Release 1.3 is rebuilt from 763cddc, release 1.4 from b94543f and release 2.0 from 11c78d9. From release 2.0 on, ``make signoff`` signs off both grades on the one layout.
 
