@@ -58,7 +58,7 @@ Release 1.4's figure at 1.41 GHz follows in parentheses where it differs.
 - The skid gates' lead is one level of the tree or none, so the fill port keeps hold cells above its floor of about one per bit.
 - The accumulators' upper half is clocked in most cycles and changes in few; no gate of its own was made for it.
 - The scan check shifts only: no capture cycle, no change of `scan_en` or `scan_mode` is timed, and no ATPG was run.
-- One control mutant survives the bench (it changes only timing that the specification leaves free). A synchronizer one `clk` period slower than specified would pass the bench, since the design decides its checks inside the specified bounds.
+- One control mutant survives the bench, `~later_bag` stuck at 1 in the window, whose state a proof of the issue block shows unreachable ([doc/verification.rst](doc/verification.rst)). A synchronizer one `clk` period slower than specified would pass the bench, since the design decides its checks inside the specified bounds.
 - The hand-off SDC names inner register pins, so it holds on the block's own netlist only, and the recovery leaves the clock tree's cells at their Vt.
 - Release 1.4 was rebuilt from b94543f after release 2.0: the same DEF and GDS byte for byte, and every sign-off check passed but the lock, which now holds the 1.5 GHz grade's limits ([doc/releases.rst](doc/releases.rst), section Rebuilding a release).
 
