@@ -2,6 +2,19 @@
 
 TOP = ebu
 THREADS = 8
+
+# Blocks. ebu is the two-lane block, closed at 1.5 GHz and signed off at both
+# speed grades; ebu64 is the one-lane derivative, the same RTL under a top of
+# its own, at 1.41 GHz. Each builds into build/TOP.
+BLOCKS = ebu ebu64
+BLOCK_TOPS = rtl/ebu64.v
+period_ebu = 667
+period_ebu64 = 709
+grades_ebu = ebu ebu_1500
+grades_ebu64 = ebu64
+ifeq ($(filter $(TOP),$(BLOCKS)),)
+$(error TOP=$(TOP) is not one of the blocks: $(BLOCKS))
+endif
 BUILD = build/$(TOP)
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
@@ -9,16 +22,16 @@ STAMPS = $(BUILD)/stamps
 # the own checks take
 FINAL = $(BUILD)/recover/$(TOP)
 
-RTL ?= $(sort $(wildcard rtl/*.v))
+RTL ?= $(sort $(filter-out $(BLOCK_TOPS),$(wildcard rtl/*.v)) $(filter rtl/$(TOP).v,$(BLOCK_TOPS)))
 
-# Core period in ps. The layout closes at the 1.5 GHz grade, and sign-off
-# judges the same layout at both grades (709 ps and 667 ps).
-CLK_PERIOD ?= 667
+# Core period in ps that the layout closes at. Sign-off judges ebu's layout
+# at both grades (709 ps and 667 ps).
+CLK_PERIOD ?= $(period_$(TOP))
 export CLK_PERIOD
 
 # Speed grades. Each is signed off by the configuration of its name, and its
 # core period is the CLK_PERIOD that the modes of that configuration pass.
-GRADES = $(TOP) $(TOP)_1500
+GRADES = $(grades_$(TOP))
 grade_period = $(call one_period,$(1),$(shell sed -n 's/.*CLK_PERIOD *= *"\([0-9.]*\)".*/\1/p' signoff/$(1).toml | sort -u))
 one_period = $(if $(filter 1,$(words $(2))),$(strip $(2)),$(error signoff/$(1).toml: its modes pass CLK_PERIOD '$(strip $(2))', not one value))
 # Each grade's sign-off folder and printed log: SIGNOFF_OUT for $(TOP),

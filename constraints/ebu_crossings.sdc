@@ -12,8 +12,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # request, and the APB side takes it no earlier than two pclk edges after its
 # first synchronizer stage can see the request. One pclk period as the bound
 # leaves half of that in hand, at either grade.
+# The one-lane block holds the units under u_ebu.
+set snapshot [get_cells -quiet {u_errlog.snap_* u_ebu.u_errlog.snap_*}]
 set_max_delay [get_property [get_clocks pclk] period] -ignore_clock_latency \
-    -from [get_cells {u_errlog.snap_*}] -to [get_clocks pclk]
+    -from $snapshot -to [get_clocks pclk]
 
 # rst_n and presetn assert at any time and are released through their
 # synchronizers, so only a bound on the wire from the pin is kept.
