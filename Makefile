@@ -12,6 +12,9 @@ period_ebu = 667
 period_ebu64 = 709
 grades_ebu = ebu ebu_1500
 grades_ebu64 = ebu64
+# Instance path of the units in the block's flat netlist
+unit_prefix_ebu64 = u_ebu.
+UNIT_PREFIX = $(unit_prefix_$(TOP))
 ifeq ($(filter $(TOP),$(BLOCKS)),)
 $(error TOP=$(TOP) is not one of the blocks: $(BLOCKS))
 endif
@@ -27,7 +30,7 @@ RTL ?= $(sort $(filter-out $(BLOCK_TOPS),$(wildcard rtl/*.v)) $(filter rtl/$(TOP
 # Core period in ps that the layout closes at. Sign-off judges ebu's layout
 # at both grades (709 ps and 667 ps).
 CLK_PERIOD ?= $(period_$(TOP))
-export CLK_PERIOD
+export CLK_PERIOD TOP
 
 # Speed grades. Each is signed off by the configuration of its name, and its
 # core period is the CLK_PERIOD that the modes of that configuration pass.

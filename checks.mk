@@ -386,6 +386,30 @@ path-classes-bad:
 	$(call expect_failure,path-classes-bad,$(PATH_CLASSES)/bad/classes.txt, \
 		'^FAIL no endpoint table .*/FF/sta.tsv' 'PATH CLASSES FAIL',^FAIL no endpoint table .*/FF/sta.tsv$$)
 
+# Setup and hold by path class on the placed database, each corner in a
+# session of its own, with ideal clocks and wires estimated from the placement
+PLACED_CLASSES = $(BUILD)/placed_classes
+placed_timing = CORNER=$(1) LIBS="$(path_classes_libs_$(1))" DB_IN=$(2) SDC=$(SDC_FUNC) \
+	TABLE=$(3)/timing/func/$(1)/sta.tsv $(LAYOUT) scripts/placed_timing.tcl
+
+.PHONY: placed-classes placed-classes-bad
+
+placed-classes: $(BUILD)/place/$(TOP).def
+	@rm -rf $(PLACED_CLASSES) && mkdir -p $(PLACED_CLASSES)
+	@status=0; $(foreach corner,SS TT FF,mkdir -p $(PLACED_CLASSES)/timing/func/$(corner); \
+		$(call placed_timing,$(corner),$(BUILD)/place/$(TOP).odb,$(PLACED_CLASSES)) > $(PLACED_CLASSES)/$(corner).log 2>&1 || status=1; \
+		grep -h '^FAIL\|^PLACED TIMING' $(PLACED_CLASSES)/$(corner).log >> $(PLACED_CLASSES)/classes.txt;) \
+	$(PYTHON3) scripts/path_classes.py $(PLACED_CLASSES) --unit-prefix '$(UNIT_PREFIX)' >> $(PLACED_CLASSES)/classes.txt 2>&1 || status=1; \
+	$(call verdict,placed-classes,$(PLACED_CLASSES)/classes.txt,^PATH CLASSES PASS)
+
+# The placed timing seen failing on a database that is not there
+placed-classes-bad:
+	@rm -rf $(PLACED_CLASSES)/bad && mkdir -p $(PLACED_CLASSES)/bad/timing/func/SS
+	@status=0; $(call placed_timing,SS,$(PLACED_CLASSES)/bad/no_such.odb,$(PLACED_CLASSES)/bad) \
+		> $(PLACED_CLASSES)/bad/SS.log 2>&1 || status=1; \
+	$(call expect_failure,placed-classes-bad,$(PLACED_CLASSES)/bad/SS.log, \
+		'^FAIL no file .*/no_such.odb' 'PLACED TIMING FAIL',^FAIL no file .*/no_such.odb$$)
+
 # Setup slack at the slow corner and hold slack at the fast one, at every
 # endpoint of the final layout, compared by path class: the router's timer on
 # its own extraction, set up as in the recovery, against sign-off's figures.

@@ -39,10 +39,28 @@ set tap_share [expr {[area_um2 $tap_master] / ($floorplan(tap_distance) * [$tap_
 set site_width [expr {[[$tap_master getSite] getWidth] / double($dbu)}]
 set row_height [expr {[[$tap_master getSite] getHeight] / double($dbu)}]
 
+# The macro field's width: strips, macro pairs back to back and the checksum column
+set row_master [$db findMaster fakeram_256x128]
+set row_macro_width [expr {[$row_master getWidth] / double($dbu)}]
+set row_macro_height [expr {[$row_master getHeight] / double($dbu)}]
+set checksum_master [$db findMaster fakeram7_256x32]
+set checksum_macro_width [expr {[$checksum_master getWidth] / double($dbu)}]
+set checksum_macro_height [expr {[$checksum_master getHeight] / double($dbu)}]
+set halo $floorplan(macro_halo)
+set back_gap [expr {2 * $halo}]
+set checksum_width [expr {2 * $checksum_macro_width + $floorplan(checksum_channel)}]
+set field_width [expr {$floorplan(west_strip) + $floorplan(east_strip) + $checksum_width \
+    + 4 * (2 * $row_macro_width + $back_gap)}]
+
 if {[llength $floorplan(die)]} {
     lassign $floorplan(die) die_width die_height
     set core_width [expr {$die_width - 2 * $floorplan(core_margin)}]
     set core_height [expr {$die_height - 2 * $floorplan(core_margin)}]
+} elseif {[info exists floorplan(channel)]} {
+    # Width from the macro field and the chosen group channel, height from the utilization
+    set core_area [expr {($cell_area + $scan_growth + $macro_area) / ($floorplan(utilization) - $tap_share)}]
+    set core_width [expr {$field_width + 4 * $floorplan(channel)}]
+    set core_height [expr {$core_area / $core_width}]
 } else {
     set core_area [expr {($cell_area + $scan_growth + $macro_area) / ($floorplan(utilization) - $tap_share)}]
     set core_height [expr {sqrt($core_area / $floorplan(aspect))}]
@@ -77,24 +95,19 @@ if {[array size row_macro] != 16 || [array size checksum_macro] != 4} {
     error "expected 16 row macros and 4 checksum macros, found [array size row_macro] and [array size checksum_macro]"
 }
 
-set row_master [$row_macro(0,0) getMaster]
-set row_macro_width [expr {[$row_master getWidth] / double($dbu)}]
-set row_macro_height [expr {[$row_master getHeight] / double($dbu)}]
-set checksum_master [$checksum_macro(0) getMaster]
-set checksum_macro_width [expr {[$checksum_master getWidth] / double($dbu)}]
-set checksum_macro_height [expr {[$checksum_master getHeight] / double($dbu)}]
-
 # Macros stand back to back between columns, one halo each side.
-# The group channel takes what is left of the width.
-set halo $floorplan(macro_halo)
-set back_gap [expr {2 * $halo}]
-set checksum_width [expr {2 * $checksum_macro_width + $floorplan(checksum_channel)}]
-set channel [expr {($core_width - $floorplan(west_strip) - $floorplan(east_strip) - $checksum_width \
-    - 4 * (2 * $row_macro_width + $back_gap)) / 4}]
+# The group channel takes what is left of the width, and the two stacked
+# macros of a column must fit the height with their halos.
+set channel [expr {($core_width - $field_width) / 4}]
 if {$channel - 2 * $halo < 14.0} {
     error [format "group channel of %.2f um leaves rows too short for taps" $channel]
 }
-puts [format "Group channel %.2f um" $channel]
+set column_height [expr {2 * $row_macro_height + $floorplan(stack_gap) + 2 * $halo}]
+if {$core_height < $column_height} {
+    error [format "core height of %.2f um is below the %.2f um of two stacked macros with their halos" $core_height $column_height]
+}
+puts [format "Group channel %.2f um, macro columns %.2f of %.2f um high, aspect %.3f" \
+    $channel $column_height $core_height [expr {$die_width / $die_height}]]
 
 # Groups from west to east: 3, 2, 1, 0. Banks 0 and 2 are mirrored on the
 # west side of the channel and banks 1 and 3 stand on its east side, so that

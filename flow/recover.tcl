@@ -38,7 +38,7 @@ set crossing_bound [expr {[get_property [get_clocks clk] period] - $recover(cros
 set snapshot_bound [expr {[get_property [get_clocks pclk] period] - $recover(crossing_margin)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay $snapshot_bound -ignore_clock_latency -from [get_cells {u_errlog.snap_*}] -to [get_clocks pclk]
+set_max_delay $snapshot_bound -ignore_clock_latency -from [get_cells ${unit_prefix}u_errlog.snap_*] -to [get_clocks pclk]
 
 set start_time [clock milliseconds]
 set setup_guard $recover(setup_guard)

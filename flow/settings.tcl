@@ -1,16 +1,25 @@
 # Layout settings by stage
 
-set design ebu
+set design $::env(TOP)
+# The one-lane block ebu64 holds the same units one level down, under u_ebu
+set unit_prefix [dict get {ebu {} ebu64 u_ebu.} $design]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # Floorplan
 set floorplan(utilization) 0.63
-set floorplan(aspect) 1.55
-# Die width and height in um, fixed at RTL freeze from the frozen netlist's
-# area at 63% utilization and an aspect ratio of 1.55
-set floorplan(die) {300.726 195.480}
+if {$design eq "ebu"} {
+    set floorplan(aspect) 1.55
+    # Die width and height in um, fixed at RTL freeze from the frozen netlist's
+    # area at 63% utilization and an aspect ratio of 1.55
+    set floorplan(die) {300.726 195.480}
+} else {
+    # The one-lane block keeps the macro field and narrows only the group
+    # channels, so its width follows from the channel and its height from 63%.
+    set floorplan(channel) 19.0
+    set floorplan(die) {}
+}
 set floorplan(core_margin) 2.16
 set floorplan(macro_halo) 2.0
 set floorplan(stack_gap) 1.08
@@ -36,7 +45,7 @@ set scan_swap {
 # plain flops off the chains, and a synchronizer's first stage is always
 # followed by its second.
 set scan(chains) 16
-set scan(off_chain) {u_reset_sync_*}
+set scan(off_chain) ${unit_prefix}u_reset_sync_*
 set scan(first_stage) {*.u_sync_*.stage1*}
 set scan(second_stage) {*.u_sync_*.stage2*}
 # Once the tree is built, each chain is ordered again by clock arrival,
@@ -87,11 +96,11 @@ set spares(margin) 1.0
 # registers named by the patterns that the unit's registers reach through
 # logic. The checker's result is gated in front of the output's error
 # registers, and the window's grants meet the bank address stage.
-set spares(units) {u_apb u_errlog u_check u_issue}
-set spares(anchor,u_apb) cells
-set spares(anchor,u_errlog) cells
-set spares(anchor,u_check) {loads u_out.error*}
-set spares(anchor,u_issue) {loads u_bank* address_*}
+set spares(units) [lmap unit {u_apb u_errlog u_check u_issue} {string cat $unit_prefix $unit}]
+set spares(anchor,${unit_prefix}u_apb) cells
+set spares(anchor,${unit_prefix}u_errlog) cells
+set spares(anchor,${unit_prefix}u_check) [list loads ${unit_prefix}u_out.error*]
+set spares(anchor,${unit_prefix}u_issue) [list loads ${unit_prefix}u_bank* ${unit_prefix}address_*]
 # Candidate centres on this grid in um, and at least this far from a macro's halo
 set spares(grid) 2.0
 set spares(clearance) 1.5
@@ -109,7 +118,7 @@ set place(seed) 1
 # which the enables from the output port can't give, so the plain ones serve.
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
 set place(port_buffer) BUFx3_ASAP7_75t_SL
-set place(slvt_registers) {u_lookup_in.data*}
+set place(slvt_registers) ${unit_prefix}u_lookup_in.data*
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7
 
@@ -119,7 +128,7 @@ set cts(max_skew) 25
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(macro_clock_pin) clk
 set cts(macro_lead_levels) 1
-set cts(lead_gates) {u_group*.u_clock_gate_skid*.u_icg u_checksum.u_clock_gate_skid*.u_icg}
+set cts(lead_gates) [list ${unit_prefix}u_group*.u_clock_gate_skid*.u_icg ${unit_prefix}u_checksum.u_clock_gate_skid*.u_icg]
 set cts(lead_levels) 1
 # Most that a moved gate's registers may come ahead of the mean arrival at
 # the slow corner on the clock tree stage's estimates, in ps: the limit of
@@ -203,7 +212,7 @@ set recover(max_slew) 193
 # port registers (SLVT for their setup time, see placement). The placer
 # put the buffer of out_valid 110 um from its pin, and at LVT its slew there
 # was over the check's limit.
-set recover(keep) {u_reset_sync_* spare_* output* u_lookup_in.data*}
+set recover(keep) [list ${unit_prefix}u_reset_sync_* spare_* output* ${unit_prefix}u_lookup_in.data*]
 # Growth of a cell's delay when it moves up to the class, with the slower
 # slew it hands on: the slow libraries give 19% from SLVT to LVT and 27%
 # from LVT to RVT for the cell alone

@@ -34,9 +34,10 @@ foreach inst [$block getInsts] {
         dict lappend taps [$box yMin] [list [um [$box xMin]] [um [$box xMax]]]
         continue
     }
-    set unit [lindex [split [$inst getName] .] 0]
-    if {$unit in $spares(units)} {
-        dict lappend unit_cells $unit [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    foreach unit $spares(units) {
+        if {[string match $unit.* [$inst getName]]} {
+            dict lappend unit_cells $unit [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
     }
 }
 

@@ -164,6 +164,7 @@ def main():
     parser.add_argument("--corners", default="SS,TT,FF")
     parser.add_argument("--worst", help="write the worst endpoint of each class and corner here")
     parser.add_argument("--budget", help="read full path reports and say where each path's time goes")
+    parser.add_argument("--unit-prefix", default="", help="instance path of the units, u_ebu. in the one-lane block")
     args = parser.parse_args()
     if args.budget:
         budget(args.budget)
@@ -177,6 +178,9 @@ def main():
             give_up(f"no endpoint table {path}")
         table = {}
         for check, slack, end, start in read_table(path):
+            if args.unit_prefix:
+                end = end.removeprefix(args.unit_prefix)
+                start = start.removeprefix(args.unit_prefix)
             end_name = re.sub(r"/(D|SE)$", "", end) if "u_icg" not in end else end
             name = classify(start, end_name)
             entry = table.setdefault((check, name), [0, 0, None, None, None])
