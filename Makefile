@@ -209,6 +209,15 @@ check-bad:
 		grep -q "^FAIL.*$$expected" $(LOGS)/check_bad.log || { echo "no failure on: $$expected"; exit 1; }; done
 	@echo "check_floorplan fails the bad floorplan as expected"
 
+# The outline check seen failing on settings that fix the outline one site wider
+check-outline-bad: $(BUILD)/place/$(TOP).def
+	@mkdir -p $(LOGS)
+	@status=0; DEF=$< SETTINGS=tests/cases/wrong_outline.tcl $(CHECKER) scripts/check_floorplan.tcl \
+		> $(LOGS)/check_outline_bad.log 2>&1 || status=1; \
+	grep -q '^PASS.*scan flops' $(LOGS)/check_outline_bad.log || status=0; \
+	$(call expect_failure,check-outline-bad,$(LOGS)/check_outline_bad.log,'^FAIL outline .* fixed at RTL freeze as', \
+		^FAIL outline .* fixed at RTL freeze as)
+
 # ECO round on the routed database
 eco: $(BUILD)/eco/$(TOP).def
 
@@ -521,28 +530,52 @@ signoff_run = CLK_PERIOD=$(call grade_period,$(1)) signoff run signoff/$(1).toml
 # be open, and compares its figures with runs/signoff.csv. The hand-off
 # views follow, with both verdicts in their manifest. Note that make -n
 # signoff runs the recipe all the same, because it calls make.
-SIGNOFF_FLAGS = --release
-signoff: gds final-picture handoff-views
+# ebu64 has no release yet, so its run lists what is open, and it has no
+# hand-off views yet.
+signoff_flags_ebu = --release
+signoff_views_ebu = handoff-views
+signoff_handoff_ebu = handoff handoff-check-bad handoff-manifest-bad
+SIGNOFF_FLAGS = $(signoff_flags_$(TOP))
+signoff: gds final-picture $(signoff_views_$(TOP))
 	status=0; \
 	$(foreach grade,$(GRADES),$(call signoff_run,$(grade)) $(SIGNOFF_FLAGS) --out $(call signoff_out,$(grade)) \
 		> $(call signoff_log,$(grade)) 2>&1 || status=1; cat $(call signoff_log,$(grade));) \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff handoff-check-bad handoff-manifest-bad || status=1; \
+	$(if $(signoff_handoff_$(TOP)),$(MAKE) $(signoff_handoff_$(TOP)) || status=1;) \
 	$(foreach grade,$(GRADES),echo "$(grade): $$(tail -n 1 $(call signoff_log,$(grade)))";) \
 	exit $$status
 
-own-checks: model model-bad ci-flow check scan-shift reset-x vt-mix spare-check sram-slew gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
+own-checks: model model-bad ci-flow check check-outline-bad scan-shift reset-x vt-mix spare-check sram-slew gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
+
+# The one-lane derivative beside ebu: its layout to GDS, and its sign-off
+# with the project's own checks, into build/ebu64 and build/ebu64-signoff
+.PHONY: ebu64 signoff-ebu64 ci-function ci-placed
+
+ebu64:
+	$(MAKE) TOP=ebu64 gds final-picture
+
+signoff-ebu64:
+	$(MAKE) TOP=ebu64 signoff
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
 # constraints and taps of the placed layout, and the own checks on bad inputs.
 # The 1.5 GHz grade has the same RTL and testbench, so its configuration is
-# only held to the locked files and the design.
+# only held to the locked files and the design. ebu64 has the function checks
+# and its placed layout held to the floorplan targets and to its limits.
 ci: versions
-	$(call signoff_run,$(TOP)) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
+	$(MAKE) ci-function
 	$(call signoff_run,$(TOP)_1500) --only lock,design --out build/$(TOP)_1500-function
+	$(MAKE) TOP=ebu64 ci-function ci-placed
 	$(MAKE) recover
 	$(MAKE) own-checks equiv early
 	@echo "CI PASS"
+
+ci-function:
+	$(call signoff_run,$(TOP)) --only lock,design,bench,coverage,mutants --out build/$(TOP)-function
+
+ci-placed: $(BUILD)/place/$(TOP).def
+	$(call step,check_floorplan,DEF=$< SETTINGS=flow/settings.tcl $(CHECKER) scripts/check_floorplan.tcl)
+	$(MAKE) early
 
 # CI gates on the final routed database, after the ECO round and the Vt
 # recovery: the route check in both modes and the floorplan check, then the

@@ -2,7 +2,7 @@
 
 include tools/sim.mk
 
-CHECKS = build/checks
+CHECKS = $(BUILD)/checks
 CHECK_NETLIST = $(FINAL).v
 CHECK_DEF = $(FINAL).def
 CHECK_RTL = $(RTL)

@@ -37,6 +37,13 @@ set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {$aspect >= 1.5 && $aspect <= 2.0}] [format "outline %.2f x %.2f um, aspect ratio %.3f (1.5 to 2.0)" \
     [um [$die dx]] [um [$die dy]] $aspect]
+if {[llength $floorplan(die)]} {
+    lassign $floorplan(die) fixed_width fixed_height
+    verdict [expr {abs([um [$die dx]] - $fixed_width) < 0.001 && abs([um [$die dy]] - $fixed_height) < 0.001}] \
+        [format "outline %.3f x %.3f um, fixed at RTL freeze as %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $fixed_width $fixed_height]
+} else {
+    verdict 0 "no outline fixed in the settings (floorplan(die))"
+}
 
 # Utilization: cells, taps and macros over the core
 set cell_area 0.0
