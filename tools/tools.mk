@@ -27,7 +27,7 @@ EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
 	perl -0pe 's/,\s*scan_out\s*([,)])/$$1/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' \
 		$(1) > $(EQUIV_DIR)/in/net.v && \
 	grep -q 'wire \[15:0\] scan_out;' $(EQUIV_DIR)/in/net.v && \
-	{ cat tools/equiv.yaml; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; } > $(EQUIV_DIR)/job.yaml && \
+	{ cat tools/equiv.yaml; echo "verilog_design1_top: '$(TOP)'"; echo "verilog_design2_top: '$(TOP)'"; echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; } > $(EQUIV_DIR)/job.yaml && \
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
 # Four-state simulation of a self-checking top: files, then --top NAME
