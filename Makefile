@@ -507,16 +507,19 @@ handoff: $(HANDOFF)/manifest.tsv
 	@awk -F: '/^handoff/ { last[$$1] = $$0 } END { for (step in last) print last[step] }' $(LOGS)/times.txt | sort
 	@ls $(HANDOFF)
 
-# Small pictures of the placed and the final layout for the documents, and
-# of the final placement coloured by unit, committed with this rule as their
+# Small pictures of the placed and the final layout for the documents, of
+# the final placement coloured by unit and of the placement's estimated
+# congestion, committed with this rule as their
 # generator. The unit picture runs in a GUI session, because the viewer keeps
 # highlights and labels only there.
-doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/recover/$(TOP).def flow/picture.tcl flow/unit_picture.tcl
+doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/recover/$(TOP).def flow/picture.tcl flow/unit_picture.tcl flow/congestion_picture.tcl
 	@mkdir -p doc/images
 	DEF=$(BUILD)/place/$(TOP).def IMAGE=doc/images/$(TOP)_placed.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
 	DEF=$(BUILD)/recover/$(TOP).def IMAGE=doc/images/$(TOP)_final.png IMAGE_WIDTH=720 $(VIEWER) flow/picture.tcl
 	DEF=$(BUILD)/recover/$(TOP).def IMAGE=doc/images/$(TOP)_units.png IMAGE_WIDTH=720 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/unit_picture.tcl
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=doc/images/$(TOP)_congestion.png IMAGE_WIDTH=720 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_picture.tcl
 
 # Sign-off of both grades on the one layout, the project's own checks of the
 # final layout and netlist, and the hand-off views. Each grade's run prints

@@ -360,7 +360,7 @@ path_classes_libs_TT = $(handoff_libs_typical)
 path_classes_libs_FF = $(FAST_LIBS)
 
 define path_classes
-	$(PYTHON3) scripts/path_classes.py $(1) --worst $(2)/worst.tsv > $(2)/classes.txt 2>&1 || status=1; \
+	$(PYTHON3) scripts/path_classes.py $(1) --unit-prefix '$(UNIT_PREFIX)' --worst $(2)/worst.tsv > $(2)/classes.txt 2>&1 || status=1; \
 	for corner in SS TT FF; do \
 		case $$corner in SS) libs="$(path_classes_libs_SS)";; TT) libs="$(path_classes_libs_TT)";; FF) libs="$(path_classes_libs_FF)";; esac; \
 		CLK_PERIOD=$(PATH_CLASSES_PERIOD) CORNER=$$corner LIBS="$$libs" DB_IN=$(1)/layout/final.odb SPEF=$(1)/parasitics/$$corner.spef \

@@ -122,3 +122,28 @@ The plan for the 1.5 GHz grade was read once more against the budgets, on releas
      - The static drop on VSS is 2.50% at 709 ps, at a clock buffer near the die's middle. Dynamic power rises at 667 ps, and more with added registers and SLVT, which leaves little of the 3%.
      - The drop is traced at 667 ps before the closing runs (run records, The 1.5 GHz grade, Static drop), and fixed at its cause.
      - sign-off's IR check of the grade
+
+One-lane derivative
+-------------------
+
+The plan for the one-lane derivative ``ebu64`` was read once against the budgets and limits, on release 2.0's figures and RTL. The two rows below changed its outline and its bench. The same reading checked, and found to hold, the worst latency at one lane (1 + 7 + 8 = 16 cycles, exactly the limit, so no stage can be added after select), that with one lane no two window entries contend for a bank, that the workload keeps the window between 4 and 5 entries with ``lk_ready`` high every other cycle, that ``PARAMS``, the Booth digit copies, the product width and the beat chain handle one lane, and that the port register skew and the static drop keep their limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - A first draft narrowed only the group channels and expected a die of 53,000 to 56,000 um2. 214.5 um of the core width is strips, macro pairs and the checksum column, and a channel cannot go below about 18 um with its halos. Kept at ``ebu``'s core height of 191.16 um, 63% needs a core 278.6 um wide, a channel of 16 um, which the floorplan cannot take, and 18 um there gives about 61%.
+     - The outline is derived from the macro field: the channel first (18 to 20 um), the width from it, the height from 63%, then the aspect (1.5 to 2) and the height of two stacked macros with their halos are checked (plan, Derivative ebu64).
+     - the derivation at the derivative's RTL freeze, its placement by path class with the channels' fill and the congestion map (run records, Derivative ebu64); the floorplan check (``make TOP=ebu64 check``, ``make check-outline-bad``)
+   * - D2
+     - high
+     - The bench instantiates ``ebu`` at its default size, fails any rate below 1.7 and expects ``PARAMS`` to read 128. Run for ``ebu64`` it either times the two-lane design and records about 1.955 as the derivative's rate, or fails to bind the ``ebu64`` top, or, forced to 64, fails at about 1.0 rows per cycle and on ``PARAMS`` (0x0003_0640).
+     - One bench serves both sizes. It takes the top's name and the size from each design file's defines, and its bars from the size: 64 elements, 6 window entries, 3 result sets and 0.95 rows per cycle at 64, release 2.0's bars at 128.
+     - the bench at both sizes on RTL and netlists (sign-off's bench and gate simulation checks of ``ebu`` and ``ebu64``), and its ``workload`` and ``latency`` runs

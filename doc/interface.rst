@@ -241,7 +241,28 @@ Lookups and fills take effect in port order, which is the order of their transfe
 Latency and throughput
 ----------------------
 
-The first beat of a bag is valid at most 16 ``clk`` cycles after the edge at which the bag's last lookup is taken. The limit holds while no two lookups of the same bag name the same bank in one cycle of issue, no fill is pending, ``out_ready`` is high and bags arrive no faster than one per four cycles, which is the output port's own rate. The unit pools up to two rows per cycle. On uniformly random slots, with bags of 20 to 80 rows and ``out_ready`` high, it sustains at least 1.7 rows per cycle.
+The first beat of a bag is valid at most 16 ``clk`` cycles after the edge at which the bag's last lookup is taken. The limit holds while no two lookups of the same bag name the same bank in one cycle of issue, no fill is pending, ``out_ready`` is high and bags arrive no faster than one per four cycles, which is the output port's own rate.
+
+The rate follows the size. ``ebu`` pools 128 elements per cycle, up to two rows per cycle, and on uniformly random slots, with bags of 20 to 80 rows and ``out_ready`` high, it sustains at least 1.7 rows per cycle. The one-lane block ``ebu64`` pools 64 elements per cycle, one row per cycle, and sustains at least 0.95 rows per cycle on the same traffic. Its lookup port still takes two lookups per beat, so in that traffic ``lk_ready`` is high in about every other cycle. At 64 the limit of 16 cycles is reached exactly: a bag's last lookup can wait behind 7 older lookups of its bag, one issued per cycle, and the first beat leaves 8 cycles after the last one issues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Elements per cycle
+     - Window entries
+     - Result sets
+     - ``PARAMS``
+   * - ``ebu``
+     - 128
+     - 8
+     - 3
+     - 0x0003_0880
+   * - ``ebu64``
+     - 64
+     - 6
+     - 3
+     - 0x0003_0640
 
 APB registers
 -------------

@@ -1,5 +1,7 @@
 # Picture of the placement with the standard cells coloured by unit and the spare islands marked
 
+source flow/settings.tcl
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -23,6 +25,15 @@ foreach {unit group colour text pattern} $units {
     set group_of($unit) $group
 }
 
+# A name below the units' instance path, which the one-lane block adds
+proc unit_name {name} {
+    set prefix $::unit_prefix
+    if {$prefix ne "" && [string first $prefix $name] == 0} {
+        return [string range $name [string length $prefix] end]
+    }
+    return $name
+}
+
 # Cells and macros with a unit in their name
 set cells {}
 set macros {}
@@ -42,7 +53,7 @@ foreach inst [$block getInsts] {
     }
     lappend cells $inst
     foreach {unit group colour text pattern} $units {
-        if {[regexp $pattern [$inst getName]]} {
+        if {[regexp $pattern [unit_name [$inst getName]]]} {
             set unit_of([$inst getId]) $unit
             set how([$inst getId]) name
             lappend named $inst
@@ -124,9 +135,9 @@ foreach macro $macros {
     set box [$macro getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {[regexp {^u_group([0-3])\.u_sram_bank([0-3])} [$macro getName] -> group bank]} {
+    if {[regexp {^u_group([0-3])\.u_sram_bank([0-3])} [unit_name [$macro getName]] -> group bank]} {
         add_label -position [list $x $y] -color #ffffff -size 9 "G$group B$bank"
-    } elseif {[regexp {^u_checksum\.u_sram_bank([0-3])} [$macro getName] -> bank]} {
+    } elseif {[regexp {^u_checksum\.u_sram_bank([0-3])} [unit_name [$macro getName]] -> bank]} {
         add_label -position [list $x $y] -color #ffffff -size 9 "C$bank"
     }
 }

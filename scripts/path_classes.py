@@ -178,11 +178,8 @@ def main():
             give_up(f"no endpoint table {path}")
         table = {}
         for check, slack, end, start in read_table(path):
-            if args.unit_prefix:
-                end = end.removeprefix(args.unit_prefix)
-                start = start.removeprefix(args.unit_prefix)
             end_name = re.sub(r"/(D|SE)$", "", end) if "u_icg" not in end else end
-            name = classify(start, end_name)
+            name = classify(start.removeprefix(args.unit_prefix), end_name.removeprefix(args.unit_prefix))
             entry = table.setdefault((check, name), [0, 0, None, None, None])
             entry[0] += 1
             if slack < 0:
