@@ -74,7 +74,11 @@
    "+test=resets +seed=2 +verilator+rand+reset+2",
    "+test=gates +seed=1",
    "+test=saturation +seed=1"
-  ]
+  ],
+  "defines": {
+   "EBU_TOP": "ebu",
+   "EBU_POOL_ELEMENTS": "128"
+  }
  },
  "spec": "doc/interface.rst",
  "model": "model/ebu_model.sv",
