@@ -9,6 +9,9 @@ CHECK_RTL = $(RTL)
 CHECK_TIMEOUT = 300
 PYTHON3 = python3 -B
 
+# The scan and reset benches instantiate the block that TOP names
+TOP_DEFINE = $(SIMULATE_DEFINE)EBU_TOP=$(TOP)
+
 # Vt mix limits of the specification, in percent of the logic cells
 VT_SLVT_MAX = 35
 VT_RVT_MIN = 30
@@ -59,7 +62,7 @@ define scan_shift
 	$(SIM_VERSION); \
 	$(PYTHON3) scripts/scan_chains.py --netlist $(1) --lef $(CHECK_LEFS) --include $(2)/scan_chains.svh || status=1; \
 	test -s $(2)/scan_chains.svh || exit 1; \
-	timeout $(CHECK_TIMEOUT) $(call SIMULATE_FOUR_STATE,scan_shift_tb,tb/scan_shift_tb.sv $(1) $(MACRO_MODELS), \
+	timeout $(CHECK_TIMEOUT) $(call SIMULATE_FOUR_STATE,scan_shift_tb,$(TOP_DEFINE) tb/scan_shift_tb.sv $(1) $(MACRO_MODELS), \
 		$(CELL_MODELS) $(VT_MODELS),$(2)) || status=1
 endef
 
@@ -82,7 +85,7 @@ scan-shift-bad: $(VT_MODELS)
 # Reset from X: on the final netlist and on the RTL.
 # $(call reset_x,sources,folder)
 define reset_x
-	{ $(SIM_VERSION) && timeout $(CHECK_TIMEOUT) $(call SIMULATE_FOUR_STATE,reset_x_tb,tb/reset_x_tb.sv $(1) $(MACRO_MODELS), \
+	{ $(SIM_VERSION) && timeout $(CHECK_TIMEOUT) $(call SIMULATE_FOUR_STATE,reset_x_tb,$(TOP_DEFINE) tb/reset_x_tb.sv $(1) $(MACRO_MODELS), \
 		$(CELL_MODELS) $(VT_MODELS),); } > $(2)/reset.log 2>&1 || status=1
 endef
 
