@@ -6,7 +6,4 @@ SIM_THREADS = 4
 SIMULATE_FOUR_STATE = poppy sim --top $(1) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	$(addprefix +incdir+,$(4)) $(2) $(addprefix -v ,$(3))
 
-# Macro definition, written straight before its NAME=VALUE
-SIMULATE_DEFINE = +define+
-
 SIM_VERSION = poppy --version
