@@ -10,7 +10,7 @@ CHECK_TIMEOUT = 300
 PYTHON3 = python3 -B
 
 # The scan and reset benches instantiate the block that TOP names
-TOP_DEFINE = $(SIMULATE_DEFINE)EBU_TOP=$(TOP)
+TOP_DEFINE = $(SIMULATE_DEFINE) EBU_TOP=$(TOP)
 
 # Vt mix limits of the specification, in percent of the logic cells
 VT_SLVT_MAX = 35
