@@ -103,6 +103,7 @@ reset-x: $(VT_MODELS)
 reset-x-bad: $(VT_MODELS)
 	@rm -rf $(CHECKS)/reset_bad && mkdir -p $(CHECKS)/reset_bad/netlist $(CHECKS)/reset_bad/rtl
 	@$(PYTHON3) tests/cases/drop_reset.py netlist --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
+		--register '$(UNIT_PREFIX)u_out.out_valid$$_SDFF_PP0_' --reset-cell $(UNIT_PREFIX)u_reset_sync_core.u_bypass \
 		--out $(CHECKS)/reset_bad/netlist/$(TOP).v || { echo "reset-x-bad: FAIL, no bad netlist"; exit 1; }
 	@$(PYTHON3) tests/cases/drop_reset.py rtl --rtl $(CHECK_RTL) --out $(CHECKS)/reset_bad/rtl/source \
 		|| { echo "reset-x-bad: FAIL, no bad RTL"; exit 1; }
@@ -412,6 +413,26 @@ placed-classes-bad:
 		> $(PLACED_CLASSES)/bad/SS.log 2>&1 || status=1; \
 	$(call expect_failure,placed-classes-bad,$(PLACED_CLASSES)/bad/SS.log, \
 		'^FAIL no file .*/no_such.odb' 'PLACED TIMING FAIL',^FAIL no file .*/no_such.odb$$)
+
+# Fill of the slabs between the macro columns of the placed layout: the
+# group channels, the checksum channel and the strips
+CHANNEL_FILL = $(BUILD)/channel_fill
+channel_fill = DEF=$(1) SETTINGS=flow/settings.tcl $(CHECKER) scripts/channel_fill.tcl
+
+.PHONY: channel-fill channel-fill-bad
+
+channel-fill: $(BUILD)/place/$(TOP).def
+	@mkdir -p $(CHANNEL_FILL)
+	@status=0; $(call channel_fill,$<) > $(CHANNEL_FILL)/fill.log 2>&1 || status=1; \
+	grep -h '^slab\|^FAIL\|^CHANNEL FILL' $(CHANNEL_FILL)/fill.log > $(CHANNEL_FILL)/fill.txt; \
+	$(call verdict,channel-fill,$(CHANNEL_FILL)/fill.txt,^CHANNEL FILL PASS)
+
+# The fill seen failing on a layout that is not there
+channel-fill-bad:
+	@mkdir -p $(CHANNEL_FILL)
+	@status=0; $(call channel_fill,$(CHANNEL_FILL)/no_such.def) > $(CHANNEL_FILL)/bad.log 2>&1 || status=1; \
+	$(call expect_failure,channel-fill-bad,$(CHANNEL_FILL)/bad.log, \
+		'^FAIL no file .*/no_such.def' 'CHANNEL FILL FAIL',^FAIL no file .*/no_such.def$$)
 
 # Setup slack at the slow corner and hold slack at the fast one, at every
 # endpoint of the final layout, compared by path class: the router's timer on

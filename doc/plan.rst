@@ -302,6 +302,41 @@ RTL freeze
 
 The RTL is frozen at commit 2b3899a, which builds the reset bypass from one AND-OR cell. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit. One such change followed, for timing margin (run records, Placement, section Margin at the causes): port gates with reset flip-flops of their own, the lookup skid entries behind clock gates, and the beat chain's move decided a cycle ahead. None of them changes what the ports show. A second change serves the 1.5 GHz grade: ``out_ready`` ends in a two-entry output stage at the east edge (Output stage above). It changes the cycles in which beats move inside the unit while the port stalls, but nothing that the ports show beyond the timing that the valid/ready handshake leaves free. The 1.5 GHz grade's RTL is frozen at commit 04687c8, which makes that change, and release 2.0 is built from it.
 
+Derivative ebu64
+----------------
+
+``ebu64`` is the one-lane derivative for channel groups that need half the pooling rate. It is the same RTL at ``POOL_ELEMENTS`` = 64: the top module ``ebu64`` (``rtl/ebu64.v``) has the ports of ``ebu`` and holds one instance of ``ebu`` with that parameter, ``u_ebu``, so every unit's instance path in its flat netlist starts with ``u_ebu.``. Every unit keeps its size except the lane: the issue window, the four banks of five macros, the crossbar, the 64 multipliers and accumulators of the one lane, the checksum column and checker, the output stage, APB and the error log, scan and the clock gates. The registers, ports, pin edges, port budgets in ps, clocks and modes are those of ``ebu``. It closes and is signed off at 1.41 GHz (709 ps) by ``signoff/ebu64.toml``, and the flow builds it from the same stage scripts into ``build/ebu64`` (``make TOP=ebu64``, or ``make ebu64``). Its settings stand beside ``ebu``'s in the flow settings, selected by the design's name.
+
+With one lane the window holds 6 entries, and ``lk_ready`` holds at most 7 lookups ahead of a bag's last, so the worst latency is 1 + 7 + 8 = 16 cycles, exactly the limit. No stage can therefore be added after select in ``ebu64``. The lookup port still takes two lookups per beat while the window drains one row per cycle, so in the workload ``lk_ready`` is high in about every other cycle, and no two window entries ever contend for a bank. Only fills take read cycles from the bank.
+
+The first synthesis of both blocks at 709 ps, from the RTL of commit 827dce6, gave these counts (run records, Derivative ebu64):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Synthesized cells
+     - Registers
+     - Cell area (um2)
+   * - ``ebu``
+     - 64,832
+     - 16,967
+     - 10,414
+   * - ``ebu64``
+     - 52,104
+     - 15,805
+     - 8,326
+
+One lane takes 80% of the cells and of the area, but 93% of the registers, because the accumulators, result slots, beat chain and the window keep their width. The first full pass placed 65,148 logic cells, 975 of them spares, besides 8,921 tap and end cells, so we now plan ``ebu64`` at about 65,000 placed cells rather than the 67,000 to 70,000 that were scaled from the first synthesis of the older RTL.
+
+The outline is derived from the macro field, in this order. Of the core width, 214.48 um is fixed by the macros: the west strip (20 um), four groups of two macros back to back with their halos (4 x 37.44 um), the checksum column (26.72 um) and the east strip (18 um). A group channel needs at least 18 um, because its rows must be 14 um long for the taps once the halos are taken. We choose the channel first, take the core width from it and the height from 63% starting utilization, and then check the aspect ratio and that the height holds two stacked macros with their halos (173.08 um).
+
+The die area is fixed by the utilization, so the channel only trades the channels' rows against the bands above and below the macros. At 18 um the channel rows would be at their floor of 14 um, the aspect ratio 1.505, and the fullest channel, which holds 65% of its rows at 19 um, would reach the placement density of 70%. At 20 um the aspect ratio is 1.589 and the bands shrink to 10.7 um in all. We take 19 um.
+
+The frozen netlist has 8,811.3 um2 of standard cells, the swap to scan flops adds 1,152.2 um2, the taps 260.1 um2 and the macros 23,876.2 um2, 34,099.8 um2 in all. At 63% the core is 290.466 x 186.300 um (5,379 sites by 690 rows, 54,113.8 um2), and a margin of 2.16 um on each side gives a die of 294.786 x 190.620 um, 56,192 um2, with an aspect ratio of 1.546. The macro columns take 173.08 um of the 186.30 um, which leaves 13.2 um for the bands. Against ``ebu`` the core is 4.86 um lower and 5.94 um narrower, and the die 4.4% smaller. The flow settings hold this outline, and the floorplan check holds the placed layout to it (``make TOP=ebu64 check``), seen failing on settings one site wider (``make check-outline-bad``).
+
+The derivative's RTL is frozen at commit 80c3d42. Its first full pass needed no RTL change: after placement every path class had positive setup slack at the slow corner (at least +21.9 ps), and after routing every class inside the block kept at least +23.0 ps, with only the lookup inputs 2.8 ps short, a matter of the clock tree and padding (The lookup window, under Speed grades). The derivative changed no shared module, and ``ebu``'s synthesized netlist, DEF and GDS rebuilt byte for byte. From now on an RTL change in ``ebu64`` needs a reason from a report, a review or a failing test.
+
 Vt plan
 -------
 

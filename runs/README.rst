@@ -528,6 +528,38 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - -
+   * - ebu64 synthesis, first, 709 ps
+     - 827dce6
+     - (-106.5, ideal)
+     -
+     -
+     -
+     -
+     - 32,202
+   * - ebu64 placement, 19 um channels
+     - 4473cea
+     - +21.9
+     - 0
+     -
+     -
+     -
+     -
+   * - ebu64 ECO round
+     - 4473cea
+     - -6.7
+     - -9.9
+     - +8.1
+     - 14 edges
+     - 0
+     - -
+   * - ebu64 whole sign-off, first full pass, FAIL on slack
+     - 4473cea
+     - -2.8
+     - -3.2
+     - +6.4
+     -
+     - 0
+     - 11,185 cells + 23,876 macros
 
 Records:
 
@@ -549,4 +581,5 @@ Records:
 * power_area.rst: the power and area recovery of release 1.4: the fill port's hold, the delay cells, the hold margin, the setup repair under the slew limit, the clock gates' class and the recovery's guard
 * cts_hold.rst: why the clock tree stage's hold repair grew under the SRAM slew limit, and where the write data padding went
 * clock_vt.rst: the clock tree in RVT, tried and not kept, the class of the clock gates in the built tree, and the SRAM gates' clock pins on small buffers
+* ebu64.rst: the one-lane derivative's first synthesis against ebu, its placement by path class with the channels' fill and congestion, its first full pass and whole sign-off run, and its outline at RTL freeze
 * grade_1500.rst: release 1.4 timed at 667 ps by path class with where each worst path's time goes, the static drop traced at 667 ps, and the runs that closed release 2.0 at 667 ps

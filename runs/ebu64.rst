@@ -1,0 +1,272 @@
+Derivative ebu64: first synthesis, placement and first full pass
+================================================================
+
+``ebu64`` is the one-lane block (plan, Derivative ebu64). This record holds its first synthesis against ``ebu``, its placement judged by path class, channel fill and congestion, its first full pass through routing, the ECO round, the Vt recovery, GDS and a whole sign-off run, and the outline derived at its RTL freeze. Every figure here comes from the flow of commit 4473cea, whose ``ebu64`` layout has DEF ``fd5adedd44c2da8b`` and GDS ``c9d534270ca816d1``, unless a row says otherwise.
+
+First synthesis
+---------------
+
+Both blocks were synthesized from the RTL of commit 827dce6 at 709 ps (``make TOP=ebu64 synth``, and ``make synth CLK_PERIOD=709`` into a folder of its own for ``ebu``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - With macros (um2)
+     - Worst slack, ideal (ps)
+   * - ``ebu``
+     - 64,832
+     - 16,967
+     - 10,414
+     - 34,290
+     - not kept
+   * - ``ebu64``
+     - 52,104
+     - 15,805
+     - 8,326
+     - 32,202
+     - -106.5
+   * - ratio
+     - 0.80
+     - 0.93
+     - 0.80
+     - 0.94
+     -
+
+One lane removes half the multipliers with their operand, digit and partial-sum registers. The accumulators, the result slots, the beat chain, the checksum path and the window keep their width, so the registers fall by only 7%. ``ebu``'s own synthesis at 667 ps, which release 2.0 is built from, gives 66,199 cells; its netlist came out byte for byte as before the derivative's changes.
+
+Placement
+---------
+
+The floorplan takes the macro field of ``ebu`` with 19 um group channels (plan, Derivative ebu64). ``make TOP=ebu64 placed-classes`` times the placed database at each corner in a session of its own, with ideal clocks, wires estimated from the placement, scan flops and clock gates in, and the SDC's 5% derate and uncertainty. Every class met setup at every corner, the worst at the slow corner being the lookup inputs at +21.9 ps (``lk_valid`` into the skid control), then accumulate at +30.1 ps and ``lk_ready`` at +31.0 ps. The full table stands under Slack by class below. Hold was not judged here, since the tree and its repair come later.
+
+``make TOP=ebu64 channel-fill`` gives the standard cells in each slab between the macro columns over the rows there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slab
+     - Width (um)
+     - ``ebu64`` fill
+     - ``ebu`` fill
+   * - west strip
+     - 18.00
+     - 9.4%
+     - 4.6%
+   * - group 3 channel
+     - 15.00 (16.48)
+     - 37.2%
+     - 56.3%
+   * - group 2 channel
+     - 15.00 (16.48)
+     - 65.1%
+     - 64.6%
+   * - group 1 channel
+     - 15.00 (16.48)
+     - 58.2%
+     - 62.9%
+   * - group 0 channel
+     - 15.00 (16.48)
+     - 60.4%
+     - 61.8%
+   * - checksum channel
+     - 6.00
+     - 62.7%
+     - 64.4%
+   * - east strip
+     - 16.00
+     - 46.2%
+     - 44.2%
+
+The channels hold the lane as densely as ``ebu``'s hold two, below the placement density of 70%. Group 3's channel is the emptiest because the lookup strip and the window sit west of it. The estimated congestion of the placement (``make TOP=ebu64 doc-pictures``) shows the channels between about 30% and 60% and no hot spot outside the macros, which show their own blockage of the lower layers:
+
+.. image:: ../doc/images/ebu64_congestion.png
+   :width: 600
+
+After the clock tree, global routing used 19.6% of the tracks on M2 to M7 and left 14 gcell edges one track over their adjusted capacity, all with free tracks. The tightest area, at (226.9, 90.1) um beside group 0's channel, was at 107% of what detailed routing can fill, and 0.5% of the die was above 100%. Detailed routing and the ECO round ended with 0 violations.
+
+First full pass
+---------------
+
+``make TOP=ebu64 recover gds`` ran every stage of ``ebu``'s flow: scan (16 chains, 15 of 1,048 to 1,049 flops on ``clk`` and one on ``pclk``), the spare islands (75 islands, 975 cells), placement, the clock tree, routing, the ECO round and the Vt recovery. The stages' own figures at the slow corner (setup) and the fast corner (hold), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - placement
+     - +21.9
+     - 0
+     - 
+   * - clock tree, repaired
+     - +5.4
+     - 0
+     - +8.0
+   * - routing
+     - +11.1
+     - 0
+     - -53.2 (repaired in the ECO round)
+   * - ECO round
+     - -6.7
+     - -9.9
+     - +8.1
+   * - Vt recovery
+     - -6.7
+     - -10.0
+     - +7.8
+
+The ECO round's hold repair on the lookup inputs took the setup of ``lk_valid`` into the skid control below zero at the router, and the recovery kept it there. The recovered layout has 65,148 logic cells (SLVT 3.6%, LVT 15.5%, RVT 80.9% by count) and 8,921 tap and end cells.
+
+``signoff run signoff/ebu64.toml -j 8 --record`` on that layout, both modes at three corners, gave:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 285 s
+           fail setup/func/SS: -0.002766 ns (at least 0), lk_valid to u_ebu.u_lookup_in.write_index$_SDFFE_PP0P_/D; 2 of 33929 endpoints miss, by 0.003166 ns in all
+   PASS  power        4 of 4 items passed, 777 s
+   PASS  ir           2 of 2 items passed, 906 s
+   PASS  drc          3 of 3 items passed, 1249 s
+   PASS  mutants      2 of 2 items passed, 1300 s
+   PASS  gatesim      24 of 24 items passed, 1539 s
+   SIGNOFF FAIL ebu64 (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one failing item, by class, is the lookup inputs: setup at the slow corner, 2 endpoints, -2.8 ps and -3.2 ps in all. It stands in the list of open items. The worst path splits as follows: the budget's reference register clocks at 352.5 ps, ``write_index`` at 296.3 ps, 56 ps earlier; the data takes 130.9 ps in cells and 8.8 ps in wires behind the RVT port buffer; the derate on the two clock paths takes 32.4 ps, the uncertainty 21 ps and the RVT scan flop's setup time 33.8 ps. The plan's lookup window (under Speed grades) names the levers: the lookup registers are SLVT in ``ebu`` for this reason, and ``write_index`` is a control register of the same skid that the list of SLVT registers does not cover yet. Closure of ``ebu64`` has not started.
+
+The other figures of the run: hold +6.4 ps at the fast corner, shift mode setup +475.1 ps; port register skew 23.9 ps at the slow corner against 35.45 ps; clock slew 39.7 ps; power 139.1 mW in the workload at the typical corner (91.5 mW of it the SRAMs' estimate), against 173.2 mW for ``ebu`` at the same clock; static drop 1.58% on VDD and 1.50% on VSS (estimates); bench 1.000 rows per cycle and a worst latency of 16 cycles; coverage 100% of lines and branches; mutants 93% and 90% (control); equivalence, crossings, DRC (120 of 600 windows) and LVS passed.
+
+An earlier whole run on the same layout (flow of commit 9c73dfb) still had the two-lane bench. It showed the failing case of the review's D2: the bench check failed with ``fail dut: ebu64 must stand once, as dut; found: none``, gate simulation, power and IR drop could not run, and the throughput goal passed at 1.955, the two-lane block's figure. Its layout checks agreed with the run above.
+
+Slack by class
+--------------
+
+Setup slack at three corners after placement (ideal clocks) and after routing (sign-off's run above, ``make TOP=ebu64 path-classes PATH_CLASSES_RUN=build/ebu64-signoff PATH_CLASSES_PERIOD=709``), and hold at the fast corner after routing, in ps, worst first at the slow corner after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Placed SS / TT / FF
+     - Routed SS / TT / FF
+     - Routed hold FF
+   * - lookup inputs
+     - 116
+     - +21.9 / +73.9 / +104.2
+     - -2.8 / +64.4 / +98.6
+     - +12.6
+   * - multiply
+     - 2,973
+     - +52.7 / +240.7 / +341.2
+     - +23.0 / +219.8 / +326.9
+     - +8.6
+   * - accumulate and result
+     - 6,176
+     - +30.1 / +197.7 / +290.5
+     - +25.6 / +206.2 / +302.0
+     - +13.7
+   * - fill write data
+     - 2,176
+     - +118.5 / +263.4 / +344.6
+     - +27.1 / +198.0 / +291.3
+     - +26.9
+   * - checksum path
+     - 966
+     - +59.9 / +239.9 / +312.2
+     - +29.9 / +235.3 / +286.6
+     - +10.8
+   * - fill inputs
+     - 1,103
+     - +103.4 / +178.1 / +228.6
+     - +31.2 / +118.7 / +168.9
+     - +7.8
+   * - result chain
+     - 3,143
+     - +87.4 / +250.7 / +332.6
+     - +34.8 / +226.6 / +329.9
+     - +6.6
+   * - out_ready
+     - 6
+     - +144.7 / +226.1 / +264.4
+     - +35.0 / +146.1 / +205.7
+     - +40.6
+   * - bank controls
+     - 235
+     - +89.3 / +267.8 / +357.4
+     - +39.0 / +231.0 / +335.6
+     - +30.7
+   * - window and fill order
+     - 96
+     - +87.7 / +249.1 / +371.3
+     - +39.2 / +228.9 / +333.1
+     - +31.8
+   * - select loop
+     - 152
+     - +60.6 / +259.4 / +354.4
+     - +39.8 / +234.6 / +338.5
+     - +35.9
+   * - weights and Booth digits
+     - 213
+     - +105.3 / +257.8 / +348.0
+     - +41.1 / +239.4 / +346.5
+     - +25.1
+   * - crossbar
+     - 512
+     - +135.4 / +267.3 / +316.7
+     - +44.7 / +236.2 / +313.6
+     - +67.7
+   * - clock gate enables
+     - 44
+     - +250.6 / +379.6 / +450.1
+     - +45.1 / +238.0 / +339.1
+     - +88.5
+   * - scan shift
+     - 15,812
+     - +65.9 / +131.0 / +167.0
+     - +56.2 / +131.7 / +175.5
+     - +6.4
+   * - ``lk_ready``
+     - 1
+     - +31.0 / +81.6 / +108.7
+     - +67.8 / +112.1 / +138.7
+     - +66.4
+   * - output data
+     - 524
+     - +80.9 / +179.4 / +231.8
+     - +69.0 / +172.0 / +222.4
+     - +59.4
+   * - resets
+     - 36
+     - +181.0 / +320.8 / +389.8
+     - +71.0 / +274.7 / +373.9
+     - +16.6
+   * - ``fill_ready``
+     - 1
+     - +45.6 / +125.7 / +172.4
+     - +80.3 / +160.9 / +208.1
+     - +101.4
+   * - APB ports
+     - 91
+     - +1,063 / +1,525 / +1,783
+     - +985 / +1,483 / +1,757
+     - +8.5
+
+The crossings between the clocks keep over 470 ps at every corner. The classes of the scan shift paths are those of the functional mode, in which scan is held off.
+
+RTL freeze and outline
+----------------------
+
+Inside the block no class came within 23 ps of its setup limit at the slow corner, and the one miss sits at a port, where the clock tree and the padding decide it, so the full pass called for no RTL change. The derivative's RTL is frozen at commit 80c3d42 and its outline is fixed in the flow settings: die 294.786 x 190.620 um (56,192 um2), core 290.466 x 186.300 um (54,113.8 um2), 63.0% starting utilization, aspect ratio 1.546, 19 um group channels (derivation in the plan, Derivative ebu64). Fixing it rebuilt the same layout byte for byte.
+
+.. image:: ../doc/images/ebu64_units.png
+   :width: 600
+
+Not done
+--------
+
+Closure at 709 ps, the Vt recovery against a closed point, the hand-off views and a release of ``ebu64`` follow later. The DRC ran on a sample of windows, the SRAMs are typical-only black boxes, and power and IR drop are estimates.

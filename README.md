@@ -1,12 +1,14 @@
 # Chestnut-EBU
 
-Chestnut-EBU is an embedding-bag pooling unit. It keeps a cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and sums the bag in INT32, and checks every pooled bag against the weighted sum of its rows' checksums. Results leave as four 512-bit beats. One layout runs at either of two speed grades on ASAP7, 1.41 GHz (709 ps) and 1.5 GHz (667 ps), with an APB port at 200 MHz for its error log and its control register. This repository holds one block, `ebu`, from RTL to GDS, as it is handed to chip integration.
+Chestnut-EBU is an embedding-bag pooling unit. It keeps a cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and sums the bag in INT32, and checks every pooled bag against the weighted sum of its rows' checksums. Results leave as four 512-bit beats. One layout runs at either of two speed grades on ASAP7, 1.41 GHz (709 ps) and 1.5 GHz (667 ps), with an APB port at 200 MHz for its error log and its control register. This repository holds the block `ebu` from RTL to GDS, as it is handed to chip integration, and its one-lane derivative `ebu64`, which pools 64 elements per cycle from the same RTL and is at its first full pass.
 
 ![Placement of ebu by unit, with the spare islands marked: the lookup and window strip on the west, the channels of groups 3 to 0 between their bank macros, the checksum macros with the checker and output on the east](doc/images/ebu_units.png)
 
 The final placement of release 2.0, coloured by unit, with its 80 spare islands marked (`make doc-pictures`). Cells that synthesis and the flow named flatly take the unit of the cells they drive.
 
 ## Status
+
+### ebu
 
 **Release 2.0 is signed off at both grades (SIGNOFF PASS), on one layout closed at 667 ps and recovered to the Vt mix; its release commit is 11c78d9, and the commits after it change documents only.** Release 2.0 keeps release 1.4's function, ports, register map, macros, outline, pin edges and port budgets, so that the same layout drops into the chip at either grade. For the 1.5 GHz grade `out_ready` now ends in a two-beat output stage at the east edge, the lookup port registers are SLVT and their hold is padded with small SLVT buffers, the layout closes at 667 ps, the log snapshot's crossing has a bound derived from its handshake, and clock buffers keep off the ends of the power rails beside the macros ([runs/grade_1500.rst](runs/grade_1500.rst)). No stage was added, so the latency in cycles is release 1.4's.
 
@@ -47,8 +49,17 @@ Release 1.4's figure at 1.41 GHz follows in parentheses where it differs.
 | Mutants | 85% of all, 70% of control | 100% and 95% (90%) | sign-off 16, 1b4bfd3 |
 | Scan chains | 16, balanced, each in one clock domain | 15 chains of 1,126 to 1,127 flops on `clk` (1,091 to 1,092), one of 64 on `pclk`; each shifts exactly | `make scan-shift`, `make check`, 1b4bfd3 |
 
+### ebu64
+
+**`ebu64`, the one-lane derivative at 1.41 GHz, is not signed off: its RTL and outline are frozen and its first full pass is done, and closure has not started.** Its RTL is frozen at commit 80c3d42 and its outline at a die of 294.786 x 190.620 um (56,192 um2, 63.0% starting utilization, aspect 1.546, 19 um group channels). Its first whole sign-off run, `signoff run signoff/ebu64.toml -j 8 --record` on the layout of commit 4473cea (DEF `fd5adedd44c2da8b`), gave:
+
+    SIGNOFF FAIL ebu64 (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps (`lk_valid` into the lookup skid's `write_index`), listed in `tb/pending`. The bench sustains 1.000 rows per cycle (at least 0.95) with a worst latency of 16 cycles (at most 16), coverage is 100% of lines and branches, mutants 93% and 90% (control), hold +6.4 ps, port register skew 23.9 ps, the static drop 1.58% and the workload power 139.1 mW (estimates). The layout has 65,148 logic cells, and the first synthesis gave 52,104 cells and 15,805 registers against `ebu`'s 64,832 and 16,967 at the same clock ([runs/ebu64.rst](runs/ebu64.rst)). It has no hand-off views and no release yet.
+
 ## Open items
 
+- `ebu64` is at its first full pass: setup misses by 2.8 ps on two lookup input endpoints at the slow corner, and its closure, Vt recovery against a closed point, hand-off views and release have not started. Four mutants survive its bench at 64, none of which can change a port by the proofs and reasoning in [doc/verification.rst](doc/verification.rst); those proofs are not committed as scripts.
 - The lookup inputs are the narrowest paths at both checks: +4.1 ps of setup at the slow corner and +2.7 ps of hold at the fast corner at 1.5 GHz. The derate on about 300 ps of insertion takes about 80 ps of their window, and each layout leaves the last few ps on one side or the other. Less insertion delay was not tried ([runs/grade_1500.rst](runs/grade_1500.rst)).
 - Sign-off's DRC runs on a sample of the die's windows (124 of 620), and the kit has no antenna rules.
 - The SRAMs are black boxes in the GDS, DRC and LVS, with typical-only timing and estimated power, so paths through them, the power and the IR drop are estimates.
@@ -64,10 +75,10 @@ Release 1.4's figure at 1.41 GHz follows in parentheses where it differs.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the implementation plan, with clocks, the speed grades, pipeline, output stage, units, floorplan, sizes, outline, Vt plan, spare cells and the SRAM input slew
+- [doc/plan.rst](doc/plan.rst): the implementation plan, with clocks, the speed grades, pipeline, output stage, units, floorplan, sizes, outline, the derivative `ebu64`, Vt plan, spare cells and the SRAM input slew
 - [doc/interface.rst](doc/interface.rst): ports, beat formats, registers, ordering rules and resets
 - [doc/verification.rst](doc/verification.rst): the model, the bench, the netlist and spare checks and what they do not cover
-- [doc/design_review.rst](doc/design_review.rst): the findings of the plan review and of the speed grade's review, and the tests and runs that cover them
+- [doc/design_review.rst](doc/design_review.rst): the findings of the plan review, of the speed grade's review and of the derivative's review, and the tests and runs that cover them
 - [doc/integration.rst](doc/integration.rst): what release 2.0 changes, outline, pins, supply, clocks, budgets, resets, scan, spare cells and metal-only changes, IR drop and the hand-off views
 - [doc/releases.rst](doc/releases.rst): the releases, their changes and sign-off runs, and how to rebuild an earlier one
 - [runs/](runs/README.rst): the run table and the run records; [runs/vt_report.rst](runs/vt_report.rst) is the Vt report
@@ -80,6 +91,6 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's function checks (`--only lock,design,bench,coverage,mutants` at 1.41 GHz, and `--only lock,design` of the 1.5 GHz configuration), builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-tests and the scan, reset, Vt, spare and SRAM slew checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off of both grades with the release bars (`signoff/ebu.toml` at 709 ps and `signoff/ebu_1500.toml` at 667 ps, on the one layout closed at 667 ps) and the own checks, and writes the hand-off views into `build/ebu/handoff/` with their read-back and manifest. Stages run one at a time with `make synth`, `spares`, `place`, `cts`, `route`, `eco`, `recover` and `gds`, each from the database of the one before and redone only when the content of its inputs changes.
+It runs sign-off's function checks (`--only lock,design,bench,coverage,mutants` at 1.41 GHz, and `--only lock,design` of the 1.5 GHz configuration), the same function checks of `ebu64` with its placed layout held to the floorplan check and to `signoff run --early`, builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-tests and the scan, reset, Vt, spare and SRAM slew checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off of both grades with the release bars (`signoff/ebu.toml` at 709 ps and `signoff/ebu_1500.toml` at 667 ps, on the one layout closed at 667 ps) and the own checks, and writes the hand-off views into `build/ebu/handoff/` with their read-back and manifest. Stages run one at a time with `make synth`, `spares`, `place`, `cts`, `route`, `eco`, `recover` and `gds`, each from the database of the one before and redone only when the content of its inputs changes. `make TOP=ebu64` followed by a target does the same for the one-lane block in `build/ebu64`; `make ebu64` builds it to GDS, and `make signoff-ebu64` runs its whole sign-off (`signoff/ebu64.toml`, without the release bars) and the own checks.
 
 Each earlier release is rebuilt from its release commit, release 1.4 from b94543f, release 1.3 from 763cddc and releases 1.2 and 1.2.1 together from 8a22a5b: a clean checkout of the commit with an empty `build/`, then `make signoff` ([doc/releases.rst](doc/releases.rst), section Rebuilding a release). Their sign-off now fails the lock item, because the lock holds the 1.5 GHz grade's limits, which those commits do not have. The layout and the other checks rebuild as before.
