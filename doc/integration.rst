@@ -529,3 +529,8 @@ The figures that a new layout can change are collected here, each with the run t
    * - Cells
      - 80,822 placed logic cells (1,040 of them spares), 16,967 registers, 20 macros, 66.6% utilization
      - sign-off 16
+
+The one-lane block
+------------------
+
+``ebu64`` pools 64 elements per cycle from the same RTL, for channel groups that need half the pooling rate. Its ports, pin edges, port budgets, clocks, resets, modes, register map and supply pins are those of ``ebu`` at 1.41 GHz, so the parent connects it in the same way. Its outline is fixed at a die of 294.786 x 190.620 um, 5.94 um narrower and 4.86 um lower than ``ebu``'s. It is not handed off yet: it has no hand-off views and no release, and its timing is not closed (README, section Status).
