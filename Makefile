@@ -28,8 +28,10 @@ FINAL = $(BUILD)/recover/$(TOP)
 RTL ?= $(sort $(filter-out $(BLOCK_TOPS),$(wildcard rtl/*.v)) $(filter rtl/$(TOP).v,$(BLOCK_TOPS)))
 
 # Core period in ps that the layout closes at. Sign-off judges ebu's layout
-# at both grades (709 ps and 667 ps).
-CLK_PERIOD ?= $(period_$(TOP))
+# at both grades (709 ps and 667 ps). It is exported, so it is set here and
+# not taken from the environment, where a make for the other block would
+# find its parent's period.
+CLK_PERIOD = $(period_$(TOP))
 export CLK_PERIOD TOP
 
 # Speed grades. Each is signed off by the configuration of its name, and its
