@@ -1,4 +1,4 @@
-# Project checks beside sign-off: scan shift, control outputs after reset, Vt mix, spare cells, workload power
+# Project checks beside sign-off: scan shift, control outputs after reset, Vt mix, spare cells, workload power, mutant proofs
 
 include tools/sim.mk
 
@@ -503,3 +503,18 @@ slack-compare-bad:
 	$(call expect_failure,slack-compare-bad/dropped,$(SLACK_COMPARE)/bad/dropped/compare_slow.log, \
 		'^FAIL 1 routed nets without parasitics in SPEF .* the first apb_paddr\[0\]$$' 'SLACK COMPARE FAIL', \
 		^FAIL 1 routed nets without parasitics in SPEF )
+
+# Proofs that the surviving mutants of sign-off's draw change nothing that
+# leaves their blocks, each with a bad case that must fail. They take about
+# seven minutes, so CI and own-checks leave them out.
+MUTANT_PROOFS = $(BUILD)/mutant_proofs
+MUTANT_PROOF_TIMEOUT = 900
+MUTANT_PROOF_PASS = ^8 passed, 0 failed$$
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)
+	@status=0; $(PYTHON3) tests/cases/mutant_proofs/run_proofs.py --rtl rtl --out $(MUTANT_PROOFS) \
+		--timeout $(MUTANT_PROOF_TIMEOUT) > $(MUTANT_PROOFS)/proofs.log 2>&1 || status=1; \
+	$(call verdict,mutant-proofs,$(MUTANT_PROOFS)/proofs.log,$(MUTANT_PROOF_PASS))
