@@ -59,7 +59,7 @@ The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps 
 
 ## Open items
 
-- `ebu64` is at its first full pass: setup misses by 2.8 ps on two lookup input endpoints at the slow corner, and its closure, Vt recovery against a closed point, hand-off views and release have not started. Four mutants survive its bench at 64, none of which can change a port by the proofs and reasoning in [doc/verification.rst](doc/verification.rst); those proofs are not committed as scripts.
+- `ebu64` is at its first full pass: setup misses by 2.8 ps on two lookup input endpoints at the slow corner, and its closure, Vt recovery against a closed point, hand-off views and release have not started. Four mutants survive its bench at 64. Two are proved unable to change what leaves their blocks (`make mutant-proofs`), one rests on reasoning, and `~conflict` stuck at 0 in the window can change a grant and still needs a test ([doc/verification.rst](doc/verification.rst)).
 - The lookup inputs are the narrowest paths at both checks: +4.1 ps of setup at the slow corner and +2.7 ps of hold at the fast corner at 1.5 GHz. The derate on about 300 ps of insertion takes about 80 ps of their window, and each layout leaves the last few ps on one side or the other. Less insertion delay was not tried ([runs/grade_1500.rst](runs/grade_1500.rst)).
 - Sign-off's DRC runs on a sample of the die's windows (124 of 620), and the kit has no antenna rules.
 - The SRAMs are black boxes in the GDS, DRC and LVS, with typical-only timing and estimated power, so paths through them, the power and the IR drop are estimates.
@@ -69,7 +69,7 @@ The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps 
 - The skid gates' lead is one level of the tree or none, so the fill port keeps hold cells above its floor of about one per bit.
 - The accumulators' upper half is clocked in most cycles and changes in few; no gate of its own was made for it.
 - The scan check shifts only: no capture cycle, no change of `scan_en` or `scan_mode` is timed, and no ATPG was run.
-- One control mutant survives the bench, `~later_bag` stuck at 1 in the window, whose state a proof of the issue block shows unreachable ([doc/verification.rst](doc/verification.rst)). A synchronizer one `clk` period slower than specified would pass the bench, since the design decides its checks inside the specified bounds.
+- One control mutant survives the bench, `~later_bag` stuck at 1 in the window, which `make mutant-proofs` shows to change nothing that leaves the window ([doc/verification.rst](doc/verification.rst)). A synchronizer one `clk` period slower than specified would pass the bench, since the design decides its checks inside the specified bounds.
 - The hand-off SDC names inner register pins, so it holds on the block's own netlist only, and the recovery leaves the clock tree's cells at their Vt.
 - Release 1.4 was rebuilt from b94543f after release 2.0: the same DEF and GDS byte for byte, and every sign-off check passed but the lock, which now holds the 1.5 GHz grade's limits ([doc/releases.rst](doc/releases.rst), section Rebuilding a release).
 
