@@ -264,6 +264,15 @@ The rate follows the size. ``ebu`` pools 128 elements per cycle, up to two rows 
      - 3
      - 0x0003_0640
 
+Issue window
+------------
+
+Lookups wait in the issue window until their rows are read, 8 of them at ``ebu`` and 6 at ``ebu64``. Beats join it in port order. A beat joins at the edge after it is taken if, in the cycle that ends there, at least as many entries are free as it holds lookups (an entry that issues at that edge still counts as used), and otherwise at the first later edge where this holds.
+
+The window looks ahead past lookups that cannot read. In each cycle it considers only the lookups of the oldest bag, and of those only the ones whose bank no fill holds in that cycle and that do not wait for a fill of their own slot. It issues the oldest of them, and at ``ebu`` also the oldest of the rest whose bank differs from the first one's. The read that takes a bag's last remaining lookup closes the bag, and it waits while no result set is free. A fill holds its bank in the cycle that starts at the edge after it is taken, unless it waits behind an earlier fill, waits for an older lookup of its slot, or leaves the cycle to the oldest bag's read (Order of requests).
+
+So at ``ebu64`` a fill costs the oldest bag a cycle of issue only when every lookup of that bag in the window names the fill's bank. At ``ebu`` it can also cost a cycle in which two lookups would have issued. For example, take ``ebu64`` with a bag of three lookups on bank 0 and a last lookup on bank 1, all four in the window, and a fill to another slot of bank 0. In the cycle in which the fill holds bank 0 the window issues the lookup on bank 1, and the bag closes in the same cycle as it would without the fill.
+
 APB registers
 -------------
 
