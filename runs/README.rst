@@ -560,6 +560,14 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - 11,185 cells + 23,876 macros
+   * - ebu64 whole sign-off, miss listed, OPEN on slack
+     - 27e4dc4
+     - -2.8
+     - -3.2
+     - +6.4
+     -
+     - 0
+     - 11,185 cells + 23,876 macros
 
 Records:
 

@@ -140,6 +140,8 @@ The one failing item, by class, is the lookup inputs: setup at the slow corner, 
 
 The other figures of the run: hold +6.4 ps at the fast corner, shift mode setup +475.1 ps; port register skew 23.9 ps at the slow corner against 35.45 ps; clock slew 39.7 ps; power 139.1 mW in the workload at the typical corner (91.5 mW of it the SRAMs' estimate), against 173.2 mW for ``ebu`` at the same clock; static drop 1.58% on VDD and 1.50% on VSS (estimates); bench 1.000 rows per cycle and a worst latency of 16 cycles; coverage 100% of lines and branches; mutants 93% and 90% (control); equivalence, crossings, DRC (120 of 600 windows) and LVS passed.
 
+The miss was then listed in ``tb/pending``, and the bench gained its look-ahead part (Verification, One lane). The whole run ``signoff run signoff/ebu64.toml -j 8`` on the same layout at commit 27e4dc4 compared every figure with the record above and gave ``SIGNOFF OPEN ebu64 (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults``, with mutants now at 28 of 30 and 19 of 20 (control). ``make gds ebu64 signoff-ebu64`` in a clean clone of commit 7dbbf9a rebuilt the layout byte for byte (DEF ``fd5adedd44c2da8b``, GDS ``c9d534270ca816d1``), gave the same verdict and passed the own checks in 37 minutes.
+
 An earlier whole run on the same layout (flow of commit 9c73dfb) still had the two-lane bench. It showed the failing case of the review's D2: the bench check failed with ``fail dut: ebu64 must stand once, as dut; found: none``, gate simulation, power and IR drop could not run, and the throughput goal passed at 1.955, the two-lane block's figure. Its layout checks agreed with the run above.
 
 Slack by class

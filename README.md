@@ -51,11 +51,11 @@ Release 1.4's figure at 1.41 GHz follows in parentheses where it differs.
 
 ### ebu64
 
-**`ebu64`, the one-lane derivative at 1.41 GHz, is not signed off: its RTL and outline are frozen and its first full pass is done, and closure has not started.** Its RTL is frozen at commit 80c3d42 and its outline at a die of 294.786 x 190.620 um (56,192 um2, 63.0% starting utilization, aspect 1.546, 19 um group channels). Its first whole sign-off run, `signoff run signoff/ebu64.toml -j 8 --record` on the layout of commit 4473cea (DEF `fd5adedd44c2da8b`), gave:
+**`ebu64`, the one-lane derivative at 1.41 GHz, is not signed off: its RTL and outline are frozen and its first full pass is done, and closure has not started.** Its RTL is frozen at commit 80c3d42 and its outline at a die of 294.786 x 190.620 um (56,192 um2, 63.0% starting utilization, aspect 1.546, 19 um group channels). Its first whole sign-off run, `signoff run signoff/ebu64.toml -j 8 --record` on the layout of commit 4473cea (DEF `fd5adedd44c2da8b`), gave `SIGNOFF FAIL ebu64 (not signed off): 27 passed; failed: slack`. With that miss listed in `tb/pending` and the bench's look-ahead part added, the whole run `signoff run signoff/ebu64.toml -j 8` on the same layout at commit 27e4dc4 gave:
 
-    SIGNOFF FAIL ebu64 (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ebu64 (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps (`lk_valid` into the lookup skid's `write_index`), listed in `tb/pending`. The bench sustains 1.000 rows per cycle (at least 0.95) with a worst latency of 16 cycles (at most 16), coverage is 100% of lines and branches, mutants 93% and 90% (control), hold +6.4 ps, port register skew 23.9 ps, the static drop 1.58% and the workload power 139.1 mW (estimates). The layout has 65,148 logic cells, and the first synthesis gave 52,104 cells and 15,805 registers against `ebu`'s 64,832 and 16,967 at the same clock ([runs/ebu64.rst](runs/ebu64.rst)). It has no hand-off views and no release yet.
+The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps (`lk_valid` into the lookup skid's `write_index`). The bench sustains 1.000 rows per cycle (at least 0.95) with a worst latency of 16 cycles (at most 16), coverage is 100% of lines and branches, mutants 93% and 95% (control), hold +6.4 ps, port register skew 23.9 ps, the static drop 1.58% and the workload power 139.1 mW (estimates), and every figure lies within the record of the first run. The layout has 65,148 logic cells, and the first synthesis gave 52,104 cells and 15,805 registers against `ebu`'s 64,832 and 16,967 at the same clock ([runs/ebu64.rst](runs/ebu64.rst)). `make gds ebu64 signoff-ebu64` in a clean clone of commit 7dbbf9a rebuilt both layouts byte for byte as in the main build (`ebu`: DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`; `ebu64`: GDS `c9d534270ca816d1`), gave the same verdict and ran the own checks, and exited 0 in 37 minutes. `ebu64` has no hand-off views and no release yet.
 
 ## Open items
 
