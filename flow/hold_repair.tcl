@@ -62,6 +62,42 @@ foreach port_name $hold(port_pads) {
     }
 }
 
+# Guarded inputs' cones, from the input buffer to the first registers, are
+# held in place while the repair runs
+proc input_cone {net depth} {
+    set found {}
+    if {$depth == 0} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            dict set ::guarded_ends "[$inst getName]/[[$iterm getMTerm] getName]" 1
+            continue
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        lappend found $inst {*}[input_cone [$output getNet] [expr {$depth - 1}]]
+    }
+    return $found
+}
+set guarded {}
+set guarded_ends [dict create]
+foreach port_name $hold(guarded_inputs) {
+    foreach inst [input_cone [[$block findBTerm $port_name] getNet] 8] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend guarded $inst
+        }
+    }
+    puts "hold repair: [llength $guarded] cells held on the cone of $port_name"
+}
+
 # Hold is padded with the kit's delay cells, which give up to two and a half
 # times a small buffer's delay per cell and less area per ps. They serve
 # hold alone. The tool's own options, if any, come from its hook file.
@@ -75,7 +111,9 @@ repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $setup_margin {
 # The repair can leave an end whose net it shares with ends that have no
 # setup slack to give, such as the two lookup skid entries behind one input.
 # Such an end gets delay cells of its own, as long as its setup keeps the
-# margin, and one that breaks it is taken out again.
+# margin, and one that breaks it is taken out again. The first registers of a
+# guarded input take the small SLVT pad cells of the lookup inputs, whose
+# slow-corner cost per ps of hold is the lowest, down to their own setup margin.
 proc hold_misses {margin} {
     with_output_to_variable report [list report_checks -path_delay min -slack_max $margin \
         -group_path_count 1000 -endpoint_path_count 1 -format end]
@@ -89,22 +127,31 @@ proc hold_misses {margin} {
 }
 foreach name [hold_misses $cts(hold_margin)] {
     set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set end_cells $hold(mend_cells)
+    set end_setup $setup_margin
+    if {[dict exists $guarded_ends [get_full_name $pin]]} {
+        set end_cells [list 0 $hold(port_pad_cell)]
+        set end_setup $hold(guarded_setup)
+    }
     for {set try 0} {$try < $hold(mend_tries)} {incr try} {
         set need [expr {$cts(hold_margin) - [get_property $pin slack_min]}]
         if {$need <= 0} {
             break
         }
-        foreach {delay cell} $hold(mend_cells) {
+        foreach {delay cell} $end_cells {
             if {$delay >= $need} {
                 break
             }
         }
         set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold -net_name hold_net]
-        if {[get_property $pin slack_max] < $setup_margin} {
+        if {[get_property $pin slack_max] < $end_setup} {
             take_out $buffer
             break
         }
     }
 }
 set_dont_use $hold(cells)
+foreach inst $guarded {
+    $inst setDoNotTouch 0
+}
 set_case_analysis 0 [get_ports scan_en]

@@ -119,7 +119,15 @@ set place(seed) 1
 # which the enables from the output port can't give, so the plain ones serve.
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
 set place(port_buffer) BUFx3_ASAP7_75t_SL
-set place(slvt_registers) ${unit_prefix}u_lookup_in.data*
+# Registers that stay in SLVT, see flow/slvt_registers.tcl. At ebu64 the
+# skid's control registers join the lookup registers: lk_valid reaches
+# write_index, used and ready through the input buffer and two gates, about
+# 100 um from its pin, and their RVT flops took 34 ps of setup time where that
+# path missed by 2.8 ps in the first full pass. ebu keeps release 2.0's list,
+# under which it was signed off, with 48.8 ps of slack on that path at 709 ps.
+set place(slvt_registers) [dict get [list \
+    ebu [list u_lookup_in.data*] \
+    ebu64 [lmap register {data* write_index* used* ready*} {string cat u_ebu.u_lookup_in. $register}]] $design]
 set place(signal_layers) M2-M7
 set place(clock_layers) M4-M7
 
@@ -167,6 +175,17 @@ set hold(port_pads) [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
 set hold(port_pad_cell) BUFx2_ASAP7_75t_SL
 set hold(port_pad_setup) 0
 set hold(port_pad_tries) 4
+# Inputs whose cone to the first registers the hold repair may not resize.
+# At ebu64 the ECO round's repair slowed lk_valid's input buffer from
+# BUFx3 SLVT to BUFx2 RVT to pad the skid's ready flop for hold, and took
+# write_index from +16.7 ps of setup to -6.7 ps. Such an end gets delay cells
+# of its own instead (the mend step below), as far as its setup allows. ebu
+# keeps release 2.0's repair.
+set hold(guarded_inputs) [dict get {ebu {} ebu64 {lk_valid}} $design]
+# Setup in ps that such an input's first registers keep while they take pad
+# cells of their own: sign-off read that path 3.9 ps above the router at
+# ebu64's first full pass, and closure asks for 5 ps at sign-off
+set hold(guarded_setup) 10
 set hold(mend_cells) {10 BUFx2_ASAP7_75t_L 14 BUFx2_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 27 HB3xp67_ASAP7_75t_R 35 HB4xp67_ASAP7_75t_R}
 
 # Routing: signals on M2 to M7, with M1 for pin access only
@@ -213,7 +232,7 @@ set recover(max_slew) 193
 # port registers (SLVT for their setup time, see placement). The placer
 # put the buffer of out_valid 110 um from its pin, and at LVT its slew there
 # was over the check's limit.
-set recover(keep) [list ${unit_prefix}u_reset_sync_* spare_* output* ${unit_prefix}u_lookup_in.data*]
+set recover(keep) [list ${unit_prefix}u_reset_sync_* spare_* output* {*}$place(slvt_registers)]
 # Growth of a cell's delay when it moves up to the class, with the slower
 # slew it hands on: the slow libraries give 19% from SLVT to LVT and 27%
 # from LVT to RVT for the cell alone

@@ -6,8 +6,11 @@
 # hold sets them again first.
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $place(slvt_registers) [$inst getName]]} {
-        regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_SL name
-        $inst swapMaster [$db findMaster $name]
+    foreach pattern $place(slvt_registers) {
+        if {[string match $pattern [$inst getName]]} {
+            regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_SL name
+            $inst swapMaster [$db findMaster $name]
+            break
+        }
     }
 }
