@@ -63,8 +63,10 @@ foreach port_name $hold(port_pads) {
 }
 
 # Guarded inputs' cones, from the input buffer to the first registers, are
-# held in place while the repair runs
-proc input_cone {net depth} {
+# held in place while the repair runs. The first registers' pins go into the
+# dict that ends names.
+proc input_cone {net depth ends} {
+    upvar #0 $ends found_ends
     set found {}
     if {$depth == 0} {
         return $found
@@ -76,20 +78,20 @@ proc input_cone {net depth} {
         set inst [$iterm getInst]
         set output [$inst findITerm Y]
         if {[$inst findITerm CLK] ne "NULL"} {
-            dict set ::guarded_ends "[$inst getName]/[[$iterm getMTerm] getName]" 1
+            dict set found_ends "[$inst getName]/[[$iterm getMTerm] getName]" 1
             continue
         }
         if {$output eq "NULL" || [$output getNet] eq "NULL"} {
             continue
         }
-        lappend found $inst {*}[input_cone [$output getNet] [expr {$depth - 1}]]
+        lappend found $inst {*}[input_cone [$output getNet] [expr {$depth - 1}] $ends]
     }
     return $found
 }
 set guarded {}
 set guarded_ends [dict create]
 foreach port_name $hold(guarded_inputs) {
-    foreach inst [input_cone [[$block findBTerm $port_name] getNet] 8] {
+    foreach inst [input_cone [[$block findBTerm $port_name] getNet] 8 guarded_ends] {
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend guarded $inst
@@ -145,6 +147,37 @@ foreach name [hold_misses $cts(hold_margin)] {
         }
         set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold -net_name hold_net]
         if {[get_property $pin slack_max] < $end_setup} {
+            take_out $buffer
+            break
+        }
+    }
+}
+# Scan inputs' first registers, the chains' heads, are padded to a margin of
+# their own: a head can sit alone at the end of a long clock wire, where
+# sign-off's extraction reads the capture clock later than the router does.
+# Their setup budget is half a period, so the pads cost nothing there.
+set scan_heads [dict create]
+foreach bterm [$block getBTerms] {
+    foreach pattern $hold(scan_inputs) {
+        if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            input_cone [$bterm getNet] 8 scan_heads
+        }
+    }
+}
+foreach name [dict keys $scan_heads] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    for {set try 0} {$try < $hold(mend_tries)} {incr try} {
+        set need [expr {$hold(scan_input_margin) - [get_property $pin slack_min]}]
+        if {$need <= 0} {
+            break
+        }
+        foreach {delay cell} $hold(mend_cells) {
+            if {$delay >= $need} {
+                break
+            }
+        }
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name hold -net_name hold_net]
+        if {[get_property $pin slack_max] < $setup_margin} {
             take_out $buffer
             break
         }

@@ -186,6 +186,14 @@ set hold(guarded_inputs) [dict get {ebu {} ebu64 {lk_valid}} $design]
 # cells of their own: sign-off read that path 3.9 ps above the router at
 # ebu64's first full pass, and closure asks for 5 ps at sign-off
 set hold(guarded_setup) 10
+# Scan inputs whose first registers take the hold margin below, in ps, at
+# the fast corner. At ebu64's closed point of release 2.1 sign-off read
+# scan_in[1] into the head u_out.out_tag[7] at +2.5 ps where the router read
+# +11.1 ps: the head hangs alone on a BUFx4 at the end of a 38 fF clock
+# wire, which sign-off's extraction made 11.5 ps slower. ebu keeps release
+# 2.0's repair.
+set hold(scan_inputs) [dict get {ebu {} ebu64 {scan_in*}} $design]
+set hold(scan_input_margin) 20
 set hold(mend_cells) {10 BUFx2_ASAP7_75t_L 14 BUFx2_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 27 HB3xp67_ASAP7_75t_R 35 HB4xp67_ASAP7_75t_R}
 
 # Routing: signals on M2 to M7, with M1 for pin access only
