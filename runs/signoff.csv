@@ -16,19 +16,19 @@ ebu,timed_endpoints,73921
 ebu,wire_length_um,918055
 ebu64,bench_latency_max_cycles,16
 ebu64,bench_sustained_rows_per_cycle,1
-ebu64,cell_area_um2,11184.5
+ebu64,cell_area_um2,11255
 ebu64,core_area_um2,54113.8
 ebu64,die_area_um2,56192.1
 ebu64,excepted_endpoints,180
 ebu64,exceptions,13
-ebu64,hold_slack_ns,0.006401
+ebu64,hold_slack_ns,0.006917
 ebu64,max_delays_ns,15.709
 ebu64,period_ns,0.709
-ebu64,power_mw,139.086
-ebu64,setup_slack_ns,-0.002766
+ebu64,power_mw,140.109
+ebu64,setup_slack_ns,0.017388
 ebu64,synth_cells,52084
 ebu64,timed_endpoints,69003
-ebu64,wire_length_um,735217
+ebu64,wire_length_um,730423
 ebu_1500,bench_latency_max_cycles,12
 ebu_1500,bench_sustained_rows_per_cycle,1.955
 ebu_1500,cell_area_um2,13621.5
