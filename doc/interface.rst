@@ -241,7 +241,7 @@ Lookups and fills take effect in port order, which is the order of their transfe
 Latency and throughput
 ----------------------
 
-The first beat of a bag is valid at most 16 ``clk`` cycles after the edge at which the bag's last lookup is taken. The limit holds while no two lookups of the same bag name the same bank in one cycle of issue, no fill is pending, ``out_ready`` is high and bags arrive no faster than one per four cycles, which is the output port's own rate.
+The first beat of a bag is valid at most 16 ``clk`` cycles after the edge at which the bag's last lookup is taken. The limit holds while no two lookups of the same bag name the same bank in one cycle of issue, no fill is pending after the edge at which that last lookup is taken (Issue window), ``out_ready`` is high and bags arrive no faster than one per four cycles, which is the output port's own rate.
 
 The rate follows the size. ``ebu`` pools 128 elements per cycle, up to two rows per cycle, and on uniformly random slots, with bags of 20 to 80 rows and ``out_ready`` high, it sustains at least 1.7 rows per cycle. The one-lane block ``ebu64`` pools 64 elements per cycle, one row per cycle, and sustains at least 0.95 rows per cycle on the same traffic. Its lookup port still takes two lookups per beat, so in that traffic ``lk_ready`` is high in about every other cycle. At 64 the limit of 16 cycles is reached exactly: a bag's last lookup can wait behind 7 older lookups of its bag, one issued per cycle, and the first beat leaves 8 cycles after the last one issues.
 
@@ -269,7 +269,9 @@ Issue window
 
 Lookups wait in the issue window until their rows are read, 8 of them at ``ebu`` and 6 at ``ebu64``. Beats join it in port order. A beat joins at the edge after it is taken if, in the cycle that ends there, at least as many entries are free as it holds lookups (an entry that issues at that edge still counts as used), and otherwise at the first later edge where this holds.
 
-The window looks ahead past lookups that cannot read. In each cycle it considers only the lookups of the oldest bag, and of those only the ones whose bank no fill holds in that cycle and that do not wait for a fill of their own slot. It issues the oldest of them, and at ``ebu`` also the oldest of the rest whose bank differs from the first one's. The read that takes a bag's last remaining lookup closes the bag, and it waits while no result set is free. A fill holds its bank in the cycle that starts at the edge after it is taken, unless it waits behind an earlier fill, waits for an older lookup of its slot, or leaves the cycle to the oldest bag's read (Order of requests).
+The window looks ahead past lookups that cannot read. In each cycle it considers only the lookups of the oldest bag, and of those only the ones whose bank no fill holds in that cycle and that do not wait for a fill of their own slot. It issues the oldest of them, and at ``ebu`` also the oldest of the rest whose bank differs from the first one's. The read that takes a bag's last remaining lookup closes the bag, and it waits while no result set is free.
+
+A fill is taken at the edge of its transfer on the fill port. It holds its bank for one cycle, the one that starts at the edge after it is taken, unless it has to wait. Fills hold their banks one at a time in port order, so a fill waits while an earlier fill has not yet held its bank. It also waits while an older lookup of its slot has not been read, and it leaves a cycle to the oldest bag's read after two fill cycles in a row on a bank that the bag waits for (Order of requests). A fill is pending from the edge at which it is taken to the end of the cycle in which it holds its bank. For example, with no other fill pending and no older lookup of either slot waiting, a fill taken at edge 10 holds its bank from edge 11 to edge 12, and a second fill taken at edge 11 holds its own from edge 12 to edge 13, whatever their banks. After edge 13 neither is pending.
 
 So at ``ebu64`` a fill costs the oldest bag a cycle of issue only when every lookup of that bag in the window names the fill's bank. At ``ebu`` it can also cost a cycle in which two lookups would have issued. For example, take ``ebu64`` with a bag of three lookups on bank 0 and a last lookup on bank 1, all four in the window, and a fill to another slot of bank 0. In the cycle in which the fill holds bank 0 the window issues the lookup on bank 1, and the bag closes in the same cycle as it would without the fill.
 
