@@ -509,7 +509,7 @@ slack-compare-bad:
 # seven minutes, so CI and own-checks leave them out.
 MUTANT_PROOFS = $(BUILD)/mutant_proofs
 MUTANT_PROOF_TIMEOUT = 900
-MUTANT_PROOF_PASS = ^8 passed, 0 failed$$
+MUTANT_PROOF_PASS = ^10 passed, 0 failed$$
 
 .PHONY: mutant-proofs
 

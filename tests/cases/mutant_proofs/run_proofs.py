@@ -20,6 +20,8 @@ WINDOW_SOURCES = ["ebu_lookup_in.v", "ebu_issue.v", "ebu_fill_in.v", "ebu_lookup
 PRODUCT_SOURCES = ["ebu_booth_select.v", "ebu_csa.v", "ebu_csa_tree9.v", "ebu_element_product.v",
                    "ebu_csa_mutant.v", "ebu_csa_tree9_mutant.v", "ebu_element_product_mutant.v",
                    "product_pair.v"]
+SRAM_SOURCES = ["fakeram_256x128.v", "ebu_sram_256x128.v", "ebu_sram_256x128_mutant.v", "sram_pair.v"]
+SOURCES = {"window_pair": WINDOW_SOURCES, "product_pair": PRODUCT_SOURCES, "sram_pair": SRAM_SOURCES}
 
 # name, mutant, top, parameters, expected verdict
 JOBS = [
@@ -31,22 +33,33 @@ JOBS = [
     ("push_bad", "push", "window_pair", dict(ONE_LANE, LOOKUPS_AHEAD=8), "FAIL"),
     ("carry", "carry14", "product_pair", {}, "PASS"),
     ("carry_bad", "carry12", "product_pair", {}, "FAIL"),
+    ("address", "address", "sram_pair", {}, "PASS"),
+    ("address_bad", "address_on_write", "sram_pair", {}, "FAIL"),
 ]
 
 DONE = re.compile(r"^SBY .*\] DONE \((PASS|FAIL|UNKNOWN|TIMEOUT|ERROR), rc=(\d+)\)$")
-RETURNED = re.compile(r"^SBY .*\] summary: engine_0 \(abc pdr\) returned (PASS|FAIL)$")
+RETURNED = re.compile(r"^SBY .*\] summary: engine_0 \((abc pdr|smtbmc z3)\) returned (PASS|FAIL|pass)"
+                      r"( for (basecase|induction))?$")
 FAILED_ASSERTION = re.compile(r"^SBY .*\] summary: +failed assertion (\S+) at \S+( step (\d+))?$")
 
 
 def sby_text(top, parameters, sources, timeout):
     chparam = " ".join(f"-set {name} {value}" for name, value in parameters.items())
-    lines = ["[options]", "mode prove", f"timeout {timeout}", "", "[engines]", "abc pdr", "",
-             "[script]", "read -formal " + " ".join(sources)]
-    if chparam:
-        lines.append(f"chparam {chparam} {top}")
-    lines += [f"prep -top {top}",
-              "# Registers without a reset start at zero in both copies",
-              "setundef -zero -init", "", "[files]"] + sources
+    if top == "sram_pair":
+        # k-induction keeps the macro contents as arrays that start free,
+        # where pdr would take them bit by bit. With one row followed, the
+        # proof is inductive in one step.
+        lines = ["[options]", "mode prove", "depth 2", f"timeout {timeout}", "", "[engines]", "smtbmc z3", "",
+                 "[script]", "read -formal " + " ".join(sources), f"prep -top {top}"]
+    else:
+        lines = ["[options]", "mode prove", f"timeout {timeout}", "", "[engines]", "abc pdr", "",
+                 "[script]", "read -formal " + " ".join(sources)]
+        if chparam:
+            lines.append(f"chparam {chparam} {top}")
+        lines += [f"prep -top {top}",
+                  "# Registers without a reset start at zero in both copies",
+                  "setundef -zero -init"]
+    lines += ["", "[files]"] + sources
     return "\n".join(lines) + "\n"
 
 
@@ -55,34 +68,53 @@ def judge(log_text):
     done = [DONE.match(line) for line in log_text.splitlines()]
     done = [match for match in done if match]
     returned = [RETURNED.match(line) for line in log_text.splitlines()]
-    returned = [match.group(1) for match in returned if match]
+    returned = [match for match in returned if match]
     failed = [FAILED_ASSERTION.match(line) for line in log_text.splitlines()]
     failed = [match for match in failed if match]
-    if len(done) != 1 or len(returned) != 1:
+    if len(done) != 1 or not returned:
         return None, "no single verdict in the log"
     status, code = done[0].group(1), done[0].group(2)
-    if status == "PASS" and code == "0" and returned[0] == "PASS" and not failed:
+
+    # pdr gives one verdict. k-induction gives one for its base case and, unless
+    # the base case fails first, one for its induction.
+    if returned[0].group(1) == "abc pdr":
+        if len(returned) != 1 or returned[0].group(3):
+            return None, "no single verdict in the log"
+        proved = returned[0].group(2) == "PASS"
+        refuted = returned[0].group(2) == "FAIL"
+    else:
+        verdicts = {match.group(4): match.group(2).upper() for match in returned}
+        if len(verdicts) != len(returned) or "basecase" not in verdicts:
+            return None, "no single verdict of the base case in the log"
+        proved = verdicts == {"basecase": "PASS", "induction": "PASS"}
+        refuted = verdicts["basecase"] == "FAIL"
+
+    if status == "PASS" and code == "0" and proved and not failed:
         return "PASS", "proved"
-    if status == "FAIL" and code == "2" and returned[0] == "FAIL" and len(failed) == 1:
-        name, step = failed[0].group(1), failed[0].group(3)
-        if "check_assert" not in name:
-            return None, f"failed on {name}, not on the pair's assertion"
+    if status == "FAIL" and code == "2" and refuted and failed:
+        # The trace from the start names the step, the induction's trace does not
+        traced = [match for match in failed if match.group(3)] or failed
+        names = {match.group(1) for match in traced}
+        if len(traced) != 1 or "check_assert" not in traced[0].group(1):
+            return None, f"failed on {', '.join(sorted(names))}, not on one assertion of the pair"
+        step = traced[0].group(3)
         return "FAIL", f"counterexample at step {step}" if step else "counterexample"
     return None, f"status {status}, rc={code}"
 
 
-def run_job(job, rtl, out, timeout):
+def run_job(job, rtl, macros, out, timeout):
     name, mutant, top, parameters, expected = job
     folder = out / name
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
 
     made = subprocess.run([sys.executable, "-B", str(HERE / "make_sources.py"), "--rtl", str(rtl),
-                           "--mutant", mutant, "--out", str(folder)], capture_output=True, text=True)
+                           "--macros", str(macros), "--mutant", mutant, "--out", str(folder)],
+                          capture_output=True, text=True)
     if made.returncode != 0:
         return False, f"no sources: {made.stderr.strip()}", 0.0
 
-    sources = WINDOW_SOURCES if top == "window_pair" else PRODUCT_SOURCES
+    sources = SOURCES[top]
     for source in sources:
         if not (folder / source).exists():
             for place in (rtl / source, HERE / source):
@@ -118,6 +150,7 @@ def run_job(job, rtl, out, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", type=pathlib.Path, required=True)
+    parser.add_argument("--macros", type=pathlib.Path, help="macro models, by default model/macros beside the RTL")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--only", nargs="*", help="names of the jobs to run")
@@ -127,6 +160,7 @@ def main():
         print("FAIL sby not found")
         return 1
 
+    macros = (args.macros or args.rtl.resolve().parent / "model" / "macros").resolve()
     jobs = [job for job in JOBS if not args.only or job[0] in args.only]
     if not jobs:
         print("FAIL no job selected")
@@ -134,7 +168,7 @@ def main():
 
     failures = 0
     for job in jobs:
-        passed, detail, seconds = run_job(job, args.rtl.resolve(), args.out.resolve(), args.timeout)
+        passed, detail, seconds = run_job(job, args.rtl.resolve(), macros, args.out.resolve(), args.timeout)
         kind = "proof" if job[4] == "PASS" else "bad case"
         word = "ok" if passed else "FAIL"
         print(f"{word} {job[0]} ({kind}): {detail}, {seconds:.0f} s", flush=True)
