@@ -59,7 +59,7 @@ The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps 
 
 ## Open items
 
-- `ebu64` is at its first full pass: setup misses by 2.8 ps on two lookup input endpoints at the slow corner, and its closure, Vt recovery against a closed point, hand-off views and release have not started. Three mutants survive its bench at 64. Two are proved unable to change what leaves their blocks (`make mutant-proofs`), and one rests on reasoning. The window's `~conflict` stuck at 0, which can change a grant, is now caught by the look-ahead part of the latency run, which holds the window to the rule of the interface specification. `make mutant-proofs` still fails on that mutant's proof, which asks for an equality that the mutant breaks ([doc/verification.rst](doc/verification.rst)).
+- `ebu64` is at its first full pass: setup misses by 2.8 ps on two lookup input endpoints at the slow corner, and its closure, Vt recovery against a closed point, hand-off views and release have not started. Three mutants survive its bench at 64, and each is proved unable to change what leaves its block (`make mutant-proofs`). One of them, a bank address bit inverted at one macro's pin, moves rows inside that macro where no traffic can see them. The window's `~conflict` stuck at 0, which can change a grant, is now caught by the look-ahead part of the latency run, which holds the window to the rule of the interface specification. `make mutant-proofs` still fails on that mutant's proof, which asks for an equality that the mutant breaks ([doc/verification.rst](doc/verification.rst)).
 - The lookup inputs are the narrowest paths at both checks: +4.1 ps of setup at the slow corner and +2.7 ps of hold at the fast corner at 1.5 GHz. The derate on about 300 ps of insertion takes about 80 ps of their window, and each layout leaves the last few ps on one side or the other. Less insertion delay was not tried ([runs/grade_1500.rst](runs/grade_1500.rst)).
 - Sign-off's DRC runs on a sample of the die's windows (124 of 620), and the kit has no antenna rules.
 - The SRAMs are black boxes in the GDS, DRC and LVS, with typical-only timing and estimated power, so paths through them, the power and the IR drop are estimates.
