@@ -234,19 +234,23 @@ $(BUILD)/eco/$(TOP).def: $(STAMPS)/eco
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(BUILD)/gds/$(TOP).gds
 
+# The structures that the GDS writer generates carry the block's name in
+# ebu64, so that both blocks can stand on one chip (make view-names)
+structure_prefix_ebu64 = ebu64_
+GDS_WRITE = CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' STRUCTURE_PREFIX='$(structure_prefix_$(TOP))' \
+	klayout -zz -r flow/gds.py
+
 $(STAMPS)/gds: $(FINAL).def flow/gds.py FORCE
-	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS))
+	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(structure_prefix_$(TOP)))
 
 $(BUILD)/gds/$(TOP).gds: $(STAMPS)/gds
-	$(call step,gds,DEF=$(FINAL).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
-		klayout -zz -r flow/gds.py)
+	$(call step,gds,DEF=$(FINAL).def GDS=$@ $(GDS_WRITE))
 
 # The GDS written a second time from the same DEF must match byte for byte,
 # so that chip integration can rebuild it against the manifest
 gds-repeat: $(BUILD)/gds/$(TOP).gds
 	@mkdir -p $(BUILD)/gds_repeat
-	$(call step,gds_repeat,DEF=$(FINAL).def GDS=$(BUILD)/gds_repeat/$(TOP).gds CELL_GDS="$(CELL_GDS)" \
-		BLACK_BOXES='fakeram.*' klayout -zz -r flow/gds.py)
+	$(call step,gds_repeat,DEF=$(FINAL).def GDS=$(BUILD)/gds_repeat/$(TOP).gds $(GDS_WRITE))
 	@cmp $(BUILD)/gds/$(TOP).gds $(BUILD)/gds_repeat/$(TOP).gds || { echo "gds-repeat: FAIL, two GDS builds of one DEF differ"; exit 1; }
 	@echo "gds-repeat: PASS, $$(sha256sum < $(BUILD)/gds/$(TOP).gds | cut -c1-16) twice"
 

@@ -51,8 +51,21 @@ if missing:
     print("no layout for the cells " + " ".join(sorted(missing)), file=sys.stderr)
     sys.exit(1)
 
+# The via structures are named after the LEF's vias alone, so two blocks on
+# one chip would both define VIA_VIA12 and the like. STRUCTURE_PREFIX puts the
+# block's name ahead of every structure that is neither the kit's nor a black
+# box. ebu's GDS of release 2.0 was written without it and stays so.
+prefix = os.environ.get("STRUCTURE_PREFIX", "")
+renamed = 0
+if prefix:
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() == top.cell_index() or cell.name in cells or black_box.fullmatch(cell.name):
+            continue
+        cell.name = prefix + cell.name
+        renamed += 1
+
 # No time stamps in the header, so that a rebuild gives the same bytes
 options = pya.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 layout.write(os.environ["GDS"], options)
-print(f"GDS: {merged} cells merged, top cell {top.name}, written to {os.environ['GDS']}")
+print(f"GDS: {merged} cells merged, {renamed} structures renamed, top cell {top.name}, written to {os.environ['GDS']}")
