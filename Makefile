@@ -332,7 +332,10 @@ HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
 HANDOFF_GDS = $(BUILD)/gds/$(TOP).gds
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CHECK = $(BUILD)/handoff_check
-VT_REPORT = runs/vt_report.rst
+# Each block's Vt report, committed in runs/ by make vt-report
+vt_report_ebu = runs/vt_report.rst
+vt_report_ebu64 = runs/vt_report_ebu64.rst
+VT_REPORT = $(vt_report_$(TOP))
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 handoff_libs_slow = $(SLOW_LIBS)
@@ -341,6 +344,8 @@ handoff_libs_fast = $(FAST_LIBS)
 handoff_signoff_slow = SS
 handoff_signoff_typical = TT
 handoff_signoff_fast = FF
+# Both blocks read the same committed constraints of each mode
+mode_sdc = constraints/ebu_$(1).sdc
 # A hand-off SDC is named GRADE_MODE_CORNER (ebu_func_slow for 1.41 GHz,
 # ebu_1500_func_slow for 1.5 GHz); these take its name apart
 view_corner = $(lastword $(subst _, ,$(1)))
@@ -386,7 +391,7 @@ $(addprefix $(STAMPS)/handoff_sdc_,$(HANDOFF_SDC_VIEWS)): $(STAMPS)/handoff_sdc_
 $(HANDOFF_SDCS): $(HANDOFF)/%.sdc: $(STAMPS)/handoff_sdc_%
 	$(call step,handoff_sdc_$*,CLK_PERIOD=$(call grade_period,$(call view_grade,$*)) \
 		GRADE=signoff/$(call view_grade,$*).toml MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
-		LIBS="$(handoff_libs_$(call view_corner,$*))" SDC=constraints/$(TOP)_$(call view_mode,$*).sdc \
+		LIBS="$(handoff_libs_$(call view_corner,$*))" SDC=$(call mode_sdc,$(call view_mode,$*)) \
 		REFERENCE_SDC=$(call handoff_record,$*) SDC_OUT=$@ DB_IN=$(HANDOFF_DB) $(LAYOUT) flow/handoff_sdc.tcl)
 	@grep -h '^NOTE' $(LOGS)/handoff_sdc_$*.log || true
 
@@ -399,7 +404,7 @@ $(addprefix $(STAMPS)/handoff_model_,$(HANDOFF_MODE_VIEWS)): $(STAMPS)/handoff_m
 
 $(HANDOFF_MODELS): $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_model_%
 	$(call step,handoff_model_$*,VIEW=model MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-		LIBS="$(handoff_libs_$(lastword $(subst _, ,$*)))" SDC=constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc $(HANDOFF_RUN))
+		LIBS="$(handoff_libs_$(lastword $(subst _, ,$*)))" SDC=$(call mode_sdc,$(firstword $(subst _, ,$*))) $(HANDOFF_RUN))
 
 $(HANDOFF_SPEFS): $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_func_%.lib ;
 
@@ -435,31 +440,44 @@ $(HANDOFF_CHECK)/passed: $(HANDOFF_FILES) $(HANDOFF_DEF) scripts/handoff_check.p
 handoff-check: $(HANDOFF_CHECK)/passed
 
 # The read-back seen failing on a damaged copy of the views: a pin moved in
-# the LEF, a port misspelt in the typical shift SDC, the 1.41 GHz period in
-# the slow functional SDC of 1.5 GHz, a pin dropped from the fast functional
-# model, the arcs of scan_out[3] dropped from the slow shift model, the slow
-# delays of scan_out[0] put into the fast shift model, a capacitance changed
-# in the typical SPEF, and a register of the netlist clocked from a spare
-# island's tie net. The damage to shared views shows in the sessions of both
-# grades.
+# the LEF, a port misspelt in the typical shift SDC, a wrong period in the
+# slow functional SDC of the last grade, a pin dropped from the fast
+# functional model, the arcs of scan_out[3] dropped from the slow shift
+# model, the slow delays of scan_out[0] put into the fast shift model, a
+# capacitance changed in the typical SPEF, and a register of the netlist
+# clocked from a spare island's tie net. The damage to shared views shows in
+# the sessions of every grade. With two grades the last one's SDC gets the
+# first one's period (ebu_1500 at 709 ps); a block with one grade gets the
+# shift period in its functional SDC instead.
+empty :=
+space := $(empty) $(empty)
+HANDOFF_BAD_FIRST = $(firstword $(GRADES))
+HANDOFF_BAD_LAST = $(lastword $(GRADES))
+HANDOFF_BAD_PERIOD_FROM = $(HANDOFF_BAD_FIRST)_$(if $(word 2,$(GRADES)),func,shift)_slow
+HANDOFF_BAD_PERIOD = $(if $(word 2,$(GRADES)),$(call grade_period,$(HANDOFF_BAD_FIRST)),$(SHIFT_PERIOD))
+SHIFT_PERIOD = $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(call mode_sdc,shift))
+# (ebu|ebu_1500) in the pattern of the allowed failures
+handoff_bad_grades = ($(subst $(space),|,$(strip $(GRADES))))
+HANDOFF_BAD_EXPECTED = '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_$(HANDOFF_BAD_FIRST)_shift_typical: while reading sdc' \
+	'^FAIL sdc_$(HANDOFF_BAD_LAST)_func_slow: .* clock clk has period $(HANDOFF_BAD_PERIOD) ps, not the grade.s $(call grade_period,$(HANDOFF_BAD_LAST)) ps' \
+	'^FAIL lib_func_fast: pins differ' $(foreach grade,$(GRADES),'^FAIL models_$(grade)_func: ') \
+	'^FAIL lib_shift_slow: scan_out\[3\] has no clock-to-output arc' \
+	'^FAIL lib_shift: scan_out\[0\] clock-to-output' '^FAIL models_shift: the fast model' '^FAIL spef: the corners' \
+	$(foreach grade,$(GRADES),'^FAIL netlist_$(grade)_func_slow: check_setup on $(grade)_func_slow.sdc: 1 register pins without a clock') \
+	'HANDOFF CHECK FAIL'
+HANDOFF_BAD_ALLOWED = '^FAIL (lef: pin lk_data\[5\] |netlist_$(HANDOFF_BAD_FIRST)_shift_typical: |sdc_$(HANDOFF_BAD_LAST)_func_slow: .* clock clk has period |lib_func_fast: |models_$(handoff_bad_grades)_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: |netlist_$(handoff_bad_grades)_(func|shift)_(slow|typical|fast): check_setup on $(handoff_bad_grades)_(func|shift)_(slow|typical|fast).sdc: 1 register pins without a clock|netlist_$(handoff_bad_grades)_func_(slow|typical|fast): (while reading spef: .*u_out.out_valid.* not connected to net|[0-9]+ loaded nets without parasitics in $(TOP)_(slow|typical|fast).spef: spare_05_tie/L ))'
+
 handoff-check-bad: $(HANDOFF_CHECK)/passed
 	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
-	$(PYTHON3) tests/cases/handoff_damage.py --folder $(HANDOFF) --top $(TOP) --out $(HANDOFF_CHECK)/bad/views
+	$(PYTHON3) tests/cases/handoff_damage.py --folder $(HANDOFF) --top $(TOP) --out $(HANDOFF_CHECK)/bad/views \
+		--period-sdc $(HANDOFF_BAD_LAST)_func_slow.sdc --period-from $(HANDOFF_BAD_PERIOD_FROM).sdc --unit-prefix '$(UNIT_PREFIX)'
 	@if $(HANDOFF_READ_BACK) --folder $(HANDOFF_CHECK)/bad/views --def $(HANDOFF_DEF) --work $(HANDOFF_CHECK)/bad \
 		> $(HANDOFF_CHECK)/bad/check.log 2>&1; then cat $(HANDOFF_CHECK)/bad/check.log; \
 		echo "handoff-check-bad: FAIL, the read-back passed a damaged copy"; exit 1; fi
 	@grep '^FAIL\|^HANDOFF CHECK' $(HANDOFF_CHECK)/bad/check.log
-	@for expected in '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_ebu_shift_typical: while reading sdc' \
-		'^FAIL sdc_ebu_1500_func_slow: .* clock clk has period $(call grade_period,$(TOP)) ps, not the grade.s $(call grade_period,$(TOP)_1500) ps' \
-		'^FAIL lib_func_fast: pins differ' '^FAIL models_ebu_func: ' '^FAIL models_ebu_1500_func: ' \
-		'^FAIL lib_shift_slow: scan_out\[3\] has no clock-to-output arc' \
-		'^FAIL lib_shift: scan_out\[0\] clock-to-output' '^FAIL models_shift: the fast model' '^FAIL spef: the corners' \
-		'^FAIL netlist_ebu_func_slow: check_setup on ebu_func_slow.sdc: 1 register pins without a clock' \
-		'^FAIL netlist_ebu_1500_func_slow: check_setup on ebu_1500_func_slow.sdc: 1 register pins without a clock' \
-		'HANDOFF CHECK FAIL'; do \
+	@for expected in $(HANDOFF_BAD_EXPECTED); do \
 		grep -q "$$expected" $(HANDOFF_CHECK)/bad/check.log || { echo "handoff-check-bad: FAIL, no line $$expected"; exit 1; }; done
-	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E \
-		'^FAIL (lef: pin lk_data\[5\] |netlist_ebu_shift_typical: |sdc_ebu_1500_func_slow: .* clock clk has period |lib_func_fast: |models_ebu(_1500)?_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: |netlist_ebu(_1500)?_(func|shift)_(slow|typical|fast): check_setup on ebu(_1500)?_(func|shift)_(slow|typical|fast).sdc: 1 register pins without a clock|netlist_ebu(_1500)?_func_(slow|typical|fast): (while reading spef: .*u_out.out_valid.* not connected to net|[0-9]+ loaded nets without parasitics in ebu_(slow|typical|fast).spef: spare_05_tie/L ))'; then \
+	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E $(HANDOFF_BAD_ALLOWED); then \
 		echo "handoff-check-bad: FAIL, other failures than the damage's"; exit 1; fi
 	@echo "handoff-check-bad: PASS, the read-back fails the damaged copy"
 
@@ -468,44 +486,51 @@ handoff-check-bad: $(HANDOFF_CHECK)/passed
 # verdict of another layout or grade, and where a hand-off SDC's clocks and
 # budgets are not those of its grade's run
 HANDOFF_MANIFEST = $(PYTHON3) scripts/handoff_manifest.py --folder $(HANDOFF) --files $(notdir $(HANDOFF_FILES)) \
-	--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --netlist $(HANDOFF)/$(TOP).v
+	--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --netlist $(HANDOFF)/$(TOP).v --top $(TOP)
 handoff_runs = $(foreach grade,$(1),--run $(grade) $(call signoff_out,$(grade))/report.json $(call signoff_log,$(grade)))
 HANDOFF_RECORDS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(view).sdc=$(call handoff_record,$(view)))
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_CHECK)/passed FORCE
 	$(HANDOFF_MANIFEST) $(call handoff_runs,$(GRADES)) --records $(HANDOFF_RECORDS) --out $@
 
-# The manifest seen failing on the 1.5 GHz grade: its verdict missing, its
-# record of the slow functional constraints missing, and that record taken
-# from the 1.41 GHz run into a copy of the 1.5 GHz records
+# The manifest seen failing on the last grade (ebu_1500, or ebu64 alone): its
+# verdict missing, its record of the slow functional constraints missing, and
+# that record swapped in a copy of its run's records. The swapped record is
+# the first grade's where there are two, and the slow shift one of the same
+# run where there is one grade, so that the clock's period differs.
 MANIFEST_BAD = $(HANDOFF_CHECK)/manifest_bad
 comma := ,
-MANIFEST_BAD_VIEW = $(TOP)_1500_func_slow
+MANIFEST_BAD_GRADE = $(lastword $(GRADES))
+MANIFEST_BAD_OTHERS = $(filter-out $(MANIFEST_BAD_GRADE),$(GRADES))
+MANIFEST_BAD_VIEW = $(MANIFEST_BAD_GRADE)_func_slow
+MANIFEST_SWAP_FROM = $(if $(MANIFEST_BAD_OTHERS),$(firstword $(MANIFEST_BAD_OTHERS))_func_slow,$(MANIFEST_BAD_GRADE)_shift_slow)
+MANIFEST_SWAP_PERIOD = $(if $(MANIFEST_BAD_OTHERS),$(call grade_period,$(firstword $(MANIFEST_BAD_OTHERS))),$(SHIFT_PERIOD))
+MANIFEST_BAD_OUT = $(call signoff_out,$(MANIFEST_BAD_GRADE))
 manifest_bad_records = $(filter-out $(MANIFEST_BAD_VIEW).sdc=%,$(HANDOFF_RECORDS)) $(MANIFEST_BAD_VIEW).sdc=$(1)
-# A record in the copy of the 1.5 GHz run folder, and the 1.41 GHz ones where they are
-manifest_swapped = $(subst $(SIGNOFF_OUT_1500)/,$(MANIFEST_BAD)/swapped/,$(call handoff_record,$(1)))
+# A record in the copy of the last grade's run folder, and the other grade's where they are
+manifest_swapped = $(subst $(MANIFEST_BAD_OUT)/,$(MANIFEST_BAD)/swapped/,$(call handoff_record,$(1)))
 
 handoff-manifest-bad: $(HANDOFF_CHECK)/passed
 	@rm -rf $(MANIFEST_BAD) && mkdir -p $(MANIFEST_BAD)/swapped
-	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(TOP)) --run $(TOP)_1500 $(MANIFEST_BAD)/no_run/report.json \
+	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(MANIFEST_BAD_OTHERS)) --run $(MANIFEST_BAD_GRADE) $(MANIFEST_BAD)/no_run/report.json \
 		$(MANIFEST_BAD)/no_run.log --records $(HANDOFF_RECORDS) --out $(MANIFEST_BAD)/verdict.tsv > $(MANIFEST_BAD)/verdict.log 2>&1 \
 		|| status=1; test ! -e $(MANIFEST_BAD)/verdict.tsv || status=0; \
 	$(call expect_failure,handoff-manifest-bad/verdict,$(MANIFEST_BAD)/verdict.log, \
-		'^FAIL manifest: grade $(TOP)_1500: no verdict in ',^FAIL manifest: grade $(TOP)_1500: no verdict in )
+		'^FAIL manifest: grade $(MANIFEST_BAD_GRADE): no verdict in ',^FAIL manifest: grade $(MANIFEST_BAD_GRADE): no verdict in )
 	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(GRADES)) \
-		--records $(call manifest_bad_records,$(SIGNOFF_OUT_1500)/timing/func/SS/no_such.sdc) \
+		--records $(call manifest_bad_records,$(MANIFEST_BAD_OUT)/timing/func/SS/no_such.sdc) \
 		--out $(MANIFEST_BAD)/record.tsv > $(MANIFEST_BAD)/record.log 2>&1 || status=1; test ! -e $(MANIFEST_BAD)/record.tsv || status=0; \
 	$(call expect_failure,handoff-manifest-bad/record,$(MANIFEST_BAD)/record.log, \
 		'^FAIL manifest: no record of .* for $(MANIFEST_BAD_VIEW).sdc ',^FAIL manifest: no record of .* for $(MANIFEST_BAD_VIEW).sdc )
-	@ln -s $(abspath $(SIGNOFF_OUT_1500))/report.json $(MANIFEST_BAD)/swapped/report.json
-	@$(foreach view,$(filter $(TOP)_1500_%,$(HANDOFF_SDC_VIEWS)),mkdir -p $(dir $(call manifest_swapped,$(view))) && \
-		cp $(call handoff_record,$(if $(filter $(MANIFEST_BAD_VIEW),$(view)),$(TOP)_func_slow,$(view))) \
+	@ln -s $(abspath $(MANIFEST_BAD_OUT))/report.json $(MANIFEST_BAD)/swapped/report.json
+	@$(foreach view,$(filter $(MANIFEST_BAD_GRADE)_%,$(HANDOFF_SDC_VIEWS)),mkdir -p $(dir $(call manifest_swapped,$(view))) && \
+		cp $(call handoff_record,$(if $(filter $(MANIFEST_BAD_VIEW),$(view)),$(MANIFEST_SWAP_FROM),$(view))) \
 		$(call manifest_swapped,$(view)) &&) true
-	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(TOP)) --run $(TOP)_1500 $(MANIFEST_BAD)/swapped/report.json \
-		$(call signoff_log,$(TOP)_1500) --records $(foreach view,$(HANDOFF_SDC_VIEWS),$(view).sdc=$(call manifest_swapped,$(view))) \
+	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(MANIFEST_BAD_OTHERS)) --run $(MANIFEST_BAD_GRADE) $(MANIFEST_BAD)/swapped/report.json \
+		$(call signoff_log,$(MANIFEST_BAD_GRADE)) --records $(foreach view,$(HANDOFF_SDC_VIEWS),$(view).sdc=$(call manifest_swapped,$(view))) \
 		--out $(MANIFEST_BAD)/swapped.tsv > $(MANIFEST_BAD)/swapped.log 2>&1 || status=1; test ! -e $(MANIFEST_BAD)/swapped.tsv || status=0; \
 	$(call expect_failure,handoff-manifest-bad/swapped,$(MANIFEST_BAD)/swapped.log, \
-		'^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: clock clk: period $(call grade_period,$(TOP)_1500) ps here$(comma) $(call grade_period,$(TOP)) ps in sign-off.s' \
+		'^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: clock clk: period $(call grade_period,$(MANIFEST_BAD_GRADE)) ps here$(comma) $(MANIFEST_SWAP_PERIOD) ps in sign-off.s' \
 		'^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: [0-9]* clocks and port budgets differ', \
 		^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: )
 

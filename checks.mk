@@ -138,12 +138,16 @@ vt-mix-bad:
 # this rule as its generator. The labels name the commit and the run of each
 # point; pass them explicitly when the build is not of the checked-out commit.
 VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
-VT_REPORT_RELEASE ?= release 2.0
+vt_report_release_ebu = release 2.0
+vt_report_release_ebu64 = ebu64
+VT_REPORT_RELEASE ?= $(vt_report_release_$(TOP))
 VT_REPORT_CLOSED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make eco at $(CLK_PERIOD) ps ($(BUILD)/eco)
 VT_REPORT_RECOVERED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make recover at $(CLK_PERIOD) ps ($(BUILD)/recover)
 VT_REPORT_RUN = $(PYTHON3) scripts/vt_report.py --lef $(CELL_LEFS) --liberty $(TYPICAL_LIBS) \
 	--macro-lef $(MACRO_LEFS) --macro-liberty $(MACRO_LIBS) --slvt-max $(VT_SLVT_MAX) --rvt-min $(VT_RVT_MIN) \
-	--spares 'spare_*' --earlier runs/vt_earlier.tsv
+	--spares 'spare_*' $(vt_report_earlier_$(TOP))
+# The earlier releases' points are ebu's, so the one-lane block's report has none
+vt_report_earlier_ebu = --earlier runs/vt_earlier.tsv
 
 .PHONY: vt-report vt-report-bad
 

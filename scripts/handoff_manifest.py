@@ -181,7 +181,7 @@ def main():
 
     describe, revision = commit()
     with open(args.out + ".part", "w") as out:
-        out.write("# Hand-off of ebu for chip integration, written by scripts/handoff_manifest.py (make handoff)\n")
+        out.write(f"# Hand-off of {args.top} for chip integration, written by scripts/handoff_manifest.py (make handoff)\n")
         out.write(f"commit\t{describe}\t{revision}\n")
         out.write(f"database\t{args.db}\t{sha256(args.db)}\n")
         if args.def_file:

@@ -5,8 +5,10 @@ Eight faults, each of which the read-back must find:
 - the LEF: pin lk_data[5] moved 0.144 um (one M4 track pitch) in x;
 - the shift SDC of the typical corner: the port out_ready misspelt out_redy,
   which matches nothing;
-- the functional SDC of the 1.5 GHz grade at the slow corner: clk at the
-  period of the 1.41 GHz grade's file, as if written for the other grade;
+- the slow functional SDC of the block's last grade: clk at the period of
+  another file's clk, as if written for another grade (ebu: the 1.5 GHz
+  file at the 1.41 GHz period) or for the other mode (ebu64, which has one
+  grade: the period of the shift mode);
 - the functional model of the fast corner: the pin out_error dropped;
 - the shift model of the slow corner: the arcs of scan_out[3] dropped, the pin
   kept;
@@ -14,8 +16,9 @@ Eight faults, each of which the read-back must find:
   raised to about the slow corner's, as a session with both corners loaded
   can write it;
 - the typical SPEF: one capacitance changed, so it no longer equals the others;
-- the netlist: the clock pin of u_out.out_valid moved onto the tie-low net of
-  spare island 05, so a functional register has no clock.
+- the netlist: the clock pin of u_out.out_valid (under the units' instance
+  path) moved onto the tie-low net of spare island 05, so a functional
+  register has no clock.
 The other files are links to the good ones.
 """
 
@@ -30,13 +33,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--top", default="ebu")
+    parser.add_argument("--period-sdc", help="the SDC whose clk gets another period (default TOP_1500_func_slow.sdc)")
+    parser.add_argument("--period-from", help="the SDC whose clk period it gets (default TOP_func_slow.sdc)")
+    parser.add_argument("--unit-prefix", default="", help="instance path of the units in the flat netlist")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     top = args.top
+    period_sdc = args.period_sdc or f"{top}_1500_func_slow.sdc"
+    period_from = args.period_from or f"{top}_func_slow.sdc"
     if os.path.exists(args.out):
         shutil.rmtree(args.out)
     os.makedirs(args.out)
-    damaged = {f"{top}.v", f"{top}.lef", f"{top}_shift_typical.sdc", f"{top}_1500_func_slow.sdc", f"{top}_func_fast.lib",
+    damaged = {f"{top}.v", f"{top}.lef", f"{top}_shift_typical.sdc", period_sdc, f"{top}_func_fast.lib",
                f"{top}_shift_slow.lib", f"{top}_shift_fast.lib", f"{top}_typical.spef"}
     for name in sorted(os.listdir(args.folder)):
         if name not in damaged:
@@ -61,10 +69,10 @@ def main():
     rewrite(f"{top}_shift_typical.sdc", lambda text: text.replace(" out_ready ", " out_redy ", 1))
 
     clock = re.compile(r"^(create_clock -name clk -period )(\S+)", re.M)
-    other = clock.search(open(os.path.join(args.folder, f"{top}_func_slow.sdc")).read())
+    other = clock.search(open(os.path.join(args.folder, period_from)).read())
     if not other:
-        sys.exit(f"no clk in {top}_func_slow.sdc")
-    rewrite(f"{top}_1500_func_slow.sdc", lambda text: clock.sub(lambda match: match.group(1) + other.group(2), text, count=1))
+        sys.exit(f"no clk in {period_from}")
+    rewrite(period_sdc, lambda text: clock.sub(lambda match: match.group(1) + other.group(2), text, count=1))
     rewrite(f"{top}_func_fast.lib", lambda text: re.sub(r'\n    pin\("out_error"\) \{.*?\n    \}', "", text, count=1, flags=re.S))
 
     # The timing groups of a pin, from its first one to the pin's closing brace
@@ -118,7 +126,8 @@ def main():
 
     # The netlist: a functional register clocked from a spare tie net
     rewrite(f"{top}.v", lambda text: re.sub(
-        r"(\\u_out\.out_valid\$_SDFF_PP0_\s+\(\.CLK\()[^)]+\)", r"\1spare_05_lo)", text, count=1))
+        r"(\\" + re.escape(args.unit_prefix) + r"u_out\.out_valid\$_SDFF_PP0_\s+\(\.CLK\()[^)]+\)", r"\1spare_05_lo)",
+        text, count=1))
     print(f"damaged copy in {args.out}: {', '.join(sorted(damaged))} changed, the rest linked")
     return 0
 
