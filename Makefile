@@ -538,6 +538,40 @@ handoff: $(HANDOFF)/manifest.tsv
 	@awk -F: '/^handoff/ { last[$$1] = $$0 } END { for (step in last) print last[step] }' $(LOGS)/times.txt | sort
 	@ls $(HANDOFF)
 
+# Names that the blocks' hand-off views define in common, beyond the kit's
+# cells and SRAM macros as its LEFs and cell layouts give them: netlist
+# modules, LEF macros, Liberty libraries and cells, and GDS structures. Both
+# blocks stand on one chip, so a name must not be defined twice. It reads
+# every block's hand-off folder, so it runs after make handoff of each.
+VIEW_NAMES_BUILD = build/view_names
+VIEW_NAMES_LOG = $(VIEW_NAMES_BUILD)/view_names.log
+PYTHON_EXE ?= python3
+VIEW_NAMES = $(PYTHON_EXE) -B scripts/view_names.py --kit-lef $(CELL_LEFS) $(MACRO_LEFS) --kit-gds $(CELL_GDS)
+# Every block's hand-off folder, one of them replaced: $(call view_names_blocks,BLOCK,FOLDER)
+view_names_blocks = $(foreach block,$(BLOCKS),--block $(block) $(if $(filter $(block),$(1)),$(2),build/$(block)/handoff))
+
+.PHONY: view-names view-names-bad
+
+view-names:
+	@mkdir -p $(VIEW_NAMES_BUILD)
+	@status=0; $(VIEW_NAMES) $(call view_names_blocks) > $(VIEW_NAMES_LOG) 2>&1 || status=1; \
+	$(call verdict,view-names,$(VIEW_NAMES_LOG),^VIEW NAMES PASS)
+
+# The check seen failing on a copy of ebu64's views in which one via
+# structure takes ebu's name for it again and the netlist gains a module ebu
+VIEW_NAMES_BAD = $(VIEW_NAMES_BUILD)/bad
+VIEW_NAMES_BAD_EXPECTED = '^FAIL ebu: defined by ebu (.*) and by ebu64 (netlist module)$$' \
+	'^FAIL VIA_[^:]*: defined by ebu (GDS structure) and by ebu64 (GDS structure)$$' '^VIEW NAMES FAIL: 2 findings'
+VIEW_NAMES_BAD_ALLOWED = ^FAIL (ebu|VIA_[^:]*): defined by ebu \(.*\) and by ebu64 \(
+
+view-names-bad:
+	@rm -rf $(VIEW_NAMES_BAD) && mkdir -p $(VIEW_NAMES_BAD)
+	$(PYTHON_EXE) -B tests/cases/view_names_damage.py --folder build/ebu64/handoff --top ebu64 \
+		--prefix $(structure_prefix_ebu64) --other build/ebu/handoff --other-top ebu --out $(VIEW_NAMES_BAD)/ebu64
+	@status=0; $(VIEW_NAMES) $(call view_names_blocks,ebu64,$(VIEW_NAMES_BAD)/ebu64) > $(VIEW_NAMES_BAD)/view_names.log 2>&1 \
+		|| status=1; \
+	$(call expect_failure,view-names-bad,$(VIEW_NAMES_BAD)/view_names.log,$(VIEW_NAMES_BAD_EXPECTED),$(VIEW_NAMES_BAD_ALLOWED))
+
 # Small pictures of the placed and the final layout for the documents, of
 # the final placement coloured by unit and of the placement's estimated
 # congestion, committed with this rule as their
