@@ -586,44 +586,57 @@ doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/recover/$(TOP).def flow/picture
 	DEF=$(BUILD)/place/$(TOP).def IMAGE=doc/images/$(TOP)_congestion.png IMAGE_WIDTH=720 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_picture.tcl
 
-# Sign-off of both grades on the one layout, the project's own checks of the
-# final layout and netlist, and the hand-off views. Each grade's run prints
-# its report into a log beside its folder, which every run empties.
+# Sign-off of a block at each of its grades on its one layout, the project's
+# own checks of the final layout and netlist, and the hand-off views. Each
+# grade's run prints its report into a log beside its folder, which every
+# run empties.
 SIGNOFF_OUT = build/$(TOP)-signoff
 SIGNOFF_OUT_1500 = build/$(TOP)_1500-signoff
 # A run sees its grade's core period in the environment too, so that no part
 # of it reads the flow's CLK_PERIOD
 signoff_run = CLK_PERIOD=$(call grade_period,$(1)) signoff run signoff/$(1).toml -j $(THREADS)
 # From release 1.0 on, sign-off runs with the release bars, so nothing may
-# be open, and compares its figures with runs/signoff.csv. The hand-off
-# views follow, with both verdicts in their manifest. Note that make -n
-# signoff runs the recipe all the same, because it calls make.
-# ebu64 has no release yet, so its run lists what is open, and it has no
-# hand-off views yet.
+# be open, and compares its figures with runs/signoff.csv; ebu64 joins them
+# in release 2.1. The hand-off views follow, with every grade's verdict in
+# their manifest. Note that make -n block-signoff runs the recipe all the
+# same, because it calls make.
 signoff_flags_ebu = --release
-signoff_views_ebu = handoff-views
-signoff_handoff_ebu = handoff handoff-check-bad handoff-manifest-bad
+signoff_flags_ebu64 = --release
 SIGNOFF_FLAGS = $(signoff_flags_$(TOP))
-signoff: gds final-picture $(signoff_views_$(TOP))
+SIGNOFF_HANDOFF = handoff handoff-check-bad handoff-manifest-bad
+block-signoff: gds final-picture handoff-views
 	status=0; \
 	$(foreach grade,$(GRADES),$(call signoff_run,$(grade)) $(SIGNOFF_FLAGS) --out $(call signoff_out,$(grade)) \
 		> $(call signoff_log,$(grade)) 2>&1 || status=1; cat $(call signoff_log,$(grade));) \
 	$(MAKE) own-checks || status=1; \
-	$(if $(signoff_handoff_$(TOP)),$(MAKE) $(signoff_handoff_$(TOP)) || status=1;) \
-	$(foreach grade,$(GRADES),echo "$(grade): $$(tail -n 1 $(call signoff_log,$(grade)))";) \
+	$(MAKE) $(SIGNOFF_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory signoff-verdicts; \
+	exit $$status
+
+signoff-verdicts:
+	@$(foreach grade,$(GRADES),echo "$(grade): $$(tail -n 1 $(call signoff_log,$(grade)) 2>/dev/null || echo no log)";)
+
+# Each block on its own, and both, then the names that their views define.
+# A failing block does not stop the next one, and every grade's verdict is
+# printed at the end.
+signoff-ebu signoff-ebu64: signoff-%:
+	$(MAKE) TOP=$* block-signoff
+
+signoff:
+	status=0; \
+	$(foreach block,$(BLOCKS),$(MAKE) TOP=$(block) block-signoff || status=1;) \
+	$(MAKE) view-names view-names-bad || status=1; \
+	$(foreach block,$(BLOCKS),$(MAKE) --no-print-directory TOP=$(block) signoff-verdicts;) \
+	grep -h '^VIEW NAMES' $(VIEW_NAMES_LOG) || echo "view-names: no verdict"; \
 	exit $$status
 
 own-checks: model model-bad ci-flow check check-outline-bad scan-shift reset-x vt-mix spare-check sram-slew gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
 
-# The one-lane derivative beside ebu: its layout to GDS, and its sign-off
-# with the project's own checks, into build/ebu64 and build/ebu64-signoff
-.PHONY: ebu64 signoff-ebu64 ci-function ci-placed
+# The one-lane derivative beside ebu: its layout to GDS into build/ebu64
+.PHONY: ebu64 block-signoff signoff-verdicts signoff-ebu signoff-ebu64 ci-function ci-placed
 
 ebu64:
 	$(MAKE) TOP=ebu64 gds final-picture
-
-signoff-ebu64:
-	$(MAKE) TOP=ebu64 signoff
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
 # constraints and taps of the placed layout, and the own checks on bad inputs.
