@@ -11,6 +11,19 @@ synth = "build/ebu64/synth/ebu64.v"
 def = "build/ebu64/$point/ebu64.def"
 gds = "build/ebu64/gds/ebu64.gds"
 
+# Hand-off views committed in views/, built again before every sign-off run
+[[rebuilt]]
+committed = "views/ebu64.lef"
+built = "build/ebu64/handoff/ebu64.lef"
+
+[[rebuilt]]
+committed = "views/ebu64_func_*.lib"
+built = "build/ebu64/handoff/ebu64_func_*.lib"
+
+[[rebuilt]]
+committed = "views/ebu64_shift_*.lib"
+built = "build/ebu64/handoff/ebu64_shift_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ebu_func.sdc"]
