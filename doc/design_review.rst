@@ -126,7 +126,7 @@ The plan for the 1.5 GHz grade was read once more against the budgets, on releas
 One-lane derivative
 -------------------
 
-The plan for the one-lane derivative ``ebu64`` was read once against the budgets and limits, on release 2.0's figures and RTL. The two rows below changed its outline and its bench. The same reading checked, and found to hold, the worst latency at one lane (1 + 7 + 8 = 16 cycles, exactly the limit, so no stage can be added after select), that with one lane no two window entries contend for a bank, that the workload keeps the window between 4 and 5 entries with ``lk_ready`` high every other cycle, that ``PARAMS``, the Booth digit copies, the product width and the beat chain handle one lane, and that the port register skew and the static drop keep their limits.
+The plan for the one-lane derivative ``ebu64`` was read once against the budgets and limits, on release 2.0's figures and RTL. The three rows below changed its outline, its bench and the names in its views. The same reading checked, and found to hold, the worst latency at one lane (1 + 7 + 8 = 16 cycles, exactly the limit, so no stage can be added after select), that with one lane no two window entries contend for a bank, that the workload keeps the window between 4 and 5 entries with ``lk_ready`` high every other cycle, that ``PARAMS``, the Booth digit copies, the product width and the beat chain handle one lane, and that the port register skew and the static drop keep their limits.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,8 @@ The plan for the one-lane derivative ``ebu64`` was read once against the budgets
      - The bench instantiates ``ebu`` at its default size, fails any rate below 1.7 and expects ``PARAMS`` to read 128. Run for ``ebu64`` it either times the two-lane design and records about 1.955 as the derivative's rate, or fails to bind the ``ebu64`` top, or, forced to 64, fails at about 1.0 rows per cycle and on ``PARAMS`` (0x0003_0640).
      - One bench serves both sizes. It takes the top's name and the size from each design file's defines, and its bars from the size: 64 elements, 6 window entries, 3 result sets and 0.95 rows per cycle at 64, release 2.0's bars at 128.
      - the bench at both sizes on RTL and netlists (sign-off's bench and gate simulation checks of ``ebu`` and ``ebu64``), and its ``workload`` and ``latency`` runs
+   * - D3
+     - medium
+     - Both blocks are placed on one chip. The units of ``ebu64`` sit under an instance of module ``ebu``, so a hierarchical netlist of ``ebu64`` would define a module ``ebu`` beside the netlist of ``ebu`` itself. The GDS writer names its via structures after the LEF's vias, so the GDS of both blocks define ``VIA_VIA12`` and 18 more structures, and a merge of the chip's GDS keeps one of each pair for both blocks.
+     - The views of each block define no module, cell or GDS structure of another block's name beyond the kit's standard cells and the two SRAM macros. Names are changed where the views are written: the netlists are flat, and the generated GDS structures of ``ebu64`` carry the prefix ``ebu64_``. The views of ``ebu`` keep their names, so its release 2.0 GDS is unchanged.
+     - the name check (``make view-names``), seen failing on its bad input (``make view-names-bad``), in the release of ``ebu64``

@@ -55,11 +55,11 @@ Release 1.4's figure at 1.41 GHz follows in parentheses where it differs.
 
     SIGNOFF OPEN ebu64 (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps (`lk_valid` into the lookup skid's `write_index`). The bench sustains 1.000 rows per cycle (at least 0.95) with a worst latency of 16 cycles (at most 16), coverage is 100% of lines and branches, mutants 93% and 95% (control), hold +6.4 ps, port register skew 23.9 ps, the static drop 1.58% and the workload power 139.1 mW (estimates), and every figure lies within the record of the first run. The layout has 65,148 logic cells, and the first synthesis gave 52,104 cells and 15,805 registers against `ebu`'s 64,832 and 16,967 at the same clock ([runs/ebu64.rst](runs/ebu64.rst)). `make gds ebu64 signoff-ebu64` in a clean clone of commit 7dbbf9a rebuilt both layouts byte for byte as in the main build (`ebu`: DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`; `ebu64`: GDS `c9d534270ca816d1`), gave the same verdict and ran the own checks, and exited 0 in 37 minutes. `ebu64` has no hand-off views and no release yet.
+The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps (`lk_valid` into the lookup skid's `write_index`). The bench sustains 1.000 rows per cycle (at least 0.95) with a worst latency of 16 cycles (at most 16), coverage is 100% of lines and branches, mutants 93% and 95% (control), hold +6.4 ps, port register skew 23.9 ps, the static drop 1.58% and the workload power 139.1 mW (estimates), and every figure lies within the record of the first run. The layout has 65,148 logic cells, and the first synthesis gave 52,104 cells and 15,805 registers against `ebu`'s 64,832 and 16,967 at the same clock ([runs/ebu64.rst](runs/ebu64.rst)). `make gds ebu64 signoff-ebu64` in a clean clone of commit 7dbbf9a rebuilt both layouts byte for byte as in the main build (`ebu`: DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`; `ebu64`: GDS `c9d534270ca816d1`), gave the same verdict and ran the own checks, and exited 0 in 37 minutes. `ebu64` has no release yet: its hand-off views are built by `make TOP=ebu64 handoff`, but not yet from a signed-off layout.
 
 ## Open items
 
-- `ebu64` is at its first full pass: setup misses by 2.8 ps on two lookup input endpoints at the slow corner, and its closure, Vt recovery against a closed point, hand-off views and release have not started. Three mutants survive its bench at 64. Two are proved unable to change what leaves their blocks (`make mutant-proofs`), and one rests on reasoning. The window's `~conflict` stuck at 0, which can change a grant, is now caught by the look-ahead part of the latency run, which holds the window to the rule of the interface specification. `make mutant-proofs` still fails on that mutant's proof, which asks for an equality that the mutant breaks ([doc/verification.rst](doc/verification.rst)).
+- `ebu64` is at its first full pass: setup misses by 2.8 ps on two lookup input endpoints at the slow corner, and its closure, Vt recovery against a closed point and release have not started. Its hand-off views are built from that layout, and the committed ones in `views/` must be written again (`make TOP=ebu64 views`) from the closed layout. Three mutants survive its bench at 64. Two are proved unable to change what leaves their blocks (`make mutant-proofs`), and one rests on reasoning. The window's `~conflict` stuck at 0, which can change a grant, is now caught by the look-ahead part of the latency run, which holds the window to the rule of the interface specification. `make mutant-proofs` still fails on that mutant's proof, which asks for an equality that the mutant breaks ([doc/verification.rst](doc/verification.rst)).
 - The lookup inputs are the narrowest paths at both checks: +4.1 ps of setup at the slow corner and +2.7 ps of hold at the fast corner at 1.5 GHz. The derate on about 300 ps of insertion takes about 80 ps of their window, and each layout leaves the last few ps on one side or the other. Less insertion delay was not tried ([runs/grade_1500.rst](runs/grade_1500.rst)).
 - Sign-off's DRC runs on a sample of the die's windows (124 of 620), and the kit has no antenna rules.
 - The SRAMs are black boxes in the GDS, DRC and LVS, with typical-only timing and estimated power, so paths through them, the power and the IR drop are estimates.
@@ -91,6 +91,6 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's function checks (`--only lock,design,bench,coverage,mutants` at 1.41 GHz, and `--only lock,design` of the 1.5 GHz configuration), the same function checks of `ebu64` with its placed layout held to the floorplan check and to `signoff run --early`, builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-tests and the scan, reset, Vt, spare and SRAM slew checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. `make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off of both grades with the release bars (`signoff/ebu.toml` at 709 ps and `signoff/ebu_1500.toml` at 667 ps, on the one layout closed at 667 ps) and the own checks, and writes the hand-off views into `build/ebu/handoff/` with their read-back and manifest. Stages run one at a time with `make synth`, `spares`, `place`, `cts`, `route`, `eco`, `recover` and `gds`, each from the database of the one before and redone only when the content of its inputs changes. `make TOP=ebu64` followed by a target does the same for the one-lane block in `build/ebu64`; `make ebu64` builds it to GDS, and `make signoff-ebu64` runs its whole sign-off (`signoff/ebu64.toml`, without the release bars) and the own checks.
+It runs sign-off's function checks (`--only lock,design,bench,coverage,mutants` at 1.41 GHz, and `--only lock,design` of the 1.5 GHz configuration), the same function checks of `ebu64` with its placed layout held to the floorplan check and to `signoff run --early`, builds the layout at full size through routing, the ECO round and the Vt recovery, holds it to the route and floorplan gates in both modes, runs the model self-tests and the scan, reset, Vt, spare and SRAM slew checks with their bad inputs, proves the final netlist equal to the RTL, and runs `signoff run --early` on the placed DEF. `make signoff` rebuilds both blocks from a clean checkout to GDS. For `ebu` it runs the whole sign-off of both grades with the release bars (`signoff/ebu.toml` at 709 ps and `signoff/ebu_1500.toml` at 667 ps, on the one layout closed at 667 ps) and the own checks, and writes the hand-off views into `build/ebu/handoff/` with their read-back and manifest. It does the same for `ebu64` (`signoff/ebu64.toml`, with the release bars) into `build/ebu64/handoff/`, then checks that the two blocks' views define no module, cell or GDS structure of the same name (`make view-names`), and prints every grade's verdict at the end. `make signoff-ebu` and `make signoff-ebu64` sign off one block. The committed LEF and Liberty views and how they are made are described in [views/README.rst](views/README.rst). Stages run one at a time with `make synth`, `spares`, `place`, `cts`, `route`, `eco`, `recover` and `gds`, each from the database of the one before and redone only when the content of its inputs changes. `make TOP=ebu64` followed by a target does the same for the one-lane block in `build/ebu64`, and `make ebu64` builds it to GDS.
 
 Each earlier release is rebuilt from its release commit, release 1.4 from b94543f, release 1.3 from 763cddc and releases 1.2 and 1.2.1 together from 8a22a5b: a clean checkout of the commit with an empty `build/`, then `make signoff` ([doc/releases.rst](doc/releases.rst), section Rebuilding a release). Their sign-off now fails the lock item, because the lock holds the 1.5 GHz grade's limits, which those commits do not have. The layout and the other checks rebuild as before.
