@@ -315,15 +315,16 @@ $(FINAL).png: $(FINAL).def flow/picture.tcl
 # database, into $(HANDOFF): the GDS, the LEF abstract, the netlist, the SPEF
 # at each corner, the Liberty model of each mode at each corner, the
 # self-contained SDC of each grade, mode and corner, the Vt report and a
-# manifest. One set of models serves both grades: the core period moves no
-# figure of theirs. Each model is written in a session
+# manifest. One set of models serves every grade of a block: the core period
+# moves no figure of theirs. Each model is written in a session
 # of its own, with that corner's libraries alone, so that no view takes
 # another corner's delays. The DEF beside the database holds the pins
 # that the read-back check compares the LEF with; the GDS stage must come from
 # the same layout. Switch HANDOFF_DB to take the views from another database.
 # The LEF and the models come before sign-off (make handoff-views); the SDC
 # of a grade takes its reference registers from that grade's sign-off run,
-# and the manifest both verdicts, so run make handoff after make signoff.
+# and the manifest every grade's verdict, so run make handoff after the
+# block's sign-off runs.
 # Where STAMPS points elsewhere, point HANDOFF_DB and HANDOFF_GDS at copies
 # too, because the database's own rule would otherwise find no stamps and
 # build every layout stage again into $(BUILD).
