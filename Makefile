@@ -234,19 +234,23 @@ $(BUILD)/eco/$(TOP).def: $(STAMPS)/eco
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds: $(BUILD)/gds/$(TOP).gds
 
+# The structures that the GDS writer generates carry the block's name in
+# ebu64, so that both blocks can stand on one chip (make view-names)
+structure_prefix_ebu64 = ebu64_
+GDS_WRITE = CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' STRUCTURE_PREFIX='$(structure_prefix_$(TOP))' \
+	klayout -zz -r flow/gds.py
+
 $(STAMPS)/gds: $(FINAL).def flow/gds.py FORCE
-	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS))
+	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) $(structure_prefix_$(TOP)))
 
 $(BUILD)/gds/$(TOP).gds: $(STAMPS)/gds
-	$(call step,gds,DEF=$(FINAL).def GDS=$@ CELL_GDS="$(CELL_GDS)" BLACK_BOXES='fakeram.*' \
-		klayout -zz -r flow/gds.py)
+	$(call step,gds,DEF=$(FINAL).def GDS=$@ $(GDS_WRITE))
 
 # The GDS written a second time from the same DEF must match byte for byte,
 # so that chip integration can rebuild it against the manifest
 gds-repeat: $(BUILD)/gds/$(TOP).gds
 	@mkdir -p $(BUILD)/gds_repeat
-	$(call step,gds_repeat,DEF=$(FINAL).def GDS=$(BUILD)/gds_repeat/$(TOP).gds CELL_GDS="$(CELL_GDS)" \
-		BLACK_BOXES='fakeram.*' klayout -zz -r flow/gds.py)
+	$(call step,gds_repeat,DEF=$(FINAL).def GDS=$(BUILD)/gds_repeat/$(TOP).gds $(GDS_WRITE))
 	@cmp $(BUILD)/gds/$(TOP).gds $(BUILD)/gds_repeat/$(TOP).gds || { echo "gds-repeat: FAIL, two GDS builds of one DEF differ"; exit 1; }
 	@echo "gds-repeat: PASS, $$(sha256sum < $(BUILD)/gds/$(TOP).gds | cut -c1-16) twice"
 
@@ -311,15 +315,16 @@ $(FINAL).png: $(FINAL).def flow/picture.tcl
 # database, into $(HANDOFF): the GDS, the LEF abstract, the netlist, the SPEF
 # at each corner, the Liberty model of each mode at each corner, the
 # self-contained SDC of each grade, mode and corner, the Vt report and a
-# manifest. One set of models serves both grades: the core period moves no
-# figure of theirs. Each model is written in a session
+# manifest. One set of models serves every grade of a block: the core period
+# moves no figure of theirs. Each model is written in a session
 # of its own, with that corner's libraries alone, so that no view takes
 # another corner's delays. The DEF beside the database holds the pins
 # that the read-back check compares the LEF with; the GDS stage must come from
 # the same layout. Switch HANDOFF_DB to take the views from another database.
 # The LEF and the models come before sign-off (make handoff-views); the SDC
 # of a grade takes its reference registers from that grade's sign-off run,
-# and the manifest both verdicts, so run make handoff after make signoff.
+# and the manifest every grade's verdict, so run make handoff after the
+# block's sign-off runs.
 # Where STAMPS points elsewhere, point HANDOFF_DB and HANDOFF_GDS at copies
 # too, because the database's own rule would otherwise find no stamps and
 # build every layout stage again into $(BUILD).
@@ -328,7 +333,10 @@ HANDOFF_DEF = $(HANDOFF_DB:.odb=.def)
 HANDOFF_GDS = $(BUILD)/gds/$(TOP).gds
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CHECK = $(BUILD)/handoff_check
-VT_REPORT = runs/vt_report.rst
+# Each block's Vt report, committed in runs/ by make vt-report
+vt_report_ebu = runs/vt_report.rst
+vt_report_ebu64 = runs/vt_report_ebu64.rst
+VT_REPORT = $(vt_report_$(TOP))
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 handoff_libs_slow = $(SLOW_LIBS)
@@ -337,6 +345,8 @@ handoff_libs_fast = $(FAST_LIBS)
 handoff_signoff_slow = SS
 handoff_signoff_typical = TT
 handoff_signoff_fast = FF
+# Both blocks read the same committed constraints of each mode
+mode_sdc = constraints/ebu_$(1).sdc
 # A hand-off SDC is named GRADE_MODE_CORNER (ebu_func_slow for 1.41 GHz,
 # ebu_1500_func_slow for 1.5 GHz); these take its name apart
 view_corner = $(lastword $(subst _, ,$(1)))
@@ -382,7 +392,7 @@ $(addprefix $(STAMPS)/handoff_sdc_,$(HANDOFF_SDC_VIEWS)): $(STAMPS)/handoff_sdc_
 $(HANDOFF_SDCS): $(HANDOFF)/%.sdc: $(STAMPS)/handoff_sdc_%
 	$(call step,handoff_sdc_$*,CLK_PERIOD=$(call grade_period,$(call view_grade,$*)) \
 		GRADE=signoff/$(call view_grade,$*).toml MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) \
-		LIBS="$(handoff_libs_$(call view_corner,$*))" SDC=constraints/$(TOP)_$(call view_mode,$*).sdc \
+		LIBS="$(handoff_libs_$(call view_corner,$*))" SDC=$(call mode_sdc,$(call view_mode,$*)) \
 		REFERENCE_SDC=$(call handoff_record,$*) SDC_OUT=$@ DB_IN=$(HANDOFF_DB) $(LAYOUT) flow/handoff_sdc.tcl)
 	@grep -h '^NOTE' $(LOGS)/handoff_sdc_$*.log || true
 
@@ -395,7 +405,7 @@ $(addprefix $(STAMPS)/handoff_model_,$(HANDOFF_MODE_VIEWS)): $(STAMPS)/handoff_m
 
 $(HANDOFF_MODELS): $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_model_%
 	$(call step,handoff_model_$*,VIEW=model MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-		LIBS="$(handoff_libs_$(lastword $(subst _, ,$*)))" SDC=constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc $(HANDOFF_RUN))
+		LIBS="$(handoff_libs_$(lastword $(subst _, ,$*)))" SDC=$(call mode_sdc,$(firstword $(subst _, ,$*))) $(HANDOFF_RUN))
 
 $(HANDOFF_SPEFS): $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_func_%.lib ;
 
@@ -431,31 +441,44 @@ $(HANDOFF_CHECK)/passed: $(HANDOFF_FILES) $(HANDOFF_DEF) scripts/handoff_check.p
 handoff-check: $(HANDOFF_CHECK)/passed
 
 # The read-back seen failing on a damaged copy of the views: a pin moved in
-# the LEF, a port misspelt in the typical shift SDC, the 1.41 GHz period in
-# the slow functional SDC of 1.5 GHz, a pin dropped from the fast functional
-# model, the arcs of scan_out[3] dropped from the slow shift model, the slow
-# delays of scan_out[0] put into the fast shift model, a capacitance changed
-# in the typical SPEF, and a register of the netlist clocked from a spare
-# island's tie net. The damage to shared views shows in the sessions of both
-# grades.
+# the LEF, a port misspelt in the typical shift SDC, a wrong period in the
+# slow functional SDC of the last grade, a pin dropped from the fast
+# functional model, the arcs of scan_out[3] dropped from the slow shift
+# model, the slow delays of scan_out[0] put into the fast shift model, a
+# capacitance changed in the typical SPEF, and a register of the netlist
+# clocked from a spare island's tie net. The damage to shared views shows in
+# the sessions of every grade. With two grades the last one's SDC gets the
+# first one's period (ebu_1500 at 709 ps); a block with one grade gets the
+# shift period in its functional SDC instead.
+empty :=
+space := $(empty) $(empty)
+HANDOFF_BAD_FIRST = $(firstword $(GRADES))
+HANDOFF_BAD_LAST = $(lastword $(GRADES))
+HANDOFF_BAD_PERIOD_FROM = $(HANDOFF_BAD_FIRST)_$(if $(word 2,$(GRADES)),func,shift)_slow
+HANDOFF_BAD_PERIOD = $(if $(word 2,$(GRADES)),$(call grade_period,$(HANDOFF_BAD_FIRST)),$(SHIFT_PERIOD))
+SHIFT_PERIOD = $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(call mode_sdc,shift))
+# (ebu|ebu_1500) in the pattern of the allowed failures
+handoff_bad_grades = ($(subst $(space),|,$(strip $(GRADES))))
+HANDOFF_BAD_EXPECTED = '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_$(HANDOFF_BAD_FIRST)_shift_typical: while reading sdc' \
+	'^FAIL sdc_$(HANDOFF_BAD_LAST)_func_slow: .* clock clk has period $(HANDOFF_BAD_PERIOD) ps, not the grade.s $(call grade_period,$(HANDOFF_BAD_LAST)) ps' \
+	'^FAIL lib_func_fast: pins differ' $(foreach grade,$(GRADES),'^FAIL models_$(grade)_func: ') \
+	'^FAIL lib_shift_slow: scan_out\[3\] has no clock-to-output arc' \
+	'^FAIL lib_shift: scan_out\[0\] clock-to-output' '^FAIL models_shift: the fast model' '^FAIL spef: the corners' \
+	$(foreach grade,$(GRADES),'^FAIL netlist_$(grade)_func_slow: check_setup on $(grade)_func_slow.sdc: 1 register pins without a clock') \
+	'HANDOFF CHECK FAIL'
+HANDOFF_BAD_ALLOWED = '^FAIL (lef: pin lk_data\[5\] |netlist_$(HANDOFF_BAD_FIRST)_shift_typical: |sdc_$(HANDOFF_BAD_LAST)_func_slow: .* clock clk has period |lib_func_fast: |models_$(handoff_bad_grades)_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: |netlist_$(handoff_bad_grades)_(func|shift)_(slow|typical|fast): check_setup on $(handoff_bad_grades)_(func|shift)_(slow|typical|fast).sdc: 1 register pins without a clock|netlist_$(handoff_bad_grades)_func_(slow|typical|fast): (while reading spef: .*u_out.out_valid.* not connected to net|[0-9]+ loaded nets without parasitics in $(TOP)_(slow|typical|fast).spef: spare_05_tie/L ))'
+
 handoff-check-bad: $(HANDOFF_CHECK)/passed
 	@rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
-	$(PYTHON3) tests/cases/handoff_damage.py --folder $(HANDOFF) --top $(TOP) --out $(HANDOFF_CHECK)/bad/views
+	$(PYTHON3) tests/cases/handoff_damage.py --folder $(HANDOFF) --top $(TOP) --out $(HANDOFF_CHECK)/bad/views \
+		--period-sdc $(HANDOFF_BAD_LAST)_func_slow.sdc --period-from $(HANDOFF_BAD_PERIOD_FROM).sdc --unit-prefix '$(UNIT_PREFIX)'
 	@if $(HANDOFF_READ_BACK) --folder $(HANDOFF_CHECK)/bad/views --def $(HANDOFF_DEF) --work $(HANDOFF_CHECK)/bad \
 		> $(HANDOFF_CHECK)/bad/check.log 2>&1; then cat $(HANDOFF_CHECK)/bad/check.log; \
 		echo "handoff-check-bad: FAIL, the read-back passed a damaged copy"; exit 1; fi
 	@grep '^FAIL\|^HANDOFF CHECK' $(HANDOFF_CHECK)/bad/check.log
-	@for expected in '^FAIL lef: pin lk_data\[5\] on M' '^FAIL netlist_ebu_shift_typical: while reading sdc' \
-		'^FAIL sdc_ebu_1500_func_slow: .* clock clk has period $(call grade_period,$(TOP)) ps, not the grade.s $(call grade_period,$(TOP)_1500) ps' \
-		'^FAIL lib_func_fast: pins differ' '^FAIL models_ebu_func: ' '^FAIL models_ebu_1500_func: ' \
-		'^FAIL lib_shift_slow: scan_out\[3\] has no clock-to-output arc' \
-		'^FAIL lib_shift: scan_out\[0\] clock-to-output' '^FAIL models_shift: the fast model' '^FAIL spef: the corners' \
-		'^FAIL netlist_ebu_func_slow: check_setup on ebu_func_slow.sdc: 1 register pins without a clock' \
-		'^FAIL netlist_ebu_1500_func_slow: check_setup on ebu_1500_func_slow.sdc: 1 register pins without a clock' \
-		'HANDOFF CHECK FAIL'; do \
+	@for expected in $(HANDOFF_BAD_EXPECTED); do \
 		grep -q "$$expected" $(HANDOFF_CHECK)/bad/check.log || { echo "handoff-check-bad: FAIL, no line $$expected"; exit 1; }; done
-	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E \
-		'^FAIL (lef: pin lk_data\[5\] |netlist_ebu_shift_typical: |sdc_ebu_1500_func_slow: .* clock clk has period |lib_func_fast: |models_ebu(_1500)?_func: |lib_shift_slow: scan_out\[3\] |lib_shift: scan_out\[(0|3)\] |models_shift: |spef: |netlist_ebu(_1500)?_(func|shift)_(slow|typical|fast): check_setup on ebu(_1500)?_(func|shift)_(slow|typical|fast).sdc: 1 register pins without a clock|netlist_ebu(_1500)?_func_(slow|typical|fast): (while reading spef: .*u_out.out_valid.* not connected to net|[0-9]+ loaded nets without parasitics in ebu_(slow|typical|fast).spef: spare_05_tie/L ))'; then \
+	@if grep '^FAIL' $(HANDOFF_CHECK)/bad/check.log | grep -v -E $(HANDOFF_BAD_ALLOWED); then \
 		echo "handoff-check-bad: FAIL, other failures than the damage's"; exit 1; fi
 	@echo "handoff-check-bad: PASS, the read-back fails the damaged copy"
 
@@ -464,50 +487,91 @@ handoff-check-bad: $(HANDOFF_CHECK)/passed
 # verdict of another layout or grade, and where a hand-off SDC's clocks and
 # budgets are not those of its grade's run
 HANDOFF_MANIFEST = $(PYTHON3) scripts/handoff_manifest.py --folder $(HANDOFF) --files $(notdir $(HANDOFF_FILES)) \
-	--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --netlist $(HANDOFF)/$(TOP).v
+	--db $(HANDOFF_DB) --def $(HANDOFF_DEF) --netlist $(HANDOFF)/$(TOP).v --top $(TOP)
 handoff_runs = $(foreach grade,$(1),--run $(grade) $(call signoff_out,$(grade))/report.json $(call signoff_log,$(grade)))
 HANDOFF_RECORDS = $(foreach view,$(HANDOFF_SDC_VIEWS),$(view).sdc=$(call handoff_record,$(view)))
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_CHECK)/passed FORCE
 	$(HANDOFF_MANIFEST) $(call handoff_runs,$(GRADES)) --records $(HANDOFF_RECORDS) --out $@
 
-# The manifest seen failing on the 1.5 GHz grade: its verdict missing, its
-# record of the slow functional constraints missing, and that record taken
-# from the 1.41 GHz run into a copy of the 1.5 GHz records
+# The manifest seen failing on the last grade (ebu_1500, or ebu64 alone): its
+# verdict missing, its record of the slow functional constraints missing, and
+# that record swapped in a copy of its run's records. The swapped record is
+# the first grade's where there are two, and the slow shift one of the same
+# run where there is one grade, so that the clock's period differs.
 MANIFEST_BAD = $(HANDOFF_CHECK)/manifest_bad
 comma := ,
-MANIFEST_BAD_VIEW = $(TOP)_1500_func_slow
+MANIFEST_BAD_GRADE = $(lastword $(GRADES))
+MANIFEST_BAD_OTHERS = $(filter-out $(MANIFEST_BAD_GRADE),$(GRADES))
+MANIFEST_BAD_VIEW = $(MANIFEST_BAD_GRADE)_func_slow
+MANIFEST_SWAP_FROM = $(if $(MANIFEST_BAD_OTHERS),$(firstword $(MANIFEST_BAD_OTHERS))_func_slow,$(MANIFEST_BAD_GRADE)_shift_slow)
+MANIFEST_SWAP_PERIOD = $(if $(MANIFEST_BAD_OTHERS),$(call grade_period,$(firstword $(MANIFEST_BAD_OTHERS))),$(SHIFT_PERIOD))
+MANIFEST_BAD_OUT = $(call signoff_out,$(MANIFEST_BAD_GRADE))
 manifest_bad_records = $(filter-out $(MANIFEST_BAD_VIEW).sdc=%,$(HANDOFF_RECORDS)) $(MANIFEST_BAD_VIEW).sdc=$(1)
-# A record in the copy of the 1.5 GHz run folder, and the 1.41 GHz ones where they are
-manifest_swapped = $(subst $(SIGNOFF_OUT_1500)/,$(MANIFEST_BAD)/swapped/,$(call handoff_record,$(1)))
+# A record in the copy of the last grade's run folder, and the other grade's where they are
+manifest_swapped = $(subst $(MANIFEST_BAD_OUT)/,$(MANIFEST_BAD)/swapped/,$(call handoff_record,$(1)))
 
 handoff-manifest-bad: $(HANDOFF_CHECK)/passed
 	@rm -rf $(MANIFEST_BAD) && mkdir -p $(MANIFEST_BAD)/swapped
-	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(TOP)) --run $(TOP)_1500 $(MANIFEST_BAD)/no_run/report.json \
+	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(MANIFEST_BAD_OTHERS)) --run $(MANIFEST_BAD_GRADE) $(MANIFEST_BAD)/no_run/report.json \
 		$(MANIFEST_BAD)/no_run.log --records $(HANDOFF_RECORDS) --out $(MANIFEST_BAD)/verdict.tsv > $(MANIFEST_BAD)/verdict.log 2>&1 \
 		|| status=1; test ! -e $(MANIFEST_BAD)/verdict.tsv || status=0; \
 	$(call expect_failure,handoff-manifest-bad/verdict,$(MANIFEST_BAD)/verdict.log, \
-		'^FAIL manifest: grade $(TOP)_1500: no verdict in ',^FAIL manifest: grade $(TOP)_1500: no verdict in )
+		'^FAIL manifest: grade $(MANIFEST_BAD_GRADE): no verdict in ',^FAIL manifest: grade $(MANIFEST_BAD_GRADE): no verdict in )
 	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(GRADES)) \
-		--records $(call manifest_bad_records,$(SIGNOFF_OUT_1500)/timing/func/SS/no_such.sdc) \
+		--records $(call manifest_bad_records,$(MANIFEST_BAD_OUT)/timing/func/SS/no_such.sdc) \
 		--out $(MANIFEST_BAD)/record.tsv > $(MANIFEST_BAD)/record.log 2>&1 || status=1; test ! -e $(MANIFEST_BAD)/record.tsv || status=0; \
 	$(call expect_failure,handoff-manifest-bad/record,$(MANIFEST_BAD)/record.log, \
 		'^FAIL manifest: no record of .* for $(MANIFEST_BAD_VIEW).sdc ',^FAIL manifest: no record of .* for $(MANIFEST_BAD_VIEW).sdc )
-	@ln -s $(abspath $(SIGNOFF_OUT_1500))/report.json $(MANIFEST_BAD)/swapped/report.json
-	@$(foreach view,$(filter $(TOP)_1500_%,$(HANDOFF_SDC_VIEWS)),mkdir -p $(dir $(call manifest_swapped,$(view))) && \
-		cp $(call handoff_record,$(if $(filter $(MANIFEST_BAD_VIEW),$(view)),$(TOP)_func_slow,$(view))) \
+	@ln -s $(abspath $(MANIFEST_BAD_OUT))/report.json $(MANIFEST_BAD)/swapped/report.json
+	@$(foreach view,$(filter $(MANIFEST_BAD_GRADE)_%,$(HANDOFF_SDC_VIEWS)),mkdir -p $(dir $(call manifest_swapped,$(view))) && \
+		cp $(call handoff_record,$(if $(filter $(MANIFEST_BAD_VIEW),$(view)),$(MANIFEST_SWAP_FROM),$(view))) \
 		$(call manifest_swapped,$(view)) &&) true
-	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(TOP)) --run $(TOP)_1500 $(MANIFEST_BAD)/swapped/report.json \
-		$(call signoff_log,$(TOP)_1500) --records $(foreach view,$(HANDOFF_SDC_VIEWS),$(view).sdc=$(call manifest_swapped,$(view))) \
+	@status=0; $(HANDOFF_MANIFEST) $(call handoff_runs,$(MANIFEST_BAD_OTHERS)) --run $(MANIFEST_BAD_GRADE) $(MANIFEST_BAD)/swapped/report.json \
+		$(call signoff_log,$(MANIFEST_BAD_GRADE)) --records $(foreach view,$(HANDOFF_SDC_VIEWS),$(view).sdc=$(call manifest_swapped,$(view))) \
 		--out $(MANIFEST_BAD)/swapped.tsv > $(MANIFEST_BAD)/swapped.log 2>&1 || status=1; test ! -e $(MANIFEST_BAD)/swapped.tsv || status=0; \
 	$(call expect_failure,handoff-manifest-bad/swapped,$(MANIFEST_BAD)/swapped.log, \
-		'^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: clock clk: period $(call grade_period,$(TOP)_1500) ps here$(comma) $(call grade_period,$(TOP)) ps in sign-off.s' \
+		'^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: clock clk: period $(call grade_period,$(MANIFEST_BAD_GRADE)) ps here$(comma) $(MANIFEST_SWAP_PERIOD) ps in sign-off.s' \
 		'^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: [0-9]* clocks and port budgets differ', \
 		^FAIL manifest: $(MANIFEST_BAD_VIEW).sdc: )
 
 handoff: $(HANDOFF)/manifest.tsv
 	@awk -F: '/^handoff/ { last[$$1] = $$0 } END { for (step in last) print last[step] }' $(LOGS)/times.txt | sort
 	@ls $(HANDOFF)
+
+# Names that the blocks' hand-off views define in common, beyond the kit's
+# cells and SRAM macros as its LEFs and cell layouts give them: netlist
+# modules, LEF macros, Liberty libraries and cells, and GDS structures. Both
+# blocks stand on one chip, so a name must not be defined twice. It reads
+# every block's hand-off folder, so it runs after make handoff of each.
+VIEW_NAMES_BUILD = build/view_names
+VIEW_NAMES_LOG = $(VIEW_NAMES_BUILD)/view_names.log
+PYTHON_EXE ?= python3
+VIEW_NAMES = $(PYTHON_EXE) -B scripts/view_names.py --kit-lef $(CELL_LEFS) $(MACRO_LEFS) --kit-gds $(CELL_GDS)
+# Every block's hand-off folder, one of them replaced: $(call view_names_blocks,BLOCK,FOLDER)
+view_names_blocks = $(foreach block,$(BLOCKS),--block $(block) $(if $(filter $(block),$(1)),$(2),build/$(block)/handoff))
+
+.PHONY: view-names view-names-bad
+
+view-names:
+	@mkdir -p $(VIEW_NAMES_BUILD)
+	@status=0; $(VIEW_NAMES) $(call view_names_blocks) > $(VIEW_NAMES_LOG) 2>&1 || status=1; \
+	$(call verdict,view-names,$(VIEW_NAMES_LOG),^VIEW NAMES PASS)
+
+# The check seen failing on a copy of ebu64's views in which one via
+# structure takes ebu's name for it again and the netlist gains a module ebu
+VIEW_NAMES_BAD = $(VIEW_NAMES_BUILD)/bad
+VIEW_NAMES_BAD_EXPECTED = '^FAIL ebu: defined by ebu (.*) and by ebu64 (netlist module)$$' \
+	'^FAIL VIA_[^:]*: defined by ebu (GDS structure) and by ebu64 (GDS structure)$$' '^VIEW NAMES FAIL: 2 findings'
+VIEW_NAMES_BAD_ALLOWED = ^FAIL (ebu|VIA_[^:]*): defined by ebu \(.*\) and by ebu64 \(
+
+view-names-bad:
+	@rm -rf $(VIEW_NAMES_BAD) && mkdir -p $(VIEW_NAMES_BAD)
+	$(PYTHON_EXE) -B tests/cases/view_names_damage.py --folder build/ebu64/handoff --top ebu64 \
+		--prefix $(structure_prefix_ebu64) --other build/ebu/handoff --other-top ebu --out $(VIEW_NAMES_BAD)/ebu64
+	@status=0; $(VIEW_NAMES) $(call view_names_blocks,ebu64,$(VIEW_NAMES_BAD)/ebu64) > $(VIEW_NAMES_BAD)/view_names.log 2>&1 \
+		|| status=1; \
+	$(call expect_failure,view-names-bad,$(VIEW_NAMES_BAD)/view_names.log,$(VIEW_NAMES_BAD_EXPECTED),$(VIEW_NAMES_BAD_ALLOWED))
 
 # Small pictures of the placed and the final layout for the documents, of
 # the final placement coloured by unit and of the placement's estimated
@@ -523,44 +587,57 @@ doc-pictures: $(BUILD)/place/$(TOP).def $(BUILD)/recover/$(TOP).def flow/picture
 	DEF=$(BUILD)/place/$(TOP).def IMAGE=doc/images/$(TOP)_congestion.png IMAGE_WIDTH=720 \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_picture.tcl
 
-# Sign-off of both grades on the one layout, the project's own checks of the
-# final layout and netlist, and the hand-off views. Each grade's run prints
-# its report into a log beside its folder, which every run empties.
+# Sign-off of a block at each of its grades on its one layout, the project's
+# own checks of the final layout and netlist, and the hand-off views. Each
+# grade's run prints its report into a log beside its folder, which every
+# run empties.
 SIGNOFF_OUT = build/$(TOP)-signoff
 SIGNOFF_OUT_1500 = build/$(TOP)_1500-signoff
 # A run sees its grade's core period in the environment too, so that no part
 # of it reads the flow's CLK_PERIOD
 signoff_run = CLK_PERIOD=$(call grade_period,$(1)) signoff run signoff/$(1).toml -j $(THREADS)
 # From release 1.0 on, sign-off runs with the release bars, so nothing may
-# be open, and compares its figures with runs/signoff.csv. The hand-off
-# views follow, with both verdicts in their manifest. Note that make -n
-# signoff runs the recipe all the same, because it calls make.
-# ebu64 has no release yet, so its run lists what is open, and it has no
-# hand-off views yet.
+# be open, and compares its figures with runs/signoff.csv; ebu64 joins them
+# in release 2.1. The hand-off views follow, with every grade's verdict in
+# their manifest. Note that make -n block-signoff runs the recipe all the
+# same, because it calls make.
 signoff_flags_ebu = --release
-signoff_views_ebu = handoff-views
-signoff_handoff_ebu = handoff handoff-check-bad handoff-manifest-bad
+signoff_flags_ebu64 = --release
 SIGNOFF_FLAGS = $(signoff_flags_$(TOP))
-signoff: gds final-picture $(signoff_views_$(TOP))
+SIGNOFF_HANDOFF = handoff handoff-check-bad handoff-manifest-bad
+block-signoff: gds final-picture handoff-views
 	status=0; \
 	$(foreach grade,$(GRADES),$(call signoff_run,$(grade)) $(SIGNOFF_FLAGS) --out $(call signoff_out,$(grade)) \
 		> $(call signoff_log,$(grade)) 2>&1 || status=1; cat $(call signoff_log,$(grade));) \
 	$(MAKE) own-checks || status=1; \
-	$(if $(signoff_handoff_$(TOP)),$(MAKE) $(signoff_handoff_$(TOP)) || status=1;) \
-	$(foreach grade,$(GRADES),echo "$(grade): $$(tail -n 1 $(call signoff_log,$(grade)))";) \
+	$(MAKE) $(SIGNOFF_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory signoff-verdicts; \
+	exit $$status
+
+signoff-verdicts:
+	@$(foreach grade,$(GRADES),echo "$(grade): $$(tail -n 1 $(call signoff_log,$(grade)) 2>/dev/null || echo no log)";)
+
+# Each block on its own, and both, then the names that their views define.
+# A failing block does not stop the next one, and every grade's verdict is
+# printed at the end.
+signoff-ebu signoff-ebu64: signoff-%:
+	$(MAKE) TOP=$* block-signoff
+
+signoff:
+	status=0; \
+	$(foreach block,$(BLOCKS),$(MAKE) TOP=$(block) block-signoff || status=1;) \
+	$(MAKE) view-names view-names-bad || status=1; \
+	$(foreach block,$(BLOCKS),$(MAKE) --no-print-directory TOP=$(block) signoff-verdicts;) \
+	grep -h '^VIEW NAMES' $(VIEW_NAMES_LOG) || echo "view-names: no verdict"; \
 	exit $$status
 
 own-checks: model model-bad ci-flow check check-outline-bad scan-shift reset-x vt-mix spare-check sram-slew gds-repeat check-bad check-route-bad scan-shift-bad reset-x-bad vt-mix-bad vt-report-bad spare-check-bad
 
-# The one-lane derivative beside ebu: its layout to GDS, and its sign-off
-# with the project's own checks, into build/ebu64 and build/ebu64-signoff
-.PHONY: ebu64 signoff-ebu64 ci-function ci-placed
+# The one-lane derivative beside ebu: its layout to GDS into build/ebu64
+.PHONY: ebu64 block-signoff signoff-verdicts signoff-ebu signoff-ebu64 ci-function ci-placed
 
 ebu64:
 	$(MAKE) TOP=ebu64 gds final-picture
-
-signoff-ebu64:
-	$(MAKE) TOP=ebu64 signoff
 
 # The function checks of sign-off, the layout to its CI gates, equivalence,
 # constraints and taps of the placed layout, and the own checks on bad inputs.
