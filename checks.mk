@@ -139,7 +139,7 @@ vt-mix-bad:
 # point; pass them explicitly when the build is not of the checked-out commit.
 VT_REPORT_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 vt_report_release_ebu = release 2.0
-vt_report_release_ebu64 = ebu64
+vt_report_release_ebu64 = release 2.1
 VT_REPORT_RELEASE ?= $(vt_report_release_$(TOP))
 VT_REPORT_CLOSED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make eco at $(CLK_PERIOD) ps ($(BUILD)/eco)
 VT_REPORT_RECOVERED_LABEL ?= $(VT_REPORT_RELEASE), commit $(VT_REPORT_COMMIT), make recover at $(CLK_PERIOD) ps ($(BUILD)/recover)
