@@ -66,7 +66,7 @@ The lookup inputs go straight from their port buffers into the skid entries at t
 
 At the fast corner the same budget's minimum of 0 ps must clear the capture edge. The derate on about 180 ps of insertion costs about 30 ps there, the hold uncertainty 10 ps, and the repairs' margin 8 ps, while the SLVT flop's hold time gives back about 4 ps. The data path must therefore take about 45 ps at the fast corner. Cells are about 1.7 to 2.6 times slower at the slow corner than at the fast one, so those 45 ps cost 75 to 115 ps at the slow corner against the 110 ps that setup leaves. The window closes only with the cheapest padding:
 
-- The lookup registers are SLVT and stay so through every repair and the recovery. The RVT scan flop needs 36 ps of setup time at the slow corner, the SLVT one 19 ps, with about the same hold time.
+- The lookup registers are SLVT and stay so through every repair and the recovery. The RVT scan flop needs 36 ps of setup time at the slow corner, the SLVT one 19 ps, with about the same hold time. In ``ebu64`` the skid's control registers join them (Derivative ebu64).
 - Their hold is padded first with small SLVT buffers, shared by both skid entries of a bit, one at a time while setup keeps its slack. A small SLVT buffer costs about 1.7 times its fast-corner delay at the slow corner and hands on a sharp edge. The kit's delay cells, which serve every other hold repair, cost about 2.6 times there with the skid entries' load.
 
 On the closed layout the lookup inputs end within a few ps of zero on both checks (run records, The 1.5 GHz grade). Less insertion delay would widen the window by about a tenth of what it saves, because the derate spread is 10% of the insertion.
@@ -327,7 +327,7 @@ The first synthesis of both blocks at 709 ps, from the RTL of commit 827dce6, ga
      - 15,805
      - 8,326
 
-One lane takes 80% of the cells and of the area, but 93% of the registers, because the accumulators, result slots, beat chain and the window keep their width. The first full pass placed 65,148 logic cells, 975 of them spares, besides 8,921 tap and end cells, so we now plan ``ebu64`` at about 65,000 placed cells rather than the 67,000 to 70,000 that were scaled from the first synthesis of the older RTL.
+One lane takes 80% of the cells and of the area, but 93% of the registers, because the accumulators, result slots, beat chain and the window keep their width. The first full pass placed 65,148 logic cells, 962 of them spares in 74 islands, besides 8,921 tap and end cells, so we now plan ``ebu64`` at about 65,000 placed cells rather than the 67,000 to 70,000 that were scaled from the first synthesis of the older RTL.
 
 The outline is derived from the macro field, in this order. Of the core width, 214.48 um is fixed by the macros: the west strip (20 um), four groups of two macros back to back with their halos (4 x 37.44 um), the checksum column (26.72 um) and the east strip (18 um). A group channel needs at least 18 um, because its rows must be 14 um long for the taps once the halos are taken. We choose the channel first, take the core width from it and the height from 63% starting utilization, and then check the aspect ratio and that the height holds two stacked macros with their halos (173.08 um).
 
@@ -336,6 +336,8 @@ The die area is fixed by the utilization, so the channel only trades the channel
 The frozen netlist has 8,811.3 um2 of standard cells, the swap to scan flops adds 1,152.2 um2, the taps 260.1 um2 and the macros 23,876.2 um2, 34,099.8 um2 in all. At 63% the core is 290.466 x 186.300 um (5,379 sites by 690 rows, 54,113.8 um2), and a margin of 2.16 um on each side gives a die of 294.786 x 190.620 um, 56,192 um2, with an aspect ratio of 1.546. The macro columns take 173.08 um of the 186.30 um, which leaves 13.2 um for the bands. Against ``ebu`` the core is 4.86 um lower and 5.94 um narrower, and the die 4.4% smaller. The flow settings hold this outline, and the floorplan check holds the placed layout to it (``make TOP=ebu64 check``), seen failing on settings one site wider (``make check-outline-bad``).
 
 The derivative's RTL is frozen at commit 80c3d42. Its first full pass needed no RTL change: after placement every path class had positive setup slack at the slow corner (at least +21.9 ps), and after routing every class inside the block kept at least +23.0 ps, with only the lookup inputs 2.8 ps short, a matter of the clock tree and padding (The lookup window, under Speed grades). The derivative changed no shared module, and ``ebu``'s synthesized netlist, DEF and GDS rebuilt byte for byte. From now on an RTL change in ``ebu64`` needs a reason from a report, a review or a failing test.
+
+``ebu64`` closes at 709 ps with the same stages and margins as ``ebu``, with two additions at its lookup port, which the first full pass showed short by 2.8 ps (run records, Derivative ebu64, section Closure). With one lane the skid's control registers, ``write_index``, ``used`` and ``ready``, take ``lk_valid`` through the input buffer and two gates about 100 um from its pin, and they share the lookup registers' window between setup and hold. They are therefore SLVT like the lookup registers, through every repair and the recovery. The hold repair leaves the cone of ``lk_valid`` as it is, because slowing its shared input buffer to pad one of those registers cost another 23 ps of setup, and each of them is padded at its own pin with small SLVT buffers, down to 10 ps of setup at the router. The heads of the scan chains behind ``scan_in`` are padded to 20 ps of hold at the router, because sign-off read one of them 8.6 ps below the router, and their budget of half a period leaves room for it. ``ebu`` keeps release 2.0's settings, under which its layout was signed off.
 
 Vt plan
 -------

@@ -1,7 +1,7 @@
-Derivative ebu64: first synthesis, placement and first full pass
-================================================================
+Derivative ebu64: first synthesis, first full pass, closure and Vt recovery
+===========================================================================
 
-``ebu64`` is the one-lane block (plan, Derivative ebu64). This record holds its first synthesis against ``ebu``, its placement judged by path class, channel fill and congestion, its first full pass through routing, the ECO round, the Vt recovery, GDS and a whole sign-off run, and the outline derived at its RTL freeze. Every figure here comes from the flow of commit 4473cea, whose ``ebu64`` layout has DEF ``fd5adedd44c2da8b`` and GDS ``c9d534270ca816d1``, unless a row says otherwise.
+``ebu64`` is the one-lane block (plan, Derivative ebu64). This record holds its first synthesis against ``ebu``, its placement judged by path class, channel fill and congestion, its first full pass through routing, the ECO round, the Vt recovery, GDS and a whole sign-off run, the outline derived at its RTL freeze, and then its closure and Vt recovery for release 2.1. Up to the section Closure, every figure comes from the flow of commit 4473cea, whose ``ebu64`` layout has DEF ``fd5adedd44c2da8b`` and GDS ``c9d534270ca816d1``, unless a row says otherwise.
 
 First synthesis
 ---------------
@@ -91,7 +91,7 @@ After the clock tree, global routing used 19.6% of the tracks on M2 to M7 and le
 First full pass
 ---------------
 
-``make TOP=ebu64 recover gds`` ran every stage of ``ebu``'s flow: scan (16 chains, 15 of 1,048 to 1,049 flops on ``clk`` and one on ``pclk``), the spare islands (75 islands, 975 cells), placement, the clock tree, routing, the ECO round and the Vt recovery. The stages' own figures at the slow corner (setup) and the fast corner (hold), in ps:
+``make TOP=ebu64 recover gds`` ran every stage of ``ebu``'s flow: scan (16 chains, 15 of 1,048 to 1,049 flops on ``clk`` and one on ``pclk``), the spare islands (74 islands, 962 cells; an earlier version of this record said 75 and 975), placement, the clock tree, routing, the ECO round and the Vt recovery. The stages' own figures at the slow corner (setup) and the fast corner (hold), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ The ECO round's hold repair on the lookup inputs took the setup of ``lk_valid`` 
    PASS  gatesim      24 of 24 items passed, 1539 s
    SIGNOFF FAIL ebu64 (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The one failing item, by class, is the lookup inputs: setup at the slow corner, 2 endpoints, -2.8 ps and -3.2 ps in all. It stands in the list of open items. The worst path splits as follows: the budget's reference register clocks at 352.5 ps, ``write_index`` at 296.3 ps, 56 ps earlier; the data takes 130.9 ps in cells and 8.8 ps in wires behind the RVT port buffer; the derate on the two clock paths takes 32.4 ps, the uncertainty 21 ps and the RVT scan flop's setup time 33.8 ps. The plan's lookup window (under Speed grades) names the levers: the lookup registers are SLVT in ``ebu`` for this reason, and ``write_index`` is a control register of the same skid that the list of SLVT registers does not cover yet. Closure of ``ebu64`` has not started.
+The one failing item, by class, is the lookup inputs: setup at the slow corner, 2 endpoints, -2.8 ps and -3.2 ps in all. It stands in the list of open items. The worst path splits as follows: the budget's reference register clocks at 352.5 ps, ``write_index`` at 296.3 ps, 56 ps earlier; the data takes 130.9 ps in cells and 8.8 ps in wires behind the RVT port buffer; the derate on the two clock paths takes 32.4 ps, the uncertainty 21 ps and the RVT scan flop's setup time 33.8 ps. The plan's lookup window (under Speed grades) names the levers: the lookup registers are SLVT in ``ebu`` for this reason, and ``write_index`` is a control register of the same skid that the list of SLVT registers does not cover yet. The section Closure below takes this up.
 
 The other figures of the run: hold +6.4 ps at the fast corner, shift mode setup +475.1 ps; port register skew 23.9 ps at the slow corner against 35.45 ps; clock slew 39.7 ps; power 139.1 mW in the workload at the typical corner (91.5 mW of it the SRAMs' estimate), against 173.2 mW for ``ebu`` at the same clock; static drop 1.58% on VDD and 1.50% on VSS (estimates); bench 1.000 rows per cycle and a worst latency of 16 cycles; coverage 100% of lines and branches; mutants 93% and 90% (control); equivalence, crossings, DRC (120 of 600 windows) and LVS passed.
 
@@ -268,7 +268,218 @@ Inside the block no class came within 23 ps of its setup limit at the slow corne
 .. image:: ../doc/images/ebu64_units.png
    :width: 600
 
+Closure
+-------
+
+The first full pass missed by 2.8 ps on ``lk_valid`` into the skid's ``write_index``, and the path showed four causes. The skid's control registers (``write_index``, ``used`` and ``ready``) were RVT scan flops with 33.8 ps of setup time, while the lookup registers beside them are SLVT for that reason. The register was clocked 56 ps before the budget's reference register at the slow corner, but 24 ps after it at the fast corner: the reference sits behind a clock gate and three buffers, which scale differently between the corners from the free branch that clocks the skid's control. The 5% derate on both clock paths took 32.4 ps. Finally, the ECO round's hold repair had slowed the shared input buffer of ``lk_valid`` from BUFx3 SLVT to BUFx2 RVT to pad ``ready`` for hold, which cost ``write_index`` 23 ps of setup (router: +16.7 ps after routing, -6.7 ps after the ECO round).
+
+Moving the control registers' clock later was not taken. Every ps of delay added on their clock buys about 2 ps of setup at the slow corner and costs 1 ps of hold at the fast one, and the hold then has to be padded back at about 1.7 to 2.6 ps of setup per ps, so the window between the two checks hardly widens. Less insertion delay would help by a tenth of what it saves, as in ``ebu`` (plan, The lookup window). The two changes below act on the flop and on the repair. The flow settings select them for ``ebu64`` only, so that ``ebu``'s release 2.0 layout rebuilds unchanged (DEF ``6b1a9476bf62d0a4``, checked after each change):
+
+* Commit 9a72005: the skid's control registers stay SLVT, like the lookup registers, through placement, every hold repair and the recovery (``place(slvt_registers)``, ``recover(keep)``). The hold repair no longer resizes the cone of ``lk_valid`` (13 cells, ``hold(guarded_inputs)``), and its first registers are padded for hold at their own pins with small SLVT buffers while their setup keeps 10 ps (``hold(guarded_setup)``). After the ECO round the router reads the four ends at +12.3 ps of setup (``ready``) and at least +9.7 ps of hold.
+* The whole run on that layout, ``signoff run signoff/ebu64.toml -j 8 --record``, passed every check but slack, which failed only on the stale row in ``tb/pending`` (nothing failed under it). Hold at the fast corner was +2.0 ps, from ``scan_in[1]`` into the chain head ``u_out.out_tag[7]``, where the router read +11.1 ps. That head hangs alone on a BUFx4 at the end of a 38 fF clock wire, which sign-off's extraction made 11.5 ps slower than the router. Commit 71875c0 pads the heads behind ``scan_in`` to 20 ps of hold at the router in the ECO round (``hold(scan_inputs)``). Their budget is half a period, so this costs no setup. The router then read +26.2 ps there.
+
+With 71875c0's flow the router reads +12.3 ps of setup and +8.0 ps of hold after the ECO round, with 0 detailed-routing violations. The global route left 17 gcell edges one track over their adjusted capacity, all with free tracks. The closed point, the ECO round's database, was judged by sign-off's layout, timing and logic checks on it (``signoff run signoff/ebu64.toml -j 4 -D point=eco --only design,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,placement,grid,routing,power,ir,equiv,rtl,structure,crossings``), all 18 of which passed: setup +19.7 ps at the slow corner (``ready``), hold +6.9 ps at the fast corner (scan into group 2's result chain), port register skew 26.0 ps against 35.45 ps, clock slew 32.3 ps, static drop 1.65% on VDD and 1.60% on VSS. DRC and LVS were not run on the closed point, since the GDS is written from the recovered database. The two differ only in cell masters of the same footprint.
+
+The recovery then took the closed point from 13.0% SLVT to 3.6% and typical logic leakage from 164.4 to 71.5 uW (Vt report of ``ebu64``, ``runs/vt_report_ebu64.rst``), and its own check passed at +12.3 ps of setup and +8.1 ps of hold. The row was removed from ``tb/pending``, and the whole run on the recovered layout, ``signoff run signoff/ebu64.toml -j 8 --record`` at commit 71875c0, gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 239 s
+   PASS  ir           2 of 2 items passed, 1234 s
+   PASS  drc          3 of 3 items passed, 1408 s
+   PASS  mutants      2 of 2 items passed, 1441 s
+   PASS  gatesim      24 of 24 items passed, 1596 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS ebu64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its GDS was written before the hand-off views named the GDS writer's structures after the block (integration notes, Hand-off views), so the release run signs off the renamed GDS once more.
+
+Before and after
+----------------
+
+The first full pass is the recovered layout of commit 4473cea. The closed point is the ECO round's database of commit 71875c0, and the recovered point is its Vt recovery. Slack comes from sign-off's runs above (``make TOP=ebu64 path-classes``); cells, area, the mix and leakage come from ``scripts/vt_report.py`` on each DEF (the first full pass's closed point was rebuilt from 4473cea for it, DEF ``fd5adedd44c2da8b`` again). Power and IR drop are sign-off's, and they are estimates because the SRAMs have typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First full pass
+     - Closed
+     - Recovered
+   * - setup, slow corner (ps)
+     - -2.8 (``write_index``)
+     - +19.7 (``ready``)
+     - +17.4 (group 2 result slot)
+   * - hold, fast corner (ps)
+     - +6.4
+     - +6.9
+     - +6.9
+   * - logic cells (spares)
+     - 65,148 (962)
+     - 65,512 (962)
+     - 65,512 (962)
+   * - cell area (um2)
+     - 11,184.5
+     - 11,255.0
+     - 11,255.0
+   * - SLVT / LVT / RVT by count
+     - 3.6 / 15.5 / 80.9%
+     - 13.0 / 18.3 / 68.7%
+     - 3.6 / 15.6 / 80.8%
+   * - SLVT / LVT / RVT by area
+     - 2.9 / 14.3 / 82.8%
+     - 8.7 / 18.4 / 73.0%
+     - 2.7 / 14.4 / 82.8%
+   * - logic leakage, typical (uW)
+     - 71.5
+     - 164.4
+     - 71.5
+   * - workload power (mW, estimate)
+     - 139.1
+     - 141.1
+     - 140.1
+   * - static drop VDD / VSS (estimate)
+     - 1.58 / 1.50%
+     - 1.65 / 1.60%
+     - 1.61 / 1.55%
+   * - port register skew (ps)
+     - 23.9
+     - 26.0
+     - 25.9
+   * - clock slew (ps)
+     - 39.7
+     - 32.3
+     - 32.3
+
+By class, setup at the slow, typical and fast corners and hold at the fast corner, in ps, worst first at the slow corner on the recovered point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, first full pass
+     - Setup, closed
+     - Setup, recovered
+     - Hold FF, first / closed / recovered
+   * - accumulate and result
+     - +25.6 / +206.2 / +302.0
+     - +30.3 / +210.2 / +302.0
+     - +17.4 / +196.0 / +294.8
+     - +13.7 / +9.3 / +9.2
+   * - fill write data
+     - +27.1 / +198.0 / +291.3
+     - +39.7 / +205.6 / +291.8
+     - +20.9 / +190.6 / +284.0
+     - +26.9 / +26.7 / +27.7
+   * - lookup inputs
+     - -2.8 / +64.4 / +98.6
+     - +19.7 / +75.1 / +108.0
+     - +21.0 / +74.9 / +107.5
+     - +12.6 / +9.0 / +13.6
+   * - checksum path
+     - +29.9 / +235.3 / +286.6
+     - +29.8 / +246.5 / +289.3
+     - +26.0 / +207.1 / +278.3
+     - +10.8 / +10.9 / +10.8
+   * - fill inputs
+     - +31.2 / +118.7 / +168.9
+     - +25.2 / +119.7 / +172.0
+     - +26.5 / +119.6 / +171.5
+     - +7.8 / +9.6 / +7.9
+   * - out_ready
+     - +35.0 / +146.1 / +205.7
+     - +27.5 / +142.2 / +205.0
+     - +28.9 / +142.1 / +204.6
+     - +40.6 / +33.9 / +33.2
+   * - multiply
+     - +23.0 / +219.8 / +326.9
+     - +31.8 / +228.5 / +333.9
+     - +30.9 / +227.4 / +332.4
+     - +8.6 / +9.6 / +10.7
+   * - window and fill order
+     - +39.2 / +228.9 / +333.1
+     - +57.9 / +247.5 / +339.8
+     - +37.8 / +225.1 / +329.0
+     - +31.8 / +32.6 / +32.6
+   * - result chain
+     - +34.8 / +226.6 / +329.9
+     - +84.7 / +250.3 / +324.3
+     - +38.0 / +206.3 / +295.6
+     - +6.6 / +7.0 / +7.0
+   * - weights and Booth digits
+     - +41.1 / +239.4 / +346.5
+     - +95.2 / +269.4 / +359.6
+     - +38.3 / +227.8 / +337.4
+     - +25.1 / +18.0 / +15.6
+   * - crossbar
+     - +44.7 / +236.2 / +313.6
+     - +119.0 / +267.1 / +306.6
+     - +38.3 / +230.2 / +306.4
+     - +67.7 / +62.7 / +79.1
+   * - bank controls
+     - +39.0 / +231.0 / +335.6
+     - +71.5 / +254.2 / +351.4
+     - +39.3 / +230.5 / +339.5
+     - +30.7 / +26.6 / +36.0
+   * - scan shift
+     - +56.2 / +131.7 / +175.5
+     - +80.0 / +146.3 / +184.2
+     - +39.5 / +123.9 / +172.0
+     - +6.4 / +6.9 / +6.9
+   * - select loop
+     - +39.8 / +234.6 / +338.5
+     - +50.1 / +233.1 / +334.6
+     - +42.4 / +229.1 / +332.3
+     - +35.9 / +34.2 / +34.2
+   * - lookup ready
+     - +67.8 / +112.1 / +138.7
+     - +57.4 / +100.0 / +124.6
+     - +56.1 / +100.2 / +125.1
+     - +66.4 / +66.2 / +67.2
+   * - other
+     - +51.8 / +260.5 / +376.2
+     - +113.8 / +286.4 / +380.2
+     - +59.1 / +259.1 / +366.6
+     - +26.6 / +21.4 / +21.4
+   * - fill ready
+     - +80.3 / +160.9 / +208.1
+     - +126.0 / +187.3 / +221.1
+     - +67.8 / +154.8 / +202.6
+     - +101.4 / +86.3 / +103.7
+   * - output data
+     - +69.0 / +172.0 / +222.4
+     - +100.6 / +190.4 / +240.3
+     - +75.5 / +174.1 / +231.4
+     - +59.4 / +55.6 / +56.1
+   * - clock gate enables
+     - +45.1 / +238.0 / +339.1
+     - +150.6 / +314.1 / +391.7
+     - +113.0 / +280.0 / +371.5
+     - +88.5 / +89.5 / +89.2
+   * - resets
+     - +71.0 / +274.7 / +373.9
+     - +183.7 / +335.3 / +419.3
+     - +139.2 / +312.2 / +406.9
+     - +16.6 / +16.6 / +16.6
+   * - pclk to clk crossing
+     - +475.1 / +559.3 / +603.2
+     - +480.9 / +563.5 / +605.9
+     - +480.9 / +563.5 / +605.9
+     - - / - / -
+   * - clk to pclk crossing
+     - +566.0 / +617.5 / +644.5
+     - +592.6 / +632.4 / +653.3
+     - +566.8 / +617.9 / +644.7
+     - - / - / -
+   * - APB ports
+     - +985.1 / +1,483 / +1,757
+     - +1,067 / +1,528 / +1,785
+     - +983.5 / +1,482 / +1,758
+     - +8.5 / +8.4 / +8.4
+
+The lookup inputs gained 22.5 ps at the slow corner. The classes inside the block moved by up to 20 ps either way, as the tree and the repairs were built again. Every class keeps at least +17.4 ps of setup at the slow corner and +6.9 ps of hold at the fast corner on the recovered point.
+
 Not done
 --------
 
-Closure at 709 ps, the Vt recovery against a closed point, the hand-off views and a release of ``ebu64`` follow later. The DRC ran on a sample of windows, the SRAMs are typical-only black boxes, and power and IR drop are estimates.
+The DRC ran on a sample of windows (120 of 600), the kit has no antenna rules, the SRAMs are typical-only black boxes, and power and IR drop are estimates. DRC and LVS were run on the recovered point only. The lookup inputs still have the narrowest window of any path, and the margins of the two changes were set from this one layout.
