@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Every release of ``ebu`` is the whole block at full size, from RTL to GDS and the hand-off views, and is named by its release commit. That commit records the release run, in which ``make signoff`` rebuilt the block from a clean checkout with an empty build folder and signed it off with the release bars (``--release``). The checkout of the release run differs from the release commit in documents only.
+Every release is the whole of each block at full size, from RTL to GDS and the hand-off views, and is named by its release commit. That commit records the release run, in which ``make signoff`` rebuilt the block from a clean checkout with an empty build folder and signed it off with the release bars (``--release``). The checkout of the release run differs from the release commit in documents only.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +42,10 @@ Every release of ``ebu`` is the whole block at full size, from RTL to GDS and th
      - 11c78d9
      - sixteenth (1.5 GHz) and seventeenth (1.41 GHz) runs, recovered layout of commit 1b4bfd3
      - checkout of commit b287771, 65 minutes
+   * - 2.1
+     - e0b492d
+     - ``ebu``: as release 2.0; ``ebu64``: whole run on the recovered layout of commit 71875c0
+     - checkout of commit e0b492d, 106 minutes
 
 The verdict lines below are copied from the run records (Whole sign-off, with a section for each run).
 
@@ -260,6 +264,35 @@ The release run, ``make signoff`` in a clean clone of commit b287771 with an emp
 The own checks passed, each check on its bad input failed as it should, and the hand-off views of both grades were built, read back and listed in their manifest with both verdict lines.
 
 ``.ci/run`` passed on a clean clone of commit 8a75481 with an empty HOME in 12.0 minutes.
+
+Release 2.1
+-----------
+
+Release 2.1, with release commit e0b492d, adds the one-lane block ``ebu64`` and keeps ``ebu`` as released in 2.0. ``ebu64`` is the same RTL at ``POOL_ELEMENTS`` = 64 under a top of its own, frozen at commit 80c3d42, on a die of 294.786 x 190.620 um, closed and signed off at 1.41 GHz (``signoff/ebu64.toml``). Each change has its cause and figures in the run records (Derivative ebu64):
+
+* Closure of ``ebu64``. The lookup skid's control registers are SLVT like the lookup registers, the hold repair leaves the cone of ``lk_valid`` as it is and pads its first registers at their own pins, and the scan chains' heads take a wider hold margin. These settings apply to ``ebu64`` only, so ``ebu``'s layout rebuilds byte for byte.
+* Bench. One bench serves both blocks, with each size's bars. It gained a worst-case latency part, an idle-data race part and a look-ahead part at one lane, and a look-ahead part at two lanes. The interface specification states the issue window's look-ahead rule and when a fill holds its bank. The release 2.0 runs at 128 print what they printed before, apart from the latency run's new part.
+* Hand-off. ``ebu64`` has the same views as ``ebu``, under its own name. The GDS structures that the GDS writer makes for ``ebu64`` carry the prefix ``ebu64_``, and ``make view-names`` checks that the two blocks' views define no name in common beyond the kit's cells and the SRAM macros. The hand-off SDC writer reads the crossing file's patterns of both blocks.
+* ``make signoff`` signs off both blocks and runs the name check.
+
+The whole run on ``ebu64``'s recovered layout of commit 71875c0 (``--record``) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run, ``make signoff`` in a clean clone of commit e0b492d with an empty build folder and HOME, exited 0 in 106 minutes (6,332 s). It rebuilt both layouts byte for byte as in the main build (``ebu``: DEF ``6b1a9476bf62d0a4``, GDS ``a33ca3bea0eee51f``, release 2.0's; ``ebu64``: DEF ``b6537f7a9b37a968``, GDS ``8ca95d577263e78f``), and the GDS repeat gave the same bytes twice for each. It signed off every grade with the release bars, the lock compared, the committed views equal to the rebuilt ones and every recorded figure within its tolerance:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ebu_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ebu64: 30 passed; not applicable: frozen, antenna, levels, faults
+   VIEW NAMES PASS: ebu, ebu64 define no name in common beyond the kit's cells and macros
+
+The own checks of both blocks passed, and each check on its bad input failed as it should, the name check's among them (``view-names-bad``: ``VIEW NAMES FAIL: 2 findings, 2 names defined by two blocks``). The hand-off views of both blocks were built, read back (``HANDOFF CHECK PASS``) and listed in their manifests with their verdict lines. ``ebu64``'s manifest gives these digests (sha256, first 16 digits): GDS ``8ca95d577263e78f``, LEF ``263449c29dffc6e3``, netlist ``6c0b41af2ec280c8``, SPEF ``8cee25b52181bc7f`` (slow), ``75a712c374ffff61`` (typical), ``e4f32ca52d335cee`` (fast), Vt report ``07cdf09c6fe073d1``.
+
+``.ci/run`` passed on a clean clone of commit 29be522 with an empty HOME in 18.8 minutes (1,127 s).
 
 Rebuilding a release
 --------------------

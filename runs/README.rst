@@ -600,6 +600,14 @@ Each record below is a run that decided something, failed ones included. Slack i
      -
      - 0
      - 11,255 cells + 23,876 macros
+   * - ebu64 release run of release 2.1, PASS with the release bars
+     - e0b492d
+     - +17.4
+     - 0
+     - +6.9
+     -
+     - 0
+     - 11,255 cells + 23,876 macros
 
 Records:
 

@@ -292,7 +292,12 @@ The recovery then took the closed point from 13.0% SLVT to 3.6% and typical logi
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PASS ebu64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its GDS was written before the hand-off views named the GDS writer's structures after the block (integration notes, Hand-off views), so the release run signs off the renamed GDS once more.
+Its GDS was written before the hand-off views named the GDS writer's structures after the block (integration notes, Hand-off views of ebu64). The release run of release 2.1, ``make signoff`` in a clean clone of commit e0b492d with an empty build folder and HOME, rebuilt this layout byte for byte (DEF ``b6537f7a9b37a968``) with the renamed GDS (``8ca95d577263e78f``) and signed it off with the release bars, the committed views compared and every figure within the record of the run above, and ran the own checks and the hand-off views of both blocks with the name check, in 106 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu64: 30 passed; not applicable: frozen, antenna, levels, faults
+   VIEW NAMES PASS: ebu, ebu64 define no name in common beyond the kit's cells and macros
 
 Before and after
 ----------------

@@ -790,3 +790,15 @@ Release 2.0 is one layout closed at 667 ps (The 1.5 GHz grade). The recovered la
 At 667 ps the worst setup path at the slow corner runs from ``lk_data[3]`` into the lookup skid register (+4.1 ps) and the worst hold path at the fast corner from ``lk_valid`` into ``u_lookup_in.write_index`` (+2.7 ps). The next setup class is the accumulate stage at +20.7 ps. The ``shift`` mode's setup is now set by the synchronizer crossings, since the log snapshot's bound became one ``pclk`` period. The port register skew is on a skid entry of group 2, 30.0 ps ahead of the mean at the slow corner. The static drop's worst points are at (103.4, 100.4) um between stacked macros, after the clock buffers moved off the rails' dead ends.
 
 DRC ran on 124 of the 620 windows, the kit has no antenna rules, and the SRAMs are black boxes with typical timing views only. One control mutant survives, ``~later_bag`` stuck at 1 in ``u_issue.base``, as before; the other survivor of release 1.4 was not among the mutants that this RTL draws.
+
+Release 2.1: release 2.0's layout again, PASS
+---------------------------------------------
+
+Release 2.1 leaves ``ebu`` as released in 2.0 and adds ``ebu64``, whose runs stand in the record Derivative ebu64. The release run, ``make signoff`` in a clean clone of commit e0b492d with an empty build folder and HOME, rebuilt release 2.0's layout byte for byte (DEF ``6b1a9476bf62d0a4``, GDS ``a33ca3bea0eee51f``) and signed it off at both grades with the release bars and release 2.1's bench, every figure within ``signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ebu_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The bench's new two-lane look-ahead part makes the latency run longer at 128, and the gate simulation on both netlists passed with it in these runs.

@@ -1,6 +1,6 @@
 # Chestnut-EBU
 
-Chestnut-EBU is an embedding-bag pooling unit. It keeps a cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and sums the bag in INT32, and checks every pooled bag against the weighted sum of its rows' checksums. Results leave as four 512-bit beats. One layout runs at either of two speed grades on ASAP7, 1.41 GHz (709 ps) and 1.5 GHz (667 ps), with an APB port at 200 MHz for its error log and its control register. This repository holds the block `ebu` from RTL to GDS, as it is handed to chip integration, and its one-lane derivative `ebu64`, which pools 64 elements per cycle from the same RTL and is at its first full pass.
+Chestnut-EBU is an embedding-bag pooling unit. It keeps a cache of 1,024 rows of 64 signed INT8 elements in 20 SRAM macros, takes two lookups per cycle, multiplies each row by its INT8 weight and sums the bag in INT32, and checks every pooled bag against the weighted sum of its rows' checksums. Results leave as four 512-bit beats. One layout runs at either of two speed grades on ASAP7, 1.41 GHz (709 ps) and 1.5 GHz (667 ps), with an APB port at 200 MHz for its error log and its control register. This repository holds the block `ebu` from RTL to GDS, as it is handed to chip integration, and its one-lane derivative `ebu64`, which pools 64 elements per cycle from the same RTL at 1.41 GHz. Both are signed off, and release 2.1 holds them side by side.
 
 ![Placement of ebu by unit, with the spare islands marked: the lookup and window strip on the west, the channels of groups 3 to 0 between their bank macros, the checksum macros with the checker and output on the east](doc/images/ebu_units.png)
 
@@ -8,9 +8,16 @@ The final placement of release 2.0, coloured by unit, with its 80 spare islands 
 
 ## Status
 
+**Release 2.1, release commit e0b492d, is signed off: `ebu` at both grades, unchanged from release 2.0, and the one-lane block `ebu64` at 1.41 GHz, each with its hand-off views. The commits after e0b492d change documents only.** Its release run, `make signoff` in a clean clone of e0b492d with an empty build folder and HOME, exited 0 in 106 minutes with these lines ([doc/releases.rst](doc/releases.rst), Release 2.1):
+
+    SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ebu_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ebu64: 30 passed; not applicable: frozen, antenna, levels, faults
+    VIEW NAMES PASS: ebu, ebu64 define no name in common beyond the kit's cells and macros
+
 ### ebu
 
-**Release 2.0 is signed off at both grades (SIGNOFF PASS), on one layout closed at 667 ps and recovered to the Vt mix; its release commit is 11c78d9, and the commits after it change documents only.** Release 2.0 keeps release 1.4's function, ports, register map, macros, outline, pin edges and port budgets, so that the same layout drops into the chip at either grade. For the 1.5 GHz grade `out_ready` now ends in a two-beat output stage at the east edge, the lookup port registers are SLVT and their hold is padded with small SLVT buffers, the layout closes at 667 ps, the log snapshot's crossing has a bound derived from its handshake, and clock buffers keep off the ends of the power rails beside the macros ([runs/grade_1500.rst](runs/grade_1500.rst)). No stage was added, so the latency in cycles is release 1.4's.
+**Release 2.0 is signed off at both grades (SIGNOFF PASS), on one layout closed at 667 ps and recovered to the Vt mix; its release commit is 11c78d9, and the commits after it change documents only.** Release 2.0 keeps release 1.4's function, ports, register map, macros, outline, pin edges and port budgets, so that the same layout drops into the chip at either grade. For the 1.5 GHz grade `out_ready` now ends in a two-beat output stage at the east edge, the lookup port registers are SLVT and their hold is padded with small SLVT buffers, the layout closes at 667 ps, the log snapshot's crossing has a bound derived from its handshake, and clock buffers keep off the ends of the power rails beside the macros ([runs/grade_1500.rst](runs/grade_1500.rst)). No stage was added, so the latency in cycles is release 1.4's. Release 2.1 rebuilt this layout byte for byte (DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`) and signed it off again at both grades with the bench of release 2.1.
 
 The figures below come from two whole sign-off runs on the recovered layout of commit 1b4bfd3's flow, both with `--record`, both modes and three corners: the sixteenth, `signoff run signoff/ebu_1500.toml -j 6 --record`, and the seventeenth, `signoff run signoff/ebu.toml -j 6 --record`, which gave:
 
@@ -51,16 +58,58 @@ Release 1.4's figure at 1.41 GHz follows in parentheses where it differs.
 
 ### ebu64
 
-**`ebu64`, the one-lane derivative at 1.41 GHz, is not signed off: its RTL and outline are frozen and its first full pass is done, and closure has not started.** Its RTL is frozen at commit 80c3d42 and its outline at a die of 294.786 x 190.620 um (56,192 um2, 63.0% starting utilization, aspect 1.546, 19 um group channels). Its first whole sign-off run, `signoff run signoff/ebu64.toml -j 8 --record` on the layout of commit 4473cea (DEF `fd5adedd44c2da8b`), gave `SIGNOFF FAIL ebu64 (not signed off): 27 passed; failed: slack`. With that miss listed in `tb/pending` and the bench's look-ahead part added, the whole run `signoff run signoff/ebu64.toml -j 8` on the same layout at commit 27e4dc4 gave:
+**`ebu64`, the one-lane derivative at 1.41 GHz, is signed off (SIGNOFF PASS) in release 2.1, closed and recovered to the Vt mix, with its hand-off views.** Its RTL is frozen at commit 80c3d42 and its outline at a die of 294.786 x 190.620 um (56,192 um2, 63.0% starting utilization, aspect 1.546, 19 um group channels). The first full pass missed setup by 2.8 ps on `lk_valid` into the lookup skid's control. The skid's control registers are now SLVT like the lookup registers, and the hold repair no longer slows `lk_valid`'s shared input buffer; the scan chains' heads got a wider hold margin ([runs/ebu64.rst](runs/ebu64.rst), section Closure). The figures below come from the whole sign-off run on the recovered layout of commit 71875c0's flow (DEF `b6537f7a9b37a968`), `signoff run signoff/ebu64.toml -j 8 --record`, which gave:
 
-    SIGNOFF OPEN ebu64 (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ebu64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The one miss is setup at the slow corner on two lookup input endpoints, -2.8 ps (`lk_valid` into the lookup skid's `write_index`). The bench sustains 1.000 rows per cycle (at least 0.95) with a worst latency of 16 cycles (at most 16), coverage is 100% of lines and branches, mutants 93% and 95% (control), hold +6.4 ps, port register skew 23.9 ps, the static drop 1.58% and the workload power 139.1 mW (estimates), and every figure lies within the record of the first run. The layout has 65,148 logic cells, and the first synthesis gave 52,104 cells and 15,805 registers against `ebu`'s 64,832 and 16,967 at the same clock ([runs/ebu64.rst](runs/ebu64.rst)). `make gds ebu64 signoff-ebu64` in a clean clone of commit 7dbbf9a rebuilt both layouts byte for byte as in the main build (`ebu`: DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`; `ebu64`: GDS `c9d534270ca816d1`), gave the same verdict and ran the own checks, and exited 0 in 37 minutes. `ebu64` has no release yet: its hand-off views are built by `make TOP=ebu64 handoff`, but not yet from a signed-off layout.
+The release run of release 2.1 (release commit e0b492d), `make signoff` in a clean clone with an empty build folder and HOME, rebuilt this layout byte for byte (DEF `b6537f7a9b37a968`, GDS `8ca95d577263e78f`, its GDS structures named after the block), signed it off with the release bars, the committed views compared and every figure within the record above, ran its own checks and wrote its hand-off views with their read-back and manifest, and exited 0 in 106 minutes for both blocks:
+
+    SIGNOFF PASS ebu64: 30 passed; not applicable: frozen, antenna, levels, faults
+    VIEW NAMES PASS: ebu, ebu64 define no name in common beyond the kit's cells and macros
+
+The hand-off views of `ebu64` sit beside `ebu`'s on one chip: the name check found no module, cell or GDS structure that both blocks define, beyond the kit's cells and the SRAM macros, and it fails on a copy of `ebu64`'s views with one via structure and one module named as in `ebu` ([doc/integration.rst](doc/integration.rst), The one-lane block).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock `clk` at 1.41 GHz, `func` | 709 ps | setup +17.4 ps at the slow corner, +74.9 ps typical, +107.5 ps fast; hold +6.9 ps at the fast corner, +23.6 ps slow | ebu64 sign-off, 71875c0 |
+| Closed point (ECO round, before the recovery) | every class positive, setup at least +5 ps, hold at least +5 ps | setup +19.7 ps at the slow corner, hold +6.9 ps at the fast corner; 18 layout, timing and logic checks of sign-off passed | `signoff run ... -D point=eco --only ...`, 71875c0 |
+| Lookup inputs | 461 ps outside | +21.0 ps at the slow corner (-2.8 ps on the first full pass) | ebu64 sign-off, 71875c0 |
+| Clock `pclk` and scan shift | 5 ns, 10 ns | setup at least +480.9 ps, on the crossings' bounds | ebu64 sign-off, 71875c0 |
+| Sustained throughput | at least 0.95 rows per cycle | 1.000 | bench, workload run |
+| Latency, last lookup to first beat | at most 16 cycles | 16 cycles, reached by the worst-case part of the latency run | bench, latency run |
+| Size | about 65,000 placed cells (plan) and 20 SRAM macros | 65,512 placed logic cells (962 spares in 74 islands), 11,255.0 um2, 15,805 registers; 20 macros | ebu64 sign-off, 71875c0 |
+| Outline | 63% starting utilization, aspect 1.5 to 2, fixed at RTL freeze | die 294.786 x 190.620 um (56,192.1 um2, goal at most 56,193) | ebu64 sign-off, 71875c0 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | SLVT 3.6%, LVT 15.6%, RVT 80.8% by count (closed point 13.0%, 18.3%, 68.7%); by area 2.7%, 14.4%, 82.8% | `make TOP=ebu64 vt-report`, 71875c0 |
+| Leakage, logic cells, typical corner | | 71.5 uW (164.4 at the closed point); SRAMs about 2,578 uW (estimate) | `make TOP=ebu64 vt-report`, 71875c0 |
+| Clock slew | at most 60 ps | 32.3 ps | ebu64 sign-off, 71875c0 |
+| Port register skew | within 5% of the period of the mean arrival, 35.45 ps | 25.9 ps at most | ebu64 sign-off, 71875c0 |
+| Static IR drop | at most 3% per rail | 1.61% (VDD), 1.55% (VSS), estimates | ebu64 sign-off, 71875c0 |
+| Power in the workload | | 140.1 mW at 1.41 GHz (ebu: 173.2 mW), estimate | ebu64 sign-off, 71875c0 |
+| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router violations, DRC (120 of 600 windows) and LVS clean | ebu64 sign-off, 71875c0 |
+| Coverage | 90% of lines and branches | 100% and 100% | ebu64 sign-off, 71875c0 |
+| Mutants | 85% of all, 70% of control | 93% and 95%; the three survivors each have a proof (`make mutant-proofs`) | ebu64 sign-off, 71875c0 |
+
+## Release history
+
+| Release | Release commit | Content |
+|---|---|---|
+| 2.1 | e0b492d | `ebu64` closed, recovered and signed off beside `ebu` (unchanged), hand-off views of both, the views' name check |
+| 2.0 | 11c78d9 | the 1.5 GHz grade on one layout closed at 667 ps |
+| 1.4 | b94543f | power and area recovery |
+| 1.3 | 763cddc | full spin of 1.2.1: spare islands at their anchors, the SRAM input slew limit |
+| 1.2.1 | 8a22a5b | `FORCE_MISMATCH` in `CTRL`, a metal-only ECO from spare cells |
+| 1.2 | 800d6dc | new spin with `CTRL` in the RTL, and spare cells |
+| 1.1 | 70c7a07 | the `CTRL` register (`CHECK_ENABLE`) by functional ECO |
+| 1.0.1 | c1645e8 | flow, hand-off and document changes on release 1.0's RTL |
+| 1.0 | b8a3a46 | first release |
+
+Each release, its changes, sign-off runs and release run are in [doc/releases.rst](doc/releases.rst).
 
 ## Open items
 
-- `ebu64` is at its first full pass: setup misses by 2.8 ps on two lookup input endpoints at the slow corner, and its closure, Vt recovery against a closed point, hand-off views and release have not started. Three mutants survive its bench at 64, and each is proved unable to change what leaves its block (`make mutant-proofs`). One of them, a bank address bit inverted at one macro's pin, moves rows inside that macro where no traffic can see them. The window's `~conflict` stuck at 0, which can change a grant, is now caught by the look-ahead part of the latency run, which holds the window to the rule of the interface specification. `make mutant-proofs` still fails on that mutant's proof, which asks for an equality that the mutant breaks ([doc/verification.rst](doc/verification.rst)).
-- The lookup inputs are the narrowest paths at both checks: +4.1 ps of setup at the slow corner and +2.7 ps of hold at the fast corner at 1.5 GHz. The derate on about 300 ps of insertion takes about 80 ps of their window, and each layout leaves the last few ps on one side or the other. Less insertion delay was not tried ([runs/grade_1500.rst](runs/grade_1500.rst)).
+- `ebu64`'s lookup inputs keep the narrowest window: +21.0 ps of setup at the slow corner and +13.6 ps of hold at the fast corner, after two flow changes set from one layout. Its hold at the fast corner is +6.9 ps at the worst, on a scan path. Three mutants survive its bench at 64 and each has a proof that it changes nothing that leaves its block (`make mutant-proofs`), the bank address bit among them, which only a proof on the SRAM's simulation model covers. `make mutant-proofs` fails on the window's `conflict` job (9 of 10 pass), which asks for an equality that the `~conflict` mutant breaks; the look-ahead part of the latency run catches that mutant ([doc/verification.rst](doc/verification.rst)).
+- The two-lane look-ahead part of the latency run checks one bag shape against one fill, in cases where the rule says the fill costs nothing; the clause that a fill may cost a cycle of two issues is not checked, and the latency limit at 128 with a fill pending before a bag's last lookup is tested at one lane only.
+- In `ebu` the lookup inputs are the narrowest paths at both checks: +4.1 ps of setup at the slow corner and +2.7 ps of hold at the fast corner at 1.5 GHz. The derate on about 300 ps of insertion takes about 80 ps of their window, and each layout leaves the last few ps on one side or the other. Less insertion delay was not tried ([runs/grade_1500.rst](runs/grade_1500.rst)).
 - Sign-off's DRC runs on a sample of the die's windows (124 of 620), and the kit has no antenna rules.
 - The SRAMs are black boxes in the GDS, DRC and LVS, with typical-only timing and estimated power, so paths through them, the power and the IR drop are estimates.
 - The closing margins were derived again at 667 ps from sign-off against the router (`make slack-compare`) and kept: sign-off read near-critical setup up to 14.3 ps and hold up to 5.6 ps below the router, inside the recovery's 32 ps guard and the repairs' 8 ps hold margin. The comparison ran on one layout, one commit before the last.
