@@ -786,4 +786,4 @@ Hand-off views of ebu64
    * - Manifest
      - ``manifest.tsv``, with the verdict of the sign-off run in ``build/ebu64-signoff``
 
-The abstract and the six models are also committed in ``views/``. On a chip that holds both blocks the parent loads the views of each under its own name. ``make view-names`` checks that no module, macro, library, cell or GDS structure is defined by both blocks, the kit's cells and the two SRAM macros aside. On the views of the first full pass it found 19 via structures in both GDS before the ``ebu64`` structures took their prefix, and none after.
+The abstract and the six models are also committed in ``views/``. On a chip that holds both blocks the parent loads the views of each under its own name. ``make view-names`` checks that no module, macro, library, cell or GDS structure is defined by both blocks, the kit's cells and the two SRAM macros aside. On the views of the first full pass it found 19 via structures in both GDS before the ``ebu64`` structures took their prefix, and none after. On the views of release 2.1's release run it passed: ``VIEW NAMES PASS: ebu, ebu64 define no name in common beyond the kit's cells and macros``.

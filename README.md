@@ -128,7 +128,7 @@ Each release, its changes, sign-off runs and release run are in [doc/releases.rs
 - [doc/interface.rst](doc/interface.rst): ports, beat formats, registers, ordering rules and resets
 - [doc/verification.rst](doc/verification.rst): the model, the bench, the netlist and spare checks and what they do not cover
 - [doc/design_review.rst](doc/design_review.rst): the findings of the plan review, of the speed grade's review and of the derivative's review, and the tests and runs that cover them
-- [doc/integration.rst](doc/integration.rst): what release 2.0 changes, outline, pins, supply, clocks, budgets, resets, scan, spare cells and metal-only changes, IR drop and the hand-off views
+- [doc/integration.rst](doc/integration.rst): what releases 2.1 and 2.0 change, the one-lane block `ebu64`, outline, pins, supply, clocks, budgets, resets, scan, spare cells and metal-only changes, IR drop and the hand-off views
 - [doc/releases.rst](doc/releases.rst): the releases, their changes and sign-off runs, and how to rebuild an earlier one
 - [runs/](runs/README.rst): the run table and the run records; [runs/vt_report.rst](runs/vt_report.rst) is the Vt report
 
