@@ -678,18 +678,36 @@ EQUIV_NETLIST = $(FINAL).v
 equiv: $(EQUIV_NETLIST)
 	$(call step,equiv,$(call EQUIVALENCE,$(realpath $<)))
 
-# The route check seen failing on a damaged copy of the routed layout
+# The route check seen failing on a damaged copy of the routed layout, with
+# an empty pending list and with the committed one, which must list none of
+# the damage; then with a list of rows that it cannot read, which fail, and
+# one well-formed row, which lists the setup slack
+ROUTE_BAD = CASE=tests/cases/bad_route.tcl MODE=func SDC="constraints/ebu_func.sdc tests/cases/bad_route.sdc" \
+	DRC_REPORT=tests/cases/bad_route_drc.rpt REPORTS=$(BUILD)/route $(LAYOUT) scripts/check_route.tcl
+ROUTE_BAD_EXPECTED = 'match nothing' 'router violations' 'unrouted nets' 'illegal' 'unconnected supply' \
+	'unconstrained endpoints' 'setup slack' 'slew, capacitance and fanout violations' "over the repairs' slew aim"
+
 check-route-bad: $(BUILD)/recover/$(TOP).odb
 	@mkdir -p $(LOGS)
-	@if CASE=tests/cases/bad_route.tcl MODE=func SDC="constraints/ebu_func.sdc tests/cases/bad_route.sdc" \
-		DB=$< DRC_REPORT=tests/cases/bad_route_drc.rpt PENDING=/dev/null REPORTS=$(BUILD)/route \
-		$(LAYOUT) scripts/check_route.tcl > $(LOGS)/check_route_bad.log 2>&1; then \
-		echo "check_route passed a damaged layout"; exit 1; fi
-	@grep '^FAIL' $(LOGS)/check_route_bad.log
-	@for expected in 'match nothing' 'router violations' 'unrouted nets' 'illegal' 'unconnected supply' \
-		'unconstrained endpoints' 'setup slack' 'slew, capacitance and fanout violations' \
-		"over the repairs' slew aim"; do \
-		grep -q "^FAIL.*$$expected" $(LOGS)/check_route_bad.log || { echo "no failure on: $$expected"; exit 1; }; done
+	@for run in empty:/dev/null committed:tb/pending; do \
+		list=$${run#*:}; log=$(LOGS)/check_route_bad_$${run%%:*}.log; \
+		if DB=$< PENDING=$$list $(ROUTE_BAD) > $$log 2>&1; then \
+			echo "check_route passed a damaged layout with the pending list $$list"; exit 1; fi; \
+		grep '^FAIL\|^PENDING' $$log; \
+		for expected in $(ROUTE_BAD_EXPECTED); do \
+			grep -q "^FAIL.*$$expected" $$log || { echo "no failure on: $$expected ($$list)"; exit 1; }; done; \
+		! grep -q '^PENDING' $$log || { echo "the pending list $$list listed the damage"; exit 1; }; \
+	done
+	@log=$(LOGS)/check_route_bad_rows.log; \
+	if DB=$< PENDING=tests/cases/bad_pending $(ROUTE_BAD) > $$log 2>&1; then \
+		echo "check_route passed a pending list that it cannot read"; exit 1; fi; \
+	grep '^FAIL.*pending\|^PENDING' $$log; \
+	for line in 4 5 6; do \
+		grep -q "^FAIL pending list line $$line " $$log || { echo "no failure on pending list line $$line"; exit 1; }; done; \
+	[ $$(grep -c '^FAIL pending list' $$log) = 3 ] || { echo "a readable pending row failed"; exit 1; }; \
+	grep -q '^PENDING func setup slack at slow .*, listed as .*:slack:setup/func/SS$$' $$log || \
+		{ echo "the well-formed row did not list the setup slack"; exit 1; }; \
+	! grep -q '^FAIL.*setup slack' $$log || { echo "setup slack failed under its row"; exit 1; }
 	@echo "check_route fails the damaged layout as expected"
 
 versions:

@@ -299,7 +299,7 @@ Rebuilding a release
 
 An earlier release is rebuilt from a clean checkout of its release commit with an empty build folder, by ``make signoff``. This runs synthesis, every layout stage, the GDS, the whole sign-off with the release bars, the own checks and the hand-off views, whose manifest carries the verdict line. Each release run above was such a rebuild, made from the checkout named in the table. The views are written to ``build/ebu/handoff/``.
 
-Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the bench, the model, the limits and the pending list, but no RTL. The lock now also holds the 1.5 GHz grade's limits, which the release commits of 1.4 and earlier do not have, so their rebuilds fail the lock item by design, and the rest of the run is judged as before. Release 1.4 was rebuilt so after release 2.0, from a clean clone of b94543f with an empty build folder and HOME. Its DEF and GDS came out byte for byte as released (``f5de69bf3934fa04``, ``685ad53928d42455``), and its sign-off passed every check but the lock, whose one finding was the missing ``signoff/ebu_1500.limits.toml``, with every recorded figure within its tolerance:
+Sign-off's lock check compares the sources with the locked copies where it finds them, and those now hold the model and the limits of the three configurations, but no RTL, bench or pending list. The lock now also holds the 1.5 GHz grade's limits, which the release commits of 1.4 and earlier do not have, so their rebuilds fail the lock item by design, and the rest of the run is judged as before. Release 1.4 was rebuilt so after release 2.0, from a clean clone of b94543f with an empty build folder and HOME. Its DEF and GDS came out byte for byte as released (``f5de69bf3934fa04``, ``685ad53928d42455``), and its sign-off passed every check but the lock, whose one finding was the missing ``signoff/ebu_1500.limits.toml``, with every recorded figure within its tolerance:
 
 .. code-block:: text
 

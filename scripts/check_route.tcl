@@ -171,20 +171,34 @@ if {[llength $unread]} {
     puts "NOTE $mode: [llength $unread] unread inputs are endpoints without a path: $unread"
 }
 
-# Negative slack must stand in the pending list
+# Negative slack must stand in the pending list. A row there names one item
+# as sign-off reads it, NAME:CHECK or NAME:CHECK:ITEM, with * only in NAME
+# and ITEM, and gives its figure and cause. Any other row is one that this
+# gate cannot read, so it fails.
+proc star_pattern {text} {
+    string map {\\ \\\\ ? \\? [ \\[ ] \\]} $text
+}
 set pending {}
 if {[file exists $::env(PENDING)]} {
     set handle [open $::env(PENDING)]
+    set number 0
     foreach line [split [read $handle] \n] {
-        if {[regexp {^\s*([^#\s]\S*)\s} "$line " -> key]} {
-            lappend pending $key
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {[regexp {^([^\s:]+):([^\s:*]+)(?::(\S+))?\s+\S} $line -> name check item]} {
+            lappend pending [list [star_pattern $name] $check [star_pattern $item]]
+        } else {
+            verdict 0 "pending list line $number is not NAME:CHECK or NAME:CHECK:ITEM with a reason: [string range [string trim $line] 0 60]"
         }
     }
     close $handle
 } else {
     puts "NOTE no pending list at $::env(PENDING), so no miss is listed"
 }
-foreach {side corner} {max slow min fast} {
+# Items are named as sign-off's slack check names them, with its corners
+foreach {side corner signoff_corner} {max slow SS min fast FF} {
     set kind [expr {$side eq "max" ? "setup" : "hold"}]
     set report ""
     with_output_to_variable report {
@@ -196,16 +210,17 @@ foreach {side corner} {max slow min fast} {
         continue
     }
     set slack [tcl::mathfunc::min {*}[lmap {line value} $slacks {set value}]]
-    set item "$design:slack:$kind/$mode/$corner"
+    set item "$kind/$mode/$signoff_corner"
     set listed 0
-    foreach key $pending {
-        if {[string match $key $item] || [string match "$key:*" $item]} {
+    foreach row $pending {
+        lassign $row name check pattern
+        if {[string match $name $design] && $check eq "slack" && ($pattern eq "" || [string match $pattern $item])} {
             set listed 1
         }
     }
     set text [format "%s %s slack at %s %.1f ps" $mode $kind $corner $slack]
     if {$slack < 0 && $listed} {
-        puts "PENDING $text, listed as $item"
+        puts "PENDING $text, listed as $design:slack:$item"
     } else {
         verdict [expr {$slack >= 0}] $text
     }

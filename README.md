@@ -8,7 +8,7 @@ The final placement of release 2.0, coloured by unit, with its 80 spare islands 
 
 ## Status
 
-**Release 2.1, release commit e0b492d, is signed off: `ebu` at both grades, unchanged from release 2.0, and the one-lane block `ebu64` at 1.41 GHz, each with its hand-off views. The commits after e0b492d change documents only.** Its release run, `make signoff` in a clean clone of e0b492d with an empty build folder and HOME, exited 0 in 106 minutes with these lines ([doc/releases.rst](doc/releases.rst), Release 2.1):
+**Release 2.1, release commit e0b492d, is signed off: `ebu` at both grades, unchanged from release 2.0, and the one-lane block `ebu64` at 1.41 GHz, each with its hand-off views. The commits after e0b492d change documents, and the route gate of CI in the way it reads the pending list; no RTL, constraint or layout script changed, so both layouts and their views are those of e0b492d.** Its release run, `make signoff` in a clean clone of e0b492d with an empty build folder and HOME, exited 0 in 106 minutes with these lines ([doc/releases.rst](doc/releases.rst), Release 2.1):
 
     SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS ebu_1500: 30 passed; not applicable: frozen, antenna, levels, faults
@@ -17,7 +17,7 @@ The final placement of release 2.0, coloured by unit, with its 80 spare islands 
 
 ### ebu
 
-**Release 2.0 is signed off at both grades (SIGNOFF PASS), on one layout closed at 667 ps and recovered to the Vt mix; its release commit is 11c78d9, and the commits after it change documents only.** Release 2.0 keeps release 1.4's function, ports, register map, macros, outline, pin edges and port budgets, so that the same layout drops into the chip at either grade. For the 1.5 GHz grade `out_ready` now ends in a two-beat output stage at the east edge, the lookup port registers are SLVT and their hold is padded with small SLVT buffers, the layout closes at 667 ps, the log snapshot's crossing has a bound derived from its handshake, and clock buffers keep off the ends of the power rails beside the macros ([runs/grade_1500.rst](runs/grade_1500.rst)). No stage was added, so the latency in cycles is release 1.4's. Release 2.1 rebuilt this layout byte for byte (DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`) and signed it off again at both grades with the bench of release 2.1.
+**Release 2.0 is signed off at both grades (SIGNOFF PASS), on one layout closed at 667 ps and recovered to the Vt mix; its release commit is 11c78d9, and no later commit changes its layout.** Release 2.0 keeps release 1.4's function, ports, register map, macros, outline, pin edges and port budgets, so that the same layout drops into the chip at either grade. For the 1.5 GHz grade `out_ready` now ends in a two-beat output stage at the east edge, the lookup port registers are SLVT and their hold is padded with small SLVT buffers, the layout closes at 667 ps, the log snapshot's crossing has a bound derived from its handshake, and clock buffers keep off the ends of the power rails beside the macros ([runs/grade_1500.rst](runs/grade_1500.rst)). No stage was added, so the latency in cycles is release 1.4's. Release 2.1 rebuilt this layout byte for byte (DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`) and signed it off again at both grades with the bench of release 2.1.
 
 The figures below come from two whole sign-off runs on the recovered layout of commit 1b4bfd3's flow, both with `--record`, both modes and three corners: the sixteenth, `signoff run signoff/ebu_1500.toml -j 6 --record`, and the seventeenth, `signoff run signoff/ebu.toml -j 6 --record`, which gave:
 
