@@ -14,7 +14,7 @@ Release 2.0
 Release 2.0 is one layout, closed at 667 ps and signed off at both grades, with release 1.4's pins, outline, register map, port budgets and constraints apart from the period. For chip integration it changes the following (Release history gives release 1.4's changes):
 
 * Speed grades. The block signs off at 1.41 GHz (``signoff/ebu.toml``) and at 1.5 GHz (``signoff/ebu_1500.toml``) on the same layout, so either grade takes the same place on the chip. The port budgets stay in picoseconds at both grades (Port budgets). The hand-off carries the constraints of each grade, and one set of Liberty models serves both, since the models written at 709 ps and at 667 ps are the same byte for byte (Hand-off views).
-* Latency. No stage was added, so every port keeps release 1.4's latency in cycles. A bag's first beat leaves at most 16 ``clk`` cycles after its registered last lookup, 9 with an empty window and 12 at most in the bench's runs. ``lk_ready`` and ``fill_ready`` answer in the same cycles as before.
+* Latency. No stage was added, so every port keeps release 1.4's latency in cycles. A bag's first beat is valid at most 16 ``clk`` cycles after the edge at which its last lookup is taken, 10 with an empty window and 12 at most in the bench's runs, counted as in the Interface specification (section Latency and throughput). ``lk_ready`` and ``fill_ready`` answer in the same cycles as before.
 * Output port. ``out_ready`` now ends in a two-beat output stage at the east edge: the output register and a skid entry beside it. With ``out_ready`` high the beats leave one per cycle as before. When the parent stalls, one more beat moves into the skid entry, and once ``out_ready`` rises the beats follow each other with no gap. The valid/ready rules at the port are unchanged (Interface specification, Output).
 * Clock tree. The mean arrival of ``clk`` at the registers, the insertion delay that the parent sees, is 301 ps at the slow corner, 224 ps typical and 182 ps fast, against 302, 230 and 190 ps. The registers at the ports stay within 30.0 ps of it at the slow corner, within the 33.35 ps that the 1.5 GHz grade allows (35.45 ps at 1.41 GHz).
 * Power and supply current. The workload draws 173.2 mW at 1.41 GHz, 0.7 mW more than release 1.4, and 184.0 mW at 1.5 GHz, a mean supply current of about 247 and 263 mA at 0.7 V. Logic leakage at the typical corner is 102.1 uW against 77.1 uW, because the layout is closed at 667 ps. All of these rest on the estimated SRAM power.
@@ -329,7 +329,7 @@ The lookup port has the least margin. Its inputs are the block's worst setup pat
 Resets
 ------
 
-Both resets are active low and asynchronous. Each is synchronized into its clock domain inside the block, assertion and release alike, by two synchronizer stages and a third flip-flop, so the parent may assert and release them at any time. Inside the block the path from each reset pin to its synchronizer is bounded by a maximum delay of one ``clk`` period of the grade, and nothing else about the pins is timed. What each reset does and when the ports stop and start taking transfers is given in the Interface specification, section Resets. The parent must meet the minimum low times:
+Both resets are active low and asynchronous. Each is synchronized into its clock domain inside the block, assertion and release alike, by two synchronizer stages and a third flip-flop, so the parent may assert and release them at any time, apart from the order at power-up below. Inside the block the path from each reset pin to its synchronizer is bounded by a maximum delay of one ``clk`` period of the grade, and nothing else about the pins is timed. What each reset does and when the ports stop and start taking transfers is given in the Interface specification, section Resets. The parent must meet the minimum low times:
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,7 @@ Both resets are active low and asynchronous. Each is synchronized into its clock
 
 The clocks must run during a reset because the synchronizers and the error-log handshake are cleared by clock edges. The resets may overlap. While ``scan_mode`` is high the synchronizers are bypassed and a reset acts as soon as its pin changes. During shift both resets must be held high, as the shift mode's constraints assume.
 
-At power-up the APB reset must set ``CTRL`` before the core reset ends, because the core's copies of ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` have no reset of their own. The minimum low times of the two resets, applied together, already meet this. ``CTRL`` is set at the fifth ``pclk`` edge after ``presetn`` falls at the latest (25 ns), and ``rst_n`` stays low for at least 42.7 ns at either grade. After an APB reset ``CHECK_ENABLE`` is 1 and ``FORCE_MISMATCH`` is 0, so software that never writes ``CTRL`` has every bag checked and none forced.
+At power-up, in either mode, ``rst_n`` must fall at least 3 ``pclk`` periods (15 ns) before ``presetn`` rises. Otherwise the error log can start with a value that no failure wrote, which ``ERR_CLEAR`` removes: until the core reset acts, the core's log request and snapshot hold their power-up values, and the APB side merges from its first edge after its own reset (Interface specification, section Resets). At power-up the APB reset must also set ``CTRL`` before the core reset ends, because the core's copies of ``CHECK_ENABLE`` and ``FORCE_MISMATCH`` have no reset of their own. The minimum low times of the two resets, applied together, already meet this. ``CTRL`` is set at the fifth ``pclk`` edge after ``presetn`` falls at the latest (25 ns), and ``rst_n`` stays low for at least 42.7 ns at either grade. After an APB reset ``CHECK_ENABLE`` is 1 and ``FORCE_MISMATCH`` is 0, so software that never writes ``CTRL`` has every bag checked and none forced.
 
 Scan
 ----
@@ -542,7 +542,7 @@ The one-lane block
 
 The following differ from ``ebu``:
 
-* Rate. One row per cycle, with at least 0.95 rows per cycle sustained (1.000 in the bench's workload). ``PARAMS`` reads 0x0003_0640: 64 elements per cycle, 6 window entries and 3 result sets. The worst latency from a registered last lookup to the first beat is the same 16 cycles, and the bench reaches it (Interface specification).
+* Rate. One row per cycle, with at least 0.95 rows per cycle sustained (1.000 in the bench's workload). ``PARAMS`` reads 0x0003_0640: 64 elements per cycle, 6 window entries and 3 result sets. The worst latency, from the edge at which a bag's last lookup is taken to the edge from which its first beat is valid, is the same 16 cycles, and the bench reaches it (Interface specification, section Latency and throughput).
 * Grade. Only 1.41 GHz. The block has no 1.5 GHz constraints, and its layout is not closed at 667 ps.
 * Size. 65,512 placed logic cells, 962 of them spares in 74 islands, 15,805 registers in synthesis and the same 20 macros. The scan chains have 1,048 to 1,049 flip-flops on ``clk``, and chain 15 stays on ``pclk``.
 * Outline and pins. The die is smaller and the pins move along their edges (below). The edges, layers, pin shapes and the order of the pins are those of ``ebu``.

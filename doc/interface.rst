@@ -205,7 +205,7 @@ in two's complement, modulo 2^32. ``out_tag`` holds the bag's tag on all four be
 
 modulo 2^32, and ``CHECK_ENABLE`` was 1 for the bag (see Check enable below). The row contents and checksums are those that each lookup reads under the ordering rules below.
 
-The output stage at the east edge holds two beats: the output register that drives the port and one skid entry behind it. ``out_valid`` and the beat's signals come from flip-flops there, and ``out_ready`` reaches only that stage's flip-flops and clock-gate enables. A beat enters the stage only when there will be room for it even if ``out_ready`` stays low, so up to two beats wait while the port is stalled and none is lost. With ``out_ready`` high the port takes one beat per cycle. When ``out_ready`` rises after a stall, the beat in the skid entry is offered at the next edge, and the beats ready behind it follow without a gap.
+The output stage at the east edge holds two beats: the output register that drives the port and one skid entry behind it. ``out_valid`` and the beat's signals come from flip-flops there, and ``out_ready`` reaches only that stage's flip-flops and clock-gate enables. A beat enters the stage only when there will be room for it even if ``out_ready`` stays low, so up to two beats wait while the port is stalled and none is lost. With ``out_ready`` high the port takes one beat per cycle, and a bag's four beats leave in four consecutive cycles. When ``out_ready`` rises after a stall, the beat in the skid entry is offered at the next edge, and the beats ready behind it follow without a gap.
 
 Order of requests
 -----------------
@@ -241,9 +241,9 @@ Lookups and fills take effect in port order, which is the order of their transfe
 Latency and throughput
 ----------------------
 
-The first beat of a bag is valid at most 16 ``clk`` cycles after the edge at which the bag's last lookup is taken. The limit holds while no two lookups of the same bag name the same bank in one cycle of issue, no fill is pending after the edge at which that last lookup is taken (Issue window), ``out_ready`` is high and bags arrive no faster than one per four cycles, which is the output port's own rate.
+The first beat of a bag is valid at most 16 ``clk`` cycles after the edge at which the bag's last lookup is taken. Counting that edge as edge 0, ``out_valid`` is high with the bag's first beat from edge 16 at the latest, so with ``out_ready`` high the beat is taken at edge 17 at the latest. Latencies in cycles are counted in this way throughout the documents: a one-row bag that finds the window empty is valid from edge 10. The limit holds while no two lookups of this bag or of any bag ahead of it name the same bank in one cycle of issue, no fill is pending after the edge at which that last lookup is taken (Issue window), ``out_ready`` is high and bags arrive no faster than one per four cycles, which is the output port's own rate.
 
-The rate follows the size. ``ebu`` pools 128 elements per cycle, up to two rows per cycle, and on uniformly random slots, with bags of 20 to 80 rows and ``out_ready`` high, it sustains at least 1.7 rows per cycle. The one-lane block ``ebu64`` pools 64 elements per cycle, one row per cycle, and sustains at least 0.95 rows per cycle on the same traffic. Its lookup port still takes two lookups per beat, so in that traffic ``lk_ready`` is high in about every other cycle. At 64 the limit of 16 cycles is reached exactly: a bag's last lookup can wait behind 7 older lookups of its bag, one issued per cycle, and the first beat leaves 8 cycles after the last one issues.
+The rate follows the size. ``ebu`` pools 128 elements per cycle, up to two rows per cycle, and on uniformly random slots, with bags of 20 to 80 rows and ``out_ready`` high, it sustains at least 1.7 rows per cycle. The one-lane block ``ebu64`` pools 64 elements per cycle, one row per cycle, and sustains at least 0.95 rows per cycle on the same traffic. Its lookup port still takes two lookups per beat, so in that traffic ``lk_ready`` is high in about every other cycle. At 64 the limit of 16 cycles is reached exactly: a bag's last lookup can wait behind 7 older lookups of its bag, one issued per cycle, and the first beat is valid 8 cycles after the edge that ends the cycle in which the last one issues.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ Lookups wait in the issue window until their rows are read, 8 of them at ``ebu``
 
 The window looks ahead past lookups that cannot read. In each cycle it considers only the lookups of the oldest bag, and of those only the ones whose bank no fill holds in that cycle and that do not wait for a fill of their own slot. It issues the oldest of them, and at ``ebu`` also the oldest of the rest whose bank differs from the first one's. The read that takes a bag's last remaining lookup closes the bag, and it waits while no result set is free.
 
-A fill is taken at the edge of its transfer on the fill port. It holds its bank for one cycle, the one that starts at the edge after it is taken, unless it has to wait. Fills hold their banks one at a time in port order, so a fill waits while an earlier fill has not yet held its bank. It also waits while an older lookup of its slot has not been read, and it leaves a cycle to the oldest bag's read after two fill cycles in a row on a bank that the bag waits for (Order of requests). A fill is pending from the edge at which it is taken to the end of the cycle in which it holds its bank. For example, with no other fill pending and no older lookup of either slot waiting, a fill taken at edge 10 holds its bank from edge 11 to edge 12, and a second fill taken at edge 11 holds its own from edge 12 to edge 13, whatever their banks. After edge 13 neither is pending.
+A fill is taken at the edge of its transfer on the fill port. The fill port takes at most two fills in any three consecutive cycles. It holds its bank for one cycle, the one that starts at the edge after it is taken, unless it has to wait. Fills hold their banks one at a time in port order, so a fill waits while an earlier fill has not yet held its bank. It also waits while an older lookup of its slot has not been read, and it leaves a cycle to the oldest bag's read after two fill cycles in a row on a bank that the bag waits for (Order of requests). A fill is pending from the edge at which it is taken to the end of the cycle in which it holds its bank. For example, with no other fill pending and no older lookup of either slot waiting, a fill taken at edge 10 holds its bank from edge 11 to edge 12, and a second fill taken at edge 11 holds its own from edge 12 to edge 13, whatever their banks. After edge 13 neither is pending.
 
 So at ``ebu64`` a fill costs the oldest bag a cycle of issue only when every lookup of that bag in the window names the fill's bank. At ``ebu`` it can also cost a cycle in which two lookups would have issued. For example, take ``ebu64`` with a bag of three lookups on bank 0 and a last lookup on bank 1, all four in the window, and a fill to another slot of bank 0. In the cycle in which the fill holds bank 0 the window issues the lookup on bank 1, and the bag closes in the same cycle as it would without the fill.
 
@@ -319,9 +319,9 @@ Error log
 
 The log holds the tag of the first failing bag since it was last emptied, a count of failures that saturates at 65,535, and an overflow flag that is set when a failure arrives with the count already at 65,535. The log is empty when the count is zero, and the tag field then reads zero.
 
-Failures are counted first in the core domain. Each one enters the core's own log, whose count saturates the same way. A four-phase request and acknowledge handshake moves the core's log into the APB domain: the core copies its log into a snapshot register and empties its log, raises the request, and the APB side adds the snapshot to its log and acknowledges. The snapshot register has no reset and is written only while the request and the synchronized acknowledge are both low, so the APB side always reads a value that a real failure wrote. Adding keeps the APB log's first tag if it is not empty, adds the counts with saturation and ORs the overflow flags.
+Failures are counted first in the core domain. Each one enters the core's own log, whose count saturates the same way. A four-phase request and acknowledge handshake moves the core's log into the APB domain: the core copies its log into a snapshot register and empties its log, raises the request, and the APB side adds the snapshot to its log and acknowledges. The snapshot register has no reset and is written only while the request and the synchronized acknowledge are both low, so the APB side always reads a value that a real failure wrote, provided that the resets meet the power-up order in Resets below. Adding keeps the APB log's first tag if it is not empty, adds the counts with saturation, sets the overflow flag when the sum passes 65,535, and ORs the overflow flags.
 
-A read of ``ERR_LOG`` and a move of new failures at the same ``pclk`` edge act in that order: the read returns the log as it was, and the moved failures stay in the emptied log. So software that collects the log only by reading ``ERR_LOG`` sees every failure exactly once. A failure becomes visible in ``ERR_STATUS`` within 16 ``clk`` cycles plus 10 ``pclk`` cycles of the edge at which its bag's beat 3 is first valid, when no reset intervenes. ``ERR_CLEAR`` discards what the log holds and is meant for start-up.
+A read of ``ERR_LOG`` and a move of new failures at the same ``pclk`` edge act in that order: the read returns the log as it was, and the moved failures stay in the emptied log. So software that collects the log only by reading ``ERR_LOG`` sees every failure exactly once. A failure becomes visible in ``ERR_STATUS`` within 16 ``clk`` cycles plus 10 ``pclk`` cycles of the edge at which its bag's beat 3 is first valid, when no reset intervenes. For a failure held through a reset, the bound counts from the first edge of each clock after the resets have ended. ``ERR_CLEAR`` discards what the log holds and is meant for start-up.
 
 Check enable
 ------------
@@ -378,10 +378,10 @@ Each reset is synchronized into its own clock domain, assertion and release alik
 
 The reset takes effect in the core at the third ``clk`` edge after ``rst_n`` falls, or at the fourth when the fall comes too close to an edge to be seen at the first. It ends in the same way three or four edges after ``rst_n`` rises. The same holds for ``presetn`` and ``pclk``. With ``scan_mode`` high, a reset takes effect at the first edge of its clock after its pin falls and ends at the last edge before the pin rises. The outputs that it holds low then fall as soon as the pin falls, between edges. A port takes no transfer at any edge after the one where its reset takes effect, up to and including the edge where the reset ends, and ready rises again one cycle after that at the earliest. A core reset discards every lookup and every bag that has not left completely, and it may cut a bag between beats. It discards each fill that has been taken but not yet written. A fill is written to all five macros of its bank at one edge, so each row is either entirely old or entirely new after the reset. Up to two fills in the fill skid and the one in the bank address stage may be lost this way. A fill taken at an edge before ``fill_ready`` falls is written unless it is among them.
 
-A core reset never writes the snapshot register, so the APB side never adds a value that no failure wrote. The reset empties the core's log and drops the request, so failures that the core still holds are lost: those in its log, which can include bags that left completely up to one handshake round trip (about 70 ``clk`` cycles) before the reset, and a snapshot whose request the APB side has not yet seen. A snapshot whose request the APB side has seen is added once. A bag's failure enters the core's log in the cycle in which its beat 3 is first valid, so a bag that the reset cuts before that cycle is never counted.
+A core reset never writes the snapshot register, so once the resets have met the power-up order below, the APB side never adds a value that no failure wrote. The reset empties the core's log and drops the request, so failures that the core still holds are lost: those in its log, which can include bags that left completely up to one handshake round trip (about 70 ``clk`` cycles) before the reset, and a snapshot whose request the APB side has not yet seen. A snapshot whose request the APB side has seen is added once. A bag's failure enters the core's log in the cycle in which its beat 3 is first valid, so a bag that the reset cuts before that cycle is never counted.
 
-An APB reset empties the APB log. A snapshot that was not yet added when the reset takes effect is added after the reset, into the emptied log, once. One added at or before that edge goes with the emptied log. During an APB reset the core keeps its failures, and they are moved after it. When both resets overlap, the rules of each apply. The minimum low times are long enough for the handshake to return to idle in every case. A read of ``ERR_LOG`` whose setup phase falls inside an APB reset empties the log at the first edge after the reset instead.
+An APB reset empties the APB log. A snapshot that was not yet added when the reset takes effect is added after the reset, into the emptied log, once. One added at or before that edge goes with the emptied log. During an APB reset the core keeps its failures, and they are moved after it. When both resets overlap, the rules of each apply. The minimum low times are long enough for the handshake to return to idle in every case. An access under way when an APB reset takes effect completes after the reset. Whether a write in it acts is free, and so are its read data, except for the ``ERR_LOG`` read below. A read of ``ERR_LOG`` whose setup phase falls inside an APB reset empties the log at the first edge after the reset instead.
 
-The core's copy of ``CHECK_ENABLE`` has no reset. A core reset alone leaves it alone, so with the bit at 0 the first bags after the reset are not flagged either. An APB reset sets ``CTRL`` to 1 at the first ``pclk`` edge after the one at which it takes effect, because the register resets synchronously. With ``scan_mode`` high it does so at the edge at which the reset takes effect. The core's copy follows within 3 ``clk`` periods of the edge that sets ``CTRL``, so bags decided after that are checked again, during the APB reset too. ``CTRL`` can be read and written in the first access after either reset ends. After power-up the copy is unknown until 3 ``clk`` periods after the APB reset sets ``CTRL``, so that must happen before the core reset ends.
+The core's copy of ``CHECK_ENABLE`` has no reset. A core reset alone leaves it alone, so with the bit at 0 the first bags after the reset are not flagged either. An APB reset sets ``CTRL`` to 1 at the first ``pclk`` edge after the one at which it takes effect, because the register resets synchronously. With ``scan_mode`` high it does so at the edge at which the reset takes effect. The core's copy follows within 3 ``clk`` periods of the edge that sets ``CTRL``, so bags decided after that are checked again, during the APB reset too. ``CTRL`` can be read and written in the first access after either reset ends. After power-up the copy is unknown until 3 ``clk`` periods after the APB reset sets ``CTRL``, so that must happen before the core reset ends. At power-up, in either mode, ``rst_n`` must also fall at least 3 ``pclk`` periods before ``presetn`` rises. Otherwise the log can start with a value that no failure wrote, because the core's request and snapshot hold their power-up values until the core reset acts, while the APB side merges from its first edge after its own reset. ``ERR_CLEAR`` removes such a value.
 
 The cache contents are not reset and are unknown after power-up. A lookup of a slot that has never been filled returns unknown data and an unknown check result.

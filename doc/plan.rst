@@ -52,7 +52,7 @@ One layout serves two grades of the accelerator. It is closed at the faster one 
 
 Everything else is the same at both grades: function, ports, registers, macros, outline, pin edges, modes and clock names. The port budgets stay in picoseconds (lookup 461 ps, fill 320 ps, output 250 ps), because the routes and the neighbours' paths outside the block do not get faster with our clock. The constraints read the core period from one variable, ``CLK_PERIOD``, which each sign-off configuration sets for its grade and the Makefile sets to 667 ps for the layout. The port register skew limit is 5% of the period, 33.35 ps at 667 ps, and the tree's bounds on gate lead and lateness follow it (``cts(lead_bound)`` 22 ps, ``cts(late_bound)`` 20 ps).
 
-The first timing of release 1.4's layout at 667 ps (run records, The 1.5 GHz grade) decided what changed. No stage was added after select, so the latency in cycles, the window depth and the lookups held ahead of a last lookup are those of 1.41 GHz: the first beat leaves 9 cycles after the registered last lookup with an empty window and at most 13 with a full one. Two structures changed, both at the ports.
+The first timing of release 1.4's layout at 667 ps (run records, The 1.5 GHz grade) decided what changed. No stage was added after select, so the latency in cycles, the window depth and the lookups held ahead of a last lookup are those of 1.41 GHz: counted from the edge at which a bag's last lookup is taken (Interface specification, section Latency and throughput), the first beat is valid 10 cycles later with an empty window, and 14 at most in trials with a full one (run records, Latency count). Two structures changed, both at the ports.
 
 - ``out_ready`` ends in a two-beat output stage at the east edge (Output stage below), because it reached the chain gates of all four groups across the die.
 - The lookup inputs have the narrowest window of the design, derived below.
@@ -239,7 +239,7 @@ The signals between the control units in the west strip and the datapath units a
 Window depth and latency
 ------------------------
 
-A bag's last lookup can wait behind ``D`` older lookups of its own bag in the skid register and the window, so the first beat leaves ``1 + ceil(D / lanes) + P`` cycles after cycle 0, where ``P`` counts the stages from select to the first valid beat. ``lk_ready`` holds ``D`` within that bound. The RTL gives the depth and ``P`` as parameters, and the bench asserts the 16-cycle limit.
+A bag's last lookup can wait behind ``D`` older lookups of its own bag in the skid register and the window, so the first beat is valid ``1 + ceil(D / lanes) + P`` cycles after cycle 0, where ``P`` counts the stages from select to the first valid beat. With ``D`` = 0 it is valid one cycle later, at edge 10, because the lookup joins the window only at edge 1 and issues in the cycle after it. ``lk_ready`` holds ``D`` within that bound. The RTL gives the depth and ``P`` as parameters, and the bench asserts the 16-cycle limit.
 
 Bank arbitration
 ----------------
