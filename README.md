@@ -109,6 +109,8 @@ Each release, its changes, sign-off runs and release run are in [doc/releases.rs
 
 - `ebu64`'s lookup inputs keep the narrowest window: +21.0 ps of setup at the slow corner and +13.6 ps of hold at the fast corner, after two flow changes set from one layout. Its hold at the fast corner is +6.9 ps at the worst, on a scan path. Three mutants survive its bench at 64 and each has a proof that it changes nothing that leaves its block (`make mutant-proofs`), the bank address bit among them, which only a proof on the SRAM's simulation model covers. `make mutant-proofs` fails on the window's `conflict` job (9 of 10 pass), which asks for an equality that the `~conflict` mutant breaks; the look-ahead part of the latency run catches that mutant ([doc/verification.rst](doc/verification.rst)).
 - The two-lane look-ahead part of the latency run checks one bag shape against one fill, in cases where the rule says the fill costs nothing; the clause that a fill may cost a cycle of two issues is not checked, and the latency limit at 128 with a fill pending before a bag's last lookup is tested at one lane only.
+- At power-up the error log can start with a value that no failure wrote unless `rst_n` falls at least 3 `pclk` periods before `presetn` rises. This is a rule for the parent (Interface specification, section Resets; integration notes, section Resets), not a change to the design, and the bench drives no power-up that breaks it.
+- The latency of `ebu` with a full window is known only from trials on the RTL outside the bench, which reached 14 cycles ([runs/latency_count.rst](runs/latency_count.rst)); the bench's runs reach 12, and the 16-cycle limit is what the bench asserts.
 - In `ebu` the lookup inputs are the narrowest paths at both checks: +4.1 ps of setup at the slow corner and +2.7 ps of hold at the fast corner at 1.5 GHz. The derate on about 300 ps of insertion takes about 80 ps of their window, and each layout leaves the last few ps on one side or the other. Less insertion delay was not tried ([runs/grade_1500.rst](runs/grade_1500.rst)).
 - Sign-off's DRC runs on a sample of the die's windows (124 of 620), and the kit has no antenna rules.
 - The SRAMs are black boxes in the GDS, DRC and LVS, with typical-only timing and estimated power, so paths through them, the power and the IR drop are estimates.
