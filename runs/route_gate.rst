@@ -36,5 +36,8 @@ All on the layouts rebuilt from commit 432f860's flow, ``ebu`` DEF ``6b1a9476bf6
    * - ``make TOP=ebu64 ci-flow``
      - this change, empty list
      - passes: ``func`` setup +12.3 ps, hold +8.1 ps; ``shift`` setup +478.0 ps, hold +8.1 ps
+   * - ``make signoff``, clean clone of 6ab56fb
+     - this change, empty list
+     - both layouts byte for byte; ``SIGNOFF PASS`` for ``ebu``, ``ebu_1500`` and ``ebu64`` with the release bars, and the failing case of the gate passes for both blocks (record of the whole sign-off runs)
 
 The gate's slack is the router's extraction of the recovered layout, not sign-off's; sign-off's figures of the same layouts are in the record of the whole sign-off runs (``signoff.rst``). Neither layout has a miss at the gate, so nothing is listed.

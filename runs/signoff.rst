@@ -802,3 +802,17 @@ Release 2.1 leaves ``ebu`` as released in 2.0 and adds ``ebu64``, whose runs sta
    SIGNOFF PASS ebu_1500: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The bench's new two-lane look-ahead part makes the latency run longer at 128, and the gate simulation on both netlists passed with it in these runs.
+
+Release 2.1 again, with the route gate's new pending list: PASS
+---------------------------------------------------------------
+
+After the route gate's change (record Route gate and the pending list), ``tb/pending`` holds only a comment line. ``make signoff`` in a clean clone of commit 6ab56fb, with an empty build folder and HOME, took 147 minutes and printed no error. It rebuilt both layouts byte for byte (``ebu`` DEF ``6b1a9476bf62d0a4``, GDS ``a33ca3bea0eee51f``; ``ebu64`` DEF ``b6537f7a9b37a968``, GDS ``8ca95d577263e78f``), and sign-off read the new list without a finding:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ebu_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ebu64: 30 passed; not applicable: frozen, antenna, levels, faults
+   VIEW NAMES PASS: ebu, ebu64 define no name in common beyond the kit's cells and macros
+
+The own checks of both blocks passed in the same run, among them the route gate's failing case with its three pending lists.

@@ -15,6 +15,8 @@ The final placement of release 2.0, coloured by unit, with its 80 spare islands 
     SIGNOFF PASS ebu64: 30 passed; not applicable: frozen, antenna, levels, faults
     VIEW NAMES PASS: ebu, ebu64 define no name in common beyond the kit's cells and macros
 
+`make signoff` in a clean clone of commit 6ab56fb, after the route gate's change, rebuilt both layouts byte for byte and printed the same four lines ([runs/signoff.rst](runs/signoff.rst), last section).
+
 ### ebu
 
 **Release 2.0 is signed off at both grades (SIGNOFF PASS), on one layout closed at 667 ps and recovered to the Vt mix; its release commit is 11c78d9, and no later commit changes its layout.** Release 2.0 keeps release 1.4's function, ports, register map, macros, outline, pin edges and port budgets, so that the same layout drops into the chip at either grade. For the 1.5 GHz grade `out_ready` now ends in a two-beat output stage at the east edge, the lookup port registers are SLVT and their hold is padded with small SLVT buffers, the layout closes at 667 ps, the log snapshot's crossing has a bound derived from its handshake, and clock buffers keep off the ends of the power rails beside the macros ([runs/grade_1500.rst](runs/grade_1500.rst)). No stage was added, so the latency in cycles is release 1.4's. Release 2.1 rebuilt this layout byte for byte (DEF `6b1a9476bf62d0a4`, GDS `a33ca3bea0eee51f`) and signed it off again at both grades with the bench of release 2.1.
